@@ -60,6 +60,7 @@
       "+test=directed +seed=1",
       "+test=credit +seed=1",
       "+test=ahb +seed=1",
+      "+test=flows +seed=1",
       "+test=pktreset +seed=1",
       "+test=fabreset +seed=1",
       "+test=random +seed=7"

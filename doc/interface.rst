@@ -102,6 +102,9 @@ takes a descriptor from its queue while it has free transfer contexts. A slice
 has ``CONTEXTS`` contexts (512); each transfer takes one, and each flow that has a
 transfer in the slice holds one more in reserve, so a slice holds between
 ``CONTEXTS/2`` and ``CONTEXTS - 1`` transfers.
+Besides its transfers, a slice holds up to six descriptors that wait for a
+context, three in its queue and three in its own input registers, and the port
+register holds one more.
 
 Transfers and gets
 ------------------

@@ -62,6 +62,10 @@ Checks
      - All gets of a transfer carry one context below ``CONTEXTS``, and no two transfers in progress in one slice share a context.
    * - context capacity
      - A slice whose eight flows hold transfers on a peer without credit takes at least ``CONTEXTS`` - 8 transfers plus its queue of three and the port register (508 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 572.
+   * - full slice
+     - With one transfer on each of a slice's 256 local flows every context is in use (256 transfers and 256 reserves), so the slice takes all of them and stops with its queue and the port register full: at least 260 descriptors. The four slices are identical and see the same sequence, so each must stop at the count of slice 0. A second fill of the same shape after every transfer has ended must take exactly as many descriptors as the first, because the capacity depends only on ``CONTEXTS`` and the number of flows that hold transfers.
+   * - slot order
+     - When the 256 transfers of a full fill sit in one slot and the flows' next transfers are linked into the slot after it, every get of the first slot leaves the slice before any get of the second.
    * - credit
      - A mirror of every balance takes completions when ``cpl_ready`` and ``cpl_valid`` meet, configuration writes when they answer OKAY, and gets when they are taken. The mirror is never below the design's balance, so a get that takes it below zero was issued without credit. Completions saturate at 2^32 - 1. A credit write among completions or debits of its peer must leave the written value plus a run of the later completions, or less a run of the later gets. A get taken at the port after the write answered may have been debited before it landed, so up to 8 such gets are allowed on the early side.
    * - skid order
@@ -108,6 +112,8 @@ Runs
      - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then one short transfer on each of 64 flows per slice, after which each slice in turn is offered 572 descriptors on eight flows (flow 52 among them) for a peer without credit, so that every context is in use, and the peer's credit is returned once the slice stops.
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
+   * - ``flows``
+     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count.
    * - ``pktreset``
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value.
    * - ``fabreset``
@@ -240,10 +246,12 @@ The cases of the design review are covered as follows.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off mutant check draws its mutants from the RTL. The table gives, for
-each mutant of the current draw that the bench did not catch at first, the
-behaviour at the ports that it changes and the test that answers it. A mutant
-that is still open is listed with the reason.
+The sign-off mutant check draws its mutants from the RTL, once at the top and
+once at the slice, where every mutant lies in the bench's slice 0. The table
+gives, for each mutant of the current draws that the bench did not catch at
+first, the behaviour at the ports that it changes and the test that answers it.
+A mutant that is still open is listed with the reason. Numbers are those of the
+draw at each level.
 
 .. list-table::
    :header-rows: 1
@@ -251,28 +259,50 @@ that is still open is listed with the reason.
 
    * - Mutant
      - Answer
-   * - context allocator, high context indices (decode of context 221, first-one encoder and group flags of the second macro, high half usable)
-     - The context capacity test in ``credit`` puts every context of each slice in use. Three of the four fail it: one slice takes all 572 descriptors offered, or a transfer's gets carry another transfer's address, or transfers never finish. The decode of context 221 in slice 0 still survives.
-   * - skid entry, address bit 42
-     - Caught since the transfer number is scrambled into address bits 55:32.
-   * - flow release decode, local flow bit 5 in slice 1
-     - Still open. The capacity test releases 32 such flows before it fills the slice, and the slice still takes at least 508 descriptors.
-   * - flow 52 reserve clock gate enabled in every cycle, slice 3
-     - Caught by the capacity test, in which flow 52 holds transfers.
-   * - context macro 1 enabled in every cycle
+   * - slice #26, release of context 304 lost
+     - Caught by ``flows``. A later transfer is written into context 304 while it still holds one, and a get repeats bytes of an earlier transfer.
+   * - slice #0 and #13, decode of the head context at context index bits
+     - Caught by ``flows``. With #0 a get repeats bytes of an earlier transfer. With #13 the second full fill of slice 0 stops at 262 descriptors against 263 in the first.
+   * - top #27, calendar, nearest of three candidates
+     - Caught by the slot order check in ``flows``. A get of flow 78 from the following slot left while slice 0 still held 233 transfers of the full slot, and the long transfers of local flows 64 to 95 then ended before the short flows.
+   * - top #0, decode of transfer context 221 in slice 0
+     - Caught by ``flows``. Slice 0 stops at 262 descriptors in both of its fills and the other slices at 263, so one context of slice 0 is never used. Both counts meet the bound of at least 260, and the comparison between slices fails.
+   * - top #5 and slice #6, flow release decode for local flows 64 to 79
+     - Still open. In ``flows`` the short flows end while local flows 64 to 95 hold their long transfers, and the third transfers of those flows still wait behind the long ones. Every fill stops at 263 in every slice, so the change is not seen in the context count or in flow order.
+   * - slice #8, #18 and #28, free search group flag, head decode and high half usable
+     - Still open. Both full fills of slice 0 stop at 263, like the other slices, and no get carries a wrong address or context.
+   * - slice #21, bit 8 of a slot count
+     - Still open. The full fill puts all 256 flows of a slice into one slot and every transfer of it leaves in order.
+   * - slice #16, activation flag at the fifth pick stage
+     - Still open. No check of any run differs from the unmodified RTL.
+   * - top #1 and slice #93, context macro 1 enabled in every cycle
      - Still open. No figure or note of any run differs from the unmodified RTL, which points to extra reads whose data no stage takes.
-   * - credit bank 1, a clean line taken as dirty
-     - Still open. Every balance reads back correctly at the end of each run and no figure changes, which points to a write-back of an unchanged line in an idle bank cycle.
-   * - calendar, nearest of three candidates
-     - Still open. The order of some picks changes (several runs end tens to hundreds of cycles earlier or later), but shares and rates stay within the tolerance that the specification gives. Only a reference for the exact slot order would catch it.
-   * - relocation at stage 3 always taken
+   * - top #28, relocation at stage 3 always taken
      - Still open. No figure or note changes. The specification does not fix which context a transfer occupies, so a transfer moved to another context more often is not wrong at the ports.
-   * - descriptor wait counter, slice 3
-     - Still open. In a trial run on the unmodified RTL, not kept in the bench, 96 descriptors for a slice that picks in every frame were taken at one per cycle beside 48 gets, so that traffic does not make a descriptor wait.
-   * - ``test_mode`` at a credit-bank clock gate, stuck at 0
+   * - top #7, credit bank 1, a clean line taken as dirty
+     - Still open. Every balance reads back correctly at the end of each run and no figure changes, which points to a write-back of an unchanged line in an idle bank cycle.
+   * - top #109, descriptor wait counter, slice 3
+     - Still open (control draw, which passes). In a trial run on the unmodified RTL, not kept in the bench, 96 descriptors for a slice that picks in every frame were taken at one per cycle beside 48 gets, so that traffic does not make a descriptor wait.
+   * - slice #105, next read at stage 3
+     - Still open (control draw, which passes).
+   * - top #18, ``test_mode`` at a credit-bank clock gate, stuck at 0
      - Left. It shows only with ``test_mode`` high, for which the specification gives no function at the ports beyond scan, and the bench holds ``test_mode`` at 0.
-   * - ``test_mode`` stuck at 1 in the fabric reset synchronizer
-     - Left. The first access after a fabric reset then completes at the 7th ``fab_clk`` edge after ``fab_rst_n`` rises instead of the 9th. The specification gives only the two or three synchronizer cycles, which both meet, and not how long ``hreadyout`` stays low after a reset with no access in flight.
+   * - top #95, ``test_mode`` stuck at 1 in the fabric reset synchronizer
+     - Left (control draw, which passes). The first access after a fabric reset then completes at the 7th ``fab_clk`` edge after ``fab_rst_n`` rises instead of the 9th. The specification gives only the two or three synchronizer cycles, which both meet, and not how long ``hreadyout`` stays low after a reset with no access in flight.
+   * - earlier draws: skid entry address bit 42, flow 52 reserve clock gate
+     - Caught, by the transfer number in address bits 55:32 and by the context capacity test in ``credit``.
+
+With ``flows`` added, the last full mutant run at the top caught 24 of 30 (bar 26)
+and 18 of 20 in control logic (bar 14), and the one at the slice 24 of 30 and 18 of
+20. The comparison between slices was added after those runs. Top #0 fails it in
+a run of the mutated bench, where the unmodified design passes ``flows``, so the
+top draw should reach 25 of 30 once the check is run again. Both all-module draws
+stay below their bar. The bound of at least 260 descriptors in a full fill
+has not been seen to fail, since no mutant of either draw brings a slice below 262.
+Line and branch coverage are 99.3 % and 98.5 % at the
+top and 99.6 % and 99.4 % at the slice. The twelve runs took 22.1 s together at
+the top and 17.4 s at the slice, on a loaded machine, of which ``flows`` took 4.7 s
+and 3.2 s.
 
 Reference model
 ~~~~~~~~~~~~~~~

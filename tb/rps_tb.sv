@@ -197,6 +197,7 @@ module rps_tb;
   int t_ref_at_take [MAX_TRANSFERS];
   int t_ref_at_first [MAX_TRANSFERS];
   int t_ref_at_done [MAX_TRANSFERS];
+  int t_group [MAX_TRANSFERS];
   int t_count;
   int outstanding;
 
@@ -246,6 +247,12 @@ module rps_tb;
   longint watch_max_gap;
   int watch_others;
   int watch_max_others;
+
+  // slot order: while a slice holds transfers of the early group, no get of the late group leaves
+  int group_next;
+  bit group_order_on;
+  int group_early_left [4];
+  bit group_order_failed [4];
 
   // weighted-share window
   bit share_on;
@@ -322,6 +329,7 @@ module rps_tb;
       t_ref_at_take[i] = 0;
       t_ref_at_first[i] = 0;
       t_ref_at_done[i] = 0;
+      t_group[i] = 0;
     end
     for (int f = 0; f < 1024; f++) begin
       flow_head[f] = NO_TRANSFER;
@@ -376,6 +384,12 @@ module rps_tb;
     watch_max_gap = 0;
     watch_others = 0;
     watch_max_others = 0;
+    group_next = 0;
+    group_order_on = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      group_early_left[s] = 0;
+      group_order_failed[s] = 1'b0;
+    end
     share_on = 1'b0;
     share_short = 1'b0;
     share_n = 0;
@@ -436,6 +450,7 @@ module rps_tb;
     t_state[tid] = ST_QUEUED;
     t_next[tid] = NO_TRANSFER;
     t_gets[tid] = 0;
+    t_group[tid] = group_next;
     dq.push_back(tid);
     outstanding++;
     return tid;
@@ -739,6 +754,12 @@ module rps_tb;
       fail($sformatf("transfer %0d get: context %0d, earlier gets had %0d", tid, ctx, t_ctx[tid]));
     end
 
+    if (group_order_on && t_group[tid] == 2 && group_early_left[s] > 0 && !group_order_failed[s]) begin
+      group_order_failed[s] = 1'b1;
+      fail($sformatf("slot order: transfer %0d (flow %0d) of a later slot left while slice %0d held %0d transfers of an earlier slot",
+                     tid, f, s, group_early_left[s]));
+    end
+
     // credit; while a write of the balance crosses, the order is free and the check waits for its answer
     peer_used[peer] = 1'b1;
     bal[peer] -= len;
@@ -777,6 +798,9 @@ module rps_tb;
       t_state[tid] = ST_DONE;
       t_ref_at_done[tid] = (ref_flow >= 0) ? flow_gets[ref_flow] : 0;
       outstanding--;
+      if (t_group[tid] == 1) begin
+        group_early_left[s]--;
+      end
       if (t_ctx[tid] >= 0 && t_ctx[tid] < 1024 && ctx_owner[s][t_ctx[tid]] == tid) begin
         ctx_owner[s][t_ctx[tid]] = NO_TRANSFER;
       end
@@ -2155,6 +2179,108 @@ module rps_tb;
     drain(6000, "every context in use");
   endtask
 
+  // one slice's skid credit used up by single-byte gets of its first flows on a peer without
+  // credit, then one transfer on each local flow and later transfers behind them; returns the
+  // descriptors taken before the port stops
+  task automatic fill_flows(input int s, input int peer, input int later, input int later_len, output int taken);
+    int first;
+    int offered;
+    int now;
+    longint last_take;
+
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      void'(add_transfer(flow_in(s, i), peer, 1));
+    end
+    wait_taken(200, "skid fill");
+    wait_cycles(100);
+
+    first = t_count;
+    group_next = 1;
+    for (int l = 0; l < 256; l++) begin
+      void'(add_transfer(flow_in(s, l), peer, 4096));
+    end
+    group_next = 2;
+    for (int l = 0; l < later; l++) begin
+      void'(add_transfer(flow_in(s, l), peer, (l >= 64 && l < 96) ? later_len : 4096));
+    end
+    group_next = 0;
+    offered = 256 + later;
+    taken = 0;
+    last_take = cycle;
+    while (cycle - last_take < 64) begin
+      @(posedge pkt_clk);
+      now = 0;
+      for (int tid = first; tid < first + offered; tid++) begin
+        now += (t_state[tid] != ST_QUEUED) ? 1 : 0;
+      end
+      if (now != taken) begin
+        taken = now;
+        last_take = cycle;
+      end
+    end
+  endtask
+
+  // 256 flows with one transfer each use every context of a slice with their reserves
+  task automatic test_flow_fill();
+    int taken_first;
+    int taken_again;
+    int taken_slice [4];
+    int start;
+
+    for (int s = 0; s < 4; s++) begin
+      group_early_left[s] = 256;
+      group_order_failed[s] = 1'b0;
+      fill_flows(s, 940 + s, 256, 4 * 4096, taken_first);
+      taken_slice[s] = taken_first;
+      $display("note: slice %0d took %0d descriptors with all 256 flows holding a transfer", s, taken_first);
+
+      // the slices are identical and see the same sequence
+      if (s > 0 && taken_first != taken_slice[0]) begin
+        fail($sformatf("slice %0d took %0d descriptors in its full fill and slice 0 took %0d", s, taken_first, taken_slice[0]));
+      end
+      if (taken_first < 256 + 4) begin
+        fail($sformatf("slice %0d stopped after %0d descriptors with 256 flows, expected at least 260 (one transfer per flow, queue and port register)",
+                       s, taken_first));
+      end
+
+      // every transfer of the full slot leaves before the first of the next slot
+      group_order_on = 1'b1;
+      start = t_count - 256;
+      give_credit(940 + s, 64'h3F_FFFF);
+      give_credit(940 + s, 64'h3F_FFFF);
+      for (int l = 0; l < 256; l++) begin
+        if (l < 64 || l >= 96) begin
+          wait_done(start + l, 3000, "short transfers of the next slot");
+        end
+      end
+
+      // the short flows have ended; a flow that kept its transfer must still queue a new one behind it
+      for (int l = 64; l < 96; l++) begin
+        if (t_state[start + l] == ST_DONE) begin
+          fail($sformatf("slice %0d: flow %0d finished its long transfer before the short flows", s, l));
+        end
+        void'(add_transfer(flow_in(s, l), 940 + s, 4096));
+      end
+      drain(4000, "flows after a full slot");
+      group_order_on = 1'b0;
+      if (group_early_left[s] != 0) begin
+        fail($sformatf("slice %0d: %0d transfers of the full slot unfinished", s, group_early_left[s]));
+      end
+
+      // the same fill again finds every context free
+      fill_flows(s, 950 + s, 32, 4096, taken_again);
+      group_early_left[s] = 0;
+      $display("note: slice %0d took %0d descriptors in the second fill", s, taken_again);
+      if (taken_again != taken_first) begin
+        fail($sformatf("slice %0d took %0d descriptors in the second fill of 256 flows and %0d in the first",
+                       s, taken_again, taken_first));
+      end
+      give_credit(950 + s, 64'h3F_FFFF);
+      give_credit(950 + s, 64'h3F_FFFF);
+      drain(4000, "second fill");
+    end
+  endtask
+
   task automatic test_ahb();
     int tid;
     int flows [10];
@@ -2598,6 +2724,9 @@ module rps_tb;
   initial begin
     longint limit_ns;
     limit_ns = 25000;
+    if ($test$plusargs("test=flows")) begin
+      limit_ns = 35000;
+    end
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     $display("BENCH FAIL watchdog expired at %0t in test %s", $time, test_name);
@@ -2636,6 +2765,7 @@ module rps_tb;
         test_ahb();
         test_weight_write();
       end
+      "flows": test_flow_fill();
       "pktreset": test_pkt_reset();
       "fabreset": test_fab_reset();
       "random": test_random();
