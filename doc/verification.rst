@@ -61,7 +61,7 @@ Checks
    * - context
      - All gets of a transfer carry one context below ``CONTEXTS``, and no two transfers in progress in one slice share a context.
    * - context capacity
-     - A slice whose eight flows hold transfers on a peer without credit takes at least ``CONTEXTS`` - 8 transfers plus its queue of three and the port register (508 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 572.
+     - A slice whose eight flows hold transfers, while gets for a peer without credit hold its skid buffer, holds ``CONTEXTS`` - 8 transfers. One of them is taken before the count starts, so the slice takes at least ``CONTEXTS`` - 9 more plus its queue of three and the port register (507 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 571. The four slices see the same sequence, so each must stop at the count of slice 0.
    * - full slice
      - With one transfer on each of a slice's 256 local flows every context is in use (256 transfers and 256 reserves), so the slice takes all of them and stops with its queue and the port register full: at least 260 descriptors. The four slices are identical and see the same sequence, so each must stop at the count of slice 0. A second fill of the same shape after every transfer has ended must take exactly as many descriptors as the first, because the capacity depends only on ``CONTEXTS`` and the number of flows that hold transfers.
    * - slot order
@@ -109,11 +109,11 @@ Runs
    * - ``directed``
      - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots.
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then one short transfer on each of 64 flows per slice, after which each slice in turn is offered 572 descriptors on eight flows (flow 52 among them) for a peer without credit, so that every context is in use, and the peer's credit is returned once the slice stops.
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops.
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
-     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count.
+     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned.
    * - ``pktreset``
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value.
    * - ``fabreset``
@@ -266,15 +266,15 @@ draw at each level.
    * - top #27, calendar, nearest of three candidates
      - Caught by the slot order check in ``flows``. A get of flow 78 from the following slot left while slice 0 still held 233 transfers of the full slot, and the long transfers of local flows 64 to 95 then ended before the short flows.
    * - top #0, decode of transfer context 221 in slice 0
-     - Caught by ``flows``. Slice 0 stops at 262 descriptors in both of its fills and the other slices at 263, so one context of slice 0 is never used. Both counts meet the bound of at least 260, and the comparison between slices fails.
+     - Caught by ``flows`` and by ``credit``. Slice 0 stops at 262 descriptors in both of its full fills and the other slices at 263, so one context of slice 0 is never used. Both counts meet the bound of at least 260, and the comparison between slices fails. In ``credit`` slice 0 took 509 descriptors and the other slices 510, in a run of the mutated bench with the held flow at local flow 75.
    * - top #5 and slice #6, flow release decode for local flows 64 to 79
-     - Still open. In ``flows`` the short flows end while local flows 64 to 95 hold their long transfers, and the third transfers of those flows still wait behind the long ones. Every fill stops at 263 in every slice, so the change is not seen in the context count or in flow order.
+     - Still open. The change clears the busy state of local flow 64 + n when flow 96 + n (top #5) or any flow with low nibble n (slice #6) ends. In ``credit`` local flow 72 holds a long transfer while flow 104 ends, and then takes the fill's descriptors. Every slice still stops at 510, with slice #6 as with the unmodified RTL, and with top #5 in the first version of this step (local flows 75 and 107, the ending transfer on the peer without credit). In ``flows`` the third transfers of local flows 64 to 79 wait behind the long ones with top #5 too. A flow whose busy state is lost therefore keeps its reserve and its order in these runs, and the bench has not found what the change does at the ports.
    * - slice #8, #18 and #28, free search group flag, head decode and high half usable
-     - Still open. Both full fills of slice 0 stop at 263, like the other slices, and no get carries a wrong address or context.
+     - Still open. Both full fills of slice 0 stop at 263, like the other slices, and no get carries a wrong address or context. Not tried further.
    * - slice #21, bit 8 of a slot count
-     - Still open. The full fill puts all 256 flows of a slice into one slot and every transfer of it leaves in order.
+     - Still open. A slot holds at most one transfer of each of the 256 flows, so the count needs bit 8 only when all 256 flows sit in one slot. The slot fill at the end of ``flows`` lets exactly 256 picks move all 256 flows of slice 0 from slot 0 into slot 1 before any pick takes slot 1, and then drains them. The mutated bench passes it. The bench cannot see whether slot 1 reached a count of 256, or whether a pick of slot 1 started before the last transfer was linked.
    * - slice #16, activation flag at the fifth pick stage
-     - Still open. No check of any run differs from the unmodified RTL.
+     - Still open. The change keeps a transfer marked as not yet picked after its first get, so a transfer that sits outside the lowest context macro can move into that macro between two of its gets, and the context of its later gets changes, which the context check would catch. That needs a new flow to join while the lowest macro is full and to keep at least two gets until the macro has room again. No run builds that case.
    * - top #1 and slice #93, context macro 1 enabled in every cycle
      - Still open. No figure or note of any run differs from the unmodified RTL, which points to extra reads whose data no stage takes.
    * - top #28, relocation at stage 3 always taken
@@ -292,17 +292,17 @@ draw at each level.
    * - earlier draws: skid entry address bit 42, flow 52 reserve clock gate
      - Caught, by the transfer number in address bits 55:32 and by the context capacity test in ``credit``.
 
-With ``flows`` added, the last full mutant run at the top caught 24 of 30 (bar 26)
-and 18 of 20 in control logic (bar 14), and the one at the slice 24 of 30 and 18 of
-20. The comparison between slices was added after those runs. Top #0 fails it in
-a run of the mutated bench, where the unmodified design passes ``flows``, so the
-top draw should reach 25 of 30 once the check is run again. Both all-module draws
-stay below their bar. The bound of at least 260 descriptors in a full fill
-has not been seen to fail, since no mutant of either draw brings a slice below 262.
-Line and branch coverage are 99.3 % and 98.5 % at the
-top and 99.6 % and 99.4 % at the slice. The twelve runs took 22.1 s together at
-the top and 17.4 s at the slice, on a loaded machine, of which ``flows`` took 4.7 s
-and 3.2 s.
+The held flow in ``credit`` and the slot fill in ``flows`` were added after the
+runs above. The slice's full mutant run on the resulting bench caught 24 of 30 (bar
+26) and 18 of 20 in control logic (bar 14), with #6, #8, #16, #18, #21 and #28 left,
+so neither addition caught its mutant. Line and branch coverage at the slice are
+99.6 % and 99.4 %, and its twelve runs took 13.0 s together, of which ``flows`` took
+3.3 s and ``credit`` 1.4 s. The full run at the top on the same bench had not ended
+when this table was written, so the top draw is last known at 24 of 30 from the run
+before these changes, with top #0 now failing the comparison between slices. At the
+top the twelve runs of the same bench pass and took 23.0 s together, with the
+coverage build running beside them, of which ``flows`` took 7.6 s. The slot fill carries no check of its own beyond the
+bench's standing ones, since a count of its gets was never seen to fail.
 
 Reference model
 ~~~~~~~~~~~~~~~

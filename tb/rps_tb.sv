@@ -2119,6 +2119,8 @@ module rps_tb;
   // flows that come and go, then every context of one slice at a time
   task automatic test_contexts();
     int fill_flows [CONTEXT_FILL_FLOWS];
+    int taken_slice [4];
+    int held;
     int first;
     int offered;
     int expected;
@@ -2139,15 +2141,27 @@ module rps_tb;
     drain(3000, "short flows");
 
     // the peer has no credit, so the skid buffer fills and no transfer ends while the
-    // slice takes descriptors; it holds CONTEXTS - F transfers, its queue three and the
-    // port register one before it stops, and must stop before the offer runs out
-    expected = CONTEXTS - CONTEXT_FILL_FLOWS + 4;
+    // slice takes descriptors; it holds CONTEXTS - F transfers, one of them taken before
+    // the count starts, its queue three and the port register one before it stops, and
+    // must stop before the offer runs out
+    expected = CONTEXTS - CONTEXT_FILL_FLOWS - 1 + 4;
     offered = expected + 64;
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < CONTEXT_FILL_FLOWS; i++) begin
-        fill_flows[i] = flow_in(s, (i == 0) ? 52 : 100 + 7 * i);
+        fill_flows[i] = flow_in(s, (i == 0) ? 52 : (i == 1) ? 72 : 100 + 7 * i);
       end
       wait_taken(3000, "descriptors left from the slice before");
+
+      // Local flow 72 starts a long transfer on a peer with credit, and local flow 104
+      // ends a single-byte one beside it. Flow 72 still holds its transfer when the fill
+      // starts and must take the fill's transfers behind it, so the slice stops at the
+      // count of every other slice.
+      give_credit(926 + s, 64'h3F_FFFF);
+      wait_completions(200, "held flow credit");
+      void'(add_transfer(fill_flows[1], 926 + s, 128 * 4096));
+      held = add_transfer(flow_in(s, 104), 926 + s, 1);
+      wait_done(held, 300, "single-byte transfer beside the held flow");
+      wait_cycles(20);
       first = t_count;
       for (int k = 0; k < offered; k++) begin
         void'(add_transfer(fill_flows[k % CONTEXT_FILL_FLOWS], 930 + s, (k < CONTEXT_FILL_FLOWS) ? 3 * 4096 : 4096));
@@ -2166,6 +2180,10 @@ module rps_tb;
         end
       end
       $display("note: slice %0d with %0d flows took %0d descriptors with every context in use", s, CONTEXT_FILL_FLOWS, taken);
+      taken_slice[s] = taken;
+      if (s > 0 && taken != taken_slice[0]) begin
+        fail($sformatf("slice %0d with %0d flows took %0d descriptors and slice 0 took %0d", s, CONTEXT_FILL_FLOWS, taken, taken_slice[0]));
+      end
       if (taken < expected) begin
         fail($sformatf("slice %0d with %0d flows stopped after %0d descriptors, expected at least %0d (CONTEXTS - %0d transfers, queue and port register)",
                        s, CONTEXT_FILL_FLOWS, taken, expected, CONTEXT_FILL_FLOWS));
@@ -2279,6 +2297,28 @@ module rps_tb;
       give_credit(950 + s, 64'h3F_FFFF);
       drain(4000, "second fill");
     end
+
+    // From a packet reset every finish time is 0, so the 256 transfers of a fill of slice 0
+    // share slot 0 and each pick moves one into slot 1. Credit for the six single-byte gets
+    // and 250 more lets exactly 256 picks start, so slot 1 links all 256 flows before any
+    // pick takes it.
+    pkt_reset_pulse(40);
+    wait_sweep("slot fill");
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      void'(add_transfer(flow_in(0, i), 960, 1));
+    end
+    wait_taken(200, "skid fill");
+    wait_cycles(100);
+    for (int l = 0; l < 256; l++) begin
+      void'(add_transfer(flow_in(0, l), 960, 2 * 4096));
+    end
+    wait_taken(2000, "slot fill");
+    wait_cycles(64);
+    give_credit(960, SKID_DEPTH + 250 * 4096);
+    wait_gets(1, SKID_DEPTH + 250, 1000, "gets of the first slot");
+    wait_cycles(200);
+    give_credit(960, (SKID_DEPTH + 256) * 4096);
+    drain(2000, "all 256 flows in one slot");
   endtask
 
   task automatic test_ahb();
