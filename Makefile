@@ -19,12 +19,15 @@ SLICE_SETUP = flow/rps_slice/setup.tcl
 SLICE_CORNERS = flow/rps_slice/corners.tcl
 SLICE_ORFS = $(abspath $(SLICE_BUILD))/orfs
 
-slice_stage = mkdir -p $(SLICE_BUILD)/logs && \
+# OpenROAD reads a script as it runs, so a stage runs a copy of the flow's
+# scripts: an edit during a run would otherwise be read mid-line.
+slice_stage = mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/scripts/$(1) && \
+	cp -r flow/. $(SLICE_BUILD)/scripts/$(1)/ && \
 	BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_BUILD)/synth.v SDC_FILE=flow/sdc/rps_slice.sdc DONT_USE='$(DONT_USE)' \
 	/usr/bin/time -f '$(1): %e s elapsed, %M KB peak' \
-	taskset -c $(SLICE_CPUS) openroad -threads $(NUM_CORES) -no_init -exit flow/rps_slice/$(1).tcl 2>&1 | tee $(SLICE_BUILD)/logs/$(1).log
+	taskset -c $(SLICE_CPUS) openroad -threads $(NUM_CORES) -no_init -exit $(SLICE_BUILD)/scripts/$(1)/rps_slice/$(1).tcl 2>&1 | tee $(SLICE_BUILD)/logs/$(1).log
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-final slice-abstract check-slice-floorplan early-slice ci-place clean-slice
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-eco slice-final slice-abstract check-slice-floorplan early-slice ci-place clean-slice
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -33,6 +36,7 @@ slice-scan: $(SLICE_BUILD)/scan.odb
 slice-place: $(SLICE_BUILD)/place.odb
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-eco: $(SLICE_BUILD)/eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 
 # Synthesis takes its clock period from config.mk, so an SDC change restarts
@@ -69,7 +73,11 @@ SLICE_ROUTE_FROM ?= cts
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	export ROUTE_FROM=$(SLICE_ROUTE_FROM); $(call slice_stage,route)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+# hold and setup repair on the routed database, with the extracted wires
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+	$(call slice_stage,eco)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	$(call slice_stage,final)
 
 # GDS: the flow's merge script and layer setup, with a run-time .lyt whose LEF

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corner_libraries
 
 # filler

@@ -15,7 +15,13 @@ set reports $build/reports
 # routing layers
 # Clock nets stay on M4 to M6, where the tree was estimated (M5).
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# M2 carries every cell pin's access, which the global router does not see:
+# with a flat 0.25 the first detailed pass left 20,542 violations, 8,432 of
+# them end-of-line keep-outs and shorts on M2 (r04, r06). M2 and M3 are
+# derated harder so that their guides leave room for pin access.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.2
 
 # global route, stopped by overflow or an unreached macro pin
 # The overflow is read from the router's final congestion table, and a macro
@@ -99,8 +105,13 @@ if {!$restart} {
 }
 
 # detailed route
+# The router stops after pass ROUTE_END_ITER, counted from 0. Each pass takes
+# 45 to 60 minutes on six threads at either level, so the default stops after
+# the second; what it leaves is counted in the summary report and fails
+# sign-off's drc until it is cleared.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 1}]
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 
@@ -111,6 +122,6 @@ set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "antenna violations: $antennas"
 
 set summary [open $reports/route_summary.rpt w]
-puts $summary "router violations $violations, antenna violations $antennas"
+puts $summary "router violations $violations after at most $end_iter passes, antenna violations $antennas"
 close $summary
 write_db $build/route.odb

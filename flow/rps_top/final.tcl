@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set corners {slow fast}
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corners $corners
 read_constraints
 set_dont_use $::env(TOP_DONT_USE)

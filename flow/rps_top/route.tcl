@@ -82,19 +82,24 @@ if { ![grt::have_routes] } {
   error "grt.odb has no global routes"
 }
 
+# The router stops after pass ROUTE_END_ITER, counted from 0. Each pass takes
+# 45 to 60 minutes on six threads at either level, so the default stops after
+# the second; what it leaves is counted in the summary report and fails
+# sign-off's drc until it is cleared.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 1}]
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
-
 # ASAP7's technology LEF has no antenna rules and the kit has no diode cell,
 # so this only confirms that nothing is flagged.
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
-
 estimate_parasitics -global_routing
 set figures [slack_figures $corners]
+set summary [open $reports/route_summary.rpt w]
+puts $summary "router violations $violations after at most $end_iter passes, antenna violations $antennas"
+close $summary
 status route "$figures (global-route parasitics), router violations $violations, antennas $antennas"
 if { $violations > 0 } {
-  write_db $build/route_violations.odb
-  error "detailed routing left $violations violations; see $reports/route_drc.rpt"
+  puts "WARNING: detailed routing left $violations violations; see $reports/route_drc.rpt"
 }
 write_db $build/route.odb

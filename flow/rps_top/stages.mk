@@ -28,7 +28,7 @@ TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP
 	TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_VIEW_PREFIX=$(TOP_SLICE_VIEW_PREFIX) \
 	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-cts top-grt top-route top-final top-views \
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-cts top-grt top-route top-eco top-final top-views \
 	clean-top
 
 top-synth: $(TOP_BUILD)/synth.odb
@@ -50,10 +50,14 @@ $(TOP_BUILD)/synth.odb: $(or $(TOP_VERILOG),$(wildcard $(TOP_ROOT)/rtl/*.sv)) $(
 
 # The stage's database is removed first, so a failed stage leaves none behind.
 # Arguments: script, log name (default the script's), extra environment.
+# OpenROAD reads a script as it runs, so a stage runs a copy of the flow's
+# scripts: an edit during a run would otherwise be read mid-line.
 define top_stage
 	rm -f $@
+	mkdir -p $(TOP_BUILD)/scripts/$(or $(2),$(1))
+	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/$(or $(2),$(1))/
 	/usr/bin/time -f '$(or $(2),$(1)): %e s elapsed, %M KB peak' -o $(TOP_BUILD)/logs/$(or $(2),$(1)).time \
-		$(if $(3),env $(3)) $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/logs/$(or $(2),$(1)).log 2>&1 \
+		$(if $(3),env $(3)) $(TOP_OPENROAD) $(TOP_BUILD)/scripts/$(or $(2),$(1))/rps_top/$(1).tcl > $(TOP_BUILD)/logs/$(or $(2),$(1)).log 2>&1 \
 		|| { tail -n 40 $(TOP_BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
 	tail -n 12 $(TOP_BUILD)/logs/$(or $(2),$(1)).log
 	cat $(TOP_BUILD)/logs/$(or $(2),$(1)).time
@@ -74,6 +78,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_SDC)
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/rps_top.lef
 
@@ -86,8 +91,12 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 	$(call top_stage,route,route,TOP_ROUTE_STEP=detailed)
 
+# setup and hold repair on the routed database, with the extracted wires
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl
+	$(call top_stage,eco)
+
 # final.odb stands for the netlist, DEF and SPEF written beside it
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
 	$(call top_stage,final)
 
 # GDS: the DEF streamed by the flow's own merge script with a run-time layer

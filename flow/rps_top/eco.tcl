@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. eco_nets.tcl]
+
+set corners {slow fast}
+read_db $build/route.odb
+read_corners $corners
+read_constraints
+set_wire_models
+set_dont_use $::env(TOP_DONT_USE)
+set_thread_count $::env(TOP_CORES)
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, the same set at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_routed.spef
+}
+puts "routed: [slack_figures $corners]"
+write_reports eco_before_repair $corners
+
+# repair
+set before [eco_net_pins $block]
+set masters [eco_masters $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+set locked [eco_lock_cells $block $masters]
+detailed_placement
+eco_unlock_cells $locked
+check_placement -verbose
+
+# wires of nets whose pins changed are rerouted
+set touched [eco_clear_changed_wires $block $before]
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+
+# The router's first pass connects the changed nets and keeps the rest of
+# the routing; the route stage's remaining violations are not worked on here.
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 0}]
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
+  -droute_end_iter $end_iter -verbose 1
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+set summary [open $reports/eco_summary.rpt w]
+puts $summary "nets rerouted $touched, router violations $violations, antenna violations $antennas"
+close $summary
+status eco "nets rerouted $touched, router violations $violations, antennas $antennas"
+write_db $build/eco.odb
+file delete $build/eco_routed.spef
