@@ -297,12 +297,13 @@ runs above. The slice's full mutant run on the resulting bench caught 24 of 30 (
 26) and 18 of 20 in control logic (bar 14), with #6, #8, #16, #18, #21 and #28 left,
 so neither addition caught its mutant. Line and branch coverage at the slice are
 99.6 % and 99.4 %, and its twelve runs took 13.0 s together, of which ``flows`` took
-3.3 s and ``credit`` 1.4 s. The full run at the top on the same bench had not ended
-when this table was written, so the top draw is last known at 24 of 30 from the run
-before these changes, with top #0 now failing the comparison between slices. At the
-top the twelve runs of the same bench pass and took 23.0 s together, with the
-coverage build running beside them, of which ``flows`` took 7.6 s. The slot fill carries no check of its own beyond the
-bench's standing ones, since a count of its gets was never seen to fail.
+3.3 s and ``credit`` 1.4 s. The top's mutant run on the bench of commit 9baa5b6 (the CI
+command on a clean clone) caught 25 of 30 (bar 26) and 18 of 20 in control logic,
+with #1, #5, #7, #18 and #28 left, top #0 now failing the comparison between
+slices. At the top the twelve runs of the same bench pass and took 23.0 s
+together, with the coverage build running beside them, of which ``flows`` took
+7.6 s. The slot fill carries no check of its own beyond the bench's standing
+ones, since a count of its gets was never seen to fail.
 
 Reference model
 ~~~~~~~~~~~~~~~

@@ -25,7 +25,9 @@ report_stage eco_before_repair
 set before [eco_net_pins $block]
 set masters [eco_masters $block]
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -verbose
+# Setup is repaired by sizing and threshold swaps alone: a buffer that the
+# repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -verbose
 set locked [eco_lock_cells $block $masters]
 detailed_placement

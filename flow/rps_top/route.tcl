@@ -83,10 +83,10 @@ if { ![grt::have_routes] } {
 }
 
 # The router stops after pass ROUTE_END_ITER, counted from 0. Each pass takes
-# 45 to 60 minutes on six threads at either level, so the default stops after
-# the second; what it leaves is counted in the summary report and fails
-# sign-off's drc until it is cleared.
-set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 1}]
+# 45 to 60 minutes on six or seven threads at either level, so the default
+# stops after the first; what it leaves is counted in the summary report and
+# fails sign-off's drc until it is cleared.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 0}]
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/maze.log \
   -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
@@ -96,7 +96,7 @@ set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 estimate_parasitics -global_routing
 set figures [slack_figures $corners]
 set summary [open $reports/route_summary.rpt w]
-puts $summary "router violations $violations after at most $end_iter passes, antenna violations $antennas"
+puts $summary "router violations $violations after pass $end_iter (from 0), antenna violations $antennas"
 close $summary
 status route "$figures (global-route parasitics), router violations $violations, antennas $antennas"
 if { $violations > 0 } {
