@@ -79,3 +79,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - not finished
      - slice 44,553; top 53,470 cells
      - :doc:`r06_rtl_7a6f432`
+   * - r07
+     - rps_slice, rps_top
+     - detailed route (first pass); ECO round not finished
+     - slice +20.5 routed; top -30.3 routed
+     - slice 0; top -875.6 routed
+     - slice -17.9 (fast) routed; top +7.7 (fast)
+     - 0 at both levels
+     - slice 15,606, top 18,362 router violations after the first pass
+     - slice 44,730 cells before the ECO
+     - :doc:`r07_first_full_pass`

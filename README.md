@@ -20,30 +20,32 @@ sensor keep-out in the north arm.
 ## Status
 
 The design is not signed off. The RTL of both levels is complete at full size
-and every bench run passes, with both throughput goals met. Both levels are
-placed on their designed floorplans with scan chains stitched and have clock
-trees, and both global-route with no overflow.
-Detailed routing has not yet finished at either level, so there is no GDS, no
-extracted timing and no full sign-off run. The mutant check misses its bar at
-both levels and stands in `signoff/pending`. All figures below come from
-commit 7a6f432's RTL unless the run says otherwise.
+and every bench run passes, with both throughput goals met. Both levels have
+been routed in detail, with one pass of the router that left thousands of
+violations at each level (run r07). The ECO round on the routed wires has not
+yet completed at either level, so there is no final database, GDS or SPEF. The mutant check
+misses its bar at both levels and stands in `signoff/pending`. All figures
+below come from the RTL of commit 7a6f432, which is unchanged since, unless the
+run says otherwise.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| packet clock, slice, slow corner | 1.111 ns, WNS >= 0 | placed: WNS 0 (ideal clock); global route: WNS +15.2 ps, hold +26.2 ps slow, -2.1 ps fast | r06 |
-| packet clock, top, slow corner | 1.111 ns, WNS >= 0 | placed with scan: WNS 0 (ideal clock); global route: WNS -34.7 ps, hold +18.1 ps slow, +2.3 ps fast | r06 |
-| slice global route | zero overflow, every macro pin reached | overflow 0, 793 of 793 connected macro pins | r06 |
+| packet clock, slice, slow corner | 1.111 ns, WNS >= 0 | routed and extracted: WNS +20.5 ps; hold +11.0 ps slow, -17.9 ps fast | r07 |
+| packet clock, top, slow corner | 1.111 ns, WNS >= 0 | routed and extracted: WNS -30.3 ps, hold +25.4 ps slow, +7.7 ps fast | r07 |
+| slice global route | zero overflow, every macro pin reached | overflow 0, 793 of 793 connected macro pins | r07 |
+| detailed route | no violation | slice 15,606 and top 18,362 after the first pass; 2,387 and 3,317 after the second, in runs whose databases were lost | r07 |
 | slice starting utilization | 52% | 51.9% | r06 |
 | slice outline | 2:1 upright | core 88.02 x 176.04 um | r06 |
-| slice cells | about 22,000 | 32,410 synthesized, 40,859 placed, 44,553 after the tree | r06 |
+| slice cells | about 22,000 | 32,410 synthesized, 40,859 placed, 44,730 after global-route repair | r07 |
 | top's own cells | about 14,000 | 32,579 synthesized, 43,420 placed with scan | r06 |
 | top outline | 2:1 upright, edge margins at most 12 um | 220.37 x 440.75 um, widest margin 4.03 um | r06 |
-| SLVT share | at most 28% | 1.2% (slice, global route) | r06 |
-| clock slew at registers, typical | at most 60 ps | 42.2 ps (slice, global-route parasitics) | r06 |
+| SLVT share | at most 28% | 1.2% (slice, global route) | r07 |
+| clock slew at registers, typical | at most 60 ps | 40.1 ps (slice, routed and extracted) | r07 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
 | one slice busy | 500 gets per 1,000 cycles | 500 | bench `workload` |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
-| coverage | 90% of lines and branches | 99.25% of lines, 98.20% of branches | `signoff --only coverage` on 1175f06 |
+| coverage | 90% of lines and branches | top 99.25% of lines and 98.45% of branches, slice 99.6% and 99.4% | `signoff --only coverage`, bench of 77c6fb1 and 9baa5b6 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 25 and 18, slice 24 and 18 | CI command on a clean clone of dc20a24 |
 | scan shift through every chain | 4 chains per slice, 20 at the top | all pass (zero-delay gate simulation) | r06 |
 | four-state reset simulation | no control output unknown after reset | passes (Icarus, on Yosys's elaboration of the RTL) | `make reset-sim` |
 | static IR drop | 0.8% slice, 2.2% top | not analysed yet | |
@@ -53,15 +55,14 @@ top's figures rest on the slice's timing views from its clock-tree stage.
 
 Open items, besides those in `signoff/pending`:
 
-- Detailed routing converges too slowly at both levels: the slice's first pass
-  leaves about 20,000 violations after 45 minutes, and the second pass runs
-  longer still (r04, r06). No GDS, SPEF or final netlist exists yet, so the
-  flat timing script, the IR-drop analysis and the layout and timing checks of
-  `signoff` have not run on either level.
-- The slice misses hold by 2.1 ps at the fast corner after global-route repair,
-  and the top misses setup by 34.7 ps at global route on the credit path (r06).
-- The top's timing uses the slice's views from its clock-tree stage, not from a
-  routed slice.
+- Detailed routing takes 35 to 60 minutes a pass on seven threads at either
+  level and has not been run to convergence. The slice's channel holds
+  5 x 5 um bins at 94% cell area, which is the first thing to spread.
+- `signoff run` has not yet run in full on either level, nor have the flat
+  timing script, IR drop and the target checks on routed data.
+- The top's timing uses the slice's views from its clock-tree stage, not from
+  the routed slice.
+- RTL freeze is not declared.
 
 ## Using it
 
@@ -74,16 +75,17 @@ project's sign-off.
 | --- | --- |
 | `make ci` | the test command: lock check, model self-test, four-state reset simulation, `signoff run --only lock,design,bench,mutants` on both levels, the slice through placement with its floorplan check and scan shift simulation, and `signoff run --early` on both levels |
 | `make slice-place` | the slice through synthesis, floorplan, power grid, scan and placement |
-| `make slice-cts`, `slice-route`, `slice-final` | clock tree, global and detailed routing, fillers, netlist, SPEF and GDS of the slice |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` | clock tree, global and detailed routing, setup and hold repair on the routed wires, then fillers, netlist, SPEF and GDS of the slice |
 | `make slice-abstract` | the slice's LEF abstract and one timing view per corner, from the final database |
 | `make top-place` | the top through synthesis, floorplan, power grid, scan and placement |
-| `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the same stages for the top, and its views |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-views` | the same stages for the top, and its views |
 | `make top-check` | the top floorplan check |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, flat timing across both levels, and the targets that `signoff` does not measure |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and `make checks`; it takes hours |
 
 Each stage writes `build/<level>/<stage>.odb` and restarts from the stage whose
-inputs changed. `build/` is not committed.
+inputs changed. `build/` is not committed. Detailed routing stops after the pass
+that `ROUTE_END_ITER` names, counted from 0 (default 0).
 
 ## Documents
 
