@@ -63,37 +63,3 @@ proc eco_clear_changed_wires {block before} {
   }
   return $touched
 }
-
-# The router can stop on a pin that has lost its access point (DRT-1231), on
-# nets the repair did not touch. Their wires are removed too, and the route
-# is run again.
-proc eco_detailed_route {block args} {
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set cleared 0
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net found for pin $pin"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    if {$cleared == 0} {
-      error $message
-    }
-    puts "eco: route attempt $attempt stopped on pins without access; $cleared more nets rerouted"
-  }
-  error "eco: detailed route failed three times"
-}

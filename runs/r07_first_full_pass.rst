@@ -141,8 +141,12 @@ slice, on pins of nets that the repair had not touched:
    [ERROR DRT-1231] Pin u_calendar.occupied\[194\]$_SDFFE_PN0P_/D does not have access point
    [ERROR DRT-1231] Pin u_cfg_cross/request$_SDFFE_PN0P_/SI does not have access point
 
-The ECO now removes the wires of the nets named in such errors as well and
-runs the router again, up to three times. Those rounds were still running
-when this record was written, so neither level has an ECO database, a final
-database, a GDS or SPEF from this run, and no sign-off check, flat timing,
-IR-drop analysis or target check has been run on routed data.
+A second start removed the wires of the nets named in such errors and ran the
+router again in the same session. The second attempt counted 786,655
+violations at 40% of the slice and 1,614,310 at 50% of the top, against none
+at those points of the first, so the router's state after a failed run is not
+fit to route again, and both were stopped. The retry was taken out of the
+flow. The next attempt clears those nets before a router run in a session of
+its own. Neither level has an ECO database, a final database, a GDS or SPEF
+from this run, and no sign-off check, flat timing, IR-drop analysis or target
+check has been run on routed data.

@@ -42,7 +42,7 @@ global_route -end_incremental
 # The router's first pass connects the changed nets and keeps the rest of
 # the routing; the route stage's remaining violations are not worked on here.
 set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 0}]
-eco_detailed_route $block -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
   -droute_end_iter $end_iter -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]

@@ -22,8 +22,9 @@ sensor keep-out in the north arm.
 The design is not signed off. The RTL of both levels is complete at full size
 and every bench run passes, with both throughput goals met. Both levels have
 been routed in detail, with one pass of the router that left thousands of
-violations at each level (run r07). The ECO round on the routed wires has not
-yet completed at either level, so there is no final database, GDS or SPEF. The mutant check
+violations at each level (run r07). The ECO round on the routed wires stops in
+the router on pins that lose their access point (DRT-1231) at both levels, so
+there is no final database, GDS or SPEF. The mutant check
 misses its bar at both levels and stands in `signoff/pending`. All figures
 below come from the RTL of commit 7a6f432, which is unchanged since, unless the
 run says otherwise.
