@@ -24,7 +24,7 @@ SLICE_ORFS = $(abspath $(SLICE_BUILD))/orfs
 slice_stage = mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/scripts/$(1) && \
 	cp -r flow/. $(SLICE_BUILD)/scripts/$(1)/ && \
 	BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_BUILD)/synth.v SDC_FILE=flow/sdc/rps_slice.sdc DONT_USE='$(DONT_USE)' \
-	/usr/bin/time -f '$(1): %e s elapsed, %M KB peak' \
+	/usr/bin/time -f "$(1): %e s elapsed, %M KB peak" \
 	taskset -c $(SLICE_CPUS) openroad -threads $(NUM_CORES) -no_init -exit $(SLICE_BUILD)/scripts/$(1)/rps_slice/$(1).tcl 2>&1 | tee $(SLICE_BUILD)/logs/$(1).log
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-eco slice-final slice-abstract check-slice-floorplan early-slice ci-place clean-slice
@@ -73,9 +73,17 @@ SLICE_ROUTE_FROM ?= cts
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	export ROUTE_FROM=$(SLICE_ROUTE_FROM); $(call slice_stage,route)
 
-# hold and setup repair on the routed database, with the extracted wires
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
-	$(call slice_stage,eco)
+# hold and setup repair on the routed database, with the extracted wires;
+# where the router stops on pins without an access point, eco_retry.tcl
+# clears the wires around them and routes again, up to three times
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/rps_slice/eco_retry.tcl flow/eco_nets.tcl \
+		flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+	rm -f $(SLICE_BUILD)/eco_noaccess.txt
+	attempt=0; step=eco; \
+	until $(call slice_stage,$$step); do \
+		attempt=$$((attempt + 1)); step=eco_retry; \
+		[ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+	done
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	$(call slice_stage,final)

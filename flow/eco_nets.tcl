@@ -63,3 +63,101 @@ proc eco_clear_changed_wires {block before} {
   }
   return $touched
 }
+
+# Every signal wire is removed and the router starts again from the guides,
+# which the incremental global route has renewed for the changed nets. A
+# first pass that keeps the old wires can stop on pins of untouched nets that
+# the new cells left without an access point (DRT-1231); this keeps no old
+# wire, at the price of a full detailed route. Returns the number of nets
+# cleared.
+proc eco_clear_all_wires {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# The ECO's detailed route. In ECO_REROUTE=changed the router keeps the old
+# wires, and it can stop on pins that it finds without an access point
+# (DRT-1231). A retry in the same session then reads a broken state (786,655
+# violations in one such try), so the pins are written to
+# $build/eco_noaccess.txt and the stage fails; eco_retry.tcl clears the wires
+# around them in a session of its own and routes again. Returns the router's
+# violation count.
+proc eco_detailed_route {build reports end_iter} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/eco_maze.log \
+      -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return [drt::detailed_route_num_drvs]
+  }
+  set names {}
+  foreach {match name} [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  if {[llength $names] == 0} {
+    error "eco: detailed route stopped: $message"
+  }
+  set channel [open $build/eco_noaccess.txt a]
+  puts $channel [join $names \n]
+  close $channel
+  error "eco: detailed route stopped on [llength $names] pins without access point (DRT-1231), listed in $build/eco_noaccess.txt; run the stage's eco_retry.tcl"
+}
+
+# Wires cleared around the pins that the router found without access: every
+# signal net of the pin's cell and of the cells within a row and a micron of
+# it. Returns the number of nets cleared.
+proc eco_clear_around_pins {block names} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach $dbu
+  set nets {}
+  foreach name $names {
+    # the router prints the database's name of the cell, then the pin after
+    # the last slash
+    set split [string last / $name]
+    set cell [string range $name 0 [expr {$split - 1}]]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $cell]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $cell for pin $name"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $row}]
+    set y1 [expr {[$box yMax] + $row}]
+    foreach other [$block getInsts] {
+      if {[$other isBlock] && $other ne $inst} continue
+      set b [$other getBBox]
+      if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}

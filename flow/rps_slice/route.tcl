@@ -91,7 +91,12 @@ if {!$restart} {
   # the repair's own estimate, hence the wider setup margin here.
   repair_design
   repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  # With a 10 ps margin this repair reached +10 ps on its own estimate, but
+  # the global route after it moved the nets at the context macros' write-data
+  # pins: fast hold read -14.7 ps after it and -17.9 ps routed (r07), and the
+  # ECO's 158 hold buffers then needed pin access among routed wires. A 30 ps
+  # margin puts those buffers in before detailed routing.
+  repair_timing -hold -hold_margin 30 -verbose
   detailed_placement
   check_placement -verbose
   route_globally repaired

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. eco_nets.tcl]
 
 set corners {slow fast}
-read_db $build/route.odb
+# ECO_FROM names the routed database that the round starts from: route, or a
+# copy of an earlier round's eco.odb for a further round
+read_db $build/[expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}].odb
 read_corners $corners
 read_constraints
 set_wire_models
@@ -33,21 +35,34 @@ detailed_placement
 eco_unlock_cells $locked
 check_placement -verbose
 
-# wires of nets whose pins changed are rerouted
+# rerouting
+# The default, ECO_REROUTE=changed, clears only the wires of nets whose pins
+# changed and keeps the rest of the routing; all clears every signal wire and
+# routes the block again from its guides. Either way the router runs until it
+# has no violation left or pass ECO_END_ITER (counted from 0) is done.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
 set touched [eco_clear_changed_wires $block $before]
-puts "eco: $touched nets rerouted"
+puts "eco: $touched nets with changed pins"
 global_route -end_incremental
-
-# The router's first pass connects the changed nets and keeps the rest of
-# the routing; the route stage's remaining violations are not worked on here.
-set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 0}]
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
-  -droute_end_iter $end_iter -verbose 1
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+if {$reroute eq "all"} {
+  puts "eco: wires of [eco_clear_all_wires $block] nets cleared"
+  set default_end 40
+} elseif {$reroute eq "changed"} {
+  set default_end 20
+} else {
+  error "ECO_REROUTE is all or changed, not $reroute"
+}
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : $default_end}]
 set summary [open $reports/eco_summary.rpt w]
-puts $summary "nets rerouted $touched, router violations $violations, antenna violations $antennas"
+puts $summary "reroute $reroute, nets with changed pins $touched"
+close $summary
+# the state before routing, from which eco_retry.tcl starts
+write_db $build/eco_cleared.odb
+set violations [eco_detailed_route $build $reports $end_iter]
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+set summary [open $reports/eco_summary.rpt a]
+puts $summary "router violations $violations after pass $end_iter (from 0), antenna violations $antennas"
 close $summary
 status eco "nets rerouted $touched, router violations $violations, antennas $antennas"
 write_db $build/eco.odb
-file delete $build/eco_routed.spef
+file delete $build/eco_routed.spef $build/eco_cleared.odb

@@ -91,9 +91,22 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 	$(call top_stage,route,route,TOP_ROUTE_STEP=detailed)
 
-# setup and hold repair on the routed database, with the extracted wires
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl
-	$(call top_stage,eco)
+# setup and hold repair on the routed database, with the extracted wires;
+# where the router stops on pins without an access point, eco_retry.tcl
+# clears the wires around them and routes again, up to three times
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_ROOT)/flow/eco_nets.tcl
+	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
+	mkdir -p $(TOP_BUILD)/scripts/eco
+	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/
+	attempt=0; step=eco; \
+	until /usr/bin/time -f "$$step: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/$$step.time \
+			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/$$step.tcl > $(TOP_BUILD)/logs/$$step.log 2>&1; do \
+		tail -n 20 $(TOP_BUILD)/logs/$$step.log; \
+		attempt=$$((attempt + 1)); step=eco_retry; \
+		[ -f $(TOP_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+	done; \
+	tail -n 12 $(TOP_BUILD)/logs/$$step.log; \
+	cat $(TOP_BUILD)/logs/$$step.time
 
 # final.odb stands for the netlist, DEF and SPEF written beside it
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
