@@ -64,6 +64,8 @@ Checks
      - A slice whose eight flows hold transfers, while gets for a peer without credit hold its skid buffer, holds ``CONTEXTS`` - 8 transfers. One of them is taken before the count starts, so the slice takes at least ``CONTEXTS`` - 9 more plus its queue of three and the port register (507 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 571. The four slices see the same sequence, so each must stop at the count of slice 0.
    * - full slice
      - With one transfer on each of a slice's 256 local flows every context is in use (256 transfers and 256 reserves), so the slice takes all of them and stops with its queue and the port register full: at least 260 descriptors. The four slices are identical and see the same sequence, so each must stop at the count of slice 0. A second fill of the same shape after every transfer has ended must take exactly as many descriptors as the first, because the capacity depends only on ``CONTEXTS`` and the number of flows that hold transfers.
+   * - open contexts
+     - A slice takes every descriptor offered while its transfers and the flows that hold them need fewer than ``CONTEXTS`` contexts. With 340 transfers on nine flows (349 contexts) all are taken within 1,500 cycles.
    * - slot order
      - When the 256 transfers of a full fill sit in one slot and the flows' next transfers are linked into the slot after it, every get of the first slot leaves the slice before any get of the second.
    * - credit
@@ -109,11 +111,11 @@ Runs
    * - ``directed``
      - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots.
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops.
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro.
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
-     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned.
+     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too.
    * - ``pktreset``
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value.
    * - ``fabreset``
@@ -247,7 +249,9 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 The sign-off mutant check draws its mutants from the RTL, once at the top and
-once at the slice, where every mutant lies in the bench's slice 0. The table
+once at the slice. At the slice level the mutated module takes the place of all
+four slices of the bench (a run with slice #6 failed in each of them), so a
+comparison between slices cannot see a slice mutant. The table
 gives, for each mutant of the current draws that the bench did not catch at
 first, the behaviour at the ports that it changes and the test that answers it.
 A mutant that is still open is listed with the reason. Numbers are those of the
@@ -267,20 +271,24 @@ draw at each level.
      - Caught by the slot order check in ``flows``. A get of flow 78 from the following slot left while slice 0 still held 233 transfers of the full slot, and the long transfers of local flows 64 to 95 then ended before the short flows.
    * - top #0, decode of transfer context 221 in slice 0
      - Caught by ``flows`` and by ``credit``. Slice 0 stops at 262 descriptors in both of its full fills and the other slices at 263, so one context of slice 0 is never used. Both counts meet the bound of at least 260, and the comparison between slices fails. In ``credit`` slice 0 took 509 descriptors and the other slices 510, in a run of the mutated bench with the held flow at local flow 75.
-   * - top #5 and slice #6, flow release decode for local flows 64 to 79
-     - Still open. The change clears the busy state of local flow 64 + n when flow 96 + n (top #5) or any flow with low nibble n (slice #6) ends. In ``credit`` local flow 72 holds a long transfer while flow 104 ends, and then takes the fill's descriptors. Every slice still stops at 510, with slice #6 as with the unmodified RTL, and with top #5 in the first version of this step (local flows 75 and 107, the ending transfer on the peer without credit). In ``flows`` the third transfers of local flows 64 to 79 wait behind the long ones with top #5 too. A flow whose busy state is lost therefore keeps its reserve and its order in these runs, and the bench has not found what the change does at the ports.
-   * - slice #8, #18 and #28, free search group flag, head decode and high half usable
-     - Still open. Both full fills of slice 0 stop at 263, like the other slices, and no get carries a wrong address or context. Not tried further.
+   * - top #5 and slice #6, flow release decode
+     - Caught by ``credit``. The earlier attempts were built on a wrong reading of the change. Top #5 clears the busy state of local flow 144 + n of slice 1 whenever flow 176 + n ends, and slice #6 that of local flow 221 whenever a flow with low nibble 13 ends. In the held flows step local flow 189 ends while flows 157 and 221 hold transfers of 24 gets, and the next transfer of the flow whose busy state was lost is placed on the calendar beside the long one: "get addr 913c523f999000 of transfer 97 (flow 628) overtakes an earlier transfer 86 of its flow" (top #5) and the same for local flow 221 in all four slices (slice #6).
+   * - slice #28, pair of free contexts in the lower macro
+     - Caught by ``credit`` (open contexts). The change makes the lower context macro (0 to 255) report no usable pair of free contexts unless its top free context was taken in the cycle before. While the upper macro is full, a new flow then cannot start although the lower macro has room. After 320 waiting transfers on eight flows have filled the upper macro, the ninth flow's first descriptor is not taken: "a new flow beside 328 waiting transfers: 13 descriptors not taken after 1500 cycles".
+   * - slice #18, head release decode of context 219
+     - Caught by ``credit`` (context reuse). Read from the change, the release of any other context of 192 to 223 also releases context 219. After the fill of slice 0 the short transfers at the top of the fill end and free their contexts while context 219 still holds a longer transfer, and a new transfer is then given context 219: "transfer 345 starts in context 219 of slice 0 while transfer 328 holds it".
+   * - slice #8, free search of the lower macro from the top, bit of context 200
+     - Still open. The change hides context 200 from the search for the highest free context of the lower macro when it is the only free context of 192 to 207. That matters only when the lower macro holds exactly two free contexts, 200 and one below 192, while the upper macro is full and a new flow needs both. Every run frees contexts by whole transfers, each of which also frees a reserve in the upper macro, and no run builds that state.
    * - slice #21, bit 8 of a slot count
-     - Still open. A slot holds at most one transfer of each of the 256 flows, so the count needs bit 8 only when all 256 flows sit in one slot. The slot fill at the end of ``flows`` lets exactly 256 picks move all 256 flows of slice 0 from slot 0 into slot 1 before any pick takes slot 1, and then drains them. The mutated bench passes it. The bench cannot see whether slot 1 reached a count of 256, or whether a pick of slot 1 started before the last transfer was linked.
+     - Caught by ``flows``. With all 256 flows of slice 0 linked into slot 1, the count of slot 1 is written as 0. Read from the RTL, the picks of slot 1 then count down from 1,023 and never clear its occupancy, so the slice keeps picking slot 1 once it is empty and the drain alone shows nothing. A transfer of three gets that follows gets no further than its first get: "a transfer after the full slot: 1 transfers incomplete after 1000 cycles", and the spare credit then lets stale gets through ("repeats bytes of transfer 3453").
    * - slice #16, activation flag at the fifth pick stage
-     - Still open. The change keeps a transfer marked as not yet picked after its first get, so a transfer that sits outside the lowest context macro can move into that macro between two of its gets, and the context of its later gets changes, which the context check would catch. That needs a new flow to join while the lowest macro is full and to keep at least two gets until the macro has room again. No run builds that case.
+     - Caught by ``credit``. The change keeps a transfer marked as not yet picked after its first get, so a transfer outside the lower context macro can move into that macro between two of its gets. After the fill of slice 0 the lower macro is still full of waiting transfers, so the 96-get transfer of local flow 8 starts in the upper macro. Once the chains have freed part of the lower macro it is moved: "transfer 1534 get: context 6, earlier gets had 294".
    * - top #1 and slice #93, context macro 1 enabled in every cycle
-     - Still open. No figure or note of any run differs from the unmodified RTL, which points to extra reads whose data no stage takes.
+     - Still open, and taken to change nothing at the ports. Every stage that takes data from a context macro takes it in the cycle after its own read, and the extra read writes nothing, so a read in any other cycle is never used. No figure or note of any run differs from the unmodified RTL.
    * - top #28, relocation at stage 3 always taken
      - Still open. No figure or note changes. The specification does not fix which context a transfer occupies, so a transfer moved to another context more often is not wrong at the ports.
    * - top #7, credit bank 1, a clean line taken as dirty
-     - Still open. Every balance reads back correctly at the end of each run and no figure changes, which points to a write-back of an unchanged line in an idle bank cycle.
+     - Still open, and taken to change nothing that the specification fixes. The change sets one bit of the mask from which the write-back pointer takes its next line, so the pointer can stop on line 1 while that line is clean. A write-back needs the line under the pointer to be dirty, so no clean line is written and no newer value is overwritten. The pointer then moves on in the next cycle, so at most one cycle of write-back is lost in each round of the dirty lines. Every balance reads back correctly at the end of each run and no figure changes.
    * - top #109, descriptor wait counter, slice 3
      - Still open (control draw, which passes). In a trial run on the unmodified RTL, not kept in the bench, 96 descriptors for a slice that picks in every frame were taken at one per cycle beside 48 gets, so that traffic does not make a descriptor wait.
    * - slice #105, next read at stage 3

@@ -2116,6 +2116,87 @@ module rps_tb;
     end
   endtask
 
+  // busy flows beside a flow that ends
+  task automatic test_held_flows();
+    int ended [4];
+
+    for (int s = 0; s < 4; s++) begin
+      give_credit(910 + s, 64'h3F_FFFF);
+    end
+    wait_completions(200, "held flows credit");
+    for (int s = 0; s < 4; s++) begin
+      void'(add_transfer(flow_in(s, 157), 910 + s, 24 * 4096));
+      void'(add_transfer(flow_in(s, 221), 910 + s, 24 * 4096));
+      ended[s] = add_transfer(flow_in(s, 189), 910 + s, 1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      wait_done(ended[s], 300, "single-byte transfer beside two held flows");
+    end
+
+    // local flow 189 has ended, and flows 157 and 221 must queue their next transfers
+    // behind the long ones
+    for (int s = 0; s < 4; s++) begin
+      void'(add_transfer(flow_in(s, 157), 910 + s, 2 * 4096));
+      void'(add_transfer(flow_in(s, 221), 910 + s, 2 * 4096));
+    end
+    drain(2000, "held flows");
+  endtask
+
+  // Contexts freed and taken again beside transfers that keep theirs. With the skid
+  // credit used up no pick runs during the fill, so the transfers take the contexts in
+  // the order of their descriptors. Those near the top of the fill end after one get,
+  // and new flows then take the contexts that they freed. The fill leaves out the flows
+  // that the run has just served, whose finish times are ahead.
+  task automatic test_context_reuse();
+    int first;
+
+    give_credit(918, 64'h3F_FFFF);
+    wait_completions(200, "context reuse credit");
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      void'(add_transfer(flow_in(0, i), 917, 1));
+    end
+    wait_taken(200, "skid fill");
+    wait_cycles(100);
+    first = t_count;
+    for (int l = 0; l < 224; l++) begin
+      void'(add_transfer(flow_in(0, 32 + l), 918, (l >= 208 && l != 219) ? 4096 : 3 * 4096));
+    end
+    wait_taken(1000, "context reuse fill");
+    wait_cycles(64);
+    give_credit(917, SKID_DEPTH);
+    for (int l = 208; l < 224; l++) begin
+      if (l != 219) begin
+        wait_done(first + l, 2000, "short transfers at the top of the fill");
+      end
+    end
+
+    // a get without credit stops the picks again, so the new flows take the lowest free contexts
+    void'(add_transfer(flow_in(0, 31), 917, 1));
+    wait_cycles(100);
+    for (int l = 6; l < 31; l++) begin
+      void'(add_transfer(flow_in(0, l), 918, 4096));
+    end
+    wait_taken(1000, "new flows beside the long transfers");
+    wait_cycles(64);
+    give_credit(917, 1);
+    drain(4000, "contexts taken again");
+
+    // Waiting transfers fill the upper macro first, and then the lower one. A new flow
+    // after them needs two of the contexts left, and the transfers behind it must follow.
+    for (int k = 0; k < 320; k++) begin
+      void'(add_transfer(flow_in(0, 16 + k % 8), 915, 4096));
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(add_transfer(flow_in(0, 24), 915, 4096));
+    end
+    for (int k = 0; k < 16; k++) begin
+      void'(add_transfer(flow_in(0, 16 + k % 8), 915, 4096));
+    end
+    wait_taken(1500, "a new flow beside 328 waiting transfers");
+    give_credit(915, 64'h3F_FFFF);
+    drain(3000, "waiting transfers");
+  endtask
+
   // flows that come and go, then every context of one slice at a time
   task automatic test_contexts();
     int fill_flows [CONTEXT_FILL_FLOWS];
@@ -2132,6 +2213,7 @@ module rps_tb;
     for (int s = 0; s < 4; s++) begin
       give_credit(920 + s, 64'h3F_FFFF);
     end
+    give_credit(916, 64'h3F_FFFF);
     wait_completions(200, "context credit");
     for (int k = 0; k < 64; k++) begin
       for (int s = 0; s < 4; s++) begin
@@ -2193,6 +2275,14 @@ module rps_tb;
                        s, CONTEXT_FILL_FLOWS, offered));
       end
       give_credit(930 + s, 64'h3F_FFFF);
+
+      // Once the rest of the offer is in, the lower macro is still full of waiting
+      // transfers and a new flow starts beside the chains. Its long transfer must keep
+      // one context while the chains free the lower macro.
+      if (s == 0) begin
+        wait_taken(3000, "rest of the offer");
+        void'(add_transfer(flow_in(s, 8), 916, 96 * 4096));
+      end
     end
     drain(6000, "every context in use");
   endtask
@@ -2317,8 +2407,14 @@ module rps_tb;
     give_credit(960, SKID_DEPTH + 250 * 4096);
     wait_gets(1, SKID_DEPTH + 250, 1000, "gets of the first slot");
     wait_cycles(200);
-    give_credit(960, (SKID_DEPTH + 256) * 4096);
+    // credit beyond the transfers' own lets any extra get reach the port
+    give_credit(960, (SKID_DEPTH + 256 + 64) * 4096);
     drain(2000, "all 256 flows in one slot");
+    wait_cycles(300);
+
+    // the emptied slot must not hold back a later transfer of the slice
+    void'(add_transfer(flow_in(0, 7), 960, 3 * 4096));
+    drain(1000, "a transfer after the full slot");
   endtask
 
   task automatic test_ahb();
@@ -2799,6 +2895,8 @@ module rps_tb;
       end
       "credit": begin
         test_credit();
+        test_held_flows();
+        test_context_reuse();
         test_contexts();
       end
       "ahb": begin
