@@ -313,6 +313,15 @@ together, with the coverage build running beside them, of which ``flows`` took
 7.6 s. The slot fill carries no check of its own beyond the bench's standing
 ones, since a count of its gets was never seen to fail.
 
+The held flows, context reuse and open contexts steps in ``credit``, the transfer
+of local flow 8 beside the chains, and the transfer after the full slot in
+``flows`` came next (commit bd53f02). On that bench, ``signoff run --only
+lock,design,bench,mutants`` caught 29 of 30 at the slice, with #8 left, and 26 of
+30 at the top, with #1, #7, #18 and #28 left; both levels caught 18 of 20 in
+control logic, with slice #93 and #105 and top #95 and #109 left. Both bars are
+met. The bench passed at both levels in the same runs (321 s at the slice and
+190 s at the top, each beside the other level's run).
+
 Reference model
 ~~~~~~~~~~~~~~~
 

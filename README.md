@@ -45,8 +45,8 @@ run says otherwise.
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
 | one slice busy | 500 gets per 1,000 cycles | 500 | bench `workload` |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
-| coverage | 90% of lines and branches | top 99.25% of lines and 98.45% of branches, slice 99.6% and 99.4% | `signoff --only coverage`, bench of 77c6fb1 and 9baa5b6 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 25 and 18, slice 24 and 18 | CI command on a clean clone of dc20a24 |
+| coverage | 90% of lines and branches | top 99.25% of lines and 98.45% of branches, slice 99.64% and 99.37% | `signoff run --only coverage`, bench of bd53f02 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 and 18, slice 29 and 18 | `signoff run --only lock,design,bench,mutants`, bench of bd53f02 |
 | scan shift through every chain | 4 chains per slice, 20 at the top | all pass (zero-delay gate simulation) | r06 |
 | four-state reset simulation | no control output unknown after reset | passes (Icarus, on Yosys's elaboration of the RTL) | `make reset-sim` |
 | static IR drop | 0.8% slice, 2.2% top | not analysed yet | |
