@@ -91,15 +91,23 @@ if {!$restart} {
   # the repair's own estimate, hence the wider setup margin here.
   repair_design
   repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-  # With a 10 ps margin this repair reached +10 ps on its own estimate, but
-  # the global route after it moved the nets at the context macros' write-data
-  # pins: fast hold read -14.7 ps after it and -17.9 ps routed (r07), and the
-  # ECO's 158 hold buffers then needed pin access among routed wires. A 30 ps
-  # margin puts those buffers in before detailed routing.
-  repair_timing -hold -hold_margin 30 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
   detailed_placement
   check_placement -verbose
   route_globally repaired
+
+  # The repair reached +10 ps of hold on its own estimate, but the global
+  # route after it moved the nets at the context macros' write-data pins, and
+  # fast hold read -14.7 ps after it (r07). Hold is repaired once more on that
+  # route's parasitics, which moves far fewer cells, and the block is routed
+  # globally a last time. A 30 ps margin in the first repair instead left 5,803
+  # endpoints short of it and took 750 buffers in 360 iterations for 11.5 ps.
+  estimate_parasitics -global_routing
+  report_stage grt_second_repair
+  repair_timing -hold -hold_margin 10 -verbose
+  detailed_placement
+  check_placement -verbose
+  route_globally final
   global_connect
   check_supply_pins
 
