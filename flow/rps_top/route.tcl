@@ -60,6 +60,17 @@ if { $step == "global" } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
+
+  # The setup repair reached +0.03 ps on its own estimate, and the hold
+  # buffers, their legalisation and the incremental route after them took the
+  # credit unit's paths back to -101.3 ps (r08). Sizing and threshold swaps
+  # alone, as in the ECO, then met setup with 68 cells resized (47 swapped to
+  # SLVT) and fast hold at +8.3 ps, in a trial on r08's grt.odb.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  detailed_placement
+  global_route -end_incremental
   check_placement -verbose
 
   estimate_parasitics -global_routing
