@@ -57,6 +57,18 @@ set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : $
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "reroute $reroute, nets with changed pins $touched"
 close $summary
+# With no pin changed the routed wires stand as they are, and the router is
+# not run: its own violations are those of the route stage's summary.
+if {$touched == 0 && $reroute eq "changed"} {
+  set summary [open $reports/eco_summary.rpt a]
+  puts $summary "no net has changed pins: the router was not run, and the routed wires are kept"
+  close $summary
+  puts "eco: no net has changed pins, routing kept"
+  write_db $build/eco.odb
+  file delete $build/eco_routed.spef
+  exit
+}
+
 # the state before routing, from which eco_retry.tcl starts
 write_db $build/eco_cleared.odb
 set violations [eco_detailed_route $build $reports $end_iter]
