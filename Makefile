@@ -73,16 +73,20 @@ SLICE_ROUTE_FROM ?= cts
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	export ROUTE_FROM=$(SLICE_ROUTE_FROM); $(call slice_stage,route)
 
-# hold and setup repair on the routed database, with the extracted wires;
-# where the router stops on pins without an access point, eco_retry.tcl
-# clears the wires around them and routes again, up to three times
+# hold and setup repair on the routed database, with the extracted wires.
+# Where the router stops on pins without an access point, ECO_RETRY=1 lets
+# eco_retry.tcl clear the wires around them and route again, up to three
+# times. It is off by default: at the top, such a retry counted 1,123,829
+# violations at 30% of its first pass (r08). ECO_REROUTE=all routes the
+# whole block again from its guides instead.
+ECO_RETRY ?= 0
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/rps_slice/eco_retry.tcl flow/eco_nets.tcl \
 		flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	rm -f $(SLICE_BUILD)/eco_noaccess.txt
 	attempt=0; step=eco; \
 	until $(call slice_stage,$$step); do \
 		attempt=$$((attempt + 1)); step=eco_retry; \
-		[ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+		[ $(ECO_RETRY) = 1 ] && [ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
 	done
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)

@@ -92,8 +92,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 	$(call top_stage,route,route,TOP_ROUTE_STEP=detailed)
 
 # setup and hold repair on the routed database, with the extracted wires;
-# where the router stops on pins without an access point, eco_retry.tcl
-# clears the wires around them and routes again, up to three times
+# where the router stops on pins without an access point, ECO_RETRY=1 lets
+# eco_retry.tcl clear the wires around them and route again, up to three
+# times (off by default, see the slice's rule in the Makefile)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_ROOT)/flow/eco_nets.tcl
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
 	mkdir -p $(TOP_BUILD)/scripts/eco
@@ -103,7 +104,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco
 			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/$$step.tcl > $(TOP_BUILD)/logs/$$step.log 2>&1; do \
 		tail -n 20 $(TOP_BUILD)/logs/$$step.log; \
 		attempt=$$((attempt + 1)); step=eco_retry; \
-		[ -f $(TOP_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+		[ $(ECO_RETRY) = 1 ] && [ -f $(TOP_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
 	done; \
 	tail -n 12 $(TOP_BUILD)/logs/$$step.log; \
 	cat $(TOP_BUILD)/logs/$$step.time
