@@ -30,7 +30,8 @@ global_route -start_incremental
 # Setup is repaired by sizing and threshold swaps alone: a buffer that the
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# ECO_HOLD_MARGIN (ps, default 10) is the margin that hold repair keeps
+repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}] -verbose
 set locked [eco_lock_cells $block $masters]
 detailed_placement
 eco_unlock_cells $locked
