@@ -142,7 +142,7 @@ include scripts/checks.mk
 ci:
 	scripts/ci.sh
 
-# the README's pictures, from the placed databases; generated, then committed
+# the README's pictures, from the placed and final databases; generated, then committed
 .PHONY: images
 images:
 	mkdir -p build/images
@@ -152,6 +152,12 @@ images:
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert build/images/rps_slice_placed.png -resize 200x -colors 32 doc/images/rps_slice_placed.png
 	convert build/images/rps_top_placed.png -resize 200x -colors 32 doc/images/rps_top_placed.png
+	ODB=build/rps_slice/final.odb PNG=build/images/rps_slice_final.png RESOLUTION=0.1 \
+		openroad -no_init -exit scripts/layout_image.tcl
+	ODB=build/rps_top/final.odb PNG=build/images/rps_top_final.png RESOLUTION=0.25 \
+		openroad -no_init -exit scripts/layout_image.tcl
+	convert build/images/rps_slice_final.png -resize 200x -colors 32 doc/images/rps_slice_final.png
+	convert build/images/rps_top_final.png -resize 200x -colors 32 doc/images/rps_top_final.png
 
 # every level from synthesis to GDS, then sign-off and the project's own
 # checks; it takes hours and runs outside CI

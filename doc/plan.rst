@@ -337,3 +337,26 @@ tied to ``test_mode``. In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, th
 gates are open, the synchronized resets follow the ports and the macros' chip
 enables are low. Chains never mix clocks: each slice has four and the top adds
 three on ``pkt_clk`` and one on ``fab_clk``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7a6f432; ``rtl/`` has not changed since. The
+freeze rests on these runs of that RTL:
+
+- the bench passes at both levels, and the sign-off mutant check catches 29 of
+  30 at the slice and 26 of 30 at the top (bar 26), and 18 of 20 in control
+  logic at each (bench of commit bd53f02, ``signoff run --only
+  lock,design,bench,mutants``);
+- line and branch coverage are 99.6 % and 99.4 % at the slice and 99.3 % and
+  98.5 % at the top (``signoff run --only coverage`` on the same bench);
+- in the layout runs r07 and r08 the worst paths, in the top's credit unit
+  (-101.3 ps after the top's global route in r08), were met by sizing and
+  threshold swaps alone: the top's setup passes at its sign-off run in r08, as
+  does the slice's, so these paths call for no change to the RTL. What r08
+  leaves open (routing, the slice's gate-level bench, the top's hold against
+  the routed slice's views, flat timing) is in the runs' records and in
+  ``signoff/pending``; none of it has been traced to the RTL so far.
+
+A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit message and in the run that follows it.

@@ -89,3 +89,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 15,606, top 18,362 router violations after the first pass
      - slice 44,730 cells before the ECO
      - :doc:`r07_first_full_pass`
+   * - r08
+     - rps_slice, rps_top
+     - both rebuilt from synthesis to GDS; first full ``signoff run`` at each level
+     - slice +16.2 routed; top +1.2 final
+     - 0 at both levels
+     - slice +4.5 (fast) routed; top +10.5 (fast) final
+     - 0 at both levels
+     - slice 1,851 and top 18,103 router violations in the final databases
+     - slice 44,978 cells; top 53,381 cells
+     - :doc:`r08_signoff_pass`
