@@ -226,7 +226,19 @@ bench, and 6 had failed:
    FAIL  lvs          6 of 7 items passed   1,240 shorts
    FAIL  clocks       11 of 16 items passed port-register skew 160.7 ps at SS (limit 55.6); one clock pin at 105.4 ps of slew at TT
 
-with drc, routing, ir, mutants, gatesim and rtl still running.
+Later in the same run ir passed (static drop 1.74% on VDD, limit 2.2%), and rtl
+passed. Routing failed 38 of 42 rule items from the router's violations.
+Gatesim failed all 24 items: on the top's synthesized netlist, with the slices
+as RTL, the assertion ``single_flow_access`` in slice 1's configuration unit
+fails from every initial state, while the slice's own gate-level runs fail in
+the top's merge unit (above). So in gate-level runs the two levels disagree at
+their edge; the cause is open.
+
+Drc (a windowed KLayout run over the whole top) and mutants had not ended
+after about 62 minutes, when this session's work had to be landed. The top's
+verdict is therefore not recorded, and its drc has not been judged. With 1,240
+shorts in lvs, drc is expected to fail as well, but that is an expectation, not
+a result.
 
 Flat timing and the top's own checks
 ------------------------------------

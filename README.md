@@ -27,7 +27,7 @@ check meet their bars. Both levels were built from synthesis to GDS in run r08,
 with the routers stopped after a fixed number of passes: the slice's final
 database holds 1,851 router violations and the top's 18,103, so neither
 is clean. The first full `signoff run` of the slice failed 7 of its checks, with setup and
-hold met at every corner and mode; the top's run had not ended when this was written: 15 checks had passed, and structure, crossings, electrical, slack (hold at FF, -2.2 ps), lvs and clocks had failed, with drc, routing, ir, mutants, gatesim and rtl still running. The checks that failed stand in `signoff/pending`
+hold met at every corner and mode; the top's run had not ended when this was written: 17 checks had passed, setup and IR drop among them, and structure, crossings, electrical, slack (hold at FF, -2.2 ps), lvs, clocks, gatesim and routing had failed, with drc and mutants still running when the work was landed, so the top's verdict is not recorded. The checks that failed stand in `signoff/pending`
 with their figures. All figures below come from the RTL of commit 7a6f432
 unless the run says otherwise.
 
@@ -51,7 +51,7 @@ unless the run says otherwise.
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 and 18, slice 29 and 18 | `signoff run --only lock,design,bench,mutants`, bench of bd53f02 |
 | scan shift through every chain | 4 chains per slice, 20 at the top | all pass on the final netlists (zero-delay gate simulation) | r08, `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes (Icarus, on Yosys's elaboration of the RTL) | `make reset-sim` |
-| static IR drop | 0.8% slice, 2.2% top | slice passes sign-off's ir check; top not yet judged | r08 |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.56%, top 1.74% on VDD (sign-off's ir check passes at both) | r08 |
 
 Figures that rest on the macros' typical-only timing views are estimates. The
 top's flow figures rest on the slice's timing views from its clock-tree stage;
@@ -66,8 +66,15 @@ Open items, besides those in `signoff/pending`:
   reads -70.3 ps (slow) and -67.0 ps (fast) in func mode, from a slice's get
   register into the top's skid buffer, with 125 drivers unannotated and 1,051
   partly annotated, so the figures are not yet trustworthy (r08).
-- The slice's gate-level bench fails an assertion in the top's merge unit from
-  its third random initial state (r08); the cause is not yet found.
+- The gate-level bench fails at both levels: on the slice's netlist an
+  assertion in the top's merge unit fails from the third random initial state,
+  and on the top's netlist one in slice 1's configuration unit from every
+  initial state (r08); the cause is not yet found.
+- On the routed top, `check_top_floorplan.tcl` stops at the wire decoder
+  (this OpenROAD's Tcl `getRect` takes no output arguments), so seven of the
+  top's target items were not reported in r08.
+- `make signoff` has not been run end to end with its defaults; r08 ran the
+  stages one by one with the settings its record names.
 - The top's tree was balanced against the slice's tree-stage views; sign-off
   with the routed slice's views misses hold by 2.2 ps.
 - An ECO router run that stops on a pin without an access point
