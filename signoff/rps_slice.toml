@@ -47,3 +47,8 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the only writable slice register, FLOW_WEIGHT, holds its inverse weight in bits 7:0, and bits 31:8 read 0"

@@ -143,3 +143,47 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127:108 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ both start an access and IDLE and BUSY neither, so htrans[1] alone decides"
+
+[[allow]]
+what = "constant_output"
+names = ["get_data[92]", "get_data[93]", "get_data[94]", "get_data[95]"]
+reason = "get bits 95:92 are reserved and driven to zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["pkt_rst_n"]
+to = ["u_pkt_reset_sync.stages", "u_merge.u_port_reset_sync.stages"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two stages in the packet domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.stages"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two stages in the fabric domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.request", "u_cfg_cross.acknowledge", "u_cfg_cross.busy", "u_cfg_regs.packet_ready"]
+reason = "the configuration handshake's levels and the packet domain's ready, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.request_write", "u_cfg_cross.request_kind", "u_cfg_cross.request_index", "u_cfg_cross.request_wdata"]
+reason = "request fields held from the request's rise until its acknowledge is seen, and taken in the packet domain by a clock gate enabled from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.fab_error", "u_cfg_cross.fab_rdata"]
+reason = "response held from the acknowledge's rise until the request falls, and read in the fabric domain once the synchronized acknowledge is seen"

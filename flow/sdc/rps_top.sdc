@@ -75,6 +75,17 @@ proc budget {clock delay inputs outputs} {
   }
 }
 
+# The scan stage gives the last of the top's chains, 19, to the fabric
+# domain's flops, so its ports count from fab_clk.
+set pkt_scan_in {}
+set pkt_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend pkt_scan_in [format {scan_in[%d]} $chain]
+  lappend pkt_scan_out [format {scan_out[%d]} $chain]
+}
+set fab_scan_in {scan_in[19]}
+set fab_scan_out {scan_out[19]}
+
 if {$mode eq "func"} {
   # descriptor and completion ports, west edge
   budget $pkt 500 desc_* desc_*
@@ -88,10 +99,11 @@ if {$mode eq "func"} {
 
   # test controls and scan ports, at the descriptor budget so that the
   # slices' 711 ps port budget still holds behind the top's buffers
-  budget $pkt 500 {test_mode scan_en scan_in*} scan_out*
+  budget $pkt 500 [concat test_mode scan_en $pkt_scan_in] $pkt_scan_out
+  budget $fab 500 $fab_scan_in $fab_scan_out
 } else {
-  budget $pkt 2000 {desc_* cpl_* get_* test_mode scan_en scan_in*} {desc_* cpl_* get_* scan_out*}
-  budget $fab 2000 h* h*
+  budget $pkt 2000 [concat desc_* cpl_* get_* test_mode scan_en $pkt_scan_in] [concat desc_* cpl_* get_* $pkt_scan_out]
+  budget $fab 2000 [concat h* $fab_scan_in] [concat h* $fab_scan_out]
 }
 
 # resets
