@@ -216,10 +216,9 @@ foreach net [$block getNets] {
       }
       set layer [$decoder getLayer]
     } elseif { $op == $odb::dbWireDecoder_RECT && [llength $previous] } {
-      lassign [$decoder getRect] dx1 dy1 dx2 dy2
-      lassign $previous x y
-      if { [low_layer $layer] && [inside_keepout [expr { $x + $dx1 }] [expr { $y + $dy1 }] \
-          [expr { $x + $dx2 }] [expr { $y + $dy2 }]] } {
+      # getRect has no usable Tcl binding, so a patch is tested at the point
+      # it hangs from, which it overlaps
+      if { [low_layer $layer] && [inside_keepout {*}$previous {*}$previous] } {
         set hit 1
       }
     }
