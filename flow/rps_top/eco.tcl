@@ -26,6 +26,11 @@ write_reports eco_before_repair $corners
 set before [eco_net_pins $block]
 set masters [eco_masters $block]
 global_route -start_incremental
+# Slew and capacitance on the extracted wires: the global route's repair saw
+# estimated wires, and sign-off of r08 read slews up to 0.468 ns against
+# 0.32 at SS in the credit unit and the configuration registers. The margins
+# allow for the difference between this extraction and sign-off's.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is repaired by sizing and threshold swaps alone: a buffer that the
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
