@@ -7,6 +7,7 @@ CHECKS_SLICE_ODB ?= $(CHECKS_SLICE)/final.odb
 CHECKS_TOP_ODB ?= $(CHECKS_TOP)/final.odb
 CHECKS_CORNERS ?= slow fast
 CHECKS_MODES ?= func shift
+CHECKS_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 
 checks_env = CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_CPUS=$(CHECKS_CPUS) CHECKS_THREADS=$(CHECKS_THREADS)
 
@@ -34,15 +35,25 @@ scan-sim:
 reset-sim:
 	$(checks_env) scripts/reset_sim.sh rtl
 
-# every corner and mode runs, and any failure fails the target
+# one stitched SPEF per corner serves both modes; every corner and mode runs,
+# and any failure, the stitch's included, fails the target
 flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat_timing
 	status=0; \
 	for corner in $(CHECKS_CORNERS); do \
+		spef=$(CHECKS_BUILD)/flat_timing/flat_$$corner.spef; \
+		if ! taskset -c $(CHECKS_CPUS) python3 scripts/spef_stitch.py \
+				--top $(CHECKS_TOP)/final_$$corner.spef --block $(CHECKS_SLICE)/final_$$corner.spef \
+				$(addprefix --instance ,$(CHECKS_SLICES)) --output $$spef \
+				> $(CHECKS_BUILD)/flat_timing/$${corner}_stitch.log 2>&1; then \
+			echo "FAIL flat timing: $$corner: no stitched SPEF"; \
+			cat $(CHECKS_BUILD)/flat_timing/$${corner}_stitch.log; \
+			status=1; \
+			continue; \
+		fi; \
 		for mode in $(CHECKS_MODES); do \
-			FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing \
+			FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORTS=$(CHECKS_BUILD)/flat_timing FLAT_SPEF=$$spef \
 			TOP_NETLIST=$(CHECKS_TOP)/final.v SLICE_NETLIST=$(CHECKS_SLICE)/final.v \
-			TOP_SPEF=$(CHECKS_TOP)/final_$$corner.spef SLICE_SPEF=$(CHECKS_SLICE)/final_$$corner.spef \
 			taskset -c $(CHECKS_CPUS) sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl \
 				> $(CHECKS_BUILD)/flat_timing/$${corner}_$$mode.log 2>&1 || status=1; \
 			grep -E '^(PASS|FAIL|flat|  )' $(CHECKS_BUILD)/flat_timing/$${corner}_$$mode.log \

@@ -1,4 +1,4 @@
-# usage: FLAT_CORNER=slow|fast FLAT_MODE=func|shift sta -no_init -exit scripts/flat_timing.tcl
+# usage: FLAT_CORNER=slow|fast FLAT_MODE=func|shift FLAT_SPEF=stitched.spef sta -no_init -exit scripts/flat_timing.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -16,10 +16,9 @@ set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
 set top_netlist [setting TOP_NETLIST build/rps_top/final.v]
 set slice_netlist [setting SLICE_NETLIST build/rps_slice/final.v]
-set top_spef [setting TOP_SPEF build/rps_top/final_$corner.spef]
-set slice_spef [setting SLICE_SPEF build/rps_slice/final_$corner.spef]
 set sdc [setting TOP_SDC flow/sdc/rps_top.sdc]
 set reports [setting FLAT_REPORTS build/checks/flat_timing]
+set flat_spef [setting FLAT_SPEF $reports/flat_$corner.spef]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set label "$corner $mode"
@@ -49,7 +48,7 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
 }
 
 set missing {}
-foreach file [concat $libraries [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc]] {
+foreach file [concat $libraries [list $top_netlist $slice_netlist $flat_spef $sdc]] {
   if {![file exists $file]} {
     lappend missing $file
   }
@@ -67,14 +66,13 @@ if {[catch {
     read_liberty $file
   }
 
-  # both levels flat, each slice instance with the slice's own parasitics
+  # OpenSTA keeps one parasitic network per top net, so a net that crosses a
+  # slice's edge must come as one *D_NET: read per level, the half read last
+  # replaces the other. scripts/spef_stitch.py writes the joined file.
   read_verilog $slice_netlist
   read_verilog $top_netlist
   link_design rps_top
-  foreach instance $slices {
-    read_spef -path $instance $slice_spef
-  }
-  read_spef $top_spef
+  read_spef $flat_spef
 
   # The SDC is read as sign-off reads it after the tree. Its port budgets
   # count from the mean clock arrival over every register here, the slices'
@@ -88,14 +86,43 @@ if {[catch {
 }
 
 # parasitics
-report_parasitic_annotation > $prefix.annotation.rpt
+report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
 set annotation [open $prefix.annotation.rpt]
 set text [read $annotation]
 close $annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $text \
+        -> unannotated listing partial]} {
   fail "$label: report_parasitic_annotation gave no driver counts (see $prefix.annotation.rpt)"
 }
+
+# An unused input port or a macro's spare output drives a net without a load,
+# which has no wire to annotate. Such drivers are counted apart; any other
+# unannotated driver still fails the check.
+set loadless 0
+foreach name [split [string trim $listing] \n] {
+  set name [string trim $name]
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "$label: unannotated driver $name is neither a pin nor a port (see $prefix.annotation.rpt)"
+  }
+  set loads 0
+  if {[llength $net]} {
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      if {[[$iterator next] is_load]} {
+        incr loads
+      }
+    }
+    $iterator finish
+  }
+  if {!$loads} {
+    incr loadless
+  }
+}
+set unannotated [expr {$unannotated - $loadless}]
 
 # whole design
 set fields {slew cap input_pins fanout}
@@ -146,7 +173,7 @@ dict for {name figures} $boundary {
   puts [format "  across the slice boundary, %-5s worst %8.1f ps from %s to %s (%d paths in %s)" \
     $name $slack $start $finish $count $prefix.boundary_$name.rpt]
 }
-puts "  parasitics: $unannotated drivers unannotated, $partial partially"
+puts "  parasitics: $unannotated drivers unannotated, $partial partially ($loadless drivers without a load left out)"
 
 set failures {}
 if {$setup_wns < 0} {
