@@ -1386,6 +1386,10 @@ module rps_tb;
   endtask
 
   task automatic start_up();
+    // assertions stay off while the resets are first held, because from a
+    // random start the slices' reset registers and the synchronizers read
+    // high until the first clock edges
+    $assertoff;
     pkt_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     desc_valid <= 1'b0;
@@ -1408,6 +1412,7 @@ module rps_tb;
     checks_on = 1'b1;
     fall_cycle = 0;
     wait_cycles(10);
+    $asserton;
     #0.21;
     fab_rst_n = 1'b1;
     wait_cycles(3);
