@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] .. eco_nets.tcl]
 set corners {slow fast}
 # ECO_FROM names the routed database that the round starts from: route, or a
 # copy of an earlier round's eco.odb for a further round
-read_db $build/[expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}].odb
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+read_db $build/$eco_from.odb
 read_corners $corners
 read_constraints
 set_wire_models
@@ -13,9 +14,11 @@ set_thread_count $::env(TOP_CORES)
 set block [ord::get_db_block]
 
 # parasitics of the routed wires, the same set at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_routed.spef
+# extract_parasitics drops the router's patches from the database that it
+# reads, and the wires kept here must keep theirs, so the extraction runs on
+# the saved database in a session of its own.
+exec env EXTRACT_DB=$build/$eco_from.odb EXTRACT_SPEF=$build/eco_routed.spef \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] .. eco_extract.tcl] >@ stdout 2>@ stderr
 foreach corner $corners {
   read_spef -corner $corner $build/eco_routed.spef
 }
