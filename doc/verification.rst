@@ -15,7 +15,12 @@ Both clocks run at their real periods: ``pkt_clk`` takes the period given by the
 last plusarg ``+period_ns`` (1.111 ns), and ``fab_clk`` runs at 2.000 ns with an
 offset of 0.37 ns, so that the edges of the two clocks drift against each other.
 Every run starts with both resets asserted, releases ``fab_rst_n`` and then
-``pkt_rst_n`` between clock edges, and waits for the sweep to end. ``test_mode``,
+``pkt_rst_n`` between clock edges, and waits for the sweep to end. The RTL's
+assertions are switched off (``$assertoff``) for the first ten packet cycles of
+that hold. Gate-level runs start from random register values, and the slices'
+reset registers and the reset synchronizers then read released until the first
+clock edges, so an assertion would otherwise judge state that the reset has not
+yet reached. ``test_mode``,
 ``scan_en`` and ``scan_in`` stay at 0. The run is chosen by ``+test=NAME`` and the
 random stream by ``+seed=N``.
 
