@@ -13,7 +13,13 @@ checks_env = CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_CPUS=$(CHECKS_CPUS) CHECKS_THRE
 
 .PHONY: checks scan-sim scan-sim-slice scan-sim-top reset-sim flat-timing check-targets
 
-checks: scan-sim reset-sim flat-timing check-targets
+# every check runs, and any failure fails the target
+checks:
+	status=0; \
+	for check in scan-sim reset-sim flat-timing check-targets; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # chains flushed through the routed netlists of each level
 scan_slice = $(checks_env) SLICE_SCAN_ODB=$(CHECKS_SLICE_ODB) SLICE_CHAINS=$(CHECKS_SLICE)/scan_chains.txt
