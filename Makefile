@@ -70,8 +70,10 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/rps_slice/cts.tcl flow/sdc
 # With SLICE_ROUTE_FROM=grt, route.tcl starts at detailed routing from the
 # saved grt.odb (remove route.odb first).
 SLICE_ROUTE_FROM ?= cts
+# r08 stopped the router after pass 2 (counted from 0)
+SLICE_ROUTE_END_ITER ?= $(or $(ROUTE_END_ITER),2)
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
-	export ROUTE_FROM=$(SLICE_ROUTE_FROM); $(call slice_stage,route)
+	export ROUTE_FROM=$(SLICE_ROUTE_FROM) ROUTE_END_ITER=$(SLICE_ROUTE_END_ITER); $(call slice_stage,route)
 
 # hold and setup repair on the routed database, with the extracted wires.
 # Where the router stops on pins without an access point, ECO_RETRY=1 lets
@@ -80,9 +82,13 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/s
 # violations at 30% of its first pass (r08). ECO_REROUTE=all routes the
 # whole block again from its guides instead.
 ECO_RETRY ?= 0
+# Routed hold was met at every corner in r08 and r09, which kept the routing
+# with a margin of 0; the 10 ps margin's 54 buffers were never routed to the end.
+SLICE_ECO_HOLD_MARGIN ?= $(or $(ECO_HOLD_MARGIN),0)
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/rps_slice/eco_retry.tcl flow/eco_nets.tcl \
-		flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+		flow/eco_extract.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	rm -f $(SLICE_BUILD)/eco_noaccess.txt
+	export ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN); \
 	attempt=0; step=eco; \
 	until $(call slice_stage,$$step); do \
 		attempt=$$((attempt + 1)); step=eco_retry; \

@@ -95,10 +95,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 # where the router stops on pins without an access point, ECO_RETRY=1 lets
 # eco_retry.tcl clear the wires around them and route again, up to three
 # times (off by default, see the slice's rule in the Makefile)
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_ROOT)/flow/eco_nets.tcl
+# Keeping the other wires stopped on pins without an access point in r08 and
+# r09, so the top routes every wire again, for one pass, by default.
+TOP_ECO_REROUTE ?= $(or $(ECO_REROUTE),all)
+TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),0)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
+		$(TOP_ROOT)/flow/eco_extract.tcl
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
 	mkdir -p $(TOP_BUILD)/scripts/eco
 	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/
+	export ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_END_ITER=$(TOP_ECO_END_ITER); \
 	attempt=0; step=eco; \
 	until /usr/bin/time -f "$$step: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/$$step.time \
 			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/$$step.tcl > $(TOP_BUILD)/logs/$$step.log 2>&1; do \

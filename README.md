@@ -107,15 +107,19 @@ project's sign-off.
 
 Each stage writes `build/<level>/<stage>.odb` and restarts from the stage whose
 inputs changed. `build/` is not committed. Detailed routing stops after the pass
-that `ROUTE_END_ITER` names, counted from 0 (default 0). The ECO stage repairs
-setup by sizing and hold with buffers (`ECO_HOLD_MARGIN`, default 10 ps), then
-routes only the nets whose pins changed (`ECO_REROUTE=changed`, the default) or
-every net again from its guides (`ECO_REROUTE=all`), until pass `ECO_END_ITER`;
-with no changed pin the routed wires are kept. `ECO_RETRY=1` retries a router
-stop on pins without access, which r08 found to fail. `ECO_FROM` starts a
-further round from a copy of an earlier `eco.odb`. The ECO extracts the routed wires in a
-session of its own (`flow/eco_extract.tcl`), because extraction drops the
-router's patches from the database that it reads.
+that `ROUTE_END_ITER` names, counted from 0: 2 at the slice and 0 at the top by
+default, as in r08. The ECO stage repairs setup by sizing and hold with buffers
+(`ECO_HOLD_MARGIN`: 0 at the slice by default, as in r08 and r09, and 10 ps at
+the top), then routes only the nets whose pins changed (`ECO_REROUTE=changed`,
+the slice's default) or every net again from its guides (`ECO_REROUTE=all`, the
+top's default), until pass `ECO_END_ITER` (0 at the top); with no changed pin
+the routed wires are kept. `ECO_RETRY=1` retries a router stop on pins without
+access, which r08 found to fail. `ECO_FROM` starts a further round from a copy
+of an earlier `eco.odb`. The ECO extracts the routed wires in a session of its
+own (`flow/eco_extract.tcl`), because extraction drops the router's patches
+from the database that it reads. `make signoff` runs the slice to its views
+first and the top after it, so the top's tree is balanced to the routed
+slice's views, where r08 used the slice's tree-stage views.
 
 ## Documents
 
