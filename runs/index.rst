@@ -99,3 +99,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 1,851 and top 18,103 router violations in the final databases
      - slice 44,978 cells; top 53,381 cells
      - :doc:`r08_signoff_pass`
+   * - r09
+     - rps_slice, rps_top
+     - ECO rounds on r08's routed databases; full ``signoff run`` at each level recorded
+     - slice +16.2; top +3.7 (sign-off)
+     - 0 at both levels
+     - slice +7.0 (FF); top -5.0 (FF, sign-off), -33.4 (FF, flat)
+     - 0 at both levels
+     - sign-off's markers: slice 1,669 routing, 54 drc; top 14,177 routing, 1,069 drc
+     - slice 44,978 cells; top 53,722 cells
+     - :doc:`r09_signoff_record`

@@ -29,9 +29,9 @@ both routed databases and recorded a full `signoff run` at each level
 (`runs/signoff.csv`). The slice's run ends `SIGNOFF OPEN` with 23 checks
 passed, among them setup and hold at every corner and mode, gatesim, IR drop,
 coverage and mutants; routing, drc, lvs and one capacitance miss stay open. The
-top's run is described in run r09: setup, gatesim, crossings, structure, IR drop
-and mutants pass, and routing, drc, lvs, hold at FF (-5.0 ps), slew, port skew
-and clock slew are open. Every open item stands in `signoff/pending` with its
+top's run ends `SIGNOFF OPEN` with 21 checks passed: setup, gatesim, crossings,
+structure and mutants among them, and routing, drc, lvs, hold at FF (-5.0 ps), static IR drop
+(2.91% against 2.2%), slew, port skew and clock slew are open. Every open item stands in `signoff/pending` with its
 figure. All figures below come from the RTL of commit 7a6f432.
 
 | Target | Requirement | Measured | Run |
@@ -56,7 +56,7 @@ figure. All figures below come from the RTL of commit 7a6f432.
 | gate-level bench | every run from random starts | 24 of 24 at each level | r09 sign-off |
 | scan shift through every chain | 4 chains per slice, 20 at the top | all pass on the final netlists (zero-delay gate simulation) | r09, `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes (Icarus, on Yosys's elaboration of the RTL) | r09, `make reset-sim` |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.56%, top 1.80% on VDD | r09 sign-off |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.56%; top 2.91% on VDD and 3.22% on VSS, worst inside the slices, each slice drawing its own run's 36.5 mW | r09 sign-off |
 
 Figures that rest on the macros' typical-only timing views are estimates, and
 so are power and IR drop. The top's sign-off reads the slice through its
@@ -75,6 +75,9 @@ Open items, besides those in `signoff/pending`:
   register into the top's credit queue; in shift mode -6.3 ps (fast) and
   -1.7 ps (slow). The top's sign-off, which reads the slice's views, sees at
   most 5 ps there (r09).
+- Static IR drop at the top fails once each slice draws its own run's power
+  (2.91% on VDD, 3.22% on VSS, against 2.2%). r08's figure of 1.74% and the
+  first top run of r09 (1.80%) had left the slices' power out (r09).
 - An ECO router run that stops on a pin without an access point
   (`DRT-1231`) cannot be resumed: a retry from the saved state counted over a
   million violations (r08), and the top's ECO with `ECO_REROUTE=changed`
