@@ -25,3 +25,9 @@ name = "pkt_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at the 52% starting utilization of the frozen RTL (commit 7a6f432):
+# core 88.02 x 176.04 um, die 90.18 x 180.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 16300
