@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $build/place.odb
 read_corner_libraries
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+set_placement_padding -global -left 1 -right 1
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -140,13 +141,123 @@ estimate_parasitics -placement
 # constraints with the built tree
 read_tree_constraints
 estimate_parasitics -placement
+
+# macro clock lead
+# Each macro input needs 45 to 55 ps of hold at the fast corner, which took
+# 2,367 hold buffers at the macro pins in r08, while setup into the macros had
+# 86 ps (contexts), 176 ps (slot heads) and 388 ps (flow table) to spare at
+# the slow corner. Each macro's clock buffer is moved up the tree to the net
+# whose arrival puts the macro this far ahead of the registers' mean, in ps at
+# the slow corner.
+set macro_lead {fakeram_256x128 40 fakeregfile_128x64 60 fakeram7_256x32 80}
+
+proc tree_candidates {} {
+  global block clock_net
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clknet_macro_* [$net getName]]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set ungated 1
+    while {$upstream ne $clock_net} {
+      set up [driver_iterm $upstream]
+      if {$up eq "" || ![string match BUF* [[[$up getInst] getMaster] getName]]} {
+        set ungated 0
+        break
+      }
+      set upstream [[[$up getInst] findITerm A] getNet]
+    }
+    if {$ungated} {
+      lappend found [list $net [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] \
+        {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $found
+}
+
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne ""} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+# Among tree nets within 10 ps of the wanted arrival, the one whose driver
+# lies nearest the buffer is taken.
+proc lead_source {candidates wanted x y} {
+  set best_error 1e9
+  foreach candidate $candidates {
+    set best_error [expr {min($best_error, abs([lindex $candidate 1] - $wanted))}]
+  }
+  set best ""
+  set best_distance 1e18
+  foreach candidate $candidates {
+    lassign $candidate net arrival cx cy
+    if {abs($arrival - $wanted) > $best_error + 10.0} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc macro_arrival {buffer} {
+  set worst 0.0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+set mean [register_mean]
+set lead_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    lappend lead_buffers $inst
+  }
+}
+foreach pass {first second} {
+  set candidates [tree_candidates]
+  foreach buffer $lead_buffers {
+    set macro ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        set macro [$iterm getInst]
+      }
+    }
+    set lead [dict get $macro_lead [[$macro getMaster] getName]]
+    set input [$buffer findITerm A]
+    set source_arrival [get_property [get_pins [[[driver_iterm [$input getNet]] getInst] getName]/Y] arrival_max_rise]
+    set error [expr {[macro_arrival $buffer] - ($mean - $lead)}]
+    set source [lead_source $candidates [expr {$source_arrival - $error}] {*}[$buffer getLocation]]
+    $input disconnect
+    $input connect $source
+    estimate_parasitics -placement
+  }
+}
+foreach buffer $lead_buffers {
+  puts [format "macro lead: %s from %s, %.1f ps ahead of the register mean %.1f ps" [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName] [expr {$mean - [macro_arrival $buffer]}] $mean]
+}
 report_stage cts_before_repair
 
 # setup and hold repair at every corner
 # Hold is repaired 10 ps beyond zero, because the slice's hold reads up to 6 ps
 # worse when the top is timed flat.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,7 +16,12 @@ if {![check_setup -verbose -unconstrained_endpoints]} {
 # The placer's trial repairs stay virtual, because the buffers they would
 # leave on scan_en and other wide nets are chains that the gain buffering
 # below would only stack on.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6
+# Cells are padded by a site on each side: in r08 the router's first pass
+# left 4,482 end-of-line keep-outs on M2, where abutting cells' pins are
+# reached.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0 -density 0.6
 
 # tie cells
 # Each constant load gets its own tie cell once the loads have places. Ties

@@ -53,3 +53,14 @@ proc read_constraints {sdc} {
     error "[llength $warnings] warnings while reading $sdc"
   }
 }
+
+# hold repair with the kit's hold cells
+# HB1xp67 to HB4xp67 fall under the platform's bar on *xp* cells. They are
+# freed for hold repair alone, where one HB4xp67 gives the delay of two to
+# three BUFx2 at the fast corner.
+proc repair_hold {margin} {
+  set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -verbose
+  set_dont_use $hold_cells
+}
