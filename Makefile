@@ -10,7 +10,10 @@ export NUM_CORES FLOW_HOME
 
 # the platform sets DONT_USE_CELLS after the design's config, so the list is
 # given on the flow's command line; DFFHQx4 has no scan twin
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# AO221 and AO32 put five inputs in adjacent M1 columns, whose access stubs
+# on M2 conflict: in r08 they carried 214 and 123 of the router's markers per
+# 100 cells in its first pass, against 57 for the scan flops.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* AO221x*_ASAP7* AO32x*_ASAP7*
 
 # rps_slice
 SLICE_BUILD ?= build/rps_slice
@@ -70,29 +73,26 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/rps_slice/cts.tcl flow/sdc
 # With SLICE_ROUTE_FROM=grt, route.tcl starts at detailed routing from the
 # saved grt.odb (remove route.odb first).
 SLICE_ROUTE_FROM ?= cts
-# r08 stopped the router after pass 2 (counted from 0)
-SLICE_ROUTE_END_ITER ?= $(or $(ROUTE_END_ITER),2)
+# the router runs to its own end: no violation left, or its 64th pass
+SLICE_ROUTE_END_ITER ?= $(or $(ROUTE_END_ITER),64)
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	export ROUTE_FROM=$(SLICE_ROUTE_FROM) ROUTE_END_ITER=$(SLICE_ROUTE_END_ITER); $(call slice_stage,route)
 
-# hold and setup repair on the routed database, with the extracted wires.
-# Where the router stops on pins without an access point, ECO_RETRY=1 lets
-# eco_retry.tcl clear the wires around them and route again, up to three
-# times. It is off by default: at the top, such a retry counted 1,123,829
-# violations at 30% of its first pass (r08). ECO_REROUTE=all routes the
-# whole block again from its guides instead.
-ECO_RETRY ?= 0
-# Routed hold was met at every corner in r08 and r09, which kept the routing
-# with a margin of 0; the 10 ps margin's 54 buffers were never routed to the end.
-SLICE_ECO_HOLD_MARGIN ?= $(or $(ECO_HOLD_MARGIN),0)
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/rps_slice/eco_retry.tcl flow/eco_nets.tcl \
+# hold and setup repair on the routed database, with the extracted wires,
+# rerouting the nets that the repair changed. Where the router stops on pins
+# without an access point, the stage runs again from the routed database and
+# also clears the wires of those pins' nets, up to three times.
+# The hold margin covers the slice's hold in flat timing, which read 4 to 6 ps
+# worse than the slice alone.
+SLICE_ECO_HOLD_MARGIN ?= $(or $(ECO_HOLD_MARGIN),10)
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl \
 		flow/eco_extract.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	rm -f $(SLICE_BUILD)/eco_noaccess.txt
 	export ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN); \
-	attempt=0; step=eco; \
-	until $(call slice_stage,$$step); do \
-		attempt=$$((attempt + 1)); step=eco_retry; \
-		[ $(ECO_RETRY) = 1 ] && [ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+	attempt=0; \
+	until $(call slice_stage,eco); do \
+		attempt=$$((attempt + 1)); \
+		[ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
 	done
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
@@ -142,6 +142,7 @@ clean-slice:
 
 include flow/rps_top/stages.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # the test command: function checks, the slice to placement, early sign-off of both levels
 .PHONY: ci

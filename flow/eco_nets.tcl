@@ -86,10 +86,11 @@ proc eco_clear_all_wires {block} {
 # The ECO's detailed route. In ECO_REROUTE=changed the router keeps the old
 # wires, and it can stop on pins that it finds without an access point
 # (DRT-1231). A retry in the same session then reads a broken state (786,655
-# violations in one such try), so the pins are written to
-# $build/eco_noaccess.txt and the stage fails; eco_retry.tcl clears the wires
-# around them in a session of its own and routes again. Returns the router's
-# violation count.
+# violations in one such try), and so did one in a fresh session from the
+# state before routing (r08), so the pins are written to
+# $build/eco_noaccess.txt and the stage fails. The stage is then run again
+# from the routed database, and clears the wires of those pins' nets as well.
+# Returns the router's violation count.
 proc eco_detailed_route {build reports end_iter} {
   utl::teeStringBegin
   set failed [catch {
@@ -111,22 +112,20 @@ proc eco_detailed_route {build reports end_iter} {
   set channel [open $build/eco_noaccess.txt a]
   puts $channel [join $names \n]
   close $channel
-  error "eco: detailed route stopped on [llength $names] pins without access point (DRT-1231), listed in $build/eco_noaccess.txt; run the stage's eco_retry.tcl"
+  error "eco: detailed route stopped on [llength $names] pins without access point (DRT-1231), listed in $build/eco_noaccess.txt; run the stage again"
 }
 
-# Wires cleared around the pins that the router found without access: every
-# signal net of the pin's cell and of the cells within a row and a micron of
-# it. Returns the number of nets cleared.
-proc eco_clear_around_pins {block names} {
-  set dbu [$block getDbUnitsPerMicron]
-  set row [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach $dbu
-  set nets {}
+# Wires of the nets on the pins that an earlier attempt's router found
+# without an access point (DRT-1231), so that the router plans their access
+# anew. Returns the number of nets cleared.
+proc eco_clear_pin_nets {block names} {
+  set cleared 0
   foreach name $names {
     # the router prints the database's name of the cell, then the pin after
     # the last slash
     set split [string last / $name]
     set cell [string range $name 0 [expr {$split - 1}]]
+    set pin [string range $name [expr {$split + 1}] end]
     set inst [$block findInst $cell]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $cell]]
@@ -134,25 +133,12 @@ proc eco_clear_around_pins {block names} {
     if {$inst eq "NULL"} {
       error "eco: no cell $cell for pin $name"
     }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $row}]
-    set y1 [expr {[$box yMax] + $row}]
-    foreach other [$block getInsts] {
-      if {[$other isBlock] && $other ne $inst} continue
-      set b [$other getBBox]
-      if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin on $cell"
     }
-  }
-  set cleared 0
-  dict for {name net} $nets {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

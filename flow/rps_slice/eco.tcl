@@ -8,6 +8,7 @@ set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 read_db $build/$eco_from.odb
 read_corner_libraries
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+set_placement_padding -global -left 1 -right 1
 source $platform/setRC.tcl
 read_tree_constraints
 set reports $build/reports
@@ -33,7 +34,7 @@ global_route -start_incremental
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 # ECO_HOLD_MARGIN (ps, default 10) is the margin that hold repair keeps
-repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}] -verbose
+repair_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 set locked [eco_lock_cells $block $masters]
 detailed_placement
 eco_unlock_cells $locked
@@ -47,12 +48,20 @@ check_placement -verbose
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
 set touched [eco_clear_changed_wires $block $before]
 puts "eco: $touched nets with changed pins"
+if {[file exists $build/eco_noaccess.txt]} {
+  set channel [open $build/eco_noaccess.txt]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set cleared [eco_clear_pin_nets $block $names]
+  puts "eco: wires of $cleared nets on [llength $names] pins without access in an earlier attempt cleared"
+  incr touched $cleared
+}
 global_route -end_incremental
 if {$reroute eq "all"} {
   puts "eco: wires of [eco_clear_all_wires $block] nets cleared"
-  set default_end 40
+  set default_end 64
 } elseif {$reroute eq "changed"} {
-  set default_end 20
+  set default_end 64
 } else {
   error "ECO_REROUTE is all or changed, not $reroute"
 }
@@ -72,8 +81,6 @@ if {$touched == 0 && $reroute eq "changed"} {
   exit
 }
 
-# the state before routing, from which eco_retry.tcl starts
-write_db $build/eco_cleared.odb
 set violations [eco_detailed_route $build $reports $end_iter]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set summary [open $reports/eco_summary.rpt a]
@@ -81,4 +88,4 @@ puts $summary "router violations $violations after pass $end_iter (from 0), ante
 close $summary
 puts "eco: router violations $violations, antenna violations $antennas"
 write_db $build/eco.odb
-file delete $build/eco_routed.spef $build/eco_cleared.odb
+file delete $build/eco_routed.spef

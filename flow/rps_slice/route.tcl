@@ -6,6 +6,7 @@ set restart [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) eq "grt
 read_db [expr {$restart ? "$build/grt.odb" : "$build/cts.odb"}]
 read_corner_libraries
 set_dont_use [get_lib_cells $::env(DONT_USE)]
+set_placement_padding -global -left 1 -right 1
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -91,7 +92,7 @@ if {!$restart} {
   # the repair's own estimate, hence the wider setup margin here.
   repair_design
   repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_hold 10
   detailed_placement
   check_placement -verbose
   route_globally repaired
@@ -104,7 +105,7 @@ if {!$restart} {
   # endpoints short of it and took 750 buffers in 360 iterations for 11.5 ps.
   estimate_parasitics -global_routing
   report_stage grt_second_repair
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_hold 10
   detailed_placement
   check_placement -verbose
   route_globally final
@@ -118,11 +119,9 @@ if {!$restart} {
 }
 
 # detailed route
-# The router stops after pass ROUTE_END_ITER, counted from 0. Each pass takes
-# 45 to 60 minutes on six or seven threads at either level, so the default
-# stops after the first; what it leaves is counted in the summary report and
-# fails sign-off's drc until it is cleared.
-set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 0}]
+# The router runs to its own end, no violation left or its 64th pass, unless
+# ROUTE_END_ITER (counted from 0) stops it earlier.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/route_maze.log \
   -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 set violations [drt::detailed_route_num_drvs]

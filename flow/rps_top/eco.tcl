@@ -10,6 +10,7 @@ read_corners $corners
 read_constraints
 set_wire_models
 set_dont_use $::env(TOP_DONT_USE)
+set_placement_padding -global -left 1 -right 1
 set_thread_count $::env(TOP_CORES)
 set block [ord::get_db_block]
 
@@ -37,7 +38,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is repaired by sizing and threshold swaps alone: a buffer that the
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold 10
 set locked [eco_lock_cells $block $masters]
 detailed_placement
 eco_unlock_cells $locked
@@ -51,12 +52,20 @@ check_placement -verbose
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
 set touched [eco_clear_changed_wires $block $before]
 puts "eco: $touched nets with changed pins"
+if {[file exists $build/eco_noaccess.txt]} {
+  set channel [open $build/eco_noaccess.txt]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set cleared [eco_clear_pin_nets $block $names]
+  puts "eco: wires of $cleared nets on [llength $names] pins without access in an earlier attempt cleared"
+  incr touched $cleared
+}
 global_route -end_incremental
 if {$reroute eq "all"} {
   puts "eco: wires of [eco_clear_all_wires $block] nets cleared"
-  set default_end 40
+  set default_end 64
 } elseif {$reroute eq "changed"} {
-  set default_end 20
+  set default_end 64
 } else {
   error "ECO_REROUTE is all or changed, not $reroute"
 }
@@ -76,8 +85,6 @@ if {$touched == 0 && $reroute eq "changed"} {
   exit
 }
 
-# the state before routing, from which eco_retry.tcl starts
-write_db $build/eco_cleared.odb
 set violations [eco_detailed_route $build $reports $end_iter]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set summary [open $reports/eco_summary.rpt a]
@@ -85,4 +92,4 @@ puts $summary "router violations $violations after pass $end_iter (from 0), ante
 close $summary
 status eco "nets rerouted $touched, router violations $violations, antennas $antennas"
 write_db $build/eco.odb
-file delete $build/eco_routed.spef $build/eco_cleared.odb
+file delete $build/eco_routed.spef

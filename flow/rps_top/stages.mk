@@ -15,7 +15,8 @@ TOP_SLICE_VIEWS = $(foreach corner,slow typical fast,$(TOP_SLICE_VIEW_PREFIX)_$(
 
 # DFFHQx4 has no scan twin; the platform overwrites DONT_USE_CELLS from a
 # design's configuration, so the list goes on make's command line
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# AO221 and AO32 are left out for pin access, as in the slice
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* AO221x*_ASAP7* AO32x*_ASAP7*
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
@@ -91,29 +92,28 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 	$(call top_stage,route,route,TOP_ROUTE_STEP=detailed)
 
-# setup and hold repair on the routed database, with the extracted wires;
-# where the router stops on pins without an access point, ECO_RETRY=1 lets
-# eco_retry.tcl clear the wires around them and route again, up to three
-# times (off by default, see the slice's rule in the Makefile)
-# Keeping the other wires stopped on pins without an access point in r08 and
-# r09, so the top routes every wire again, for one pass, by default.
-TOP_ECO_REROUTE ?= $(or $(ECO_REROUTE),all)
-TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),0)
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_retry.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
+# setup and hold repair on the routed database, with the extracted wires,
+# rerouting the nets that the repair changed; where the router stops on pins
+# without an access point, the stage runs again from the routed database and
+# also clears the wires of those pins' nets, up to three times
+TOP_ECO_REROUTE ?= $(or $(ECO_REROUTE),changed)
+TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),64)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
 		$(TOP_ROOT)/flow/eco_extract.tcl
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
 	mkdir -p $(TOP_BUILD)/scripts/eco
 	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/
 	export ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_END_ITER=$(TOP_ECO_END_ITER); \
-	attempt=0; step=eco; \
-	until /usr/bin/time -f "$$step: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/$$step.time \
-			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/$$step.tcl > $(TOP_BUILD)/logs/$$step.log 2>&1; do \
-		tail -n 20 $(TOP_BUILD)/logs/$$step.log; \
-		attempt=$$((attempt + 1)); step=eco_retry; \
-		[ $(ECO_RETRY) = 1 ] && [ -f $(TOP_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+	attempt=0; \
+	until /usr/bin/time -f "eco: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/eco.time \
+			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/eco.tcl > $(TOP_BUILD)/logs/eco_$$attempt.log 2>&1; do \
+		tail -n 20 $(TOP_BUILD)/logs/eco_$$attempt.log; \
+		attempt=$$((attempt + 1)); \
+		[ -f $(TOP_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
 	done; \
-	tail -n 12 $(TOP_BUILD)/logs/$$step.log; \
-	cat $(TOP_BUILD)/logs/$$step.time
+	cp $(TOP_BUILD)/logs/eco_$$attempt.log $(TOP_BUILD)/logs/eco.log; \
+	tail -n 12 $(TOP_BUILD)/logs/eco.log; \
+	cat $(TOP_BUILD)/logs/eco.time
 
 # final.odb stands for the netlist, DEF and SPEF written beside it
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
