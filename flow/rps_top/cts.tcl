@@ -6,6 +6,7 @@ read_corners $corners
 read_sdc $::env(TOP_SDC)
 set_wire_models
 set_dont_use $::env(TOP_DONT_USE)
+set_placement_padding -global -left 1 -right 1
 
 set block [ord::get_db_block]
 
@@ -264,10 +265,343 @@ foreach corner $corners side {max min} {
 close $balance
 puts [exec cat $reports/cts_slice_balance.rpt]
 
+# port registers
+# Sign-off holds every register on a port path within 5% of the period of its
+# clock's mean arrival, at every corner, and the tree alone spread them over
+# 161 ps at the slow corner (r09), the get port's registers early.
+proc is_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# registers that drive the nets through logic alone
+proc register_fanin {nets} {
+  set found {}
+  set seen {}
+  set queue $nets
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] || [$inst isBlock] } {
+        continue
+      }
+      if { [is_register $inst] } {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# registers that the nets reach through logic alone
+proc register_fanout {nets} {
+  set found {}
+  set seen {}
+  set queue $nets
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [$inst isBlock] } {
+        continue
+      }
+      if { [is_register $inst] } {
+        lappend found $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set test_ports {pkt_clk fab_clk pkt_rst_n fab_rst_n test_mode scan_en}
+set port_registers {}
+set input_nets {}
+set output_nets {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if { $name in $test_ports || [sta::port_direction $port] ni {input output} } {
+    continue
+  }
+  lappend [expr { [sta::port_direction $port] == "input" ? "input_nets" : "output_nets" }] \
+    [[$block findBTerm $name] getNet]
+}
+foreach inst [concat [register_fanout $input_nets] [register_fanin $output_nets]] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    dict set port_registers [$inst getName] 1
+  }
+}
+puts "port registers: [dict size $port_registers]"
+
+
+set tile 12.0
+set cluster_size 16
+set groups {}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  set clock_iterm ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK" } {
+      set clock_iterm $iterm
+    }
+  }
+  if { $clock_iterm == "" || [$clock_iterm getNet] == "NULL" } {
+    error "port register $name has no clock pin on a net"
+  }
+  set clock [get_name [lindex [get_property [get_pins $name/[[$clock_iterm getMTerm] getName]] clocks] 0]]
+  lassign [pin_centre $clock_iterm] x y
+  set key [list $clock [expr { int([ord::dbu_to_microns $x] / $tile) }] [expr { int([ord::dbu_to_microns $y] / $tile) }]]
+  dict lappend groups $key [list $x $clock_iterm]
+}
+
+proc clock_mean {clock side} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if { [get_property [get_cells -of_objects $pin] ref_name] in {rps_slice fakeram7_256x32} } {
+      continue
+    }
+    set value [get_property $pin arrival_${side}_rise]
+    if { $value != "" } {
+      set total [expr { $total + $value }]
+      incr count
+    }
+  }
+  expr { $total / $count }
+}
+
+proc iterm_pin {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc group_offset {mean iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [clock_arrival [iterm_pin $iterm] max] }]
+  }
+  expr { $total / [llength $iterms] - $mean }
+}
+
+# Late port registers sit behind clock gates, whose subtrees the tree builder
+# balances coarsely: the skid buffers' entries came out 95 ps after the mean.
+# Each gate whose port registers are late on average is moved up the tree, to
+# the nearest ungated net whose arrival takes that lateness off, and then
+# moved once more by the error left.
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    if { ![is_tree_buffer $inst] } {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc ungated_nets {clock} {
+  global block
+  set found {}
+  dict for {net drives_flops} [tree_nets [[$block findBTerm $clock] getNet]] {
+    set driver [driver_pin $net]
+    if { $driver == "" || [string match clknet_u_slice* [$net getName]] } {
+      continue
+    }
+    lappend found [list $net [clock_arrival $driver max] {*}[driver_location $net]]
+  }
+  return $found
+}
+
+proc nearest_net {candidates wanted x y} {
+  foreach window {10.0 20.0 40.0} {
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+      lassign $candidate net arrival cx cy
+      if { abs($arrival - $wanted) > $window } {
+        continue
+      }
+      set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if { $best != "" } {
+      return $best
+    }
+  }
+  return ""
+}
+
+set gated {}
+dict for {key members} $groups {
+  foreach member $members {
+    set iterm [lindex $member 1]
+    set gate [gate_of $iterm]
+    if { $gate != "" } {
+      dict lappend gated [$gate getName] [list [lindex $key 0] $iterm]
+    }
+  }
+}
+foreach pass {first second} {
+  foreach clock {pkt_clk fab_clk} {
+    set port_mean($clock) [clock_mean $clock max]
+    set ungated($clock) [ungated_nets $clock]
+  }
+  set moved 0
+  dict for {gate_name entries} $gated {
+    set clock [lindex $entries 0 0]
+    set offset [group_offset $port_mean($clock) [lmap entry $entries { lindex $entry 1 }]]
+    if { $offset < 30.0 } {
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    set wanted [expr { [clock_arrival $gate_name/CLK max] - $offset }]
+    set source [nearest_net $ungated($clock) $wanted {*}[$gate getLocation]]
+    if { $source == "" || $source == [$input getNet] } {
+      continue
+    }
+    $input disconnect
+    $input connect $source
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "port registers: $pass pass, $moved clock gates moved up the tree"
+}
+
+# Early port registers get delay: each group of them that shares a leaf and a
+# tile is moved behind a chain of buffers beside it, one stage a round, until
+# the group's mean lies within 20 ps of the clock's mean. Late ones are left
+# to the tree.
+
+set port_leaves {}
+dict for {key members} $groups {
+  set clock [lindex $key 0]
+  set by_leaf {}
+  foreach member $members {
+    set iterm [lindex $member 1]
+    dict lappend by_leaf [[$iterm getNet] getName] $iterm
+  }
+  dict for {leaf_name iterms} $by_leaf {
+    for {set first 0} {$first < [llength $iterms]} {incr first $cluster_size} {
+      lappend port_leaves [list $clock [lrange $iterms $first [expr { $first + $cluster_size - 1 }]] 0]
+    }
+  }
+}
+
+set leaf_index 0
+for {set round 0} {$round < 10} {incr round} {
+  set added 0
+  set next {}
+  foreach clock {pkt_clk fab_clk} {
+    set port_mean($clock) [clock_mean $clock max]
+  }
+  foreach entry $port_leaves {
+    lassign $entry clock iterms stages
+    if { [group_offset $port_mean($clock) $iterms] > -20.0 } {
+      lappend next $entry
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [pin_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set source [[lindex $iterms 0] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_port_$leaf_index]
+    set leaf [odb::dbNet_create $block clknet_port_$leaf_index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+    $buffer setPlacementStatus PLACED
+    incr leaf_index
+    incr added
+    lappend next [list $clock $iterms [expr { $stages + 1 }]]
+  }
+  set port_leaves $next
+  if { $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "port registers: round $round, $added delay stages added"
+}
+
+set balance [open $reports/cts_port_balance.rpt w]
+foreach corner $corners side {max min} {
+  foreach clock {pkt_clk fab_clk} {
+    set mean [clock_mean $clock $side]
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach entry $port_leaves {
+      if { [lindex $entry 0] != $clock } {
+        continue
+      }
+      foreach iterm [lindex $entry 1] {
+        set offset [expr { [clock_arrival [iterm_pin $iterm] $side] - $mean }]
+        incr count
+        if { abs($offset) > abs($worst) } {
+          set worst $offset
+          set worst_pin [iterm_pin $iterm]
+        }
+      }
+    }
+    puts $balance [format "%s (%s) %s: %d port registers, mean %.1f ps, worst %+.1f ps at %s" \
+      $corner $side $clock $count $mean $worst $worst_pin]
+  }
+}
+close $balance
+puts [exec cat $reports/cts_port_balance.rpt]
+
 # timing repair at both corners
 puts "before repair: [slack_figures $corners]"
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_hold 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -54,19 +54,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, spine straps and the die-wide M7 to M9 mesh
-# M8 and M9 straps run through the bumps of their own rail
-set mesh_width 1.6
-set mesh_spacing [expr { [dict get $bump_offset VSS] - [dict get $bump_offset VDD] - $mesh_width }]
+# The deck caps M8 and M9 at 2 um, so the mesh is made dense rather than wide:
+# each rail has a strap every 10 um on both layers, centred on its bumps, and
+# M7 carries a slice's current at most 5 um to its rail's M8.
+set mesh_width 2.0
+set mesh_pitch 10.0
+set mesh_spacing [expr { $mesh_pitch / 2 - $mesh_width }]
+set mesh_offset [expr { [dict get $bump_offset VDD] - $mesh_width / 2 }]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr { [dict get $bump_offset VDD] - $core_y }] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr { [dict get $bump_offset VDD] - $core_x }] -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr { fmod($mesh_offset - $core_y, $mesh_pitch) }] -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr { fmod($mesh_offset - $core_x, $mesh_pitch) }] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -109,52 +109,16 @@ foreach region [$block getRegions] {
 puts [format "placement density %.3f" $density]
 
 # global placement, pins, global placement again
+# Cells are padded by a site on each side, as in the slice, to ease pin access
+# on M2. Timing- and routability-driven placement diverged here (GPL-0307),
+# and timing-driven alone left a repair buffer that no row could take
+# (DPL-0036), so the fences and the setup repair below place for timing.
+set_placement_padding -global -left 1 -right 1
 global_placement -skip_io -density $density
 place_pins -hor_layers M4 -ver_layers M5 {*}$spine_only
-global_placement -density $density
+global_placement -pad_left 1 -pad_right 1 -density $density
 foreach box $blockages {
   odb::dbBlockage_create $block {*}$box
-}
-
-# Global placement stops spreading while some bins still overflow, which
-# leaves the far end of a sparse fence empty. Within each box of a fence, the
-# cells are spaced evenly along the longer side in their placed order.
-foreach region [$block getRegions] {
-  set members {}
-  foreach group [$region getGroups] {
-    lappend members {*}[$group getInsts]
-  }
-  foreach box [$region getBoundaries] {
-    set x1 [$box xMin]
-    set y1 [$box yMin]
-    set x2 [$box xMax]
-    set y2 [$box yMax]
-    set along_y [expr { $y2 - $y1 > $x2 - $x1 }]
-    set inside {}
-    foreach inst $members {
-      set cell [$inst getBBox]
-      set centre_x [expr { ([$cell xMin] + [$cell xMax]) / 2 }]
-      set centre_y [expr { ([$cell yMin] + [$cell yMax]) / 2 }]
-      if { $centre_x >= $x1 && $centre_x < $x2 && $centre_y >= $y1 && $centre_y < $y2 } {
-        lappend inside [list [expr { $along_y ? $centre_y : $centre_x }] $inst]
-      }
-    }
-    set count [llength $inside]
-    set low [expr { $along_y ? $y1 : $x1 }]
-    set length [expr { $along_y ? $y2 - $y1 : $x2 - $x1 }]
-    set index 0
-    foreach entry [lsort -integer -index 0 $inside] {
-      lassign $entry centre inst
-      set shift [expr { round($low + ($index + 0.5) * $length / $count - $centre) }]
-      lassign [$inst getLocation] x y
-      if { $along_y } {
-        $inst setLocation $x [expr { $y + $shift }]
-      } else {
-        $inst setLocation [expr { $x + $shift }] $y
-      }
-      incr index
-    }
-  }
 }
 
 # The fences hold the units during global placement only. Repair buffers and

@@ -8,15 +8,22 @@ read_corners $corners
 read_constraints
 set_wire_models
 set_dont_use $::env(TOP_DONT_USE)
+set_placement_padding -global -left 1 -right 1
 set_thread_count $::env(TOP_CORES)
 
 set block [ord::get_db_block]
 
-# The platform's derating of 0.25 left about 140 gcells one track short at the
-# credit banks' pins and at the south slices' pin edges under them, while the
-# spine as a whole used under a fifth of its tracks; 0.15 routes without overflow.
+# M2 carries every cell pin's access, which the global router does not see.
+# At a flat 0.15 its guides took about 0.6 of M2 in the hub's corridors, where
+# the first detailed pass left up to 1,012 markers in a 20 um bin (r08). M2
+# and M3 are held back harder, as in the slice, as far as the hub allows:
+# with the banks' channels at 20 um, 0.35 and 0.25 routed the placed top
+# without overflow, and 0.5 and 0.35 still overflowed after 17 of the
+# router's extra iterations.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # global routing, which must end without overflow; returns the overflow
 proc route_globally {args} {
@@ -56,7 +63,7 @@ if { $step == "global" } {
   global_route -end_incremental
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 15 -verbose
+  repair_hold 15
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -93,11 +100,9 @@ if { ![grt::have_routes] } {
   error "grt.odb has no global routes"
 }
 
-# The router stops after pass ROUTE_END_ITER, counted from 0. Each pass takes
-# 45 to 60 minutes on six or seven threads at either level, so the default
-# stops after the first; what it leaves is counted in the summary report and
-# fails sign-off's drc until it is cleared.
-set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 0}]
+# The router runs to its own end, no violation left or its 64th pass, unless
+# ROUTE_END_ITER (counted from 0) stops it earlier.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/maze.log \
   -droute_end_iter $end_iter -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
