@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second reading of the plan and the requirements
 added the cases S1 to S5, and running the testbench on the RTL found S6 to S8.
-These change the architecture and have not had a review of their own. Each row gives the failing case, its severity, the fix
+These changed the architecture, and their review (D1 to D10) worked cases
+through the requirements, this plan and the interface specification alone,
+before the RTL was read; a probe bench around one slice then showed which
+faults the RTL has. Each row gives the failing case, its severity, the fix
 that the plan and the specification now carry, and the bench run that covers it
 (``+test=NAME`` in the verification document).
 
@@ -132,3 +135,53 @@ that the plan and the specification now carry, and the bench run that covers it
      - medium
      - A spare input register and per-macro allocation flags let a slice take one descriptor per cycle; the queue per slice has three entries.
      - ``workload``
+   * - D1
+     - One slice, four flows backlogged with 4 KB gets, inverse weights 1, 2, 4 and 8, credit and ``get_ready`` high. Flow A (weight 1) is away from the calendar two frames in three, and V cannot pass its slot in flight, so B, C and D run ahead of V, are parked at V + 255, and spend their picks placing without a get. The slice serves 311 to 314 gets per 1,000 cycles (167, 83, 42 and 21 per flow) against 500 and the water-filling shares 166.7, 166.7, 111.1 and 55.6; weights 1, 2, 3 and 5 give 339. The RTL has the fault.
+     - high
+     - Open. The proposed fix lets V follow the slot of each pick and links a transfer whose slot lies behind V into slot V; a frame-level model of that rule gives 500 and the water-filling shares for every weight set tried. It changes the pick pipeline after the RTL freeze and its pipeline model must be checked again first.
+     - ``tb/rps_rate_tb.sv`` (``make rate-check``), failing until fixed; ``shares`` missed it because its window ends before the flows are parked
+   * - D2
+     - Single-get transfers that join in context macro 1 beside long transfers in macro 0 are never moved, and activation keeps their successors in macro 1. Once the long transfers end, every pick puts a P1 read, a P6 write and an activation read on macro 1 and holds pick starts: three such flows got 265 gets per 1,000 cycles where 500 is due. The RTL has the fault.
+     - high
+     - Open. Proposed: an activation always writes the activated word into macro 0 when macro 0 has a free context, freeing h and N.
+     - ``tb/rps_rate_tb.sv``, failing until fixed
+   * - D3
+     - 16 flows with 30 transfers each, posted while ``get_ready`` is low, fill macro 1 with waiting transfers and reserves, and the last 13 transfers of each flow wait in macro 0. Their activations then meet P6 and P1 in macro 0 and hold pick starts: 310 to 340 gets per 1,000 cycles. The RTL has the fault.
+     - medium
+     - Open, with D2: the rate table holds only while a slice's waiting transfers and reserves fit in its higher macros, or a busy flow's descriptor waits while they are full.
+     - to be added to ``tb/rps_rate_tb.sv``
+   * - D4
+     - As the plan was written, an idle flow's descriptor that finds no usable macro (macro 1 full, P6 writing macro 0 in every frame) waits until an activation frees a context, about 2,000 cycles, and stops descriptors for every slice. The RTL does not have the fault: an idle flow's descriptor counts towards the seven-cycle hold, and the held frame takes the join in any macro.
+     - high (plan text)
+     - The plan states the RTL's rule: any descriptor that has waited seven cycles holds the next pick start.
+     - a bound on ``desc_ready`` in this case is still to be added to the bench
+   * - D5
+     - As the plan was written, a new flow's transfer and its reserve could be given the same context when the transfer's macro offers one free context. The RTL does not have the fault: the reserve comes from another macro, and an idle flow needs two free contexts.
+     - high (plan text)
+     - The plan states the RTL's rule. No assertion checks that transfer and reserve differ yet.
+     - the bench's context check (no context shared by two transfers)
+   * - D6
+     - Descriptors for idle flows join only at a pick's P1 or in a frame alone, one per frame: 40 taken in 100 cycles against the rate table's one per cycle.
+     - low
+     - The rate table gives one per cycle for busy flows and zero-length descriptors, and one per frame for idle flows.
+     - not yet measured by the bench
+   * - D7
+     - Since the context moves of S7, a get's ``context`` field is chosen by the allocator, and the specification did not say what it may be.
+     - low
+     - The specification states that the value is free within the contexts, that every get of one transfer carries the same value, and that two transfers with gets outstanding never share one.
+     - the bench's context check, in every run
+   * - D8
+     - The plan gave no floorplan, pin plan, power grid, split of the IR budget or port budgets.
+     - medium
+     - The plan's section Physical design gives the sizes, the routing and clocking rules and the power grid derivation; the floorplan and budgets stand in the flow scripts and the SDC.
+     - top floorplan check, flat timing, both levels' IR drop in sign-off
+   * - D9
+     - ``pkt_rst_n`` asserted between edges: with synchronous reset behind the synchronizers, a handshake could complete at the next edge while the domain is in reset. The RTL gates ``desc_ready``, ``cpl_ready`` and ``hreadyout`` with the synchronizers' asynchronously asserted outputs; the plan did not say so.
+     - low
+     - The plan states that the handshakes close when the reset is asserted.
+     - ``pktreset`` checks from three cycles after the reset; the edge itself is not yet checked
+   * - D10
+     - The specification gave only the base's charge, so the revision's shares could not be checked from it.
+     - low
+     - The specification states both revisions' charges.
+     - the revision's bench cases at lengths 1 to 4,096

@@ -161,7 +161,7 @@ high. While ``get_valid`` is high and ``get_ready`` low, ``get_data`` holds and
      - the slice that scheduled the get
    * - 90:81
      - context
-     - the slice's context index of the transfer, 0 to ``CONTEXTS - 1``
+     - a context index of the transfer in its slice, 0 to ``CONTEXTS - 1``; the value is free, every get of one transfer carries the same value, and two transfers with gets outstanding never share one
    * - 91
      - last
      - this is the transfer's final get
@@ -219,6 +219,38 @@ per flow. The order of gets within one slot is free.
 Slices schedule independently. The get port serves the slices round-robin among
 those whose oldest get has credit.
 
+Revisions
+---------
+
+The block is delivered in two revisions, the base and the engineering-change
+revision. They differ only in the charge that a get adds to its flow's finish
+time. Every port, field, register, rate and reset behaviour is the same in
+both, and ``ID`` reads the same value in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Charge of a get of c bytes
+     - Charge at c = 1, 63, 64, 65, 4095, 4096
+   * - base
+     - c
+     - 1, 63, 64, 65, 4095, 4096
+   * - engineering change
+     - 64 * ceil(c / 64), whole 64-byte flits
+     - 64, 64, 64, 128, 4096, 4096
+
+In the engineering-change revision the finish-time update reads
+F(f) := max(F(f), T(s)) + 64 * ceil(c / 64) * w(f). The get still carries its
+exact length c, and the peer's balance is still debited by c. The two
+revisions therefore differ only in the shares, and only through gets whose
+length is not a multiple of 64 bytes. In the revision the charged bytes, rather
+than the bytes served, are shared in proportion to 1/w(f), within the bound
+above with c taken as the charge. For example, two backlogged flows of equal
+weight whose gets are 65 and 128 bytes long are served equal bytes by the base,
+the first with about twice as many gets, while the revision charges both 128
+and serves them equal numbers of gets, so their bytes stand as 65 to 128.
+
 Rates
 -----
 
@@ -235,8 +267,10 @@ Rates
      - one get every 6 cycles (repick interval, at most 9)
    * - two slices streaming different peers of one credit bank, each get missing the peer cache
      - one get every 2 cycles in all (structural limit of single-port banks)
-   * - descriptors for one slice, its queue draining and ``desc_valid`` high
+   * - descriptors for busy flows or of length 0, for one slice, its queue draining and ``desc_valid`` high
      - one per cycle at ``desc_ready``
+   * - descriptors for idle flows of one slice
+     - one every 2 cycles (one per frame)
 
 A placement pick takes a frame without a get, so the rates above hold while
 the backlogged flows keep a transfer waiting behind the one on the calendar. A

@@ -170,9 +170,10 @@ Each macro offers its lowest and its highest free context, registered one cycle
 behind the free bitmap. A candidate allocated in the previous cycle is not
 offered, so the other end of the macro serves the next allocation and a
 descriptor can commit in every cycle. When the highest macro with a free context
-offers none in a cycle, the reserve waits for it rather than taking one from a
-lower macro, where the P1 reads and P6 writes would delay the descriptor write
-that later fills it.
+offers none in a cycle, the reserve waits for it. When the transfer's macro
+offers only one free context, the reserve is taken from another macro, so that a
+transfer and its reserve never share a context, and an idle flow's descriptor
+waits until the slice has two free contexts.
 
 A transfer that joins in a higher macro (because P6 writes the lowest one in that
 cycle) is moved at its first pick: when its word is still marked fresh and it
@@ -283,10 +284,13 @@ descriptor per cycle from its queue. A descriptor for an idle
 flow joins the slot being picked, in the place of the transfer that P3 unlinks,
 so it is served at the current virtual time. In a frame in which no pick starts
 (calendar empty or no skid credit), it takes the frame alone: its context is
-written at P1, it is linked at the head of slot V, and V holds for that frame. A waiting descriptor that has found no
-idle cycle for its macro for seven cycles holds the next pick start. Waiting
-transfers sit in the higher macros, which carry no P1 read or P6 write once the
-flows have settled, so such a hold is rare. A descriptor
+written at P1, it is linked at the head of slot V, and V holds for that frame. Any
+descriptor, for an idle flow or a busy one, that has found no usable cycle for
+seven cycles holds the next pick start, and the held frame takes it alone in any
+macro. Waiting transfers sit in the higher macros, which carry no P1 read or P6
+write once the flows have settled, so such a hold is rare while they fit there.
+Descriptors for idle flows join at a pick's P1 or in a frame alone, so they are
+taken at one per frame. A descriptor
 of length 0 is dropped and counted.
 
 The slice starts a pick only while it holds a skid credit, so a pick in flight
@@ -295,6 +299,11 @@ buffer, and a placement pick returns its own at P3.
 
 Configuration and reset
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshakes close as soon as a reset is asserted: ``desc_ready``,
+``cpl_ready``, ``get_valid`` and ``hreadyout`` are gated with the
+synchronizers' asynchronously asserted outputs, so no transfer completes at the
+next edge while the domain is in reset.
 
 A configuration access to the flow table holds pick starts until no pick is in
 flight, then reads the flow word and, for a write, writes it back with the new
@@ -337,6 +346,144 @@ tied to ``test_mode``. In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, th
 gates are open, the synchronized resets follow the ports and the macros' chip
 enables are low. Chains never mix clocks: each slice has four and the top adds
 three on ``pkt_clk`` and one on ``fab_clk``.
+
+Physical design
+---------------
+
+Size
+~~~~
+
+The plan estimated 22,000 cells a slice and 14,000 at the top. The frozen RTL
+synthesizes to 32,406 cells a slice and 32,579 at the top, and the flow adds
+the cells in the table (r09, counted by ``scripts/cell_classes.py`` from the
+synthesized netlist and the final DEF, fillers left out). The planned sizes
+are corrected to these figures; nothing is padded or cut to meet the old ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice, synthesis
+     - Slice, final
+     - Top, synthesis
+     - Top, final
+   * - logic
+     - 20,544
+     - 20,544
+     - 19,694
+     - 19,694
+   * - buffers and inverters from synthesis
+     - 5,973
+     - 5,973
+     - 5,714
+     - 5,709
+   * - flops and clock gates
+     - 5,888
+     - 5,888
+     - 7,165
+     - 7,165
+   * - ties
+     - 1
+     - 26
+     - 6
+     - 5
+   * - taps
+     -
+     - 2,059
+     -
+     - 6,098
+   * - port buffers
+     -
+     - 262
+     -
+     - 334
+   * - repair buffers (8,164 and 7,540 of them from gain buffering)
+     -
+     - 8,183
+     -
+     - 10,649
+   * - hold buffers
+     -
+     - 2,979
+     -
+     - 9,114
+   * - clock tree
+     -
+     - 1,123
+     -
+     - 1,052
+   * - total
+     - 32,406
+     - 47,037
+     - 32,579
+     - 59,820
+
+Gain buffering before placement is kept. Without it the slice's placement
+ended 48 to 180 ps short of setup with 14% of its cells in SLVT (two trial
+placements of r10), against a met placement with 1.5% SLVT with it.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The router's first pass on the slice of r08 left 13,669 markers spread over
+every placed row, 100 to 300 in each 10 um bin, and none of the macro pin
+faces, hold buffers or tie cells stood out. Two causes were found. AO221 and
+AO32 cells put five inputs in adjacent M1 columns, whose access stubs on M2
+conflict within the cell; they carried 214 and 123 markers per 100 cells, and
+803 of the slice's 858 AO221 cells lay in the channel between the context
+macros. Both are left out of synthesis and repair at both levels. Elsewhere
+the markers followed the rows' fill and pin density, so every cell is padded
+by a site on each side and the slice is placed for routability as well as
+timing.
+
+At the top the same cells led, but the markers gathered in the hub's
+corridors between the credit banks' ends and the slices' pin edges. There the
+global route held back only 0.15 of M2, so its guides took the tracks that pin
+access needs. The top now holds back 0.35 of M2 and 0.25 of M3, the most that
+the hub routes without overflow, and the outer banks' pin channels are 20 um
+wide where 12 um left the worst bins in front of bank 3.
+
+Clock trees
+~~~~~~~~~~~
+
+Each macro input needs 45 to 55 ps of hold at the fast corner, which took
+2,367 hold buffers at the slice's macro pins in r08. Setup into the macros has
+more to spare (86 ps into the context macros, 176 ps into the slot heads and
+388 ps into the flow table at the slow corner), so each macro's clock buffer
+is driven from the tree net that puts the macro ahead of the registers' mean:
+40 ps for the contexts, 60 ps for the slot heads and 80 ps for the flow table.
+The tree's steps are coarse, and r10 reached 19 and 31 ps for the two
+contexts, 69 ps for the slot heads and 90 ps for the flow table. The tree stage
+then inserted 625 hold buffers.
+
+At the top, sign-off holds every register on a port path within 5% of the
+period (55.6 ps) of its clock's mean arrival at every corner. The stock tree
+balances gated branches coarsely, and in r09 the get port's registers came
+out 162 ps early while the skid buffers' entries, behind their clock gates,
+came out 95 ps late. After the tree is built, each group of early port
+registers that shares a leaf and a 12 um tile is moved behind one buffer
+stage at a time until its mean lies within 20 ps of the clock's mean, and
+each clock gate whose port registers are late on average by more than 30 ps
+is driven from the nearest ungated net whose arrival takes that lateness off.
+The slices' clock pins are driven early by the internal latency that their
+routed views give.
+
+Power grid
+~~~~~~~~~~
+
+Each slice draws about 52 mA (36.5 mW at 0.7 V, r09) over 16,200 um2, and the
+top's own logic about 37 mA. Each rail's bumps lie on a 50 um grid, so a bump
+feeds 2,500 um2. In r09 each rail had one 1.6 um strap per bump row on M8 and
+per bump column on M9, and a re-solve of that grid put two thirds of the
+worst drop (20.3 mV, against 15.4 mV for 2.2%) on the M8 straps, where a
+slice's current ran up to 25 um along M7 to its rail's M8 strap and up to
+25 um along that strap to the bump. The deck allows M8 and M9 straps of at
+most 2 um, so the mesh is made dense instead of wide: each rail has a 2 um
+strap every 10 um on both layers, centred on its bumps. That gives each rail
+6.25 times the M8 cross-section per unit width and shortens the run on M7 to
+at most 5 um. The part of the drop that the re-solve put on M8 then falls to
+about a sixth, which is expected to bring the worst drop to about 10 mV
+(1.4%); this is an estimate until the top's sign-off measures it.
 
 RTL freeze
 ----------
