@@ -485,6 +485,29 @@ at most 5 um. The part of the drop that the re-solve put on M8 then falls to
 about a sixth, which is expected to bring the worst drop to about 10 mV
 (1.4%); this is an estimate until the top's sign-off measures it.
 
+Timing across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing reads both levels' netlists and parasitics in one session with the
+top's SDC, so that a path between a slice and the top is timed on the real clock
+arrivals at both of its ends. The top's port budgets count from the mean clock
+arrival at the top's own registers, as in the top's sign-off, where the slices
+and the RAMs are macros and take no part in the mean. The slices' registers are
+left out of the mean in the flat session as well, because their earlier clock
+would move every port budget (by 32 ps at FF on r09's layout) and hold the ports
+to a reference that the top's sign-off never uses.
+
+The slice's timing view carries one delay per arc, the late arrival without
+derates, and the top's early derate of 5% did not cover the gap to the early
+arrival: from ``u_slice3/get_data[72]`` the view gave 219.2 ps to the pin at FF
+where flat timing read 204.8 ps, so 290 endpoints across the edge missed hold
+in flat timing (worst -13.7 ps) while the top's sign-off passed them. About
+10.8 ps of the gap is the spread between the slice's early and late clock and
+data paths. The top's SDC therefore gives the slice, when it is read as a view,
+an early derate of 0.92 (the ratio is 0.934), and the top's hold repair sees
+these paths. The slice keeps a 10 ps hold margin at its ECO for the 4 to 6 ps
+by which its own hold reads worse in flat timing.
+
 RTL freeze
 ----------
 

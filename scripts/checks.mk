@@ -11,12 +11,12 @@ CHECKS_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 
 checks_env = CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_CPUS=$(CHECKS_CPUS) CHECKS_THREADS=$(CHECKS_THREADS)
 
-.PHONY: checks scan-sim scan-sim-slice scan-sim-top reset-sim flat-timing check-targets
+.PHONY: checks scan-sim scan-sim-slice scan-sim-top reset-sim flat-timing check-targets rate-check
 
 # every check runs, and any failure fails the target
 checks:
 	status=0; \
-	for check in scan-sim reset-sim flat-timing check-targets; do \
+	for check in scan-sim reset-sim flat-timing check-targets rate-check; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -68,6 +68,39 @@ flat-timing:
 	done; \
 	exit $$status
 
+# flat timing on two broken copies of the top's SDC, at the fast corner in
+# func, after flat-timing: each must fail for its own reason
+.PHONY: flat-timing-probe
+flat_probe = $(CHECKS_BUILD)/flat_timing/probe
+flat-timing-probe:
+	mkdir -p $(flat_probe)
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' flow/sdc/rps_top.sdc > $(flat_probe)/no_reference.sdc
+	sed '/^ *budget $$pkt 440 cpl_/d' flow/sdc/rps_top.sdc > $(flat_probe)/no_budget.sdc
+	status=0; \
+	for probe in no_reference:'port reference' no_budget:'unconstrained endpoints'; do \
+		name=$${probe%%:*}; reason=$${probe#*:}; \
+		if cmp -s flow/sdc/rps_top.sdc $(flat_probe)/$$name.sdc; then \
+			echo "FAIL flat timing probe: $$name: the SDC was not changed"; \
+			status=1; \
+			continue; \
+		fi; \
+		if FLAT_CORNER=fast FLAT_MODE=func FLAT_REPORTS=$(flat_probe)/$$name TOP_SDC=$(flat_probe)/$$name.sdc \
+				FLAT_SPEF=$(CHECKS_BUILD)/flat_timing/flat_fast.spef \
+				TOP_NETLIST=$(CHECKS_TOP)/final.v SLICE_NETLIST=$(CHECKS_SLICE)/final.v \
+				taskset -c $(CHECKS_CPUS) sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl \
+				> $(flat_probe)/$$name.log 2>&1; then \
+			echo "FAIL flat timing probe: $$name passed"; \
+			status=1; \
+		elif grep "^FAIL flat timing: .*$$reason" $(flat_probe)/$$name.log; then \
+			echo "probe $$name: failed as it must"; \
+		else \
+			echo "FAIL flat timing probe: $$name did not fail on $$reason"; \
+			tail -5 $(flat_probe)/$$name.log; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 check-targets:
 	mkdir -p $(CHECKS_BUILD)/targets
 	status=0; \
@@ -80,3 +113,7 @@ check-targets:
 		> $(CHECKS_BUILD)/targets/top.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(CHECKS_BUILD)/targets/top.log || true; \
 	exit $$status
+
+# one slice's rate and shares against the specification's figures
+rate-check:
+	CHECKS_CPUS=$(CHECKS_CPUS) scripts/rate_check.sh $(CHECKS_BUILD)/rate_check

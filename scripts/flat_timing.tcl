@@ -12,6 +12,41 @@ proc fail {message} {
   exit 1
 }
 
+proc in_slice {name} {
+  foreach instance $::slices {
+    if {[string match $instance/* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The top's sign-off reads the slices and the RAMs as macros, which the
+# helper's mean clock arrival leaves out, so the port budgets count from the
+# top's own registers. Here the slices are leaf cells, so they are taken out
+# of the helper's register list as soon as the SDC has sourced it.
+proc top_registers_only {command code result operation} {
+  if {[file normalize [lindex $command end]] ne "/opt/signoff/sdc.tcl"} {
+    return
+  }
+  if {[info commands ::clock_arrival::every_latency] ne ""} {
+    rename ::clock_arrival::every_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency [concat $skip $::macros]] {
+      dict for {pin corners} $pins {
+        if {![in_slice [sta::get_full_name $pin]]} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    set ::top_latencies $found
+    return $found
+  }
+}
+
 set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
 set top_netlist [setting TOP_NETLIST build/rps_top/final.v]
@@ -43,7 +78,8 @@ foreach vt {LVT SLVT} {
     lappend libraries $platform/lib/NLDM/$name
   }
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} {
+set macros {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32}
+foreach macro $macros {
   lappend libraries $platform/lib/NLDM/$macro.lib
 }
 
@@ -58,6 +94,32 @@ if {[llength $missing]} {
 }
 file mkdir $reports
 set prefix $reports/${corner}_$mode
+
+# clock gates
+# A clock gate held open (test_mode high in shift) makes the condition of its
+# falling-only CLK to GCLK arc true, and OpenSTA then disables the gate's
+# default arc, so no rising edge reaches the registers behind it. The
+# condition is dropped in a copy of each sequential library.
+set mended {}
+foreach file $libraries {
+  if {![string match *_SEQ_* [file tail $file]]} {
+    lappend mended $file
+    continue
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} {
+    fail "$label: no clock gate arc to mend in $file"
+  }
+  set copy $prefix.[file tail $file]
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  lappend mended $copy
+}
+set libraries $mended
 
 if {[catch {
   # ASAP7's Liberty has timing groups on output ports, which OpenSTA reports once per cell
@@ -74,15 +136,35 @@ if {[catch {
   link_design rps_top
   read_spef $flat_spef
 
-  # The SDC is read as sign-off reads it after the tree. Its port budgets
-  # count from the mean clock arrival over every register here, the slices'
-  # included, so port paths differ slightly from each level's own sign-off.
+  # The SDC is read as sign-off reads it after the tree.
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
+  trace add execution source leave top_registers_only
   read_sdc $sdc
+  trace remove execution source leave top_registers_only
   set_propagated_clock [all_clocks]
 } message]} {
   fail "$label: $message"
+}
+
+# port references
+set references {}
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set chosen [array names ::clock_arrival::chosen $name,*]
+  if {[llength $chosen] != 1} {
+    fail "$label: $name has [llength $chosen] port reference pins, not one"
+  }
+  set pin [string range [lindex $chosen 0] [string length $name,] end]
+  if {[in_slice $pin]} {
+    fail "$label: the port reference of $name, $pin, is inside a slice"
+  }
+  set times {}
+  dict for {register corners} [dict get $::top_latencies $name] {
+    lappend times {*}[dict values $corners]
+  }
+  lappend references [format "%s at %s, mean of %d top registers %.1f ps" $name $pin [llength $times] \
+    [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]]
 }
 
 # parasitics
@@ -123,6 +205,46 @@ foreach name [split [string trim $listing] \n] {
   }
 }
 set unannotated [expr {$unannotated - $loadless}]
+
+# endpoints without a check
+check_setup -unconstrained_endpoints -verbose > $prefix.unconstrained.rpt
+set stream [open $prefix.unconstrained.rpt]
+set text [read $stream]
+close $stream
+set unconstrained {}
+if {[string trim $text] ne ""} {
+  if {![regexp {There are (\d+) unconstrained endpoints\.\n(.*)$} $text -> count listing]} {
+    fail "$label: check_setup gave no count of unconstrained endpoints (see $prefix.unconstrained.rpt)"
+  }
+  set unconstrained [lmap name [split [string trim $listing] \n] {string trim $name}]
+  if {[llength $unconstrained] != $count} {
+    fail "$label: check_setup counts $count unconstrained endpoints and lists [llength $unconstrained]"
+  }
+}
+
+# check_setup also lists an endpoint whose only bound is a set_max_delay,
+# such as a flop behind the reset bypass in shift, which passes pkt_rst_n
+# straight through. Such an endpoint passes when every path to it is bounded.
+set free {}
+foreach name $unconstrained {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    fail "$label: unconstrained endpoint $name is neither a pin nor a port"
+  }
+  set ends [find_timing_paths -unconstrained -to $pin -path_delay max -group_path_count 100 -endpoint_path_count 100]
+  set bounded [llength $ends]
+  foreach end $ends {
+    if {[$end is_unconstrained]} {
+      set bounded 0
+    }
+  }
+  if {!$bounded} {
+    lappend free $name
+  }
+}
 
 # whole design
 set fields {slew cap input_pins fanout}
@@ -165,6 +287,58 @@ foreach {side name} {max setup min hold} {
   dict set boundary $name [list [tcl::mathfunc::min {*}$values] $start $finish [llength $values]]
 }
 
+# hold endpoints by where their worst path runs
+proc level {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  foreach instance $::slices {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      return $instance
+    }
+  }
+  return top
+}
+
+set kinds {"top ports" "ports and slices" "slices to top" "top to slices" "between slices" "inside the top"
+  "inside a slice"}
+set near 50
+set rows {}
+foreach kind $kinds {
+  dict set rows $kind {}
+}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $near] {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  set levels [list [level $start] [level $finish]]
+  if {"port" in $levels} {
+    set kind [expr {[lsearch -glob $levels u_slice*] >= 0 ? "ports and slices" : "top ports"}]
+  } elseif {[lindex $levels 0] eq "top" && [lindex $levels 1] ne "top"} {
+    set kind "top to slices"
+  } elseif {[lindex $levels 0] ne "top" && [lindex $levels 1] eq "top"} {
+    set kind "slices to top"
+  } elseif {[lindex $levels 0] ne [lindex $levels 1]} {
+    set kind "between slices"
+  } elseif {[lindex $levels 0] eq "top"} {
+    set kind "inside the top"
+  } else {
+    set kind "inside a slice"
+  }
+  dict lappend rows $kind [list [get_property $end slack] [get_full_name $start] [get_full_name $finish]]
+}
+set rows [dict map {kind list} $rows {lsort -real -index 0 $list}]
+set stream [open $prefix.hold_paths.rpt w]
+puts $stream "worst hold endpoints of each kind, all below $near ps\n"
+dict for {kind list} $rows {
+  puts $stream "$kind: [llength $list] endpoints"
+  foreach row [lrange $list 0 9] {
+    puts $stream [format "  %8.2f  %s -> %s" {*}$row]
+  }
+  puts $stream ""
+}
+close $stream
+
 # summary
 puts [format "flat %-5s %-5s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %7.1f ps TNS %9.1f ps" \
   $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
@@ -174,6 +348,24 @@ dict for {name figures} $boundary {
     $name $slack $start $finish $count $prefix.boundary_$name.rpt]
 }
 puts "  parasitics: $unannotated drivers unannotated, $partial partially ($loadless drivers without a load left out)"
+dict for {kind list} $rows {
+  set misses 0
+  foreach row $list {
+    if {[lindex $row 0] < 0} {
+      incr misses
+    }
+  }
+  if {[llength $list]} {
+    puts [format "  hold %-17s worst %7.1f ps, %d endpoints below 0 (%s.hold_paths.rpt)" \
+      $kind [lindex $list 0 0] $misses $prefix]
+  } else {
+    puts [format "  hold %-17s none below %d ps" $kind $near]
+  }
+}
+puts "  unconstrained endpoints: [llength $free], besides [expr {[llength $unconstrained] - [llength $free]}] bounded only by set_max_delay ($prefix.unconstrained.rpt)"
+foreach reference $references {
+  puts "  port budgets: $reference"
+}
 
 set failures {}
 if {$setup_wns < 0} {
@@ -184,6 +376,9 @@ if {$hold_wns < 0} {
 }
 if {$unannotated || $partial} {
   lappend failures "$unannotated unannotated and $partial partially annotated drivers"
+}
+if {[llength $free]} {
+  lappend failures "[llength $free] unconstrained endpoints, first [lindex $free 0]"
 }
 if {[llength $failures]} {
   fail "$label: [join $failures {, }] (reports $prefix.*)"

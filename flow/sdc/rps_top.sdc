@@ -38,6 +38,17 @@ if {[llength $typical_only]} {
   set_timing_derate -late -cell_delay 1.10 $typical_only
 }
 
+# The slice's timing view carries one delay per arc, its late arrival, so the
+# early derate above left a slice's get register reaching the top 15 ps later
+# than flat timing reads it at FF (r09: 219.2 ps in the view against 204.8 ps
+# flat, from u_slice3/get_data[72]). Read as a view, the slice takes the
+# early derate that covers that ratio. Flat timing reads the slice's own cells
+# and takes none of this.
+set slice_views [get_lib_cells -quiet */rps_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -early -cell_delay 0.92 $slice_views
+}
+
 # scan shift holds the clock gates open and the macros idle
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
