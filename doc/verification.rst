@@ -89,6 +89,10 @@ Checks
      - Outside reset, ``cpl_ready`` is never low for more than 9 cycles in a row, because a completion waits at most 8 cycles in the queue.
    * - registers
      - Reads return the mirrored weight, balance, ``DROPPED`` count, ``ID`` and ``STATUS``. ``ID`` and ``STATUS`` answer with no wait state, and packet-domain registers with at least one. At the end of every run except ``workload``, whose activity is used for power, the balance of each peer that the run credited, debited or wrote is read back and must equal the mirror.
+   * - descriptor wait
+     - While eight flows of slice 3 pick in every frame from the lower context macro, whose port their head reads and relinks use in both phases, 24 descriptors of those flows whose reserves lie in that macro are taken within 480 cycles (20 per descriptor). A descriptor that has waited seven cycles holds the next pick start.
+   * - fabric reset release
+     - An ID read driven as ``fab_rst_n`` rises, with no access in flight, ends at the fourth ``fab_clk`` edge after the rise or later, because the fabric logic leaves reset two or three cycles after the port rises and the address phase is sampled after that. This holds after a reset of three cycles and after a pulse of 0.6 ns between two edges, which the asynchronous assertion must also catch.
    * - AHB-Lite
      - ``rps_ahb_check`` requires every ERROR response to take two cycles (HREADYOUT low, then high, with HRESP high in both) and no ERROR without a transfer in its data phase. The master issues back-to-back accesses, SEQ beats, and accesses held in their address phase by another slave's wait states.
 
@@ -108,7 +112,7 @@ Runs
    * - ``hotpeer``
      - Two slices, six flows each, all pulling from one peer whose balance was written over AHB-Lite, completions returned in aggregate. Prints the rate.
    * - ``bankpeers``
-     - Two slices streaming two peers of bank 0, then two slices streaming 128 peers of bank 0 with single-get transfers, so that every get misses the peer cache. Prints both rates. After the all-miss window, one completion per get to the same bank while the traffic drains, so completions wait behind misses.
+     - Two slices streaming two peers of bank 0, then two slices streaming 128 peers of bank 0 with single-get transfers, so that every get misses the peer cache. Prints both rates. After the all-miss window, one completion per get to the same bank while the traffic drains, so completions wait behind misses. The all-miss window and its drain are then repeated on banks 1, 2 and 3, each held to the same rate.
    * - ``multi``
      - One slice with 16 flows of 8 transfers each, taken while the peers have no credit and then released: once with 4 KB transfers and once with 6 KB transfers. Then eight flows with inverse weights 1 and 3 at the full pick rate.
    * - ``shares``
@@ -116,15 +120,15 @@ Runs
    * - ``directed``
      - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots.
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro.
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait).
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
-     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too.
+     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too. During each slice's drain of the full slot, while every flow still holds a waiting transfer, the slice's rate is printed. Last, after another packet reset, slice 0 takes six single-byte gets and one transfer on each local flow for a peer without credit, of one get on local flows 0 to 200 and of two gets above. Credit for the six gets and 50 more lets 56 picks start, which take the latest transfers first, so the last of them ends the single-get transfer of context 200 and frees that context with its reserve. Descriptors of three flows that hold transfers then take the reserve and context 200, and a fourth, of the third flow, must wait until the credit is returned and every transfer ends.
    * - ``pktreset``
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value.
    * - ``fabreset``
-     - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight.
+     - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release).
    * - ``random``
      - The model's 400 random descriptors (5% of length 0, lengths up to 20,000 bytes, wrapping and unaligned addresses) over 48 flows of all slices, random weights, 8 KB of credit per peer returned every three gets or after 16 cycles without a get, ``get_ready`` high 85% of cycles, and weight reads and writes during the traffic. Gets, bytes and ``DROPPED`` per slice are compared with the model.
 
@@ -179,6 +183,13 @@ Figures
 The model column is the reference model's rate for the same traffic, which the
 bench prints beside each figure (``rates.hex``). The model does not cover the
 credit banks, so it has no figure for the all-miss case.
+
+In the drain of the full slot in ``flows`` every one of 256 flows holds a
+transfer waiting behind its single get, which is traffic for which the
+specification gives one get every 2 cycles. The design sends 417 gets per
+kcycle there in every slice (``flows``, 400 cycles from the 20th get of the
+drain). The bench prints that rate and does not check it, so this miss of the
+design against the specification's rate does not fail a run.
 
 Review cases
 ~~~~~~~~~~~~
@@ -283,49 +294,104 @@ draw at each level.
    * - slice #18, head release decode of context 219
      - Caught by ``credit`` (context reuse). Read from the change, the release of any other context of 192 to 223 also releases context 219. After the fill of slice 0 the short transfers at the top of the fill end and free their contexts while context 219 still holds a longer transfer, and a new transfer is then given context 219: "transfer 345 starts in context 219 of slice 0 while transfer 328 holds it".
    * - slice #8, free search of the lower macro from the top, bit of context 200
-     - Still open. The change hides context 200 from the search for the highest free context of the lower macro when it is the only free context of 192 to 207. That matters only when the lower macro holds exactly two free contexts, 200 and one below 192, while the upper macro is full and a new flow needs both. Every run frees contexts by whole transfers, each of which also frees a reserve in the upper macro, and no run builds that state.
+     - Caught by ``flows`` (the last step). Read from the change, the search for the highest free context of the lower macro misses context 200 while it is the only free context of 192 to 255, and with no free context below it the search then gives 255. The step leaves context 200 as the slice's last free context and offers descriptors of three flows that hold transfers. The second takes context 200 as its reserve, and in the next cycle the highest-free register, which is one cycle behind the bitmap, still stands in with context 255, which holds a transfer, so the third takes 255 as its reserve. The third flow's next transfer is then written over that transfer. In a run with the change applied by hand to a copy of the RTL: "get addr 6c2cb91ee88000 len 4096 repeats bytes of transfer 3904 (flow 10)" and "transfers after the last free context: 1 transfers incomplete after 3000 cycles". On the unmodified RTL the 50 gets that left before the descriptors came from contexts 206 to 255, the order that the step relies on.
    * - slice #21, bit 8 of a slot count
      - Caught by ``flows``. With all 256 flows of slice 0 linked into slot 1, the count of slot 1 is written as 0. Read from the RTL, the picks of slot 1 then count down from 1,023 and never clear its occupancy, so the slice keeps picking slot 1 once it is empty and the drain alone shows nothing. A transfer of three gets that follows gets no further than its first get: "a transfer after the full slot: 1 transfers incomplete after 1000 cycles", and the spare credit then lets stale gets through ("repeats bytes of transfer 3453").
    * - slice #16, activation flag at the fifth pick stage
      - Caught by ``credit``. The change keeps a transfer marked as not yet picked after its first get, so a transfer outside the lower context macro can move into that macro between two of its gets. After the fill of slice 0 the lower macro is still full of waiting transfers, so the 96-get transfer of local flow 8 starts in the upper macro. Once the chains have freed part of the lower macro it is moved: "transfer 1534 get: context 6, earlier gets had 294".
    * - top #1 and slice #93, context macro 1 enabled in every cycle
-     - Still open, and taken to change nothing at the ports. Every stage that takes data from a context macro takes it in the cycle after its own read, and the extra read writes nothing, so a read in any other cycle is never used. No figure or note of any run differs from the unmodified RTL.
+     - Remains a survivor, equivalent at the ports. The change adds a read of macro 1 in every cycle without another access to it. The macro updates its read data only on an enabled read, so the change alters the read data only in a cycle that follows one without an access. Every stage that takes context data takes it in the cycle after its own read of the same macro: P2 after the head read at P1 (``p2_head`` holds ``head1``), the P3 word after the speculative read at P2 (``p3_next_read``, whose macro is the word's own ``flow_link``), ``link_word`` after the read at P3 or P4 (``p4_next_read``, ``p5_read_late``), and the P6 word after the read at P5 (``p6_direct``, which implies ``p5_link``). A pseudo pick also loads ``p3_small`` from unread data, but that bit is used only under ``p3_real``. In test mode both circuits hold the macro idle. All twelve runs pass with the change applied by hand to all four slices, and every figure and note is the same as on the unmodified RTL.
    * - top #28, relocation at stage 3 always taken
-     - Still open. No figure or note changes. The specification does not fix which context a transfer occupies, so a transfer moved to another context more often is not wrong at the ports.
+     - Remains a survivor. The specification leaves the context of a transfer free. The change matters only when the next transfer of a flow that is activated lies in a lower macro than the head. The transfer then keeps the head's context in the upper macro and frees the lower one, instead of the reverse, so the same number of contexts is freed, every get of the transfer carries the one context it starts with, and a transfer that has not yet been picked is still moved into the lowest macro at its first pick while that macro has room. All twelve runs pass with the change applied by hand to slice 0, and every figure and note is the same as on the unmodified RTL.
    * - top #7, credit bank 1, a clean line taken as dirty
-     - Still open, and taken to change nothing that the specification fixes. The change sets one bit of the mask from which the write-back pointer takes its next line, so the pointer can stop on line 1 while that line is clean. A write-back needs the line under the pointer to be dirty, so no clean line is written and no newer value is overwritten. The pointer then moves on in the next cycle, so at most one cycle of write-back is lost in each round of the dirty lines. Every balance reads back correctly at the end of each run and no figure changes.
+     - Remains a survivor, taken to change nothing that the specification fixes. The change sets one bit of the mask from which the write-back pointer takes its next line when it wraps, so the pointer can stop on line 1 while that line is clean. A write-back needs the line under the pointer to be dirty, so no clean line is written and no newer value is overwritten, and the pointer moves on in the next cycle. At most one cycle of write-back is lost in each round of the dirty lines. The ``bankpeers`` run now repeats its all-miss window on banks 1 to 3, where every get needs a fill and a write-back. With the change applied by hand bank 1 kept 500 gets per kcycle, the structural limit, and the run took as many cycles as on the unmodified RTL.
    * - top #109, descriptor wait counter, slice 3
-     - Still open (control draw, which passes). In a trial run on the unmodified RTL, not kept in the bench, 96 descriptors for a slice that picks in every frame were taken at one per cycle beside 48 gets, so that traffic does not make a descriptor wait.
+     - Caught by ``credit`` (descriptor wait). With the change the counter steps 0, 2, 4, 6, 0 and never reaches 7, so no pick start is held for a waiting descriptor. Eight flows of slice 3 pick in every frame from the lower macro, and their waiting transfers fill the upper macro, so the reserves of the later descriptors lie in the lower one, whose port the picks use in both phases. On the unmodified RTL the 24 descriptors were taken in 128 cycles. With the change applied by hand: "descriptors whose reserves lie in the macro that the picks use: 17 descriptors not taken after 480 cycles".
    * - slice #105, next read at stage 3
-     - Still open (control draw, which passes).
+     - Remains a survivor. The change drops the context word that the speculative read at P2 brings for a flow's next transfer, so every activation reads it again at P3, P4 or P5, and a read that loses its port to a head read, a link write or a descriptor write holds the next pick start. Only the rate changes. In the drain of the full slot in ``flows``, where each of 256 flows holds a transfer waiting behind its single get, the change applied by hand lowered the rate of every slice from 417 to 380 gets per kcycle, and the run took 24,899 cycles against 24,219. The specification gives 500 for that traffic, which the unmodified RTL does not reach either (see the note below the figures), so the bench prints that rate and does not check it, and no bound between the two figures follows from the specification.
    * - top #18, ``test_mode`` at a credit-bank clock gate, stuck at 0
-     - Left. It shows only with ``test_mode`` high, for which the specification gives no function at the ports beyond scan, and the bench holds ``test_mode`` at 0.
+     - Remains a survivor. The change keeps the tag register of line 5 of bank 3 behind its enable while ``test_mode`` is high, and changes nothing while it is low. With ``test_mode`` high the specification fixes no function at the ports beyond scan, and the RTL has no chains (they are stitched after placement and ``scan_out`` is tied low). The register would show at the ports only after leaving test mode without a packet reset, through the peer that its line then answers for, and the specification gives no function for state that test mode leaves behind. The shift test of the netlist's chains (``tb/rps_scan_tb.sv``) is where a gate that stays closed in test mode shows; it was not run for this mutant.
    * - top #95, ``test_mode`` stuck at 1 in the fabric reset synchronizer
-     - Left (control draw, which passes). The first access after a fabric reset then completes at the 7th ``fab_clk`` edge after ``fab_rst_n`` rises instead of the 9th. The specification gives only the two or three synchronizer cycles, which both meet, and not how long ``hreadyout`` stays low after a reset with no access in flight.
+     - Caught by ``fabreset`` (fabric reset release). The change takes the fabric reset straight from the port, so the fabric logic leaves reset as the port rises, and a pulse that falls and rises between two edges reaches no register with a synchronous reset. On the unmodified RTL the ID read driven at the rise ended at edge 9 after both a three-cycle reset and a 0.6 ns pulse. With the change applied by hand it ended at edge 7 after the three-cycle reset, which still meets the bound, and at edge 2 after the pulse, which fails it.
    * - earlier draws: skid entry address bit 42, flow 52 reserve clock gate
      - Caught, by the transfer number in address bits 55:32 and by the context capacity test in ``credit``.
 
-The held flow in ``credit`` and the slot fill in ``flows`` were added after the
-runs above. The slice's full mutant run on the resulting bench caught 24 of 30 (bar
-26) and 18 of 20 in control logic (bar 14), with #6, #8, #16, #18, #21 and #28 left,
-so neither addition caught its mutant. Line and branch coverage at the slice are
-99.6 % and 99.4 %, and its twelve runs took 13.0 s together, of which ``flows`` took
-3.3 s and ``credit`` 1.4 s. The top's mutant run on the bench of commit 9baa5b6 (the CI
-command on a clean clone) caught 25 of 30 (bar 26) and 18 of 20 in control logic,
-with #1, #5, #7, #18 and #28 left, top #0 now failing the comparison between
-slices. At the top the twelve runs of the same bench pass and took 23.0 s
-together, with the coverage build running beside them, of which ``flows`` took
-7.6 s. The slot fill carries no check of its own beyond the bench's standing
-ones, since a count of its gets was never seen to fail.
+A change "applied by hand" was made to a scratch copy of the RTL outside the
+repository, with the RTL's assertions removed as the mutant check removes them,
+and the runs named in its row were built and run on that copy with the bench of
+this table.
 
-The held flows, context reuse and open contexts steps in ``credit``, the transfer
-of local flow 8 beside the chains, and the transfer after the full slot in
-``flows`` came next (commit bd53f02). On that bench, ``signoff run --only
-lock,design,bench,mutants`` caught 29 of 30 at the slice, with #8 left, and 26 of
-30 at the top, with #1, #7, #18 and #28 left; both levels caught 18 of 20 in
-control logic, with slice #93 and #105 and top #95 and #109 left. Both bars are
-met. The bench passed at both levels in the same runs (321 s at the slice and
-190 s at the top, each beside the other level's run).
+The real check was run on this bench at both levels, two runs at a time on two
+cores that other jobs also used, each with ``--out`` set to a scratch folder of
+its own:
+
+.. code-block:: text
+
+   signoff run signoff/rps_slice.toml --only lock,design,bench,mutants --out <scratch>/mut-slice
+   signoff run signoff/rps_top.toml --only lock,design,bench,mutants --out <scratch>/mut-top
+
+At the slice the twelve runs passed and the mutant check caught 30 of 30 (bar 26)
+and 18 of 20 in control logic (bar 14), with #93 and #105 left. Slice #8 failed
+``flows`` with the same lines as the run by hand. At the top the twelve runs
+passed and the mutant check caught 26 of 30 (bar 26), with #1, #7, #18 and #28
+left, and 20 of 20 in control logic (bar 14), #95 in ``fabreset`` and #109 in
+``credit``. Under that load the twelve runs took 126 s together at the slice and
+58 s at the top, and the mutant stages 4,072 s and 5,235 s. The new steps lengthened
+``bankpeers`` from 5,304 to 16,750 cycles, ``credit`` from 12,967 to 14,723,
+``flows`` from 21,854 to 24,219 and ``fabreset`` from 1,741 to 1,795.
+
+Flit-rounding revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision rounds each get's charge in the finish-time update up to whole
+64-byte flits, so 1 to 64 bytes charge 64 and 65 bytes charge 128. Its model and
+bench are kept as ``eco/model.patch`` and ``eco/tb.patch``, which apply with no
+fuzz after ``eco/rtl.patch`` to a copy of the repository. The model takes the
+revision as ``Slice(index, flits=True)`` or ``--flits``, and ``--generate
+--flits`` writes ``shares_flit.hex``, the only case file whose figures depend on
+the charge. The bench takes it as ``+flits``. It then charges every get in flits
+in its weighted-share and charge checks and reads ``shares_flit.hex``. The base
+stays the default of both, and the revision's runs are the lines of
+``tb/runs.txt`` with ``+flits`` added. The patched bench adds two cases, which
+also run in the base with the base's expectations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Rule
+   * - charge, in ``directed``
+     - A flow of the case's inverse weight takes one get of 1, 63, 64, 65, 4,095 or 4,096 bytes from a slot that four reference flows of weight 1 keep occupied for all 96 of their 128-byte gets, with its next transfer already waiting, which is then linked in the slot of the new finish time. Where the charge times the weight reaches 4,096 units (the next slot), at least 40 reference gets come before the flow's next get, and otherwise at most 8. The weights 64, 64, 63, 63, 1 and 1 make the outcome differ between the revisions at 1, 63, 65 and 4,095 bytes and agree at 64 and 4,096.
+   * - 65 and 128 bytes, in ``shares``
+     - Two flows of 65-byte and 128-byte transfers at inverse weight 32 beside four flows of 4 KB gets at weight 1. The base serves the 65-byte flow about twice as many gets as the 128-byte one, and the revision about as many. Bytes per flow are held to the model's figure of the same revision.
+
+Both cases were run on a scratch copy of the RTL in which ``charge3`` can be
+rounded up to a multiple of 64, with the patched bench built there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - RTL
+     - Bench
+     - Result
+   * - base
+     - base
+     - Pass. Charge cases: 1 reference get before the next get at 1, 63, 64, 65 and 4,095 bytes, 92 at 4,096. Share case: 5,525 bytes for the 65-byte flow (model 5,525, tolerance 464) and 5,376 for the 128-byte flow (model 5,632, tolerance 634).
+   * - base
+     - ``+flits``
+     - Fails. The charge cases at 1, 63, 65 and 4,095 bytes see 1 reference get where at least 40 are expected, and the share case gives the 65-byte flow 5,525 bytes against 3,315 +- 578, with "flow 402 (weight 32) leads flow 408 (weight 1) by 147456 units, limit 143360".
+   * - revision
+     - base
+     - Fails. The charge cases at 1, 63, 65 and 4,095 bytes see 92 reference gets where at most 8 are expected, and the share case gives the 65-byte flow 3,250 bytes against 5,525 +- 464.
+   * - revision
+     - ``+flits``
+     - Pass. Charge cases: 92 reference gets at 1, 63, 65, 4,095 and 4,096 bytes, 1 at 64. Share case: 3,250 bytes for the 65-byte flow (model 3,315, tolerance 578) and 6,528 for the 128-byte flow (model 6,400, tolerance 513).
+
+On a copy of the repository with ``eco/rtl.patch``, ``eco/model.patch`` and
+``eco/tb.patch`` applied, ``directed`` and ``shares`` pass with ``+flits`` and fail
+without it, with the same figures as the revision's rows above.
 
 Reference model
 ~~~~~~~~~~~~~~~
