@@ -143,7 +143,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D2
      - Single-get transfers that join in context macro 1 beside long transfers in macro 0 are never moved, and activation keeps their successors in macro 1. Once the long transfers end, every pick puts a P1 read, a P6 write and an activation read on macro 1 and holds pick starts: three such flows got 265 gets per 1,000 cycles where 500 is due. The RTL has the fault.
      - high
-     - Open. Proposed: an activation always writes the activated word into macro 0 when macro 0 has a free context, freeing h and N.
+     - Open. Proposed: an activation always writes the activated word into macro 0 when macro 0 has a free context, freeing h and N. The bench's full-slot drain in ``flows``, where each of 256 flows holds a transfer behind its single get, shows the same shortfall: 417 gets per 1,000 cycles in every slice.
      - ``tb/rps_rate_tb.sv``, failing until fixed
    * - D3
      - 16 flows with 30 transfers each, posted while ``get_ready`` is low, fill macro 1 with waiting transfers and reserves, and the last 13 transfers of each flow wait in macro 0. Their activations then meet P6 and P1 in macro 0 and hold pick starts: 310 to 340 gets per 1,000 cycles. The RTL has the fault.
@@ -185,3 +185,8 @@ that the plan and the specification now carry, and the bench run that covers it
      - low
      - The specification states both revisions' charges.
      - the revision's bench cases at lengths 1 to 4,096
+   * - D11
+     - The top holds ``hreadyout`` low while ``fab_rst_n`` is low. AMBA AHB-Lite requires a slave to drive HREADYOUT high during reset, so a master that leaves reset before the fabric domain would see its first transfer stretched. Found while reading the RTL for D9.
+     - medium
+     - Open. ``hreadyout`` is to be forced high, not low, during the fabric reset; it is an RTL change after the freeze and goes with the fixes of D1 and D2.
+     - ``fabreset``, once the expectation is changed
