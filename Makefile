@@ -3,8 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := slice-place
 
-NUM_CORES ?= 6
-SLICE_CPUS ?= 6-11
+NUM_CORES ?= 7
+SLICE_CPUS ?= 7-13
 FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES FLOW_HOME
 

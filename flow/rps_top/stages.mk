@@ -2,8 +2,8 @@ TOP_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 TOP_FLOW := $(TOP_ROOT)/flow/rps_top
 
 TOP_BUILD ?= $(TOP_ROOT)/build/rps_top
-TOP_CORES ?= 4
-TOP_CPUS ?= 0-3
+TOP_CORES ?= 7
+TOP_CPUS ?= 0-6
 TOP_SDC ?= $(TOP_ROOT)/flow/sdc/rps_top.sdc
 TOP_SLICE_LEF ?= $(TOP_ROOT)/build/rps_slice/rps_slice.lef
 TOP_SLICE_LIB ?= $(TOP_ROOT)/build/rps_slice/rps_slice_slow.lib
