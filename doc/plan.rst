@@ -505,8 +505,10 @@ in flat timing (worst -13.7 ps) while the top's sign-off passed them. About
 10.8 ps of the gap is the spread between the slice's early and late clock and
 data paths. The top's SDC therefore gives the slice, when it is read as a view,
 an early derate of 0.92 (the ratio is 0.934), and the top's hold repair sees
-these paths. The slice keeps a 10 ps hold margin at its ECO for the 4 to 6 ps
-by which its own hold reads worse in flat timing.
+these paths. The slice's ECO keeps a 10 ps hold margin by default for the 4
+to 6 ps by which its own hold reads worse in flat timing; in r11 that ECO's
+router had not finished, and the signed-off slice took the ECO with no margin,
+at +4.6 ps of hold at FF.
 
 RTL freeze
 ----------

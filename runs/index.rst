@@ -109,3 +109,23 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - sign-off's markers: slice 1,669 routing, 54 drc; top 14,177 routing, 1,069 drc
      - slice 44,978 cells; top 53,722 cells
      - :doc:`r09_signoff_record`
+   * - r10
+     - rps_slice, rps_top
+     - slice: placement with padding, macro clock lead and hold cells, first router pass (stopped after it); top: rebuilt with the dense mesh, port-register balancing and held-back M2 to global route, whose hold repair was stopped
+     - slice -1.3 (global route); top -1.4 (tree)
+     - slice -1.3; top -1.4 (tree)
+     - slice +8.6 (fast, global route); top -2.0 (tree)
+     - 0 at both levels
+     - slice 11,135 router violations after pass 0
+     - slice 42,735 cells; top 48,467 cells after the tree
+     - :doc:`r10_routing`
+   * - r11
+     - rps_slice
+     - rebuilt from synthesis without AO221 and AO32; detailed route to its end; final, GDS, views; full ``signoff run``
+     - +12.7 (sign-off)
+     - 0
+     - +4.6 (FF, sign-off)
+     - 0
+     - 0 router violations after five passes; sign-off's routing, drc and lvs pass
+     - 45,257 cells; die 16,265 um2
+     - :doc:`r10_routing`

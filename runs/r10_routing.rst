@@ -177,3 +177,131 @@ In r11's first pass the M2 end-of-line keep-outs fell to 2,715 (4,479 in r08)
 and the M2 shorts to 745 (926). The padding and the dont-use list cost no
 timing that the repairs could not win back: the routed and extracted slice
 reads setup +14.6 ps at SS and hold +3.3 ps at FF before its ECO.
+
+ECO, final stage and sign-off of the slice
+------------------------------------------
+
+The ECO with the default hold margin of 10 ps inserted 32 hold buffers and
+changed the pins of 70 nets. Its router, keeping every other wire, ran its
+first pass over the whole block: 39 minutes on seven threads and 1,321
+violations, then 1,321 at 10% of its second pass, when it was stopped to
+leave time for sign-off. So the router does not route an ECO incrementally
+here, and an ECO that reroutes only what it changed is still open. The
+slice that went on was the routed database itself: the ECO stage with a
+margin of 0 found no endpoint to repair, changed no pin and kept every wire
+(``eco: no net has changed pins, routing kept``), hold at FF being +3.3 ps on
+the routed wires. The final stage, GDS and the three timing views, each in a
+session of its own, followed.
+
+.. code-block:: text
+
+   final, flow's extraction:
+   slow     setup WNS    10.2 TNS       0.0  hold WNS   28.6 TNS      0.0
+   fast     setup WNS   179.4 TNS       0.0  hold WNS    4.6 TNS      0.0
+   clock pin slew at typical 53.1 ps (u_flow_state.busy[145]$_SDFF_PN0_/CLK)
+
+Cells by class (``scripts/cell_classes.py``), r09 against r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r09 final
+     - r11 synthesis
+     - r11 final
+   * - logic
+     - 20,544
+     - 21,174
+     - 21,174
+   * - buffers and inverters from synthesis
+     - 5,973
+     - 5,731
+     - 5,731
+   * - flops and clock gates
+     - 5,888
+     - 5,888
+     - 5,888
+   * - ties, taps
+     - 26, 2,059
+     - 1, 0
+     - 26, 2,059
+   * - port, repair, hold buffers
+     - 262, 8,183, 2,979
+     -
+     - 262, 8,224, 761
+   * - clock tree
+     - 1,123
+     -
+     - 1,132
+   * - total
+     - 47,037
+     - 32,794
+     - 45,257
+
+The first ``signoff run signoff/rps_slice.toml -j 7`` on r11 passed every
+check but two kinds: the four rows of ``signoff/pending`` for routing, drc,
+lvs and electrical, under which nothing failed any more, and the record,
+whose wire length had moved. Its last lines:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 1236 s
+           fail pending/*: nothing fails under the pending row rps_slice:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 1368 s
+           fail pending/*: nothing fails under the pending row rps_slice:drc: remove the row
+           note: the deck ran on 38 of the die's 190 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1486 s
+   figures: ... setup_slack_ns=0.01265 hold_slack_ns=0.004572 ... power_mw=36.569 ...
+   SIGNOFF FAIL rps_slice (not signed off): 24 passed; failed: routing, drc, lvs, electrical, record
+
+The four rows were removed and the run was repeated in full,
+``signoff run signoff/rps_slice.toml -j 7 --record`` (about 26 minutes beside
+the CI run):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1246 s
+   PASS  gatesim      24 of 24 items passed, 1261 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rps_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +12.65 ps (SS), hold +4.57 ps (FF), port skew 16.3 ps,
+clock slew 53.1 ps at TT, IR drop 0.56% (3.9 mV), power 36.6 mW (an estimate
+on the macros' typical-only views), 0 drc violations in the 38 windows that
+the deck ran on (11,609 markers in 14 rules that stock blocks break too, not
+judged), lines 99.64% and branches 99.37%, mutants 30 of 30 and 18 of 20 in
+control logic. Its bench does not check the rate with unequal weights, which
+``make rate-check`` shows missed (design review D1 and D2). The project's own checks on r11's final data: the scan shift
+simulation passes all four chains (5,619 flops), and ``check_targets.tcl``
+passes every slice item.
+
+Top
+---
+
+The top was rebuilt from synthesis with the new flow in ``build/rps_top_r10``
+(cores 0 to 6, seven threads), against r09's slice views: synthesis 139 s,
+power grid 92 s (every strap connected), scan 64 s, placement 300 s (43,543
+cells, 22.0% of the spine, setup met on placement parasitics), tree 438 s.
+After the tree and its repair the port registers stood within the limit:
+
+.. code-block:: text
+
+   slow (max) pkt_clk: 348 port registers, mean 546.2 ps, worst +31.2 ps at g_skid\[1\].u_skid/g_entry\[0\].entry_data\[12\]$_DFF_P_/CLK
+   slow (max) fab_clk: 84 port registers, mean 129.6 ps, worst +18.1 ps at u_cfg_cross/request_wdata\[10\]$_DFF_P_/CLK
+   fast (min) pkt_clk: 348 port registers, mean 285.6 ps, worst +24.5 ps at g_skid\[1\].u_skid/g_entry\[0\].entry_data\[12\]$_DFF_P_/CLK
+   cts: slow WNS -1.4 TNS -1.4 hold -2.0, fast WNS 0.0 TNS 0.0 hold -1.5, cells 48,467
+
+Global route with M2 and M3 held back ended without overflow, at setup
+-138.2 ps and hold -32.6 ps on its parasitics. The hold repair on those
+parasitics then found 987 endpoints and was still working (hold -1.0 ps at
+SS) after about three hours, when the run was stopped to land this work; the
+incremental global route after each of its moves makes it slow. The top was
+not routed in detail, so whether the new derating clears the hub is not
+known, nor the dense mesh's IR drop.
+
+Not run or not finished
+-----------------------
+
+- The top's detailed route, ECO, final stage and sign-off with the new flow.
+- Flat timing with r11's slice (the top was not rebuilt on it).
+- The slice's ECO with a 10 ps hold margin (stopped after its first pass).
