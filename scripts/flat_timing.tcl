@@ -22,9 +22,9 @@ proc in_slice {name} {
 }
 
 # The top's sign-off reads the slices and the RAMs as macros, which the
-# helper's mean clock arrival leaves out, so the port budgets count from the
+# mean clock arrival of /opt/signoff/sdc.tcl leaves out, so the port budgets count from the
 # top's own registers. Here the slices are leaf cells, so they are taken out
-# of the helper's register list as soon as the SDC has sourced it.
+# of that file's register list as soon as the SDC has sourced it.
 proc top_registers_only {command code result operation} {
   if {[file normalize [lindex $command end]] ne "/opt/signoff/sdc.tcl"} {
     return
