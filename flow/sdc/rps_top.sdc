@@ -44,9 +44,9 @@ if {[llength $typical_only]} {
 # flat, from u_slice3/get_data[72]). Read as a view, the slice takes the
 # early derate that covers that ratio. Flat timing reads the slice's own cells
 # and takes none of this.
-set slice_views [get_lib_cells -quiet */rps_slice]
-if {[llength $slice_views]} {
-  set_timing_derate -early -cell_delay 0.92 $slice_views
+set slice_view_cells [get_lib_cells -quiet */rps_slice]
+if {[llength $slice_view_cells]} {
+  set_timing_derate -early -cell_delay 0.92 $slice_view_cells
 }
 
 # scan shift holds the clock gates open and the macros idle
