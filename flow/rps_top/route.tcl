@@ -26,10 +26,10 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # global routing, which must end without overflow; returns the overflow
-proc route_globally {args} {
+proc route_globally {} {
   global reports
   utl::teeStringBegin
-  global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt {*}$args
+  global_route -allow_congestion -congestion_report_file $reports/grt_congestion.rpt -verbose
   set log [utl::teeStringEnd]
   set overflow -1
   foreach line [split $log \n] {
@@ -43,42 +43,57 @@ proc route_globally {args} {
   return $overflow
 }
 
+# the global route's parasitics, fixed for the repair that follows
+proc global_parasitics {corners} {
+  global build
+  # one file a corner, named by the corner
+  estimate_parasitics -global_routing -spef_file $build/grt.spef
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build/grt_$corner.spef
+  }
+}
+
 if { $step == "global" } {
   pin_access
-  set overflow [route_globally -verbose]
+  set overflow [route_globally]
   if { $overflow > 0 } {
     write_db $build/grt_failed.odb
     error "global route overflow $overflow; see $reports/grt_congestion.rpt"
   }
 
   # repair with global-route parasitics
-  # The incremental routes print no congestion summary; with congestion
-  # disallowed they stop on any overflow instead.
-  grt::set_allow_congestion 0
-  estimate_parasitics -global_routing
+  # With the router's own parasitics each move reroutes and legalises the
+  # block, 40 s a move at the top: hold repair on 987 endpoints ran for three
+  # hours (r10). The global route's parasitics are written once and read back,
+  # so that only the nets that the repair changes are estimated anew, from
+  # placement. The router then routes only those nets again: a full route
+  # after the repair moved the credit unit's paths by up to 100 ps against
+  # the repair's estimate (r12).
+  global_parasitics $corners
   puts "at global route: [slack_figures $corners]"
-  repair_design
+  # incremental routes print no congestion table, so they stop on overflow
+  grt::set_allow_congestion 0
   global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  repair_design
   repair_timing -setup -repair_tns 100 -verbose
   repair_hold 15
-  global_route -start_incremental
   detailed_placement
+  check_placement -verbose
   global_route -end_incremental
 
   # The setup repair reached +0.03 ps on its own estimate, and the hold
-  # buffers, their legalisation and the incremental route after them took the
-  # credit unit's paths back to -101.3 ps (r08). Sizing and threshold swaps
-  # alone, as in the ECO, then met setup with 68 cells resized (47 swapped to
-  # SLVT) and fast hold at +8.3 ps, in a trial on r08's grt.odb.
-  estimate_parasitics -global_routing
+  # buffers, their legalisation and the route after them took the credit
+  # unit's paths back to -101.3 ps (r08). Sizing and threshold swaps alone,
+  # as in the ECO, then met setup with 68 cells resized (47 swapped to SLVT)
+  # and fast hold at +8.3 ps, in a trial on r08's grt.odb.
+  global_parasitics $corners
+  puts "after the first repair: [slack_figures $corners]"
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   detailed_placement
-  global_route -end_incremental
   check_placement -verbose
+  global_route -end_incremental
 
   estimate_parasitics -global_routing
   set figures [slack_figures $corners]
