@@ -86,7 +86,7 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/s
 # worse than the slice alone.
 SLICE_ECO_HOLD_MARGIN ?= $(or $(ECO_HOLD_MARGIN),10)
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl \
-		flow/eco_extract.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+		flow/eco_extract.tcl flow/eco_route.tcl flow/eco_def.py flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	rm -f $(SLICE_BUILD)/eco_noaccess.txt
 	export ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN); \
 	attempt=0; \

@@ -83,14 +83,14 @@ proc eco_clear_all_wires {block} {
   return $cleared
 }
 
-# The ECO's detailed route. In ECO_REROUTE=changed the router keeps the old
-# wires, and it can stop on pins that it finds without an access point
-# (DRT-1231). A retry in the same session then reads a broken state (786,655
-# violations in one such try), and so did one in a fresh session from the
-# state before routing (r08), so the pins are written to
-# $build/eco_noaccess.txt and the stage fails. The stage is then run again
-# from the routed database, and clears the wires of those pins' nets as well.
-# Returns the router's violation count.
+# The ECO's detailed route, on the whole block for ECO_REROUTE=all and in the
+# scratch session of eco_route.tcl. A router that keeps old wires can stop on
+# pins that it finds without an access point (DRT-1231). A retry in the same
+# session then reads a broken state (786,655 violations in one such try), and
+# so did one in a fresh session from the state before routing (r08), so the
+# pins are written to $build/eco_noaccess.txt and the stage fails. The stage
+# is then run again from the routed database, and clears the wires of those
+# pins' nets as well. Returns the router's violation count.
 proc eco_detailed_route {build reports end_iter} {
   utl::teeStringBegin
   set failed [catch {
@@ -146,4 +146,223 @@ proc eco_clear_pin_nets {block names} {
     }
   }
   return $cleared
+}
+
+# incremental route
+set eco_flow_dir [file dirname [file normalize [info script]]]
+
+# routing layers, vias and rule widths, as eco_def.py reads them
+proc eco_write_tech {block path} {
+  set tech [[$block getDb] getTech]
+  set layers {}
+  set channel [open $path w]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    lappend layers $layer
+    puts $channel "layer [$layer getName] [$layer getWidth] [$layer getWrongWayWidth] [$layer getDirection]"
+  }
+  foreach via [concat [$tech getVias] [$block getVias]] {
+    puts $channel "via [$via getName] [[$via getBottomLayer] getName] [[$via getTopLayer] getName]"
+  }
+  foreach rule [concat [$tech getNonDefaultRules] [$block getNonDefaultRules]] {
+    foreach layer $layers {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        puts $channel "rule [$rule getName] [$layer getName] [$layer_rule getWidth]"
+      }
+    }
+  }
+  close $channel
+}
+
+# Net names hold backslashes, so each line is split at its last space and
+# never read as a Tcl list.
+proc eco_read_counts {path} {
+  set counts [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    set split [string last " " $line]
+    dict set counts [string range $line 0 [expr {$split - 1}]] [string range $line [expr {$split + 1}] end]
+  }
+  close $channel
+  return $counts
+}
+
+# special boxes of every held net against the count that eco_def.py wrote
+proc eco_check_held_boxes {block boxes when} {
+  set misses {}
+  dict for {name count} $boxes {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getWire] ne "NULL"} {
+      lappend misses "$name is not a special net without regular wiring"
+      continue
+    }
+    set found 0
+    foreach swire [$net getSWires] {
+      incr found [llength [$swire getWires]]
+    }
+    if {$found != $count} {
+      lappend misses "$name has $found special boxes, not $count"
+    }
+  }
+  if {[llength $misses]} {
+    error "eco route: [llength $misses] held nets differ $when: [join [lrange $misses 0 9] {; }]"
+  }
+  puts "eco route: [dict size $boxes] held nets with their special boxes $when"
+}
+
+# Wiring steps from eco_def.py, encoded as the DEF reader encodes a net's
+# wiring. Returns the number of nets.
+proc eco_splice_wires {block path} {
+  set tech [[$block getDb] getTech]
+  set encoder [odb::new_dbWireEncoder]
+  set net NULL
+  set spliced 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    set step [lindex [split $line] 0]
+    if {$step eq "net"} {
+      if {$net ne "NULL"} {
+        $encoder end
+      }
+      set name [string range $line 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco route: no net $name to splice"
+      }
+      if {[$net getWire] ne "NULL" || [$net isSpecial]} {
+        error "eco route: net $name to splice is special or has wiring"
+      }
+      $encoder begin [odb::dbWire_create $net]
+      set net_rule [$net getNonDefaultRule]
+      incr spliced
+      continue
+    }
+    set fields [split $line]
+    switch -- $step {
+      wire {
+        set wire_type [lindex $fields 1]
+      }
+      path {
+        lassign [lrange $fields 1 end] layer_name taper rule_name
+        set layer [$tech findLayer $layer_name]
+        set rule $net_rule
+        if {$taper eq "TAPER"} {
+          set rule NULL
+        } elseif {$taper eq "TAPERRULE"} {
+          set rule [$block findNonDefaultRule $rule_name]
+          if {$rule eq "NULL"} {
+            set rule [$tech findNonDefaultRule $rule_name]
+          }
+          if {$rule eq "NULL"} {
+            error "eco route: no rule $rule_name on net [$net getName]"
+          }
+        }
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer $wire_type
+        } else {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule eq "NULL"} {
+            error "eco route: rule [$rule getName] has no width on $layer_name"
+          }
+          $encoder newPath $layer $wire_type $layer_rule
+        }
+      }
+      point {
+        $encoder addPoint {*}[lrange $fields 1 end]
+      }
+      via {
+        set via [$tech findVia [lindex $fields 1]]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia [lindex $fields 1]]
+          if {$via eq "NULL"} {
+            error "eco route: no via [lindex $fields 1]"
+          }
+          $encoder addVia $via
+        }
+      }
+      rect {
+        $encoder addRect {*}[lrange $fields 1 end]
+      }
+      default {
+        error "eco route: splice step not understood: $line"
+      }
+    }
+  }
+  close $channel
+  if {$net ne "NULL"} {
+    $encoder end
+  }
+  return $spliced
+}
+
+# Reroutes the nets without wiring in a scratch session (flow/eco_route.tcl)
+# that sees every other signal net as fixed special wiring, splices their new
+# wiring into this database and compares both against their sources. The
+# stage fails on router violations, an unrouted net or any difference.
+# Returns the router's violation count.
+proc eco_route_changed {build reports end_iter lefs signal_layers clock_layers adjustments} {
+  global eco_flow_dir
+  set block [ord::get_db_block]
+  set work $build/eco_route
+  file mkdir $work
+  file delete $work/routed.def $work/result.txt
+  set start [clock milliseconds]
+
+  eco_write_tech $block $work/tech.txt
+  write_def $work/patched.def
+  exec python3 $eco_flow_dir/eco_def.py hold --tech $work/tech.txt --def $work/patched.def \
+    --out $work/scratch.def --boxes $work/boxes.txt --route $work/route.txt >@ stdout 2>@ stderr
+
+  # scratch route
+  # Held nets are special there, so their pins need no access point. A
+  # rerouted net's pin without one (DRT-1231) gets none from clearing more
+  # wires, so its list is moved aside and the stage stops without a retry.
+  set failed [catch {
+    exec env ECO_ROUTE_BUILD=$build ECO_ROUTE_REPORTS=$reports ECO_ROUTE_LEFS=$lefs \
+      ECO_ROUTE_SIGNAL=$signal_layers ECO_ROUTE_CLOCK=$clock_layers ECO_ROUTE_ADJUST=$adjustments \
+      ECO_ROUTE_END_ITER=$end_iter \
+      openroad -threads [ord::thread_count] -no_init -no_splash -exit $eco_flow_dir/eco_route.tcl \
+      >@ stdout 2>@ stderr
+  } message]
+  if {$failed} {
+    if {[file exists $build/eco_noaccess.txt]} {
+      file rename -force $build/eco_noaccess.txt $work/noaccess.txt
+      error "eco route: pins of rerouted nets without access point (DRT-1231), listed in $work/noaccess.txt"
+    }
+    error "eco route: scratch session failed: $message"
+  }
+  set result [eco_read_counts $work/result.txt]
+
+  # splice and check
+  exec python3 $eco_flow_dir/eco_def.py splice --tech $work/tech.txt --routed $work/routed.def \
+    --route $work/route.txt --out $work/splice.txt >@ stdout 2>@ stderr
+  set spliced [eco_splice_wires $block $work/splice.txt]
+  write_def $work/spliced.def
+  set failed [catch {
+    exec python3 $eco_flow_dir/eco_def.py compare --tech $work/tech.txt --base $work/base.def \
+      --routed $work/routed.def --final $work/spliced.def --route $work/route.txt 2>@ stderr
+  } comparison]
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+
+  set violations [dict get $result violations]
+  set summary [open $reports/eco_summary.rpt a]
+  puts $summary [format "incremental route: %d nets routed in a scratch session against %d held nets, %d spliced" \
+    [dict get $result routed] [dict get $result held] $spliced]
+  puts $summary [format "router violations %d, unrouted nets %d, global route %.1f s, detailed route %.1f s, stage step %.1f s" \
+    $violations [dict get $result unrouted] [dict get $result global_seconds] \
+    [dict get $result detailed_seconds] $seconds]
+  puts $summary "splice check: $comparison"
+  close $summary
+  puts "eco route: $comparison"
+
+  if {$failed} {
+    error "eco route: spliced wiring differs from its sources, see $reports/eco_summary.rpt"
+  }
+  if {$violations > 0 || [dict get $result unrouted] > 0} {
+    error "eco route: $violations router violations and [dict get $result unrouted] unrouted nets in the scratch route, see $reports/eco_drc.rpt"
+  }
+  return $violations
 }

@@ -6,6 +6,17 @@ source [file join [file dirname [info script]] .. eco_nets.tcl]
 # copy of an earlier round's eco.odb for a further round
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 read_db $build/$eco_from.odb
+# ECO_REROUTE=changed (the default) routes the nets whose pins changed against
+# the rest of the wiring held as fixed metal; all clears every signal wire and
+# routes the block again from its guides
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {all changed}} {
+  error "ECO_REROUTE is all or changed, not $reroute"
+}
+if {$reroute eq "changed"} {
+  file mkdir $build/eco_route
+  write_def $build/eco_route/base.def
+}
 read_corner_libraries
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 set_placement_padding -global -left 1 -right 1
@@ -33,19 +44,38 @@ global_route -start_incremental
 # Setup is repaired by sizing and threshold swaps alone: a buffer that the
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-# ECO_HOLD_MARGIN (ps, default 10) is the margin that hold repair keeps
-repair_hold [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+# ECO_HOLD_MARGIN (ps, default 10) is the margin that hold repair keeps on
+# paths between the slice's own registers and macros, whose hold reads 4 to 6
+# ps worse in flat timing than in the slice alone. Paths from and to the
+# ports are repaired to 0: their hold rests on the port budget, and the top's
+# repair times them against the slice's views. With the margin on the ports
+# too, a hold buffer on desc_data[75] cost its setup path 124 ps and setup
+# read -26.5 ps at SS once routed and extracted (r13), which the sizing round
+# below did not see on the unrouted estimate.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+repair_hold 0
+if {$hold_margin > 0} {
+  set ports_in [all_inputs -no_clocks]
+  set ports_out [all_outputs]
+  set_false_path -hold -from $ports_in
+  set_false_path -hold -to $ports_out
+  repair_hold $hold_margin
+  unset_path_exceptions -hold -from $ports_in
+  unset_path_exceptions -hold -to $ports_out
+}
+# A hold buffer can cost setup that the hold repair's own estimate did not
+# show: with a 10 ps margin on the slice's routed r11 database, one HB4xp67
+# on desc_data[75] left setup at -25.9 ps (SS) on two endpoints. A second
+# round of sizing alone wins it back and keeps the new buffers.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 set locked [eco_lock_cells $block $masters]
 detailed_placement
 eco_unlock_cells $locked
 check_placement -verbose
 
 # rerouting
-# The default, ECO_REROUTE=changed, clears only the wires of nets whose pins
-# changed and keeps the rest of the routing; all clears every signal wire and
-# routes the block again from its guides. Either way the router runs until it
-# has no violation left or pass ECO_END_ITER (counted from 0) is done.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+# The router runs until it has no violation left or pass ECO_END_ITER
+# (counted from 0) is done.
 set touched [eco_clear_changed_wires $block $before]
 puts "eco: $touched nets with changed pins"
 if {[file exists $build/eco_noaccess.txt]} {
@@ -59,13 +89,8 @@ if {[file exists $build/eco_noaccess.txt]} {
 global_route -end_incremental
 if {$reroute eq "all"} {
   puts "eco: wires of [eco_clear_all_wires $block] nets cleared"
-  set default_end 64
-} elseif {$reroute eq "changed"} {
-  set default_end 64
-} else {
-  error "ECO_REROUTE is all or changed, not $reroute"
 }
-set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : $default_end}]
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "reroute $reroute, nets with changed pins $touched"
 close $summary
@@ -81,7 +106,16 @@ if {$touched == 0 && $reroute eq "changed"} {
   exit
 }
 
-set violations [eco_detailed_route $build $reports $end_iter]
+if {$reroute eq "changed"} {
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  foreach macro $macro_masters {
+    lappend lefs $platform/lef/$macro.lef
+  }
+  set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2}]
+} else {
+  set violations [eco_detailed_route $build $reports $end_iter]
+}
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "router violations $violations after pass $end_iter (from 0), antenna violations $antennas"

@@ -6,6 +6,17 @@ set corners {slow fast}
 # copy of an earlier round's eco.odb for a further round
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 read_db $build/$eco_from.odb
+# ECO_REROUTE=changed (the default) routes the nets whose pins changed against
+# the rest of the wiring held as fixed metal; all clears every signal wire and
+# routes the block again from its guides
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {all changed}} {
+  error "ECO_REROUTE is all or changed, not $reroute"
+}
+if {$reroute eq "changed"} {
+  file mkdir $build/eco_route
+  write_def $build/eco_route/base.def
+}
 read_corners $corners
 read_constraints
 set_wire_models
@@ -39,17 +50,19 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_hold 10
+# A hold buffer can cost setup that the hold repair's own estimate did not
+# show: with a 10 ps margin on the slice's routed r11 database, one HB4xp67
+# on desc_data[75] left setup at -25.9 ps (SS) on two endpoints. A second
+# round of sizing alone wins it back and keeps the new buffers.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 set locked [eco_lock_cells $block $masters]
 detailed_placement
 eco_unlock_cells $locked
 check_placement -verbose
 
 # rerouting
-# The default, ECO_REROUTE=changed, clears only the wires of nets whose pins
-# changed and keeps the rest of the routing; all clears every signal wire and
-# routes the block again from its guides. Either way the router runs until it
-# has no violation left or pass ECO_END_ITER (counted from 0) is done.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+# The router runs until it has no violation left or pass ECO_END_ITER
+# (counted from 0) is done.
 set touched [eco_clear_changed_wires $block $before]
 puts "eco: $touched nets with changed pins"
 if {[file exists $build/eco_noaccess.txt]} {
@@ -63,13 +76,8 @@ if {[file exists $build/eco_noaccess.txt]} {
 global_route -end_incremental
 if {$reroute eq "all"} {
   puts "eco: wires of [eco_clear_all_wires $block] nets cleared"
-  set default_end 64
-} elseif {$reroute eq "changed"} {
-  set default_end 64
-} else {
-  error "ECO_REROUTE is all or changed, not $reroute"
 }
-set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : $default_end}]
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "reroute $reroute, nets with changed pins $touched"
 close $summary
@@ -85,7 +93,13 @@ if {$touched == 0 && $reroute eq "changed"} {
   exit
 }
 
-set violations [eco_detailed_route $build $reports $end_iter]
+if {$reroute eq "changed"} {
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram7_256x32.lef $::env(TOP_SLICE_LEF)]
+  set violations [eco_route_changed $build $reports $end_iter $lefs M2-M7 M4-M7 {M2 0.35 M3 0.25 M4-M7 0.15}]
+} else {
+  set violations [eco_detailed_route $build $reports $end_iter]
+}
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "router violations $violations after pass $end_iter (from 0), antenna violations $antennas"

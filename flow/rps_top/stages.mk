@@ -99,7 +99,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 TOP_ECO_REROUTE ?= $(or $(ECO_REROUTE),changed)
 TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),64)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
-		$(TOP_ROOT)/flow/eco_extract.tcl
+		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
 	mkdir -p $(TOP_BUILD)/scripts/eco
 	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/

@@ -121,11 +121,17 @@ the top on cores 0 to 6, seven threads each (`SLICE_CPUS`, `NUM_CORES`,
 `TOP_CPUS`, `TOP_CORES`), since the routers repeat exactly only at a fixed
 thread count. Detailed routing runs to the router's own end (no violation
 left, or its 64th pass); `ROUTE_END_ITER` stops it earlier. The ECO stage
-repairs setup by sizing and hold with buffers (`ECO_HOLD_MARGIN`, 10 ps at both
-levels), then routes only the nets whose pins changed; where the router stops
-on a pin without an access point (`DRT-1231`), the stage runs again from the
-routed database and clears the wires of those pins' nets as well, up to three
-times. `ECO_REROUTE=all` routes every net again from its guides instead. The
+repairs setup by sizing and hold with buffers, with a hold margin of 10 ps
+(`ECO_HOLD_MARGIN` in the slice): the slice keeps it between its own
+registers and macros and repairs paths from and to its ports to 0 ps, the top
+keeps it everywhere (`flow/rps_top/eco.tcl`). It then routes only the nets whose pins
+changed, in a scratch session that holds every other net as fixed metal
+(`flow/eco_route.tcl`, `flow/eco_def.py`), splices their wiring back and
+checks that no held shape moved; a rerouted pin without an access point
+(`DRT-1231`) stops the stage with the pins listed. With `ECO_REROUTE=all` it
+routes every net again from its guides instead, and where that router stops
+on such a pin the stage runs again from the routed database and clears the
+wires of those pins' nets as well, up to three times. The
 ECO extracts the routed wires in a session of its own (`flow/eco_extract.tcl`),
 because extraction drops the router's patches from the database that it reads.
 `make signoff` runs the slice to its views first and the top after it.
