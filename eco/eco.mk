@@ -8,14 +8,16 @@ ECO_CPUS ?= $(SLICE_CPUS)
 ECO_FOLDERS = rtl tb model models tests flow signoff designs
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
 
-.PHONY: eco-tree eco-synth clean-eco
+.PHONY: eco-tree eco-synth eco-patch eco-route eco-final clean-eco
 
 eco-tree: $(ECO_SRC)/patches.txt
 eco-synth: $(ECO_SLICE_BUILD)/synth.v
+eco-patch: $(ECO_SLICE_BUILD)/patch.odb
+eco-route: $(ECO_SLICE_BUILD)/eco.odb
 
 # patched sources. Every hunk must match with no fuzz, and a hunk that does not
 # is discarded and stops the build, so a stale patch never yields a partial revision.
-$(ECO_SRC)/patches.txt: $(shell find $(ECO_FOLDERS) -type f) design.json $(ECO_PATCHES) eco/eco.mk
+$(ECO_SRC)/patches.txt: $(shell find $(ECO_FOLDERS) -type f) design.json $(ECO_PATCHES) eco/eco.mk eco/design_json.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_FOLDERS) design.json $(ECO_SRC)/
@@ -25,6 +27,7 @@ $(ECO_SRC)/patches.txt: $(shell find $(ECO_FOLDERS) -type f) design.json $(ECO_P
 	done
 	echo 'include $(CURDIR)/flow/rps_slice/config.mk' > $(ECO_SRC)/config.mk
 	echo 'export VERILOG_FILES := $$(patsubst $$(ROOT)/rtl/%,$(abspath $(ECO_SRC))/rtl/%,$$(VERILOG_FILES))' >> $(ECO_SRC)/config.mk
+	python3 eco/design_json.py designs/rps_slice.json $(ECO_SRC) $(ECO_SRC)/designs/rps_slice_flits.json
 	printf '%s\n' $(ECO_PATCHES) > $@
 
 # slice synthesis, as slice-synth but on the patched sources
@@ -37,6 +40,26 @@ $(ECO_SLICE_BUILD)/synth.v: $(ECO_SRC)/patches.txt flow/rps_slice/config.mk
 		synth 2>&1 | tee $(ECO_SLICE_BUILD)/logs/synth.log
 	cp -p $(ECO_ORFS)/results/asap7/rps_slice/base/1_2_yosys.v $@
 	cp -p $(ECO_ORFS)/reports/asap7/rps_slice/base/synth_stat.txt $(ECO_SLICE_BUILD)/logs/synth_stat.txt
+
+# the physical ECO on the base slice's routed database: the patch, its
+# check against the base, the changed nets routed against the held wiring,
+# then the slice's own final stage and views in the revision's folder
+ECO_BASE ?= $(SLICE_BUILD)/eco.odb
+
+$(ECO_SLICE_BUILD)/patch.odb: $(ECO_BASE) eco/patch.tcl eco/check_patch.tcl flow/eco_nets.tcl
+	mkdir -p $(ECO_SLICE_BUILD)/logs
+	ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_SLICE_BUILD) taskset -c $(ECO_CPUS) \
+		openroad -threads $(NUM_CORES) -no_init -exit eco/patch.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/logs/patch.log
+	ECO_BASE=$(ECO_BASE) ECO_PATCHED=$@ taskset -c $(ECO_CPUS) \
+		openroad -no_init -exit eco/check_patch.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/logs/check_patch.log
+
+$(ECO_SLICE_BUILD)/eco.odb: $(ECO_SLICE_BUILD)/patch.odb eco/route.tcl flow/eco_nets.tcl flow/eco_route.tcl flow/eco_def.py
+	BUILD_DIR=$(ECO_SLICE_BUILD) ECO_BASE=$(ECO_BASE) ECO_PATCHED=$< \
+	/usr/bin/time -f 'eco route: %e s elapsed, %M KB peak' taskset -c $(ECO_CPUS) \
+		openroad -threads $(NUM_CORES) -no_init -exit eco/route.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/logs/eco.log
+
+eco-final: $(ECO_SLICE_BUILD)/eco.odb
+	$(MAKE) -o $(ECO_SLICE_BUILD)/eco.odb slice-final slice-abstract SLICE_BUILD=$(ECO_SLICE_BUILD) SLICE_CPUS=$(ECO_CPUS)
 
 clean-eco:
 	rm -rf $(ECO_BUILD)

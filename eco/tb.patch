@@ -1,6 +1,6 @@
 diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
---- a/tb/rps_tb.sv	2026-12-22 02:38:51.577786755 +0000
-+++ b/tb/rps_tb.sv	2026-12-22 02:38:51.580962781 +0000
+--- a/tb/rps_tb.sv	2026-12-22 15:35:21.025718875 +0000
++++ b/tb/rps_tb.sv	2026-12-22 15:44:08.214444021 +0000
 @@ -16,6 +16,11 @@
    localparam int CONTEXT_FILL_FLOWS = 8;
    localparam int DESC_WAIT_LIMIT = 480;
@@ -42,20 +42,38 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      share_bytes[i] += len;
      share_gets++;
      share_count[i]++;
-@@ -1431,7 +1442,11 @@
+@@ -1429,14 +1440,22 @@
+   endtask
+ 
    function automatic void load_cases();
-     $readmemh("tests/cases/hash.hex", hash_table);
-     $readmemh("tests/cases/split.hex", split_words);
+-    $readmemh("tests/cases/hash.hex", hash_table);
+-    $readmemh("tests/cases/split.hex", split_words);
 -    $readmemh("tests/cases/shares.hex", share_words);
+-    $readmemh("tests/cases/idle.hex", idle_words);
+-    $readmemh("tests/cases/order.hex", order_words);
+-    $readmemh("tests/cases/random.hex", random_words);
+-    $readmemh("tests/cases/random_expect.hex", random_expect);
+-    $readmemh("tests/cases/rates.hex", model_rate);
++    // the revision's bench runs from the project's root and reads the cases
++    // of its own source tree, named by +cases=FOLDER
++    string cases = "tests/cases";
++    void'($value$plusargs("cases=%s", cases));
++    $readmemh({cases, "/hash.hex"}, hash_table);
++    $readmemh({cases, "/split.hex"}, split_words);
 +    if (flits) begin
-+      $readmemh("tests/cases/shares_flit.hex", share_words);
++      $readmemh({cases, "/shares_flit.hex"}, share_words);
 +    end else begin
-+      $readmemh("tests/cases/shares.hex", share_words);
++      $readmemh({cases, "/shares.hex"}, share_words);
 +    end
-     $readmemh("tests/cases/idle.hex", idle_words);
-     $readmemh("tests/cases/order.hex", order_words);
-     $readmemh("tests/cases/random.hex", random_words);
-@@ -1621,6 +1636,7 @@
++    $readmemh({cases, "/idle.hex"}, idle_words);
++    $readmemh({cases, "/order.hex"}, order_words);
++    $readmemh({cases, "/random.hex"}, random_words);
++    $readmemh({cases, "/random_expect.hex"}, random_expect);
++    $readmemh({cases, "/rates.hex"}, model_rate);
+     for (int f = 0; f < 1024; f++) begin
+       if (int'(hash_table[f][9:8]) != hash_slice(f) || int'(hash_table[f][7:0]) != (f >> 2)
+           || int'(slice_of(f[9:0])) != hash_slice(f) || flow_in(hash_slice(f), f >> 2) != f) begin
+@@ -1621,6 +1640,7 @@
      real inverse_sum;
      longint expected [16];
      longint tolerance [16];
@@ -63,7 +81,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      row = 0;
      for (int k = 0; k < index; k++) begin
        row += 1 + int'(share_words[row][95:64]);
-@@ -1635,6 +1651,7 @@
+@@ -1635,6 +1655,7 @@
        share_protect[i] = 1'b1;
        share_capped[i] = share_words[row + 1 + i][96];
        expected[i] = longint'(share_words[row + 1 + i][63:32]);
@@ -71,7 +89,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        tolerance[i] = longint'(share_words[row + 1 + i][31:0]);
        inverse_sum += 1.0 / share_weight[i];
        set_weight(share_flow[i], share_weight[i]);
-@@ -1645,7 +1662,18 @@
+@@ -1645,7 +1666,18 @@
      for (int i = 0; i < n; i++) begin
        int gets;
        gets = int'((window + warmup) * 1.3 / (share_weight[i] * inverse_sum)) + 12;
@@ -91,7 +109,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      end
      wait_share(20 * (window + warmup), what);
      for (int i = 0; i < n; i++) begin
-@@ -1682,6 +1710,7 @@
+@@ -1682,6 +1714,7 @@
      run_share_case(0, 0, 0, "weights 1, 2, 3 and 5");
      run_share_case(1, 1, 0, "weights 1 and 255");
      run_share_case(3, 2, 0, "four flows, weights 1, 2, 3 and 5");
@@ -99,7 +117,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
  
      // a burst of one flow's descriptors against a long transfer
      give_credit(220, 64'h3F_FFFF);
-@@ -1886,6 +1915,67 @@
+@@ -1886,6 +1919,67 @@
      end
    endtask
  
@@ -167,7 +185,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    task automatic test_idle();
      int heavy;
      int tid;
-@@ -3005,6 +3095,7 @@
+@@ -3005,6 +3099,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -175,7 +193,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
      void'(rnd());
      load_cases();
-@@ -3020,6 +3111,7 @@
+@@ -3020,6 +3115,7 @@
          test_merge();
          test_lone();
          test_idle();
@@ -184,8 +202,8 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        "credit": begin
          test_credit();
 diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
---- a/tests/cases/shares.hex	2026-12-22 02:38:51.584527666 +0000
-+++ b/tests/cases/shares.hex	2026-12-22 02:38:51.587855840 +0000
+--- a/tests/cases/shares.hex	2026-12-22 15:35:21.028880508 +0000
++++ b/tests/cases/shares.hex	2026-12-22 15:35:21.034959181 +0000
 @@ -30,3 +30,10 @@
  00000000000000020006100000004a53
  00000000000000030004100000003c38
@@ -199,7 +217,7 @@ diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
 +00000000000000010002b000000040af
 diff -Nru a/tests/cases/shares_flit.hex b/tests/cases/shares_flit.hex
 --- a/tests/cases/shares_flit.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/shares_flit.hex	2026-12-22 02:38:51.591190686 +0000
++++ b/tests/cases/shares_flit.hex	2026-12-22 15:35:21.035141245 +0000
 @@ -0,0 +1,39 @@
 +00000000000000080000012c00000030
 +00000000000000010004a00000005326

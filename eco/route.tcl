@@ -1,0 +1,48 @@
+# usage: BUILD_DIR=folder ECO_BASE=eco.odb ECO_PATCHED=patch.odb openroad -no_init -exit eco/route.tcl
+#
+# Routes the nets that the patch changed against the base's wiring, held as
+# fixed metal, and writes eco.odb for the slice's final stage.
+
+set flow [file join [file dirname [file normalize [info script]]] .. flow]
+source $flow/rps_slice/setup.tcl
+source $flow/eco_nets.tcl
+set reports $build/reports
+file mkdir $build/eco_route $reports
+
+# base wiring and pins
+# The base's DEF comes from a session of its own, since this one holds the
+# patched database.
+set script $build/eco_route/base_def.tcl
+set channel [open $script w]
+puts $channel "read_db $::env(ECO_BASE)\nwrite_def $build/eco_route/base.def"
+close $channel
+exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set before [eco_net_pins [[$base_db getChip] getBlock]]
+
+# patched database
+read_db $::env(ECO_PATCHED)
+set block [ord::get_db_block]
+set touched [eco_clear_changed_wires $block $before]
+puts "eco route: $touched nets with changed pins"
+if {$touched == 0} {
+  error "eco route: the patch changed no net"
+}
+set summary [open $reports/eco_summary.rpt w]
+puts $summary "revision patch, nets with changed pins $touched"
+close $summary
+
+# route as in the slice's own ECO
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach macro $macro_masters {
+  lappend lefs $platform/lef/$macro.lef
+}
+set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
+set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2}]
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+set summary [open $reports/eco_summary.rpt a]
+puts $summary "router violations $violations after pass $end_iter (from 0), antenna violations $antennas"
+close $summary
+write_db $build/eco.odb

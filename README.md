@@ -140,6 +140,7 @@ because extraction drops the router's patches from the database that it reads.
 | --- | --- |
 | `make rate-check` | one slice's rate and shares against the specification (`tb/rps_rate_tb.sv`); part of `make checks` |
 | `make eco-tree`, `eco-synth` | the flit-rounding revision's sources (the patches in `eco/` applied to a copy) and its slice synthesis |
+| `make eco-patch`, `eco-route`, `eco-final` | the revision as an ECO on the base slice's routed database: the patch and its check of cells added and moved (`eco/check_patch.tcl`), the changed nets routed against the base's held wiring (`eco/route.tcl`), then the slice's final stage and views in `build/eco/rps_slice`; `signoff/rps_slice_flits.toml` signs it off |
 | `scripts/cell_classes.py` | cell counts by class from a synthesized netlist or a DEF |
 | `scripts/route_markers.py`, `scripts/route_density.tcl` | the router's markers binned by place, layer, rule and master, and each bin's density, pins and global-route load |
 
