@@ -129,3 +129,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - 0 router violations after five passes; sign-off's routing, drc and lvs pass
      - 45,257 cells; die 16,265 um2
      - :doc:`r10_routing`
+   * - r13
+     - rps_slice, rps_slice_flits
+     - slice rebuilt from synthesis; ECO routing only the changed nets, hold margin 10 ps inside the slice; flit revision as an ECO on it
+     - base +10.9, revision +10.4 (sign-off)
+     - 0
+     - base and revision +10.1 (FF, sign-off)
+     - 0
+     - 0 router violations; ECO 38 and 79 nets rerouted against the held wiring
+     - revision: 34 cells added, 0 moved
+     - :doc:`r13_eco`

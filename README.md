@@ -84,12 +84,16 @@ Open items, besides those in `signoff/pending`:
   r10 spent over two hours in hold repair on global-route parasitics (987
   endpoints at the start) and had not ended when this session's work was
   landed.
-- The slice's ECO with its default 10 ps hold margin added 32 hold buffers and
-  changed 70 nets, and its router, keeping the other wires, counted 1,152
-  violations at 80% of its first pass after about 25 minutes; it had not ended
-  when the work was landed. The signed-off slice of r11 took the ECO with a
-  margin of 0 (no change, routing kept), with hold at FF met on the routed
-  wires. An ECO that reroutes only what it changed is still open.
+- Run r13 (`runs/r13_eco.rst`, flow commit 4c70267) rebuilt the slice on a
+  new machine with the ECO that routes only the nets it changed: 19 hold
+  buffers with a 10 ps margin inside the slice, 38 nets rerouted against the
+  held wiring with no violation, and `signoff run signoff/rps_slice.toml`
+  ends `SIGNOFF PASS` (29 checks; setup +10.9 ps at SS, hold +10.1 ps at FF),
+  run without `--record`. The flit revision, applied as an ECO on it (34 cells
+  added, none moved, 79 nets rerouted), passes 29 checks of
+  `signoff/rps_slice_flits.toml`, frozen and equiv among them, and fails only
+  `record`, which has no row for it yet: it is not signed off. The top was not
+  rebuilt on r13's slice.
 - `make signoff` has not been run end to end with its defaults; r10 and r11
   ran the stages one by one with the settings that are now the defaults.
 - Flat timing across the slices' edge (-13.7 ps at FF on r09's data) is
