@@ -30,7 +30,7 @@ slice_stage = mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/scripts/$(1) && \
 	/usr/bin/time -f "$(1): %e s elapsed, %M KB peak" \
 	taskset -c $(SLICE_CPUS) openroad -threads $(NUM_CORES) -no_init -exit $(SLICE_BUILD)/scripts/$(1)/rps_slice/$(1).tcl 2>&1 | tee $(SLICE_BUILD)/logs/$(1).log
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-eco slice-final slice-abstract check-slice-floorplan early-slice ci-place clean-slice
+.PHONY: slice-early-views slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-eco slice-final slice-abstract check-slice-floorplan early-slice ci-place clean-slice
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -128,6 +128,21 @@ $(SLICE_BUILD)/rps_slice.lef: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb flow/rps_sl
 			> $(SLICE_BUILD)/logs/abstract_$$corner.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
+# provisional views from the clock-tree database, for the top's stages up to
+# detailed routing while the slice routes
+SLICE_EARLY = $(abspath $(SLICE_BUILD))/early
+slice-early-views: $(SLICE_EARLY)/rps_slice.lef
+
+$(SLICE_EARLY)/rps_slice.lef: $(SLICE_BUILD)/cts.odb flow/rps_slice/abstract.tcl flow/sdc/rps_slice.sdc
+	mkdir -p $(SLICE_BUILD)/logs
+	for corner in slow typical fast; do \
+		BUILD_DIR=$(SLICE_BUILD) SDC_FILE=flow/sdc/rps_slice.sdc VIEW_CORNER=$$corner \
+		VIEW_STAGE=cts VIEW_DIR=$(SLICE_EARLY) RPS_TIMING_VIEW=1 \
+		taskset -c $(SLICE_CPUS) openroad -threads $(NUM_CORES) -no_init -exit flow/rps_slice/abstract.tcl \
+			> $(SLICE_BUILD)/logs/early_views_$$corner.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/early_views_$$corner.log; exit 1; }; \
+	done
+$(foreach corner,slow typical fast,$(SLICE_EARLY)/rps_slice_$(corner).lib): $(SLICE_EARLY)/rps_slice.lef
+
 check-slice-floorplan: $(SLICE_BUILD)/place.odb
 	BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_BUILD)/synth.v ODB=$(SLICE_BUILD)/place.odb \
 	taskset -c $(SLICE_CPUS) openroad -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/logs/check_floorplan.log
@@ -169,8 +184,15 @@ images:
 # every level from synthesis to GDS, then sign-off and the project's own
 # checks; it takes hours and runs outside CI
 .PHONY: signoff
+# The top runs to detailed routing on the slice's provisional views while the
+# slice routes, then takes the final views from its ECO stage on.
 signoff:
-	$(MAKE) slice-final slice-abstract
+	$(MAKE) slice-early-views
+	status=0; \
+	$(MAKE) slice-final slice-abstract & slice=$$!; \
+	$(MAKE) top-route & top=$$!; \
+	wait $$slice || status=1; wait $$top || status=1; \
+	exit $$status
 	$(MAKE) top-final top-views
 	status=0; \
 	signoff run signoff/rps_slice.toml --out build/signoff/rps_slice || status=1; \

@@ -8,10 +8,18 @@ TOP_SDC ?= $(TOP_ROOT)/flow/sdc/rps_top.sdc
 TOP_SLICE_LEF ?= $(TOP_ROOT)/build/rps_slice/rps_slice.lef
 TOP_SLICE_LIB ?= $(TOP_ROOT)/build/rps_slice/rps_slice_slow.lib
 TOP_SLICE_GDS ?= $(TOP_ROOT)/build/rps_slice/final.gds
-# timing views of the slice beside its abstract; a provisional set from an
-# earlier stage of the slice can be named by its prefix
+# timing views of the slice beside its abstract
 TOP_SLICE_VIEW_PREFIX ?= $(basename $(TOP_SLICE_LEF))
 TOP_SLICE_VIEWS = $(foreach corner,slow typical fast,$(TOP_SLICE_VIEW_PREFIX)_$(corner).lib)
+# The top runs from synthesis to detailed routing on the slice's provisional
+# views, written from the slice's clock-tree database, so that it overlaps
+# the slice's routing. Its ECO, final and view stages read the slice's final
+# views, and the ECO repairs what they change. The abstract's pins and
+# obstructions do not change between the two (the ECO stage compares them).
+TOP_EARLY_DIR ?= $(TOP_ROOT)/build/rps_slice/early
+TOP_EARLY_LEF = $(TOP_EARLY_DIR)/rps_slice.lef
+TOP_EARLY_VIEW_PREFIX = $(TOP_EARLY_DIR)/rps_slice
+TOP_EARLY_VIEWS = $(foreach corner,slow typical fast,$(TOP_EARLY_VIEW_PREFIX)_$(corner).lib)
 
 # DFFHQx4 has no scan twin; the platform overwrites DONT_USE_CELLS from a
 # design's configuration, so the list goes on make's command line
@@ -21,12 +29,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* AO221x*_A
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD)/orfs \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' SDC_FILE=$(TOP_SDC) \
-	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+	SLICE_LEF=$(TOP_EARLY_LEF) SLICE_LIB=$(TOP_EARLY_VIEW_PREFIX)_slow.lib \
 	$(if $(TOP_VERILOG),VERILOG_FILES='$(TOP_VERILOG)')
 
 TOP_OPENROAD = env TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) TOP_DONT_USE='$(TOP_DONT_USE)' \
 	TOP_LIBS="$$(cat $(TOP_BUILD)/liberty.txt)" TOP_CORES=$(TOP_CORES) \
-	TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_VIEW_PREFIX=$(TOP_SLICE_VIEW_PREFIX) \
+	TOP_SLICE_LEF=$(TOP_STAGE_LEF) TOP_SLICE_VIEW_PREFIX=$(TOP_STAGE_VIEW_PREFIX) \
 	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(TOP_CORES)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-check top-cts top-grt top-route top-eco top-final top-views \
@@ -38,8 +46,13 @@ top-pdn: $(TOP_BUILD)/pdn.odb
 top-scan: $(TOP_BUILD)/scan.odb
 top-place: $(TOP_BUILD)/place.odb
 
+# the stages up to detailed routing read the provisional views; the later
+# ones set their own (private, so that a stage's inputs keep theirs)
+TOP_STAGE_LEF = $(TOP_EARLY_LEF)
+TOP_STAGE_VIEW_PREFIX = $(TOP_EARLY_VIEW_PREFIX)
+
 $(TOP_BUILD)/synth.odb: $(or $(TOP_VERILOG),$(wildcard $(TOP_ROOT)/rtl/*.sv)) $(TOP_SDC) \
-		$(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_FLOW)/config.mk
+		$(TOP_EARLY_LEF) $(TOP_EARLY_VIEWS) $(TOP_FLOW)/config.mk
 	mkdir -p $(TOP_BUILD)/logs
 	/usr/bin/time -f 'synth: %e s elapsed, %M KB peak' -o $(TOP_BUILD)/logs/synth.time \
 		taskset -c $(TOP_CPUS) $(TOP_ORFS) synth > $(TOP_BUILD)/logs/synth.log 2>&1 \
@@ -83,7 +96,7 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/rps_top.lef
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_EARLY_VIEWS)
 	$(call top_stage,cts)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
@@ -98,9 +111,15 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 # also clears the wires of those pins' nets, up to three times
 TOP_ECO_REROUTE ?= $(or $(ECO_REROUTE),changed)
 TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),64)
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_LEF = $(TOP_SLICE_LEF)
+$(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_VIEW_PREFIX = $(TOP_SLICE_VIEW_PREFIX)
+
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
-		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py
+		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
+		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
+	@# the database's slice master comes from the provisional abstract
+	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(TOP_SLICE_LEF)
 	mkdir -p $(TOP_BUILD)/scripts/eco
 	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/
 	export ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_END_ITER=$(TOP_ECO_END_ITER); \
