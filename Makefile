@@ -158,6 +158,7 @@ clean-slice:
 include flow/rps_top/stages.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # the test command: function checks, the slice to placement, early sign-off of both levels
 .PHONY: ci
@@ -181,11 +182,12 @@ images:
 	convert build/images/rps_slice_final.png -resize 200x -colors 32 doc/images/rps_slice_final.png
 	convert build/images/rps_top_final.png -resize 200x -colors 32 doc/images/rps_top_final.png
 
-# every level from synthesis to GDS, then sign-off and the project's own
-# checks; it takes hours and runs outside CI
+# every level of both revisions from synthesis to GDS, then sign-off and the
+# project's own checks; it takes hours and runs outside CI. The top runs to
+# detailed routing on the slice's provisional views while the slice routes,
+# and the revision's ECO runs while the top finishes.
+SIGNOFF_OUT ?= build/signoff
 .PHONY: signoff
-# The top runs to detailed routing on the slice's provisional views while the
-# slice routes, then takes the final views from its ECO stage on.
 signoff:
 	$(MAKE) slice-early-views
 	status=0; \
@@ -193,9 +195,19 @@ signoff:
 	$(MAKE) top-route & top=$$!; \
 	wait $$slice || status=1; wait $$top || status=1; \
 	exit $$status
-	$(MAKE) top-final top-views
 	status=0; \
-	signoff run signoff/rps_slice.toml --out build/signoff/rps_slice || status=1; \
-	signoff run signoff/rps_top.toml --out build/signoff/rps_top || status=1; \
+	$(MAKE) top-final top-views & top=$$!; \
+	$(MAKE) eco-tree eco-synth eco-patch eco-route eco-final & revision=$$!; \
+	wait $$top || status=1; wait $$revision || status=1; \
+	exit $$status
+	$(MAKE) top-flits
+	status=0; \
+	taskset -c $(SLICE_CPUS) signoff run signoff/rps_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rps_slice & base=$$!; \
+	taskset -c $(TOP_CPUS) signoff run signoff/rps_slice_flits.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rps_slice_flits & revision=$$!; \
+	wait $$base || status=1; wait $$revision || status=1; \
+	taskset -c $(TOP_CPUS) signoff run signoff/rps_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rps_top & base=$$!; \
+	taskset -c $(SLICE_CPUS) signoff run signoff/rps_top_flits.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rps_top_flits & revision=$$!; \
+	wait $$base || status=1; wait $$revision || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-flits || status=1; \
 	exit $$status

@@ -28,6 +28,8 @@ $(ECO_SRC)/patches.txt: $(shell find $(ECO_FOLDERS) -type f) design.json $(ECO_P
 	echo 'include $(CURDIR)/flow/rps_slice/config.mk' > $(ECO_SRC)/config.mk
 	echo 'export VERILOG_FILES := $$(patsubst $$(ROOT)/rtl/%,$(abspath $(ECO_SRC))/rtl/%,$$(VERILOG_FILES))' >> $(ECO_SRC)/config.mk
 	python3 eco/design_json.py designs/rps_slice.json $(ECO_SRC) $(ECO_SRC)/designs/rps_slice_flits.json
+	python3 eco/design_json.py design.json $(ECO_SRC) $(ECO_SRC)/designs/rps_top_flits.json \
+		$(ECO_SRC)/flow/rps_top/config.mk
 	printf '%s\n' $(ECO_PATCHES) > $@
 
 # slice synthesis, as slice-synth but on the patched sources

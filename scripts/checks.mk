@@ -8,6 +8,9 @@ CHECKS_TOP_ODB ?= $(CHECKS_TOP)/final.odb
 CHECKS_CORNERS ?= slow fast
 CHECKS_MODES ?= func shift
 CHECKS_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
+CHECKS_SLICE_CHAINS ?= $(CHECKS_SLICE)/scan_chains.txt
+CHECKS_RTL ?= rtl
+CHECKS_LIST ?= scan-sim reset-sim flat-timing check-targets rate-check
 
 checks_env = CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_CPUS=$(CHECKS_CPUS) CHECKS_THREADS=$(CHECKS_THREADS)
 
@@ -16,13 +19,13 @@ checks_env = CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_CPUS=$(CHECKS_CPUS) CHECKS_THRE
 # every check runs, and any failure fails the target
 checks:
 	status=0; \
-	for check in scan-sim reset-sim flat-timing check-targets rate-check; do \
+	for check in $(CHECKS_LIST); do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 # chains flushed through the routed netlists of each level
-scan_slice = $(checks_env) SLICE_SCAN_ODB=$(CHECKS_SLICE_ODB) SLICE_CHAINS=$(CHECKS_SLICE)/scan_chains.txt
+scan_slice = $(checks_env) SLICE_SCAN_ODB=$(CHECKS_SLICE_ODB) SLICE_CHAINS=$(CHECKS_SLICE_CHAINS)
 scan_top = $(scan_slice) TOP_SCAN_ODB=$(CHECKS_TOP_ODB) TOP_CHAINS=$(CHECKS_TOP)/scan_chains.txt
 
 scan-sim-slice:
@@ -39,7 +42,16 @@ scan-sim:
 	exit $$status
 
 reset-sim:
-	$(checks_env) scripts/reset_sim.sh rtl
+	$(checks_env) scripts/reset_sim.sh $(CHECKS_RTL)
+
+# the flit revision: its slice in the frozen top, on the revised RTL for the
+# reset simulation. The patch adds no flop, so the slice keeps the base's
+# chains. The rate check stays with the base, since the revision changes
+# charges and not the rate; its shares are the revision's bench's.
+.PHONY: checks-flits
+checks-flits:
+	$(MAKE) --no-print-directory checks CHECKS_SLICE=$(ECO_SLICE_BUILD) CHECKS_SLICE_CHAINS=$(SLICE_BUILD)/scan_chains.txt \
+		CHECKS_RTL=$(ECO_SRC)/rtl CHECKS_BUILD=build/checks_flits CHECKS_LIST="scan-sim reset-sim flat-timing check-targets"
 
 # one stitched SPEF per corner serves both modes; every corner and mode runs,
 # and any failure, the stitch's included, fails the target

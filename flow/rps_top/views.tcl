@@ -14,8 +14,15 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if { [llength $kept] == [llength $lines] } {
   error "no set_driving_cell in $::env(TOP_SDC)"
 }
-file mkdir $build/views
-set view_sdc $build/views/rps_top_$corner.sdc
+
+# the views go beside the database unless a folder of their own is named
+# (the flit revision's, which reads the frozen top)
+set views $build
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(VIEW_DIR)
+}
+file mkdir $views/views
+set view_sdc $views/views/rps_top_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept \n]
 close $channel
@@ -25,7 +32,7 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final_$corner.spef
 
-write_timing_model -library_name rps_top_$corner -cell_name rps_top $build/rps_top_$corner.lib
+write_timing_model -library_name rps_top_$corner -cell_name rps_top $views/rps_top_$corner.lib
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $build/rps_top.lef
+  write_abstract_lef -bloat_occupied_layers $views/rps_top.lef
 }
