@@ -8,18 +8,18 @@ rps_slice,bench_multi_transfer_gets_per_kcycle,500
 rps_slice,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice,bench_repick_cycles,6
 rps_slice,bench_slice_gets_per_kcycle,500
-rps_slice,cell_area_um2,6271.18
+rps_slice,cell_area_um2,6273.12
 rps_slice,core_area_um2,15495
 rps_slice,die_area_um2,16264.9
 rps_slice,excepted_endpoints,0
 rps_slice,exceptions,3
-rps_slice,hold_slack_ns,0.004572
+rps_slice,hold_slack_ns,0.010063
 rps_slice,period_ns,1.111
-rps_slice,power_mw,36.5694
-rps_slice,setup_slack_ns,0.01265
+rps_slice,power_mw,36.5695
+rps_slice,setup_slack_ns,0.01094
 rps_slice,synth_cells,32794
 rps_slice,timed_endpoints,24139
-rps_slice,wire_length_um,331399
+rps_slice,wire_length_um,331428
 rps_top,bench_bank_miss_gets_per_kcycle,500
 rps_top,bench_bank_pair_gets_per_kcycle,1000
 rps_top,bench_cycles,3063
