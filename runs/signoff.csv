@@ -20,6 +20,27 @@ rps_slice,setup_slack_ns,0.01094
 rps_slice,synth_cells,32794
 rps_slice,timed_endpoints,24139
 rps_slice,wire_length_um,331428
+rps_slice_flits,bench_bank_miss_gets_per_kcycle,500
+rps_slice_flits,bench_bank_pair_gets_per_kcycle,1000
+rps_slice_flits,bench_cycles,3063
+rps_slice_flits,bench_gets_per_kcycle,1000
+rps_slice_flits,bench_hot_peer_gets_per_kcycle,1000
+rps_slice_flits,bench_multi_transfer_gets_per_kcycle,500
+rps_slice_flits,bench_multi_transfer_split_gets_per_kcycle,500
+rps_slice_flits,bench_repick_cycles,6
+rps_slice_flits,bench_slice_gets_per_kcycle,500
+rps_slice_flits,cell_area_um2,6276.33
+rps_slice_flits,core_area_um2,15495
+rps_slice_flits,die_area_um2,16264.9
+rps_slice_flits,excepted_endpoints,0
+rps_slice_flits,exceptions,3
+rps_slice_flits,hold_slack_ns,0.010063
+rps_slice_flits,period_ns,1.111
+rps_slice_flits,power_mw,36.5757
+rps_slice_flits,setup_slack_ns,0.010383
+rps_slice_flits,synth_cells,32976
+rps_slice_flits,timed_endpoints,24115
+rps_slice_flits,wire_length_um,333901
 rps_top,bench_bank_miss_gets_per_kcycle,500
 rps_top,bench_bank_pair_gets_per_kcycle,1000
 rps_top,bench_cycles,3063
