@@ -50,6 +50,38 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_hold 10
+
+# At global route in r14 the hold repair left the skid entries at -17.9 ps
+# (RSZ-0064), with 900 ps of setup to spare: their gated clock arrives about
+# 160 ps after the slices' registers, and each buffer it tried on the slice's
+# output net was taken out again. What it leaves gets one hold cell on the
+# register's own branch of the net, so that the net's other loads keep their
+# timing.
+proc hold_at_load_pins {corners margin setup_floor cell} {
+  # a timing query frees the path ends, so the names are taken first
+  set names {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      lappend names [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin slack_max] < $setup_floor} {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_[incr count] -net_name eco_hold_net_$count
+  }
+  return $count
+}
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_cells
+puts "eco: [hold_at_load_pins $corners 10.0 100.0 HB2xp67_ASAP7_75t_L] hold cells at register inputs"
+set_dont_use $hold_cells
+puts "after hold repair: [slack_figures $corners]"
 # A hold buffer can cost setup that the hold repair's own estimate did not
 # show: with a 10 ps margin on the slice's routed r11 database, one HB4xp67
 # on desc_data[75] left setup at -25.9 ps (SS) on two endpoints. A second
@@ -71,6 +103,32 @@ if {[file exists $build/eco_noaccess.txt]} {
   close $channel
   set cleared [eco_clear_pin_nets $block $names]
   puts "eco: wires of $cleared nets on [llength $names] pins without access in an earlier attempt cleared"
+  incr touched $cleared
+}
+# A rerouted net can end in a short with held metal that the scratch router
+# may not move: in r14 eleven shorts on M2 stayed from its seventh pass on. An
+# earlier attempt lists both nets of each such marker, and their wires are
+# cleared here so that both are routed again.
+if {[file exists $build/eco_conflicts.txt]} {
+  set channel [open $build/eco_conflicts.txt]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name from $build/eco_conflicts.txt"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets in shorts with held metal in an earlier attempt cleared"
   incr touched $cleared
 }
 global_route -end_incremental
@@ -96,7 +154,20 @@ if {$touched == 0 && $reroute eq "changed"} {
 if {$reroute eq "changed"} {
   set lefs [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram7_256x32.lef $::env(TOP_SLICE_LEF)]
-  set violations [eco_route_changed $build $reports $end_iter $lefs M2-M7 M4-M7 {M2 0.35 M3 0.25 M4-M7 0.15}]
+  if {[catch {eco_route_changed $build $reports $end_iter $lefs M2-M7 M4-M7 {M2 0.35 M3 0.25 M4-M7 0.15}} violations]} {
+    # the nets of every marker left, for the next attempt
+    if {[file exists $reports/eco_drc.rpt]} {
+      set channel [open $reports/eco_drc.rpt]
+      set nets [regexp -all -inline {net:(\S+)} [read $channel]]
+      close $channel
+      set channel [open $build/eco_conflicts.txt a]
+      foreach {match name} $nets {
+        puts $channel $name
+      }
+      close $channel
+    }
+    error $violations
+  }
 } else {
   set violations [eco_detailed_route $build $reports $end_iter]
 }

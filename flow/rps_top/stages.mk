@@ -107,17 +107,23 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb
 
 # setup and hold repair on the routed database, with the extracted wires,
 # rerouting the nets that the repair changed; where the router stops on pins
-# without an access point, the stage runs again from the routed database and
-# also clears the wires of those pins' nets, up to three times
+# without an access point, or ends with shorts against held wiring, the stage
+# runs again from the routed database and also clears the wires of those
+# pins' or shorts' nets, up to three times
 TOP_ECO_REROUTE ?= $(or $(ECO_REROUTE),changed)
-TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),64)
+# The scratch router may not move held metal, so a short against it stays to
+# the last pass: in r14 eleven stayed from the seventh pass on, and in the next
+# attempt one from the seventh to the thirteenth, at one to three
+# minutes a pass. The router stops after pass 16 and the next attempt clears
+# the shorts' nets as well; the third attempt of r14 ended clean at pass 6.
+TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),16)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_LEF = $(TOP_SLICE_LEF)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_VIEW_PREFIX = $(TOP_SLICE_VIEW_PREFIX)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
 		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
 		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
-	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt
+	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt
 	@# the database's slice master comes from the provisional abstract
 	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(TOP_SLICE_LEF)
 	mkdir -p $(TOP_BUILD)/scripts/eco
@@ -128,7 +134,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flo
 			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/eco.tcl > $(TOP_BUILD)/logs/eco_$$attempt.log 2>&1; do \
 		tail -n 20 $(TOP_BUILD)/logs/eco_$$attempt.log; \
 		attempt=$$((attempt + 1)); \
-		[ -f $(TOP_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+		{ [ -f $(TOP_BUILD)/eco_noaccess.txt ] || [ -f $(TOP_BUILD)/eco_conflicts.txt ]; } && [ $$attempt -le 3 ] || exit 1; \
 	done; \
 	cp $(TOP_BUILD)/logs/eco_$$attempt.log $(TOP_BUILD)/logs/eco.log; \
 	tail -n 12 $(TOP_BUILD)/logs/eco.log; \
