@@ -91,6 +91,8 @@ Checks
      - Reads return the mirrored weight, balance, ``DROPPED`` count, ``ID`` and ``STATUS``. ``ID`` and ``STATUS`` answer with no wait state, and packet-domain registers with at least one. At the end of every run except ``workload``, whose activity is used for power, the balance of each peer that the run credited, debited or wrote is read back and must equal the mirror.
    * - descriptor wait
      - While eight flows of slice 3 pick in every frame from the lower context macro, whose port their head reads and relinks use in both phases, 24 descriptors of those flows whose reserves lie in that macro are taken within 480 cycles (20 per descriptor). A descriptor that has waited seven cycles holds the next pick start.
+   * - freed context
+     - Eight flows of slice 0 with long transfers in the lower context macro keep one get every 2 cycles (at least 500 per kcycle over 400 cycles) while two descriptors of one of them arrive. Before the window a new flow took the last free context of the upper macro, and its transfer there has just ended and activated its next one, which lies in the lower macro. The activated transfer is kept in the lower macro and the upper context is freed, so the second descriptor is written into the upper macro, which no pick uses, and holds no pick start.
    * - fabric reset release
      - An ID read driven as ``fab_rst_n`` rises, with no access in flight, ends at the fourth ``fab_clk`` edge after the rise or later, because the fabric logic leaves reset two or three cycles after the port rises and the address phase is sampled after that. This holds after a reset of three cycles and after a pulse of 0.6 ns between two edges, which the asynchronous assertion must also catch.
    * - AHB-Lite
@@ -124,7 +126,7 @@ Runs
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
-     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too. During each slice's drain of the full slot, while every flow still holds a waiting transfer, the slice's rate is printed. Last, after another packet reset, slice 0 takes six single-byte gets and one transfer on each local flow for a peer without credit, of one get on local flows 0 to 200 and of two gets above. Credit for the six gets and 50 more lets 56 picks start, which take the latest transfers first, so the last of them ends the single-get transfer of context 200 and frees that context with its reserve. Descriptors of three flows that hold transfers then take the reserve and context 200, and a fourth, of the third flow, must wait until the credit is returned and every transfer ends.
+     - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too. During each slice's drain of the full slot, while every flow still holds a waiting transfer, the slice's rate is printed. Last, after another packet reset, slice 0 takes six single-byte gets and one transfer on each local flow for a peer without credit, of one get on local flows 0 to 200 and of two gets above. Credit for the six gets and 50 more lets 56 picks start, which take the latest transfers first, so the last of them ends the single-get transfer of context 200 and frees that context with its reserve. Descriptors of three flows that hold transfers then take the reserve and context 200, and a fourth, of the third flow, must wait until the credit is returned and every transfer ends. After a third packet reset, with the picks of slice 0 stopped, eight flows take transfers of 64 gets and 247 more of 4 KB, which leave one context of the upper macro free. Once the picks run, local flow 120 at inverse weight 16 takes that context with a transfer of two gets, followed by one of a single get, and once the first has ended two descriptors of one of the eight flows arrive (freed context).
    * - ``pktreset``
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value.
    * - ``fabreset``
@@ -300,17 +302,17 @@ draw at each level.
    * - slice #16, activation flag at the fifth pick stage
      - Caught by ``credit``. The change keeps a transfer marked as not yet picked after its first get, so a transfer outside the lower context macro can move into that macro between two of its gets. After the fill of slice 0 the lower macro is still full of waiting transfers, so the 96-get transfer of local flow 8 starts in the upper macro. Once the chains have freed part of the lower macro it is moved: "transfer 1534 get: context 6, earlier gets had 294".
    * - top #1 and slice #93, context macro 1 enabled in every cycle
-     - Remains a survivor, equivalent at the ports. The change adds a read of macro 1 in every cycle without another access to it. The macro updates its read data only on an enabled read, so the change alters the read data only in a cycle that follows one without an access. Every stage that takes context data takes it in the cycle after its own read of the same macro: P2 after the head read at P1 (``p2_head`` holds ``head1``), the P3 word after the speculative read at P2 (``p3_next_read``, whose macro is the word's own ``flow_link``), ``link_word`` after the read at P3 or P4 (``p4_next_read``, ``p5_read_late``), and the P6 word after the read at P5 (``p6_direct``, which implies ``p5_link``). A pseudo pick also loads ``p3_small`` from unread data, but that bit is used only under ``p3_real``. In test mode both circuits hold the macro idle. All twelve runs pass with the change applied by hand to all four slices, and every figure and note is the same as on the unmodified RTL.
+     - Remains a survivor, equivalent at the ports. At the top the change is in slice 0 and holds the enable of context macro 1 high ahead of the gate that ``test_mode`` closes. A write needs ``ctx_write``, which is raised only by an access that already enables the macro, so the change adds only reads, at the descriptor write address, in cycles without another access to macro 1. The macro updates its read data only on an enabled read, so the change alters the read data only in a cycle that follows one without an access. Every stage that takes context data takes it in the cycle after its own read of the same macro: P2 after the head read at P1 (``p2_head`` holds ``head1``), the P3 word after the speculative read at P2 (``p3_next_read``, whose macro is the word's own ``flow_link``), ``link_word`` after the read at P3 or P4 (``p4_next_read``, ``p5_read_late``), and the P6 word after the read at P5 (``p6_direct``, which implies ``p5_link``). A pseudo pick also loads ``p3_small`` from unread data, but that bit is used only under ``p3_real``, and the product it feeds only under ``p4_get``. In test mode the macro stays idle in both. The mutant check cannot prove this, because its proof cuts the macro out and leaves the read data free. All twelve runs pass with the change applied by hand to slice 0, and their output is the same, line for line, as on the unmodified RTL.
    * - top #28, relocation at stage 3 always taken
-     - Remains a survivor. The specification leaves the context of a transfer free. The change matters only when the next transfer of a flow that is activated lies in a lower macro than the head. The transfer then keeps the head's context in the upper macro and frees the lower one, instead of the reverse, so the same number of contexts is freed, every get of the transfer carries the one context it starts with, and a transfer that has not yet been picked is still moved into the lowest macro at its first pick while that macro has room. All twelve runs pass with the change applied by hand to slice 0, and every figure and note is the same as on the unmodified RTL.
+     - Caught by ``flows`` (freed context). The change keeps an activated transfer in the context of the transfer that ended even when that context lies in the upper macro and the activated one in the lower, so the lower context is freed and the upper one stays in use. The context values that the gets carry are free, but the context that is freed decides where the next reserve lies. In the new step local flow 120 holds the last free upper context, and its second transfer lies in the lower macro. On the unmodified RTL the upper context is freed when the first transfer ends, the first of the two descriptors that follow takes it as its reserve, and the second is written there at once, so the eight flows keep 500 gets per kcycle. With the change the upper macro stays full, that reserve lies in the lower macro, whose port the eight flows' picks use in both phases, and the second descriptor holds a pick start after waiting seven cycles, which costs one get: "eight flows beside descriptors written into a freed context: 497 gets per kcycle, expected 500".
    * - top #7, credit bank 1, a clean line taken as dirty
-     - Remains a survivor, taken to change nothing that the specification fixes. The change sets one bit of the mask from which the write-back pointer takes its next line when it wraps, so the pointer can stop on line 1 while that line is clean. A write-back needs the line under the pointer to be dirty, so no clean line is written and no newer value is overwritten, and the pointer moves on in the next cycle. At most one cycle of write-back is lost in each round of the dirty lines. The ``bankpeers`` run now repeats its all-miss window on banks 1 to 3, where every get needs a fill and a write-back. With the change applied by hand bank 1 kept 500 gets per kcycle, the structural limit, and the run took as many cycles as on the unmodified RTL.
+     - Remains a survivor. The change sets bit 1 of the mask from which the write-back pointer of bank 1 takes its next line when no dirty line lies above it, so the pointer then goes to line 0 if that line is dirty and to line 1 otherwise. It differs from the unmodified RTL only while neither line 0 nor line 1 is a dirty line other than the one under the pointer. The pointer then stands on line 1 for one cycle, writes nothing because the line is clean, and moves on, so a later write-back can come one cycle late, and none is skipped or made from a clean line. Every victim is still a clean line, so no balance, debit outcome, register value or order of gets changes, and only the cycle in which a fill finds a clean line can move. Lines 0 and 1 are the first victims, so the change can delay a fill only after both have been filled again while the delayed write-back is still pending. The specification bounds this timing in three cases. In the all-miss case (two slices streaming missing peers of one bank, 500 gets per kcycle) the bank's port carries a fill or a write-back in every cycle, each fill takes the line written back just before it, and lines 0 and 1 are dirty whenever the pointer wraps. A scratch run that counted the cycles in which the change would choose another line found none in the 500-cycle window on bank 1, and ``bankpeers`` gives bank 1 500 gets per kcycle with and without the change. The completion wait (``cpl_ready`` low for at most 9 cycles) and the random-peer rate (1,000 gets per kcycle in ``workload``) leave the banks spare cycles. For these two cases the argument rests on runs, not on a bound of the delay. All twelve runs pass with the change applied by hand, and their output is the same, line for line, as on the unmodified RTL. Scratch runs of two slices streaming 9, 12 or 64 missing peers of bank 1, with completions for other missing peers of the bank every 1 to 4 cycles or four cached peers streamed beside them, gave the same rates and the same longest run of ``cpl_ready`` low (at most 6 cycles), and cycle counts within one cycle of the unmodified RTL.
    * - top #109, descriptor wait counter, slice 3
      - Caught by ``credit`` (descriptor wait). With the change the counter steps 0, 2, 4, 6, 0 and never reaches 7, so no pick start is held for a waiting descriptor. Eight flows of slice 3 pick in every frame from the lower macro, and their waiting transfers fill the upper macro, so the reserves of the later descriptors lie in the lower one, whose port the picks use in both phases. On the unmodified RTL the 24 descriptors were taken in 128 cycles. With the change applied by hand: "descriptors whose reserves lie in the macro that the picks use: 17 descriptors not taken after 480 cycles".
    * - slice #105, next read at stage 3
      - Remains a survivor. The change drops the context word that the speculative read at P2 brings for a flow's next transfer, so every activation reads it again at P3, P4 or P5, and a read that loses its port to a head read, a link write or a descriptor write holds the next pick start. Only the rate changes. In the drain of the full slot in ``flows``, where each of 256 flows holds a transfer waiting behind its single get, the change applied by hand lowered the rate of every slice from 417 to 380 gets per kcycle, and the run took 24,899 cycles against 24,219. The specification gives 500 for that traffic, which the unmodified RTL does not reach either (see the note below the figures), so the bench prints that rate and does not check it, and no bound between the two figures follows from the specification.
    * - top #18, ``test_mode`` at a credit-bank clock gate, stuck at 0
-     - Remains a survivor. The change keeps the tag register of line 5 of bank 3 behind its enable while ``test_mode`` is high, and changes nothing while it is low. With ``test_mode`` high the specification fixes no function at the ports beyond scan, and the RTL has no chains (they are stitched after placement and ``scan_out`` is tied low). The register would show at the ports only after leaving test mode without a packet reset, through the peer that its line then answers for, and the specification gives no function for state that test mode leaves behind. The shift test of the netlist's chains (``tb/rps_scan_tb.sv``) is where a gate that stays closed in test mode shows; it was not run for this mutant.
+     - Remains a survivor, equivalent at the ports under everything that the specification fixes. The change ties low the test pin of the clock gate of the tag register of line 5 of bank 3, so in test mode that register loads only when its line is allocated, where the unmodified RTL loads it in every cycle. With ``test_mode`` low nothing changes. With it high the specification gives the ports no function beyond scan, and the RTL has no chains (they are stitched after placement and ``scan_out`` is tied low), so a difference can appear only after test mode ends. A tag is compared only while its line is valid, and after a packet reset the lines become valid from line 0 upwards, because an invalid line is always the first victim, so a valid line 5 means that lines 0 to 5 are valid. One cycle of test mode then gives all eight tags of the bank the same value in the unmodified RTL, whose duplicate-tag assertion fails at once, and every line balance is reloaded from the idle RAM. After test mode without a packet reset the unmodified RTL therefore holds no defined credit state, and the specification defines none. In scratch runs that held ``test_mode`` high for 20 cycles with eight peers of bank 3 cached, five of the eight balances read back as 0 afterwards, with and without the change, when the lines had not yet been written back. When every line had been written back first, the unmodified RTL read all eight correctly, because each read missed the shared tag and filled from the RAM, and with the change the peer of line 5 read 0. A run that checked this would fail the assertion on the unmodified RTL. A packet reset clears every valid bit, and a tag is loaded in the cycle in which its line becomes valid, in both, so after a reset the two cannot differ, and runs with a packet reset after test mode passed with and without the change. The shift test of the netlist's chains (``tb/rps_scan_tb.sv``) would show the closed gate, but it needs the mutated RTL synthesized with scan, and it was not run for this mutant.
    * - top #95, ``test_mode`` stuck at 1 in the fabric reset synchronizer
      - Caught by ``fabreset`` (fabric reset release). The change takes the fabric reset straight from the port, so the fabric logic leaves reset as the port rises, and a pulse that falls and rises between two edges reaches no register with a synchronous reset. On the unmodified RTL the ID read driven at the rise ended at edge 9 after both a three-cycle reset and a 0.6 ns pulse. With the change applied by hand it ended at edge 7 after the three-cycle reset, which still meets the bound, and at edge 2 after the pulse, which fails it.
    * - earlier draws: skid entry address bit 42, flow 52 reserve clock gate
@@ -319,7 +321,8 @@ draw at each level.
 A change "applied by hand" was made to a scratch copy of the RTL outside the
 repository, with the RTL's assertions removed as the mutant check removes them,
 and the runs named in its row were built and run on that copy with the bench of
-this table.
+this table. A "scratch run" used a copy of this bench with traffic added for the
+purpose, built on such a copy of the RTL. It is not part of the bench.
 
 The real check was run on this bench at both levels, two runs at a time on two
 cores that other jobs also used, each with ``--out`` set to a scratch folder of
@@ -339,6 +342,21 @@ left, and 20 of 20 in control logic (bar 14), #95 in ``fabreset`` and #109 in
 58 s at the top, and the mutant stages 4,072 s and 5,235 s. The new steps lengthened
 ``bankpeers`` from 5,304 to 16,750 cycles, ``credit`` from 12,967 to 14,723,
 ``flows`` from 21,854 to 24,219 and ``fabreset`` from 1,741 to 1,795.
+
+The top was run again after the freed-context step was added to ``flows``, on
+one core that other jobs also used, with ``-j 1``:
+
+.. code-block:: text
+
+   signoff run signoff/rps_top.toml -j 1 --only lock,design,bench,mutants --out <scratch>/mut-top-2
+
+The twelve runs passed, and the mutant check caught 27 of 30 (bar 26), with #1,
+#7 and #18 left, and 20 of 20 in control logic (bar 14). Top #28 failed ``flows``
+with the same line as the run by hand, and every other verdict was that of the
+run before. The step lengthened ``flows`` from 24,219 to 26,573 cycles. The
+twelve runs took 2,121 s together, beside other runs on the same core, and the
+mutant stage 4,193 s. The slice was not run again, so its figures above are
+those of the bench without the step.
 
 Flit-rounding revision
 ~~~~~~~~~~~~~~~~~~~~~~

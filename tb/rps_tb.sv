@@ -2509,6 +2509,70 @@ module rps_tb;
     wait_cycles(100);
     give_credit(962, (SKID_DEPTH + 2 * 256 + 64) * 4096);
     drain(3000, "transfers after the last free context");
+    test_freed_context();
+  endtask
+
+  // After a packet reset, with the picks of slice 0 stopped, eight flows take the lower
+  // context macro with long transfers, and their waiting transfers take all but one context
+  // of the upper macro. Once the picks run, a new flow joins in that last upper context
+  // (the P6 writes hold the lower macro), so its reserve and its second transfer lie in the
+  // lower macro. Its first transfer ends, the second is activated in the lower macro and
+  // the upper context is freed. The inverse weight of 16 parks the second transfer 16 slots
+  // ahead, so the new flow holds its context without picking. Two descriptors of one of
+  // the eight flows then arrive: the first takes the freed context as its reserve and the
+  // second is written there. The eight backlogged flows must keep one get every two cycles
+  // meanwhile.
+  task automatic test_freed_context();
+    int flows [8];
+    int heavy;
+    int first;
+    int rate;
+
+    pkt_reset_pulse(40);
+    wait_sweep("freed context");
+    heavy = flow_in(0, 120);
+    set_weight(heavy, 16);
+    give_credit(967, 64'h3F_FFFF);
+    give_credit(967, 64'h3F_FFFF);
+    wait_completions(200, "freed context credit");
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      void'(add_transfer(flow_in(0, i), 966, 1));
+    end
+    wait_taken(200, "skid fill");
+    wait_cycles(100);
+
+    // long transfers, then all but one upper context
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = flow_in(0, 160 + i);
+      void'(add_transfer(flows[i], 967, 64 * 4096));
+    end
+    for (int k = 0; k < 247; k++) begin
+      void'(add_transfer(flows[k % 8], 967, 4096));
+    end
+    wait_taken(1000, "waiting transfers in the upper macro");
+    wait_cycles(20);
+    give_credit(966, SKID_DEPTH);
+    wait_gets(1, SKID_DEPTH + 24, 500, "picks of the eight flows");
+
+    first = add_transfer(heavy, 967, 2 * 4096);
+    void'(add_transfer(heavy, 967, 4096));
+    wait_done(first, 2000, "transfer in the last upper context");
+    wait_cycles(20);
+    fork
+      begin
+        measure(1, 400, rate);
+      end
+      begin
+        wait_cycles(10);
+        void'(add_transfer(flows[1], 967, 4096));
+        void'(add_transfer(flows[1], 967, 4096));
+      end
+    join
+    $display("note: eight flows beside descriptors written into a freed context: %0d gets per kcycle", rate);
+    if (rate < 500) begin
+      fail($sformatf("eight flows beside descriptors written into a freed context: %0d gets per kcycle, expected 500", rate));
+    end
+    drain(6000, "freed context");
   endtask
 
   task automatic test_ahb();
