@@ -6,97 +6,348 @@ instances of the hardened slice ``rps_slice``. The NIC places one block per port
 two in all. This note gives what chip integration needs beyond the interface
 specification.
 
+Revisions
+---------
+
+Two revisions of the block ship together. The base charges each get its exact
+length in the finish-time update, and the flit revision rounds the charge up to
+whole 64-byte flits (interface specification, section Revisions). The flit
+revision awaits the customer's qualification of the bandwidth shares that it
+gives, so the chip is built to take either, and one can be exchanged for the
+other without further changes to the chip.
+
+The flit revision is an engineering change of the slice alone. Its macros,
+clock tree and pins are those of the base slice, and the top is frozen. The
+revised top is the base top's database, streamed with the revised slice's
+layout and timed with the revised slice's views. Both revisions therefore
+share the outline, pins, abstract, netlist, parasitics, constraints and scan
+chains of ``rps_top``, and differ in the slices' layout inside the GDS and in
+the slice's timing arcs that the top's views were written with. ``ID`` reads
+the same value in both, so the revision in a chip is known from the delivered
+files and their manifest alone.
+
 Views
 -----
 
-``make handoff`` writes the views of the top and of the slice under
-``build/handoff/``:
+``make handoff`` copies both revisions into ``build/handoff/``, in the folders
+``base/rps_top``, ``base/rps_slice``, ``flits/rps_top`` and
+``flits/rps_slice``. It builds nothing. It stops with the list of missing
+files, and copies nothing, unless every file of the four folders is present (an
+empty file counts as missing). Each folder holds these files, here for
+``rps_top`` (the slice's folders name them ``rps_slice``):
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Source
    * - layout
      - ``rps_top.gds``
+     - the final DEF streamed with the cells' layout, and at the top the slice's
    * - abstract
      - ``rps_top.lef``
-   * - timing, slow and fast corners
-     - ``rps_top_ss.lib``, ``rps_top_ff.lib``
+     - written with the slow view
+   * - timing, per corner
+     - ``rps_top_slow.lib``, ``rps_top_typical.lib``, ``rps_top_fast.lib``
+     - one session for each corner
    * - netlist
      - ``rps_top.v``
-   * - parasitics
-     - ``rps_top.spef``
-   * - constraints
-     - ``rps_top.sdc``
+     - the final netlist, without fill, decap and tap cells
+   * - parasitics, per corner
+     - ``rps_top_slow.spef``, ``rps_top_typical.spef``, ``rps_top_fast.spef``
+     - extraction of the final database
+   * - constraints, per mode
+     - ``rps_top_func.sdc``, ``rps_top_shift.sdc``
+     - the flow's SDC with the mode set
+   * - scan chains
+     - ``rps_top_scan_chains.txt``
+     - the scan stage's chain order
+   * - manifest
+     - ``manifest.txt``
+     - sha256, size in bytes and name of every other file
 
-Each timing view is written in a session with one corner loaded, from the
-constraints without the port driving cells, so the arcs carry no driver delay.
-The views of the engineering-change revision are written beside them with the
-suffix ``_eco``.
+In ``flits/rps_top`` the layout, abstract and timing views are the revision's
+(``make top-flits``), and the netlist, parasitics, constraints and scan chains
+are the frozen top's. Every file in ``flits/rps_slice`` comes from the revised
+slice (``make eco-final``), except its scan chains, which are the base's
+because the change adds no flip-flop.
+
+The corners are the kit's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Kit library
+     - Supply
+     - Temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold
+the same extraction under each corner's name.
+
+The two modes are the ones that sign-off times. In ``func`` both clocks run at
+their operating periods with ``test_mode`` and ``scan_en`` held at 0. In
+``shift`` both clocks are 10 ns and both pins are held at 1. Each SDC is the
+flow's constraint file with its mode set in the first line. The file sources
+the ``sdc.tcl`` of the installed ``signoff`` command, which places the port
+budgets at the mean clock arrival in the loaded layout, so it is read with the
+level's netlist and parasitics loaded and ``clock_tree_built`` set to 1, as the
+flow and sign-off read it.
 
 Pins and outline
 ----------------
 
-The block is a 2:1 rectangle standing upright. Descriptor and completion pins,
-``pkt_clk`` and ``pkt_rst_n`` are on the west edge at the hub (the horizontal arm
-of the spine). The get port leaves the east edge at the hub. AHB-Lite,
-``fab_clk`` and ``fab_rst_n`` are on the south edge. Signal routing uses M1 to M7;
-M8 and M9 carry the supply meshes.
+The block is a 2:1 rectangle standing upright, 220.37 x 440.75 um (r06), set by
+the slice's outline. Descriptor and completion pins, ``pkt_clk`` and
+``pkt_rst_n`` are on the west edge at the hub (the horizontal arm of the
+spine). The get port leaves the east edge at the hub. AHB-Lite, ``fab_clk`` and
+``fab_rst_n`` are on the south edge at the end of the south arm. Scan and test
+pins sit at the ends of the spine's arms. Pins on the west and east edges are on
+M4, and those on the south and north edges on M5. Signal routing uses M1 to
+M7, and M8 and M9 carry the supply meshes.
 
 Sensor keep-out
 ---------------
 
 A 25 x 25 um area in the north arm of the spine is kept free for the die's
 process and voltage monitor, as the chip's sensor plan places it. Its lower-left
-corner lies 6 um east of the arm's west side and 4 um above the hub. The block has
-no cells and no routing below M5 there; M5 to M9 cross it.
+corner lies 6 um east of the arm's west side and 4 um above the hub, which puts
+it at (100.21, 260.42) to (125.21, 285.42) um in the final
+top of run r14. The block has no cells and no routing
+below M5 there, and its wires on M5 to M9 cross it. The abstract does not show
+the keep-out (see Left out of the views), so the chip opens the block's
+obstructions below M5 over this area to place the monitor.
 
 Power
 -----
 
-VDD and VSS are fed at micro-bump pads on M9, each rail on a 50 um grid offset by
-25 um from the block's lower-left corner. The static drop limit of 3% per rail is
-shared as 0.8% inside the slice and 2.2% at the top. The analysis takes 6 mW for
-each fakeram_256x128 and 2 mW for each smaller macro.
+VDD and VSS enter at micro-bump pads of 16 um on M9. Each rail's bumps lie on a
+50 um grid, and the VSS grid is offset by 25 um from the VDD grid in both
+directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres, um from the block's lower-left corner
+     - Bumps on the outline
+   * - VDD
+     - x = 25 + 50 i, y = 25 + 50 j
+     - 36 (4 columns of 9)
+   * - VSS
+     - x = 50 + 50 i, y = 50 + 50 j
+     - 32 (4 columns of 8)
+
+The block's supply pins are its M9 straps, 2 um wide, one strap of each rail
+every 10 um and centred on the rail's bumps, and M8 carries the same mesh
+across them. Sign-off feeds each rail at the points of the M9 strap under each
+pad, 4 um apart (``signoff/rps_top.toml``).
+
+The static drop limit of 3% per rail is shared as 0.8% inside the slice and
+2.2% at the top. The analysis takes 6 mW for each fakeram_256x128 and 2 mW for
+each smaller macro. In run r14 the top's sign-off read a
+drop of 1.28% on VDD and
+1.40% on VSS. The block's power on the
+testbench's sustained workload at 900 MHz, as sign-off computes it, is 171.7
+mW for the base and 171.8 mW for the flit revision, each slice counted with
+its own run's power (r14). Both power figures and the drop are estimates, because the
+memories have typical views only.
 
 Clocks
 ------
 
-``pkt_clk`` (900 MHz) and ``fab_clk`` (500 MHz) are asynchronous. Every crossing
-inside the block goes through a two-stage synchronizer. The block's port budgets
-count from the mean clock arrival at its port registers: descriptors 500 ps and
-completions 440 ps outside the block, gets 550 ps, AHB-Lite 1.0 ns each way.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``pkt_clk``
+     - west edge, at the hub
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 30 ps
+     - 10 ps
+   * - ``fab_clk``
+     - south edge
+     - 2.000 ns (500 MHz)
+     - 10 ns
+     - 60 ps
+     - 10 ps
+
+The two clocks are asynchronous. They meet only in the configuration crossing,
+a four-phase request and acknowledge whose levels pass two-stage synchronizers
+while the request and response fields are held. The SDC bounds each crossing by
+one period of the receiving clock.
+
+The port budgets count from the mean clock arrival at the top's own registers,
+with the slices and memories left out. Sign-off holds the registers on port
+paths close to that mean (within 55.6 ps for ``pkt_clk``, 5% of its period). The
+insertion delay from each clock pin to that mean, in the final top of run
+r14 as flat timing (``make checks``) reads it at the slow and fast corners, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``pkt_clk``
+     - 504.3 ps
+     - not measured
+     - 311.9 ps
+   * - ``fab_clk``
+     - 107.7 ps
+     - not measured
+     - 62.6 ps
+
+The delays are the same in both revisions, since the top and the slice's clock
+tree are frozen. The chip's tree drives each clock pin early by this delay, so
+that the block's registers are clocked together with the chip's, as the top
+does for the slices' clock pins. The port budgets below then hold as stated.
+
+Port timing
+-----------
+
+Each budget is the time that the outside of the block may take, counted from
+the mean clock arrival above, for an input up to the pin and for an output
+from the pin. Every minimum delay is 0, so the block meets hold with data that
+changes at the clock edge. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and
+outputs load 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``pkt_clk``
+     - 500 ps each way
+   * - ``cpl_valid``, ``cpl_data``, ``cpl_ready``
+     - ``pkt_clk``
+     - 440 ps each way
+   * - ``get_valid``, ``get_data``, ``get_ready``
+     - ``pkt_clk``
+     - 550 ps each way
+   * - AHB-Lite (``h*``)
+     - ``fab_clk``
+     - 1.0 ns each way
+   * - ``test_mode``, ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``pkt_clk``
+     - 500 ps each way
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``fab_clk``
+     - 500 ps each way
+
+In ``shift`` every port has 2 ns each way. The resets are asynchronous inputs,
+and every path from a reset pin is bounded by one period of its own clock, with
+no hold check.
 
 Resets
 ------
 
-Both resets are asserted low and asynchronously and released inside the block
-through synchronizers. Each can be applied alone.
+Both resets are asserted low and asynchronously, and each is released inside
+the block through a two-stage synchronizer, so the logic behind it leaves reset
+two or three cycles of its clock after the pin rises. The handshakes close as
+soon as a reset is asserted: ``desc_ready``, ``cpl_ready``, ``get_valid`` and
+``hreadyout`` are gated by the synchronizers' asynchronously asserted outputs,
+so no transfer completes at the next edge. Each reset can be applied alone. In
+test mode the resets are taken straight from the pins.
 
-After a packet reset every peer's credit balance is zero, so no get leaves the
-block until software has written ``PEER_CREDIT`` for the peers in use. Poll
-``STATUS`` bit 0 first; packet-domain registers answer ERROR until it reads 1.
-Completions that arrive after the reset for gets issued before it are added to the
-new balance, so software should write each balance less the credit still owed by
-gets in flight, or wait for those completions before writing.
+A packet reset alone (``pkt_rst_n`` low while ``fab_rst_n`` stays high) clears
+the slices, descriptor queues, skid buffers, peer caches and credit pipeline. It
+drops every transfer and every get not yet taken, clears ``DROPPED``, sets
+every inverse weight to 1 and every finish time to 0, and sweeps the credit
+banks to zero. ``desc_ready``, ``cpl_ready`` and ``get_valid`` stay low, and
+``STATUS`` bit 0 reads 0, until the sweep ends at most 300 cycles of
+``pkt_clk`` after ``pkt_rst_n`` rises. Packet-domain registers answer ERROR
+meanwhile and change nothing. Completions offered during the reset and sweep
+wait at the port, and the descriptors of dropped transfers must be offered
+again.
 
-A fabric reset alone resets the AHB-Lite slave. An access in flight when it is
-applied is finished in the packet domain and its response is dropped.
+A fabric reset alone (``fab_rst_n`` low while ``pkt_rst_n`` stays high) resets
+the AHB-Lite slave and nothing else. An access that had crossed into the packet
+domain before the reset is completed there, and its response is discarded.
+After the reset the slave holds ``hreadyout`` low until that access has
+finished, so the first access sees wait states and then completes normally with
+its own data. The slave also holds ``hreadyout`` low while ``fab_rst_n`` is low,
+where AHB-Lite requires it high (design review, D11, open). The fabric master
+must therefore leave reset no earlier than the block's fabric domain.
+
+Credit after a packet reset
+---------------------------
+
+After a packet reset every peer's balance is zero, so no get leaves the block
+until software writes ``PEER_CREDIT`` for the peers in use. Software restores
+the block in this order:
+
+1. Poll ``STATUS`` until bit 0 reads 1.
+2. Write ``FLOW_WEIGHT`` for every flow whose inverse weight is not 1.
+3. Write ``PEER_CREDIT`` for every peer in use.
+
+Completions that arrive after the reset for gets issued before it are added to
+the new balance. Software therefore writes each balance less the credit still
+owed by gets in flight at the reset, or waits for those completions before it
+writes, since a write sets the balance and replaces what they added.
 
 Completions
 -----------
 
 The credit banks sustain one get per cycle with random peers when completions
 return credit in aggregate, at most one completion per four gets on average. The
-returned-credit field is 22 bits, so one completion may return up to 4 MB.
+returned-credit field is 22 bits, so one completion returns at most
+2^22 - 1 bytes.
 
 Test
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1. Each slice has four chains and
-the top has three on ``pkt_clk`` and one on ``fab_clk``; ``scan_in`` and
-``scan_out`` number them as the interface specification lists. ASAP7's scan flop
-has only an inverted output, so a chain may invert the shifted data; the chain
-description written by the flow gives the polarity of each chain. The memories
-are idle in test mode.
+In scan shift ``test_mode`` and ``scan_en`` are 1. Each slice has four chains,
+and the top has three on ``pkt_clk`` and one on ``fab_clk``. ``scan_in`` and
+``scan_out`` number them as the interface specification lists. The scan chain
+files give each level's chains with their pins, clock and length, and their
+flops from ``scan_in`` to ``scan_out``. Every flop takes its scan input from the
+previous flop's inverted output, because ASAP7's scan flop has only that output,
+so a chain of odd length inverts the shifted data. The memories are idle in
+test mode.
+
+Left out of the views
+---------------------
+
+- The memories (fakeram_256x128, fakeregfile_128x64 and fakeram7_256x32) have
+  no layout in the kit. Their cells in the GDS are empty, and the chip's stream
+  adds their layout.
+- The memories' Liberty is typical only. Every corner's view times them with
+  the typical figures, derated by 10% each way, so the views' timing and the
+  power above are estimates.
+- The abstract obstructs every layer that the block uses over its whole
+  outline, so it shows neither the sensor keep-out nor room to route over the
+  block.
+- Each timing view carries one delay per arc, the late arrival without
+  derates, and no driver delay at the ports (the views are written from the SDC
+  without its driving cells). On the slice's worst path across its edge, flat
+  timing read 0.934 of the view's delay at the fast corner (r09), so the top's
+  SDC reads the slice's view with an early derate of 0.92. The top's view is written the same way, so the chip's hold
+  analysis against it needs a like early derate.
+- The views hold the two signed-off modes only. Capture with ``test_mode`` at 1
+  and ``scan_en`` at 0 is timed in neither.
+- The top was timed with the slices as their views, so the paths across a
+  slice's edge are timed exactly only by flat timing, which reads both
+  netlists with the top's SPEF and the slice's SPEF for each instance.

@@ -465,8 +465,42 @@ registers that shares a leaf and a 12 um tile is moved behind one buffer
 stage at a time until its mean lies within 20 ps of the clock's mean, and
 each clock gate whose port registers are late on average by more than 30 ps
 is driven from the nearest ungated net whose arrival takes that lateness off.
-The slices' clock pins are driven early by the internal latency that their
-routed views give.
+The slices' clock pins are driven early by the internal latency that the
+slice's views give.
+
+The top runs from synthesis to detailed routing on provisional slice views,
+written from the slice's clock-tree database, so that it is placed and routed
+while the slice routes. Its ECO, final and view stages read the routed
+slice's views, and the ECO's repair takes up what they change. The
+provisional views estimate the slice's clock wires at M5's resistance, as the
+slice's own tree and router stages do. With the platform's default estimate
+they read the internal latency about 40 ps over the routed slice's, and a top
+balanced to that misses hold on the final views. In r14 the latencies of the two
+sets agreed within 2.4 ps and the output arcs within 4.2 ps (the first entry of
+each table, at the smallest load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Internal latency, provisional (ps)
+     - Internal latency, routed (ps)
+     - ``pkt_clk`` to ``get_data[16]``, provisional (ps)
+     - ``pkt_clk`` to ``get_data[16]``, routed (ps)
+   * - slow
+     - 298.2
+     - 295.8
+     - 401.4
+     - 405.6
+   * - fast
+     - 187.1
+     - 184.9
+     - 240.3
+     - 241.3
+
+The abstract does not change between the two, since its obstructions cover
+M1 to M6 over the whole slice and the pins are fixed at the floorplan. The
+top's ECO stage compares the two abstracts before it starts.
 
 Power grid
 ~~~~~~~~~~

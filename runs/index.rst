@@ -139,3 +139,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - 0 router violations; ECO 38 and 79 nets rerouted against the held wiring
      - revision: 34 cells added, 0 moved
      - :doc:`r13_eco`
+   * - r14
+     - rps_slice, rps_slice_flits, rps_top, rps_top_flits
+     - both levels of both revisions from an empty build; top placed and routed on the slice's provisional views while the slice routed; top detailed route to its end; top ECO against the held wiring; full ``signoff run`` of all four
+     - slice +10.9 (sign-off); top +3.8 (sign-off)
+     - 0
+     - slice +10.1 (FF, sign-off); top +8.9 (FF, sign-off)
+     - 0 at both levels
+     - 0 router violations at both levels (top: eight passes); sign-off drc and lvs pass at both levels
+     - slice 43,251 cells; top 49,099 cells without fill and taps
+     - :doc:`r14_both_levels`
