@@ -22,7 +22,20 @@ flits_builds = the revised slice builds with make eco-tree eco-synth eco-patch e
 
 .PHONY: top-flits handoff
 
-top-flits: $(FLITS_TOP)/final.gds $(FLITS_TOP)/rps_top.lef
+top-flits: $(FLITS_TOP)/final.odb $(FLITS_TOP)/final.gds $(FLITS_TOP)/rps_top.lef
+
+# The revision's database is the frozen top's, written anew beside the
+# revision's layout once the revised slice's abstract is shown to match the
+# one that the top was built with. Sign-off's frozen check then compares it
+# with the base's.
+$(FLITS_TOP)/final.odb: $(wildcard $(TOP_BUILD)/final.odb $(FLITS_SLICE_LEF))
+	$(call require,$(TOP_BUILD)/final.odb $(FLITS_SLICE_LEF),$(flits_builds))
+	rm -f $@
+	mkdir -p $(FLITS_TOP)/logs
+	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(FLITS_SLICE_LEF)
+	echo 'read_db $(TOP_BUILD)/final.odb; write_db $@' > $(FLITS_TOP)/logs/database.tcl
+	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit $(FLITS_TOP)/logs/database.tcl \
+		> $(FLITS_TOP)/logs/database.log 2>&1 || { tail -n 20 $(FLITS_TOP)/logs/database.log; exit 1; }
 
 # The layer file's LEF paths count from the DEF's folder, the frozen top's.
 # Counted from the revision's folder, KLayout would drop the signal vias with

@@ -6,11 +6,12 @@ slice_views = "build/eco/rps_slice/rps_slice"
 
 [files]
 synth = "build/rps_top/synth.v"
-odb = "build/rps_top/final.odb"
+odb = "build/eco/rps_top/final.odb"
 gds = "build/eco/rps_top/final.gds"
 
 # requirement 8: the top stays frozen whole, so the revision's database is the
-# base's, and only the slice's layout and views differ
+# base's written anew by make top-flits, and only the slice's layout and views
+# differ
 [frozen]
 start = "build/rps_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic", "placement", "base_layers", "clock_tree"]
