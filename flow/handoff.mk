@@ -24,16 +24,21 @@ flits_builds = the revised slice builds with make eco-tree eco-synth eco-patch e
 
 top-flits: $(FLITS_TOP)/final.odb $(FLITS_TOP)/final.gds $(FLITS_TOP)/rps_top.lef
 
-# The revision's database is the frozen top's, written anew beside the
-# revision's layout once the revised slice's abstract is shown to match the
-# one that the top was built with. Sign-off's frozen check then compares it
-# with the base's.
-$(FLITS_TOP)/final.odb: $(wildcard $(TOP_BUILD)/final.odb $(FLITS_SLICE_LEF))
-	$(call require,$(TOP_BUILD)/final.odb $(FLITS_SLICE_LEF),$(flits_builds))
+# The revision's database is read from the frozen top's DEF with the revised
+# slice's abstract, once that is shown to match the one that the top was built
+# with. Sign-off's frozen check then compares it with the base's; it stops on
+# a byte copy of the base's database as being the start itself.
+FLITS_DB_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/fakeram7_256x32.lef $(FLITS_SLICE_LEF)
+
+$(FLITS_TOP)/final.odb: $(wildcard $(TOP_BUILD)/final.def $(FLITS_SLICE_LEF))
+	$(call require,$(TOP_BUILD)/final.def $(FLITS_SLICE_LEF),$(flits_builds))
 	rm -f $@
 	mkdir -p $(FLITS_TOP)/logs
 	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(FLITS_SLICE_LEF)
-	echo 'read_db $(TOP_BUILD)/final.odb; write_db $@' > $(FLITS_TOP)/logs/database.tcl
+	{ for lef in $(FLITS_DB_LEFS); do echo "read_lef $$lef"; done; \
+		echo 'read_def $(TOP_BUILD)/final.def'; echo 'write_db $@'; } > $(FLITS_TOP)/logs/database.tcl
 	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit $(FLITS_TOP)/logs/database.tcl \
 		> $(FLITS_TOP)/logs/database.log 2>&1 || { tail -n 20 $(FLITS_TOP)/logs/database.log; exit 1; }
 

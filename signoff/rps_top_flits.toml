@@ -10,8 +10,8 @@ odb = "build/eco/rps_top/final.odb"
 gds = "build/eco/rps_top/final.gds"
 
 # requirement 8: the top stays frozen whole, so the revision's database is the
-# base's written anew by make top-flits, and only the slice's layout and views
-# differ
+# base's, read again from its DEF with the revised slice's abstract by make
+# top-flits, and only the slice's layout and views differ
 [frozen]
 start = "build/rps_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic", "placement", "base_layers", "clock_tree"]
