@@ -354,10 +354,11 @@ Size
 ~~~~
 
 The plan estimated 22,000 cells a slice and 14,000 at the top. The frozen RTL
-synthesizes to 32,406 cells a slice and 32,579 at the top, and the flow adds
-the cells in the table (r09, counted by ``scripts/cell_classes.py`` from the
-synthesized netlist and the final DEF, fillers left out). The planned sizes
-are corrected to these figures; nothing is padded or cut to meet the old ones.
+synthesizes to 32,794 cells a slice and 32,698 at the top, and the flow adds
+the cells in the table (the slice of r14 and the top of r15, counted by
+``scripts/cell_classes.py`` from the synthesized netlist and the final DEF,
+fillers left out). The planned sizes are corrected to these figures; nothing
+is padded or cut to meet the old ones.
 
 .. list-table::
    :header-rows: 1
@@ -368,15 +369,15 @@ are corrected to these figures; nothing is padded or cut to meet the old ones.
      - Top, synthesis
      - Top, final
    * - logic
-     - 20,544
-     - 20,544
-     - 19,694
-     - 19,694
+     - 21,174
+     - 21,174
+     - 19,999
+     - 19,999
    * - buffers and inverters from synthesis
-     - 5,973
-     - 5,973
-     - 5,714
-     - 5,709
+     - 5,731
+     - 5,731
+     - 5,528
+     - 5,506
    * - flops and clock gates
      - 5,888
      - 5,888
@@ -397,26 +398,35 @@ are corrected to these figures; nothing is padded or cut to meet the old ones.
      - 262
      -
      - 334
-   * - repair buffers (8,164 and 7,540 of them from gain buffering)
+   * - repair buffers
      -
-     - 8,183
+     - 8,224
      -
-     - 10,649
+     - 10,679
    * - hold buffers
      -
-     - 2,979
+     - 780
      -
-     - 9,114
+     - 4,303
    * - clock tree
      -
-     - 1,123
+     - 1,132
      -
-     - 1,052
+     - 1,180
+   * - macros
+     - 4
+     - 4
+     - 8
+     - 8
    * - total
-     - 32,406
-     - 47,037
-     - 32,579
-     - 59,820
+     - 32,794
+     - 45,276
+     - 32,698
+     - 55,269
+
+Most repair buffers come from gain buffering before placement. Run r09 had
+2,979 hold buffers a slice and 9,114 at the top; the flow has changed in many
+ways since, and no single change is credited with the difference.
 
 Gain buffering before placement is kept. Without it the slice's placement
 ended 48 to 180 ps short of setup with 14% of its cells in SLVT (two trial

@@ -7,11 +7,11 @@ import sys
 # instance name prefixes that OpenROAD gives the cells it adds, in the order
 # they are tried
 ADDED = [
-    ("hold buffers", ("hold",)),
+    ("hold buffers", ("hold", "eco_hold")),
     ("clock tree", ("clkbuf", "clkload", "clkinv", "delaybuf", "clknet")),
     ("port buffers", ("input", "output")),
     ("repair buffers", ("gain", "split", "rebuffer", "wire", "max_", "place", "load_slew", "fanout",
-                        "buffer", "dont_touch", "rebuf", "sizeup")),
+                        "buffer", "dont_touch", "rebuf", "sizeup", "eco_slew")),
     ("ties", ("tie",)),
 ]
 SEQUENTIAL = ("SDFH", "DFFH", "DFFL", "DHL", "DLL", "ICG", "ASYNC")
