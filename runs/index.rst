@@ -149,3 +149,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - 0 router violations at both levels (top: eight passes); sign-off drc and lvs pass at both levels
      - slice 43,251 cells; top 49,099 cells without fill and taps
      - :doc:`r14_both_levels`
+   * - r15
+     - rps_top, rps_top_flits, rps_slice
+     - top ECO and final again on r14's routed top, with a slew step on the extracted wires (attempts A to C1); revision's top database from the frozen DEF; sign-off of the top, the slice and its ``--release``
+     - top +4.0 (sign-off)
+     - 0
+     - top +8.0 (FF, sign-off)
+     - not rerun (r14's route)
+     - 0 router violations in the ECO's scratch route; sign-off drc pass, lvs pass
+     - top 49,166 cells without fill and taps
+     - :doc:`r15_top_slew`

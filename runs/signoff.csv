@@ -50,19 +50,19 @@ rps_top,bench_multi_transfer_gets_per_kcycle,500
 rps_top,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top,bench_repick_cycles,6
 rps_top,bench_slice_gets_per_kcycle,500
-rps_top,cell_area_um2,7231.88
+rps_top,cell_area_um2,7241.57
 rps_top,core_area_um2,96986.6
 rps_top,die_area_um2,97129.4
 rps_top,excepted_endpoints,1278
 rps_top,exceptions,11
-rps_top,hold_slack_ns,0.0089
+rps_top,hold_slack_ns,0.008031
 rps_top,max_delays_ns,13.111
 rps_top,period_ns,1.111
-rps_top,power_mw,171.732
-rps_top,setup_slack_ns,0.003816
+rps_top,power_mw,171.736
+rps_top,setup_slack_ns,0.003959
 rps_top,synth_cells,32698
 rps_top,timed_endpoints,30085
-rps_top,wire_length_um,608239
+rps_top,wire_length_um,608885
 rps_top_flits,bench_bank_miss_gets_per_kcycle,500
 rps_top_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_top_flits,bench_cycles,3063
