@@ -63,7 +63,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - R9
      - V moves past a transfer in flight, which then relinks behind the search and waits a lap.
      - high
-     - V advances only to the earliest occupied slot or slot of a pick in flight (S2).
+     - V advances only to the earliest occupied slot or slot of a pick in flight (S2). Since D1, V follows each pick and a finish time behind V is raised to V, so no transfer is linked behind the search.
      - ``directed``
    * - R10
      - Slice port budgets of 45% of the period per side exceed the period once both levels are timed flat.
@@ -103,7 +103,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - S2
      - A lone transfer relinks into slot 11 while V has moved to 12 behind the oldest pick in flight; it waits a whole revolution.
      - high
-     - F' counts from the pick's own slot, and V advances only to the earliest occupied slot or slot of a pick in flight.
+     - F' counts from the pick's own slot, and V advances only to the earliest occupied slot or slot of a pick in flight; since D1, a finish time behind V is raised to V and linked into slot V.
      - ``directed``
    * - S3
      - Flows with several transfers spend most frames on placement picks: 8 frames per get with 16 flows of 8 transfers.
@@ -138,33 +138,33 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D1
      - One slice, four flows backlogged with 4 KB gets, inverse weights 1, 2, 4 and 8, credit and ``get_ready`` high. Flow A (weight 1) is away from the calendar two frames in three, and V cannot pass its slot in flight, so B, C and D run ahead of V, are parked at V + 255, and spend their picks placing without a get. The slice serves 311 to 314 gets per 1,000 cycles (167, 83, 42 and 21 per flow) against 500 and the water-filling shares 166.7, 166.7, 111.1 and 55.6; weights 1, 2, 3 and 5 give 339. The RTL has the fault.
      - high
-     - Open. The proposed fix lets V follow the slot of each pick and links a transfer whose slot lies behind V into slot V; a frame-level model of that rule gives 500 and the water-filling shares for every weight set tried. It changes the pick pipeline after the RTL freeze and its pipeline model must be checked again first.
-     - ``tb/rps_rate_tb.sv`` (``make rate-check``), failing until fixed; ``shares`` missed it because its window ends before the flows are parked
+     - Fixed in the RTL after the freeze, not yet laid out: V follows the slot of each pick, and a finish time behind V is raised to V and its transfer linked into slot V. The reference model follows the same rule. The rate check gives 500 gets per 1,000 cycles with the water-filling shares to within one get.
+     - ``tb/rps_rate_tb.sv`` cases 2 and 3 (``make rate-check``); ``shares`` missed it because its window ends before the flows are parked
    * - D2
      - Single-get transfers that join in context macro 1 beside long transfers in macro 0 are never moved, and activation keeps their successors in macro 1. Once the long transfers end, every pick puts a P1 read, a P6 write and an activation read on macro 1 and holds pick starts: three such flows got 265 gets per 1,000 cycles where 500 is due. The RTL has the fault.
      - high
-     - Open. Proposed: an activation always writes the activated word into macro 0 when macro 0 has a free context, freeing h and N. The bench's full-slot drain in ``flows``, where each of 256 flows holds a transfer behind its single get, shows the same shortfall: 417 gets per 1,000 cycles in every slice.
-     - ``tb/rps_rate_tb.sv``, failing until fixed
+     - Fixed in the RTL after the freeze, not yet laid out: an activation whose two contexts both lie above the lowest macro writes the word into the lowest macro and frees both. Rate case 4 gives 500 at every offset. The full-slot drain in ``flows``, where every context is in use and no word can move, gives 377 gets per 1,000 cycles in every slice (417 on the frozen RTL); the drop comes with the join rule of D6 and was not traced further. That figure is printed, not checked.
+     - ``tb/rps_rate_tb.sv`` case 4
    * - D3
      - 16 flows with 30 transfers each, posted while ``get_ready`` is low, fill macro 1 with waiting transfers and reserves, and the last 13 transfers of each flow wait in macro 0. Their activations then meet P6 and P1 in macro 0 and hold pick starts: 310 to 340 gets per 1,000 cycles. The RTL has the fault.
      - medium
-     - Open, with D2: the rate table holds only while a slice's waiting transfers and reserves fit in its higher macros, or a busy flow's descriptor waits while they are full.
-     - to be added to ``tb/rps_rate_tb.sv``
+     - Open. Rate case 5 gives 436.8 gets per 1,000 cycles on the frozen RTL and 435.5 on the changed one. Once the chains reach the lowest macro, a final get finds its calendar transfer and its next context both there, and the activation read finds no free cycle from P2 to P4 beside the P1 read and the P6 write, so the next start is held (50 of 380 frames). A fix needs another placement rule, such as linking these activations into the upper macro, on the slice's worst path; ``doc/plan.rst`` (RTL freeze) gives the counts.
+     - ``tb/rps_rate_tb.sv`` case 5, failing
    * - D4
      - As the plan was written, an idle flow's descriptor that finds no usable macro (macro 1 full, P6 writing macro 0 in every frame) waits until an activation frees a context, about 2,000 cycles, and stops descriptors for every slice. The RTL does not have the fault: an idle flow's descriptor counts towards the seven-cycle hold, and the held frame takes the join in any macro.
      - high (plan text)
      - The plan states the RTL's rule: any descriptor that has waited seven cycles holds the next pick start.
-     - a bound on ``desc_ready`` in this case is still to be added to the bench
+     - ``credit`` (held join): 16 new flows with no usable macro taken at most 20 cycles apart; on a copy of the RTL with the plan's old rule the gap was 38 cycles and the check failed
    * - D5
      - As the plan was written, a new flow's transfer and its reserve could be given the same context when the transfer's macro offers one free context. The RTL does not have the fault: the reserve comes from another macro, and an idle flow needs two free contexts.
      - high (plan text)
      - The plan states the RTL's rule. No assertion checks that transfer and reserve differ yet.
-     - the bench's context check (no context shared by two transfers)
+     - ``credit`` (transfer and reserve): a second descriptor written into the reserve leaves the first transfer whole; a copy of the RTL that took the reserve from the transfer's macro failed it
    * - D6
      - Descriptors for idle flows join only at a pick's P1 or in a frame alone, one per frame: 40 taken in 100 cycles against the rate table's one per cycle.
      - low
      - The rate table gives one per cycle for busy flows and zero-length descriptors, and one per frame for idle flows.
-     - not yet measured by the bench
+     - ``directed`` (descriptor rates). The frozen RTL took idle flows' descriptors at 489 per 1,000 cycles: in some P1 cycles a final get without a waiting transfer kept the join out of the upper macro while P6 held the lower one. The changed RTL keeps the join out only when the next context is filled or being filled, and gives 500.
    * - D7
      - Since the context moves of S7, a get's ``context`` field is chosen by the allocator, and the specification did not say what it may be.
      - low
@@ -179,7 +179,7 @@ that the plan and the specification now carry, and the bench run that covers it
      - ``pkt_rst_n`` asserted between edges: with synchronous reset behind the synchronizers, a handshake could complete at the next edge while the domain is in reset. The RTL gates ``desc_ready``, ``cpl_ready`` and ``hreadyout`` with the synchronizers' asynchronously asserted outputs; the plan did not say so.
      - low
      - The plan states that the handshakes close when the reset is asserted.
-     - ``pktreset`` checks from three cycles after the reset; the edge itself is not yet checked
+     - ``pktreset`` (reset edge): no handshake at any edge while ``pkt_rst_n`` is low, the first included; a copy of the RTL without the gating failed it
    * - D10
      - The specification gave only the base's charge, so the revision's shares could not be checked from it.
      - low
@@ -188,5 +188,10 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D11
      - The top holds ``hreadyout`` low while ``fab_rst_n`` is low. AMBA AHB-Lite requires a slave to drive HREADYOUT high during reset, so a master that leaves reset before the fabric domain would see its first transfer stretched. Found while reading the RTL for D9.
      - medium
-     - Open. ``hreadyout`` is to be forced high, not low, during the fabric reset; it is an RTL change after the freeze and goes with the fixes of D1 and D2.
-     - ``fabreset``, once the expectation is changed
+     - Fixed in the RTL after the freeze, not yet laid out: ``hreadyout`` is high while ``fab_rst_n`` is low, and the interface specification says so.
+     - ``fabreset`` (fabric reset ready), which fails on the frozen RTL at 51 of 51 edges
+   * - D12
+     - Two busy slices have aligned frames, so their gets reach the merge together, and the slice that loses the tie has one cycle of slack in its skid credit loop (pick at P0 in cycle t, get out of the skid at t + 8, credit able to start a pick at t + 11). A stall of two cycles at one credit bank then costs frames: ``workload`` read 996 gets per 1,000 cycles on the RTL with the fixes of D1 and D2. The frozen RTL has the same loop, and its order of gets did not meet such a stall in that run.
+     - medium
+     - A skid credit in the slice's return register may start a pick in the same cycle, one more cycle of slack. ``workload`` reads 1,000.
+     - ``workload``; a longer bank stall would still cost frames, and no run provokes one

@@ -288,9 +288,11 @@ the AHB-Lite slave and nothing else. An access that had crossed into the packet
 domain before the reset is completed there, and its response is discarded.
 After the reset the slave holds ``hreadyout`` low until that access has
 finished, so the first access sees wait states and then completes normally with
-its own data. The slave also holds ``hreadyout`` low while ``fab_rst_n`` is low,
-where AHB-Lite requires it high (design review, D11, open). The fabric master
-must therefore leave reset no earlier than the block's fabric domain.
+its own data. In the delivered layouts (runs r14 and r15) the slave also holds
+``hreadyout`` low while ``fab_rst_n`` is low, where AHB-Lite requires it high
+(design review, D11), so the fabric master must leave reset no earlier than the
+block's fabric domain. The RTL after those runs drives ``hreadyout`` high during
+the fabric reset; its layout has not been built.
 
 Credit after a packet reset
 ---------------------------

@@ -186,9 +186,13 @@ of the current virtual time V. Its get of c bytes advances the flow's finish tim
    F(f) := max(F(f), T(s)) + c * w(f)
 
 where T(s) is the time of the slot s that the transfer was taken from. The
-transfer then waits in the slot of the new F(f). Finish times are compared with
-wrap-around (serial) arithmetic over 2^24. Two rules keep old finish times from
-reading as ahead:
+transfer then waits in the slot of the new F(f). V moves to the slot of each pick
+as the pick starts, so it can pass the new F(f) while the transfer is away from
+the calendar. When V has passed it by the time the transfer is linked again,
+F(f) is raised to V and the transfer waits in slot V. A flow that falls behind V
+thus loses that lag and is not served ahead of the other flows to make it up.
+Finish times are compared with wrap-around (serial) arithmetic over 2^24. Two
+rules keep old finish times from reading as ahead:
 
 * A flow whose finish time has not been written while virtual time crossed two
   or more boundaries of a quarter of the range (2^22 units) restarts at the
@@ -420,11 +424,12 @@ answer ERROR meanwhile. Software then writes each peer's credit. Completions for
 gets issued before the reset add to the new balance.
 
 A fabric reset alone (``fab_rst_n`` low while ``pkt_rst_n`` stays high) resets the
-AHB-Lite slave and nothing else. An access that had crossed into the packet domain
-before the reset is completed there, and its response is discarded. After the
-reset the slave holds ``hreadyout`` low until that access has finished, so the
-first access after the reset sees wait states and then completes normally with
-its own data.
+AHB-Lite slave and nothing else. While ``fab_rst_n`` is low, ``hreadyout`` is
+high, as AMBA AHB-Lite requires of a slave during reset. An access that had
+crossed into the packet domain before the reset is completed there, and its
+response is discarded. After the reset the slave holds ``hreadyout`` low until
+that access has finished, so the first access after the reset sees wait states
+and then completes normally with its own data.
 
 Test ports
 ----------

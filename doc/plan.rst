@@ -159,7 +159,9 @@ A descriptor that fills N in the cycle of the final get is read at P4, because t
 read at P2 came before its write.
 
 The activated word is written into whichever of the two contexts (the finished
-transfer's or N) lies in the lower macro, and the other context is freed. The
+transfer's or N) lies in the lower macro, and the other context is freed. When
+both lie above the lowest macro, the word is written into the lowest macro's
+move candidate (below) and both contexts are freed. The
 calendar transfers therefore collect in the lowest macro, where the P1 reads and
 P6 writes fall, and the waiting transfers in the higher macros, where the
 activation reads and descriptor writes fall. A busy flow's new reserve and an
@@ -175,16 +177,19 @@ offers only one free context, the reserve is taken from another macro, so that a
 transfer and its reserve never share a context, and an idle flow's descriptor
 waits until the slice has two free contexts.
 
-A transfer that joins in a higher macro (because P6 writes the lowest one in that
-cycle) is moved at its first pick: when its word is still marked fresh and it
-has more than one get, P3 takes the top free context of the lowest macro for it,
-the get carries that context, P6 writes the word there and the old context is
-freed. The move is made only while the lowest macro has two free contexts and a
-higher macro has one, and descriptors leave the top free context of the lowest
-macro alone meanwhile, so that no descriptor allocates the same context in that
-cycle. A flow's state changes only in the cycle in which a descriptor commits
-its context write or a pick decides its final get at P3, so a descriptor that
-has not yet written re-reads the flow's state.
+A transfer that joins in a higher macro (because P6 writes the lowest one in
+that cycle) is moved at its first pick: when its word is still marked fresh and
+it has more than one get, P3 takes the top free context of the lowest macro for
+it, the get carries that context, P6 writes the word there and the old context
+is freed. An activation whose finished and next transfers both lie in higher
+macros (a single-get transfer is never moved) takes the same context at P3
+instead, and its final get keeps the finished transfer's context. Either move is
+made only while the lowest macro has two free contexts and a higher macro has
+one, and descriptors leave the top free context of the lowest macro alone
+meanwhile, so that no descriptor allocates the same context in that cycle. A
+flow's state changes only in the cycle in which a descriptor commits its context
+write or a pick decides its final get at P3, so a descriptor that has not yet
+written re-reads the flow's state.
 
 Pick pipeline
 ~~~~~~~~~~~~~
@@ -200,25 +205,25 @@ even cycles. Each pick passes through seven stages:
      - Work
    * - P0 pick
      - even
-     - rotating find-first over the occupancy bits from slot V, with this cycle's insertions bypassed in; slot-head read of word s/2; a skid credit taken
+     - rotating find-first over the occupancy bits from slot V, with this cycle's insertions bypassed in; V set to the slot found; slot-head read of word s/2; a skid credit taken
    * - P1 head
      - odd
      - head h and count of slot s, forwarded from slot writes in flight; context read of h in macro h[9:8]; occupancy of s cleared when the count is 1 and no descriptor joins; a descriptor for an idle flow selected to join
    * - P2 context
      - even
-     - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link
+     - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link; filled bit of h's next context looked up for the join at P1 of the next pick
    * - P3 flow
      - odd
-     - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro given a context in the lowest macro
+     - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
-     - F' = max(F, T(s)) + c x w for a get, F' = F for a placement pick; new slot t = F'[19:12], parked at V + 255 if further
+     - F' = max(F, T(s)) + c x w for a get, F' = F for a placement pick
    * - P5 slot
      - odd
-     - flow write of F' with the age cleared; slot-head read of word t/2
+     - F' raised to V when it lies behind V; new slot t = F'[19:12], parked at V + 255 if further; flow write of F' with the age cleared; slot-head read of word t/2
    * - P6 link
      - even
-     - context write of the calendar context (h, the activated word in the lower of h and N, or the context a fresh transfer moves to) with the head of t as calendar link and the address and remaining bytes advanced; slot-head write of t; occupancy of t set; a finished transfer's context freed
+     - context write of the calendar context (h, the activated word in the lower of h and N or in the lowest macro, or the context a fresh transfer moves to) with the head of t as calendar link and the address and remaining bytes advanced; slot-head write of t; occupancy of t set; a finished transfer's context freed
 
 Port use per cycle:
 
@@ -247,7 +252,7 @@ the same cycle, so a lone transfer is picked again 6 cycles after its pick,
 within the limit of 9. The slot-head regfile is read on every even cycle and is
 cleared during the reset sweep. The charge c is min(remaining, 4096), and the
 engineering-change revision rounds it up to a multiple of 64. T(s) is the time of
-slot s counted from V at P0.
+slot s, which is V as the pick leaves P0.
 
 Slot-head coherence
 ~~~~~~~~~~~~~~~~~~~
@@ -263,15 +268,28 @@ list.
 Virtual time
 ~~~~~~~~~~~~
 
-V moves only forward, to the earliest slot, counted from V, that is occupied or
-that a pick in flight was taken from. A finish time behind V reads as behind
-T(s) whatever the flow's age, which closes the window in which a finish time with
-age 1 and more than half the range behind could read as ahead. F' counts from the pick's own slot, so a
-transfer is never linked behind the search. A finish time more than 255 slots
-ahead of V is parked at V + 255 and placed again when that slot is picked. When
-V crosses a boundary of a quarter of the 24-bit range, every flow's age
-increments, saturating at 3; an age of 2 or more makes the flow's finish time
-read as behind T(s).
+V follows the picks. In every even cycle in which the search finds an occupied
+slot and no descriptor takes the frame alone, V moves to that slot, and to the
+next lap when the search wrapped past slot 255. V therefore never moves back,
+passes no occupied slot, and equals the slot of each pick as it leaves P0.
+
+Transfers in flight do not hold V, so a pick two frames younger can move V past
+the slot that an older pick came from, and that pick's F' can then lie behind V.
+At P5 such an F' is raised to V, and the transfer is linked into slot V. The
+link is bypassed into the search of the same cycle and V moves only after it,
+so no transfer is linked behind the search. A flow that falls behind V keeps
+no credit for it. This gives the water-filling shares of the interface
+specification, because a flow at the limit of one frame in three cannot hold V
+back, and the flows below the limit advance V at their own pace instead of
+running ahead of it and being parked at V + 255.
+
+F' counts from the pick's own slot, and F is compared with T(s) alone. Every
+finish time is written at V or later, and a flow whose age is 0 or 1 has seen V
+move by less than half the range since, so the comparison cannot read a lagging
+finish time as ahead. A finish time more than 255 slots ahead of V is parked at
+V + 255 and placed again when that slot is picked. When V crosses a boundary of
+a quarter of the 24-bit range, every flow's age increments, saturating at 3. An
+age of 2 or more makes the flow's finish time read as behind T(s).
 
 Descriptor join and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,17 +311,33 @@ Descriptors for idle flows join at a pick's P1 or in a frame alone, so they are
 taken at one per frame. A descriptor
 of length 0 is dropped and counted.
 
+A joining descriptor is written at P2, so at P1 it avoids the macro that P6
+writes in that cycle. It also avoids the macro of the next context of a final
+get whose activation read was not made at P2, because the read at P4 would
+otherwise give way to the join and hold a pick start. This second rule applies
+only when the next context is filled, or a descriptor requests to fill it, since
+a flow without a waiting transfer needs no activation read. The filled bit is
+looked up at P2 from the context data and registered, because the lookup at P3
+comes too late for the join's choice of macro.
+
 The slice starts a pick only while it holds a skid credit, so a pick in flight
 never stalls. The top returns one credit each time a get leaves the slice's skid
-buffer, and a placement pick returns its own at P3.
+buffer, and a placement pick returns its own at P3. The returned credit is
+registered at the slice's pin and may start a pick in that same cycle, before it
+is added to the count.
 
 Configuration and reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The handshakes close as soon as a reset is asserted: ``desc_ready``,
-``cpl_ready``, ``get_valid`` and ``hreadyout`` are gated with the
-synchronizers' asynchronously asserted outputs, so no transfer completes at the
-next edge while the domain is in reset.
+The packet handshakes close as soon as ``pkt_rst_n`` is asserted. ``desc_ready``,
+``cpl_ready`` and ``get_valid`` are gated with the synchronizer's
+asynchronously asserted output, so no transfer completes at the next edge while
+the domain is in reset. AHB-Lite requires a slave to drive HREADYOUT high during
+reset (AMBA 3 AHB-Lite Protocol Specification, section Clock and reset), so
+``hreadyout`` is forced high while ``fab_rst_n`` is low. From the release of
+``fab_rst_n`` until the fabric synchronizer lets go, ``hreadyout`` is low, so an
+access started at the release waits for the slave instead of passing unseen.
+The slave then holds it low until busy is low.
 
 A configuration access to the flow table holds pick starts until no pick is in
 flight, then reads the flow word and, for a write, writes it back with the new
@@ -330,9 +364,14 @@ Top
    * - configuration
      - AHB-Lite slave on ``fab_clk``, four-phase request and acknowledge crossing with a busy level, packet-side register file, flow-table and credit-table access
 
-The skid depth follows from the credit loop: a credit taken at P0 returns about 8
-cycles later, and a merge conflict or a bank miss adds up to 2, so six entries keep
-a slice at one get per frame.
+The skid depth follows from the credit loop. A get picked at P0 in cycle t leaves
+the slice in cycle t + 4 and, when its bank grants the debit at once, leaves the
+skid buffer in cycle t + 7, or in t + 8 when the other slice wins the merge. The
+credit pulse and the slice's pin register add a cycle each, so the credit can
+start a pick in cycle t + 10. Six entries cover 12 cycles, which leaves two
+cycles of slack for a delayed debit, and three for the slice that won the merge.
+While two slices fill the get port, a get delayed beyond the slack costs its
+slice a frame, and the port cannot make it up.
 
 Clocks, resets and test
 -----------------------
@@ -557,8 +596,8 @@ at +4.6 ps of hold at FF.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7a6f432; ``rtl/`` has not changed since. The
-freeze rests on these runs of that RTL:
+The RTL was frozen at commit 7a6f432. The freeze rested on these runs of that
+RTL:
 
 - the bench passes at both levels, and the sign-off mutant check catches 29 of
   30 at the slice and 26 of 30 at the top (bar 26), and 18 of 20 in control
@@ -576,3 +615,131 @@ freeze rests on these runs of that RTL:
 
 A later change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit message and in the run that follows it.
+
+The design review's rows D1, D2 and D11 and the failing rate check gave such a
+reason. On the frozen RTL ``make rate-check`` gave 312.5 and 354.0 gets per 1,000
+cycles for weights 1, 2, 4, 8 and 1, 1, 16, 16 (D1) and 373.3 for single-get
+transfers joining beside long ones (D2), against 500. The RTL was changed in
+three places:
+
+- V follows each pick, and a finish time that falls behind V is raised to V
+  and its transfer linked into slot V (sections Virtual time and Pick
+  pipeline). The calendar no longer keeps the slots of picks in flight, and P3
+  compares F with T(s) alone.
+- An activation whose two contexts both lie above the lowest macro writes the
+  activated word into the lowest macro and frees both (section One transfer per
+  flow).
+- ``hreadyout`` is high while ``fab_rst_n`` is low (section Configuration and
+  reset).
+
+The added logic is shallow and stays off the multiply. At P0 the new V is the
+search's result with a lap increment selected by whether the search wrapped, one
+multiplexer beside the slot that P1 already registers, and the quarter crossing
+is decoded from the same group-level signals and reaches the flow ages in that
+cycle. At P3 the activation's choice of context adds one AND-OR level in front
+of the free-context bitmap, and its target is registered for P5. At P5 slot V is
+a third input of the slot multiplexer and of the flow write data. P3 loses the
+comparison of F with V.
+
+After the change the rate check gives 500.0 gets per 1,000 cycles in all four
+cases, with the water-filling shares to within one get. The bench at both levels
+passes 10 of its 12 runs. ``directed`` fails on the idle-flow restart, whose
+bound on the heavy flow's gets comes from a reference model that holds V at the
+picks in flight. With the new rule the heavy flow takes the frames that the
+restarted flow leaves while its transfer is in flight, up to 7 gets against the
+model's 1, which are the water-filling shares of the interface specification.
+``workload`` reads 996 gets per 1,000 cycles from two slices against 1,000. A
+count of the pick starts in that run, by a probe bound into the pick pipeline,
+found fewer placement picks than on the frozen RTL (one against three), no
+activation hold, and three frames without a skid credit where the frozen RTL has
+none, so the gets are lost in the top's credit path for the changed order of
+gets. The full-slot drain in ``flows`` still gives 417 gets per 1,000 cycles in
+each slice, because every context is in use there and no activation can move.
+The engineering-change revision's bench, on the sources of ``make eco-tree``,
+fails only ``directed``, in the same way. On the changed RTL the sign-off mutant
+check stops before its first mutant, because ``workload`` fails with none
+applied, and coverage was not run, so the mutant and coverage figures above are
+those of the frozen RTL. The synthesis report of ``make slice-synth`` counts
+33,426 cells, against 32,798 for the frozen RTL in r11. The changed slice's
+placement (``make slice-place``) read a worst setup slack of -130.6 ps before
+repair, at the free-context bitmap behind the activation decision, against -53.7
+ps for the frozen RTL in r14, and the repair closed it to +3.7 ps with 0.6% of
+the cells in SLVT (r14 -0.011 ps and 0.9%).
+
+The bench's later cases, written from the interface specification, gave the
+reason for a second change. On the RTL above, ``workload`` read 996 gets per
+1,000 cycles from two slices, ``directed`` took descriptors for idle flows at 489
+per 1,000 cycles against 500 within 2%, and the rate check's fifth case (16 flows
+of 30 single-get transfers, taken while the skid credit is held) gave 436.8 gets
+per 1,000 cycles against 500. The RTL was changed in two places:
+
+- A skid credit in the slice's return register may start a pick in the same
+  cycle (section Descriptor join and credit). The two slices' frames are
+  aligned, so their gets reach the merge together, and the slice that lost the
+  merge had one cycle of slack in the credit loop (section Top). In
+  ``workload`` an urgent completion and then a bank without a clean line held
+  both slices' debits to one bank for two cycles, which cost three frames
+  without a skid credit and 4 gets in the window. The change gives each slice
+  one more cycle of slack.
+- A join avoids the macro of a pending activation read only when the next
+  context is filled or a descriptor requests to fill it (section Descriptor
+  join and credit). Before, a final get of a flow without a waiting transfer,
+  whose speculative read was not made at P2, kept the join out of the upper
+  macro while P6 held the lower one, and that frame took no descriptor.
+
+The first change adds one input to the zero test of the credit count at P0,
+which starts from registers. The second adds a read of the filled bitmap at P2
+from the context word's flow link, a 512-to-1 multiplexer (nine levels of 2:1)
+behind the context macro's output, ORed with a 10-bit compare and registered.
+At P1 the registered bit and a second 10-bit compare of registers add about
+three levels to the join's choice of macro, which starts from registers and
+does not pass the filled lookup of P3.
+
+After the change the rate check (``scripts/rate_check.sh``) gives 500.0 gets per
+1,000 cycles in cases 1 to 4 and 435.5 in case 5. The bench passes all of its runs at both levels
+(``signoff run --only lock,design,bench``), with ``workload`` at 1,000 gets per
+1,000 cycles, idle-flow descriptors in ``directed`` at 500 per 1,000 cycles, and
+the idle-flow restart of ``directed`` against the reference model then present.
+The full-slot drain in ``flows`` falls from 417 to 377 gets per 1,000 cycles in
+each slice. A build with only the second change gives 377 there, and one with
+only the first gives 417, so the cost comes from the joins that now enter the
+upper macro while every context is in use. How they cost frames there was not
+traced. Built with Verilator's ``--assert``, the top-level bench passes its 12
+runs with every RTL assertion enabled. A new assertion checks that the waiting
+bit registered at P2 covers the filled lookup at P3.
+
+On this RTL the slice's sign-off mutant check (``signoff run --only
+lock,design,bench,mutants``) catches 30 of 30 mutants, with one more found
+equivalent (a padding bit of the new filled lookup), and 18 of 20 in control
+logic. The bench's runs do not see the two survivors, the enable of the upper
+context macro held high and the flag of the speculative read at P2 held low.
+The top's mutant check and coverage were not run on it.
+
+The synthesis report of ``make slice-synth`` counts 33,253 cells, against 33,426
+after the first change. The slice's
+placement (``make slice-place``) read a worst setup slack of -52.5 ps before
+repair, at the counter of dropped descriptors, and the repair ended at +1.5 ps
+at the free-context bitmap. The stage's final report then reads -2.1 ps, on
+``scan_en`` to the scan enables of the filled-context bitmap, which the flow
+times in ``func`` because its SDC leaves ``scan_en`` free there. With
+``scan_en`` held low, as in sign-off's ``func`` mode, the same database reads
++6.3 ps, on the path from the next-transfer pointer through the filled lookup
+into the free-context bitmap, with 0.6% of the cells in SLVT. The new lookup at
+P2 reaches its register with 177.8 ps to spare.
+
+Case 5 stays below the rate. Its 480 descriptors are taken while no pick starts,
+so each flow's chain fills the upper macro and continues in the lowest one. Once
+the chains reach the lowest macro, a final get finds both its calendar transfer
+and its next context there. That macro carries a P1 read in every odd cycle and
+a P6 write in every even cycle, so the activation read finds no free cycle from
+P2 to P4, and the next pick start is held for the read at P5. A held frame leaves
+no P6 write two frames later, which lets the next such pick read at P2. In the
+measured window 98 of 331 final gets had both contexts in the lowest macro, 50
+frames were held and 330 of 380 frames started a pick (counted by a probe bound
+into the pick pipeline). The move of section One transfer per flow does not
+apply, because it needs both contexts above the lowest macro. Such a pick needs
+three accesses to one macro in a frame of two cycles, so no choice of cycle
+avoids the hold. A fix needs another placement rule, for example linking these
+activations into the upper macro, which puts a second move candidate on the
+activation's path into the free-context bitmap, the slice's worst path. It is
+left open.

@@ -89,12 +89,22 @@ Checks
      - Outside reset, ``cpl_ready`` is never low for more than 9 cycles in a row, because a completion waits at most 8 cycles in the queue.
    * - registers
      - Reads return the mirrored weight, balance, ``DROPPED`` count, ``ID`` and ``STATUS``. ``ID`` and ``STATUS`` answer with no wait state, and packet-domain registers with at least one. At the end of every run except ``workload``, whose activity is used for power, the balance of each peer that the run credited, debited or wrote is read back and must equal the mirror.
+   * - reset edge
+     - At every ``pkt_clk`` edge at which ``pkt_rst_n`` is low, the first edge after it falls included, no descriptor, completion or get is taken (valid and ready both high). In ``pktreset`` a descriptor and a completion are offered at the first such edge and a get was taken at the edge before it, or the run fails, because the check would otherwise judge idle ports.
    * - descriptor wait
      - While eight flows of slice 3 pick in every frame from the lower context macro, whose port their head reads and relinks use in both phases, 24 descriptors of those flows whose reserves lie in that macro are taken within 480 cycles (20 per descriptor). A descriptor that has waited seven cycles holds the next pick start.
    * - freed context
      - Eight flows of slice 0 with long transfers in the lower context macro keep one get every 2 cycles (at least 500 per kcycle over 400 cycles) while two descriptors of one of them arrive. Before the window a new flow took the last free context of the upper macro, and its transfer there has just ended and activated its next one, which lies in the lower macro. The activated transfer is kept in the lower macro and the upper context is freed, so the second descriptor is written into the upper macro, which no pick uses, and holds no pick start.
+   * - fabric reset ready
+     - In ``fabreset``, ``hreadyout`` is high at every ``fab_clk`` edge at which ``fab_rst_n`` is low, as AMBA AHB-Lite requires of a slave during reset. The run fails if fewer than 12 such edges were seen.
    * - fabric reset release
      - An ID read driven as ``fab_rst_n`` rises, with no access in flight, ends at the fourth ``fab_clk`` edge after the rise or later, because the fabric logic leaves reset two or three cycles after the port rises and the address phase is sampled after that. This holds after a reset of three cycles and after a pulse of 0.6 ns between two edges, which the asynchronous assertion must also catch.
+   * - transfer and reserve
+     - A new flow of slice 2 joins while one context of the upper macro is free and the lower macro is written by a link in every frame, so its transfer and its reserve lie in different macros. Its second descriptor is taken while the first transfer still has gets to send, which fails the run otherwise, and both transfers must end whole, in order and in contexts of their own. A reserve that shared the transfer's context would take the second descriptor over the first transfer, and the transfer split check would see the first transfer's next get overtaken.
+   * - held join
+     - While the upper macro of slice 2 is full and the lower one is written by a link in every frame, 16 descriptors of new flows are taken with at most 20 cycles between two of them (``desc_ready``, from the offer of the first), and all within 320 cycles. Each waits seven cycles and then holds a pick start, and the held frame takes it. The run fails if the transfer that holds the last upper context ends before the last of them is taken, because the upper macro then has room again.
+   * - descriptor rates
+     - Slice 1 is offered 64 descriptors in a row, four times: for 64 idle flows while nothing else runs in the slice, for four busy flows, of length 0, and for 64 idle flows while the four busy flows end their transfers and activate the waiting ones. Over the takes after the 16th, which fill the port register and the queues, the rate at ``desc_ready`` must be within 2% of 500 per kcycle for idle flows and of 1,000 for the others.
    * - AHB-Lite
      - ``rps_ahb_check`` requires every ERROR response to take two cycles (HREADYOUT low, then high, with HRESP high in both) and no ERROR without a transfer in its data phase. The master issues back-to-back accesses, SEQ beats, and accesses held in their address phase by another slave's wait states.
 
@@ -120,17 +130,17 @@ Runs
    * - ``shares``
      - Eight flows with inverse weights 1, 2, 3 and 5; eight flows with seven at weight 1 and one at 255; four flows with inverse weights 1, 2, 3 and 5, in which the weight-1 flow is at the limit; a long transfer against a burst of 30 single-get transfers of one flow; a long transfer against a flow that starts a new transfer whenever its last one ends.
    * - ``directed``
-     - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots.
+     - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots. Last, the descriptor rates of slice 1 (idle flows, busy flows, length 0, and idle flows beside activations), printed as four figures.
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait).
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join).
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
      - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too. During each slice's drain of the full slot, while every flow still holds a waiting transfer, the slice's rate is printed. Last, after another packet reset, slice 0 takes six single-byte gets and one transfer on each local flow for a peer without credit, of one get on local flows 0 to 200 and of two gets above. Credit for the six gets and 50 more lets 56 picks start, which take the latest transfers first, so the last of them ends the single-get transfer of context 200 and frees that context with its reserve. Descriptors of three flows that hold transfers then take the reserve and context 200, and a fourth, of the third flow, must wait until the credit is returned and every transfer ends. After a third packet reset, with the picks of slice 0 stopped, eight flows take transfers of 64 gets and 247 more of 4 KB, which leave one context of the upper macro free. Once the picks run, local flow 120 at inverse weight 16 takes that context with a transfer of two gets, followed by one of a single get, and once the first has ended two descriptors of one of the eight flows arrive (freed context).
    * - ``pktreset``
-     - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value.
+     - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value. As the reset falls, 40 descriptors of length 0 and 40 single-byte completions of peer 520 are offered in every cycle and gets stream on all slices (reset edge); those that the reset finds still offered are withdrawn.
    * - ``fabreset``
-     - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release).
+     - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release). ``hreadyout`` is watched at every edge of these resets (fabric reset ready).
    * - ``random``
      - The model's 400 random descriptors (5% of length 0, lengths up to 20,000 bytes, wrapping and unaligned addresses) over 48 flows of all slices, random weights, 8 KB of credit per peer returned every three gets or after 16 cycles without a get, ``get_ready`` high 85% of cycles, and weight reads and writes during the traffic. Gets, bytes and ``DROPPED`` per slice are compared with the model.
 
@@ -177,6 +187,22 @@ Figures
      - ``multi``
      - at least 500, 6 KB transfers, from the 16th get to the 224th of 256
      - 500
+   * - ``busy_descriptors_per_kcycle``
+     - ``directed``
+     - 1,000 within 2%, descriptors for busy flows of one slice
+     -
+   * - ``empty_descriptors_per_kcycle``
+     - ``directed``
+     - 1,000 within 2%, descriptors of length 0 for one slice
+     -
+   * - ``idle_descriptors_per_kcycle``
+     - ``directed``
+     - 500 within 2%, descriptors for idle flows of one slice
+     -
+   * - ``idle_beside_activations_per_kcycle``
+     - ``directed``
+     - 500 within 2%, as above while busy flows of the slice activate waiting transfers
+     -
    * - ``cycles``
      - every run
      - packet cycles of the run
@@ -262,6 +288,46 @@ The cases of the design review are covered as follows.
    * - S5
      - ``directed``
      - After virtual time moved by 765, 2,040, 3,060 and 5,100 slots, an idle flow's first get comes within 40 cycles of its descriptor, and the heavy flow sends no more gets during its 8 gets than the model (one, taken while the restarted flow's first get is in flight).
+   * - D1, D2, D3
+     - rate bench
+     - Cases 2 and 3 (D1), case 4 (D2) and case 5 (D3) below, each held to 500 gets per kcycle.
+   * - D4
+     - ``credit``
+     - Held join: new flows with no usable macro are taken at least once every 20 cycles.
+   * - D5
+     - ``credit``
+     - Transfer and reserve: a second descriptor written into the reserve leaves the first transfer whole.
+   * - D6
+     - ``directed``
+     - Descriptor rates of busy flows, length 0 and idle flows, the last alone and beside activations.
+   * - D9
+     - ``pktreset``
+     - Reset edge: no handshake at the first edge after ``pkt_rst_n`` falls.
+   * - D11
+     - ``fabreset``
+     - Fabric reset ready: ``hreadyout`` high while ``fab_rst_n`` is low.
+
+Rate bench
+~~~~~~~~~~
+
+``tb/rps_rate_tb.sv`` drives one ``rps_slice`` at its ports, returns a skid
+credit in the cycle after each get and measures the get rate over long windows.
+``scripts/rate_check.sh`` builds it, runs it, and requires one summary line per
+case with its verdict and a rate within 2% of 500 gets per kcycle, the rate
+table's figure for one slice with four or more backlogged flows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Traffic
+   * - 1 to 3
+     - Four flows backlogged with 4 KB gets at inverse weights 1, 1, 1, 1, then 1, 2, 4, 8, then 1, 1, 16, 16, measured over 6,000 cycles after 4,000. Gets per flow are held to the water-filling share.
+   * - 4
+     - Three long transfers, with single-get transfers of four flows joining at six offsets, measured over 300 cycles after the long transfers end.
+   * - 5
+     - 16 flows of 30 single-get transfers each, all taken while the skid credit is held, then released and measured over 760 cycles after 60. Every flow must still hold two transfers at the end of the window.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -317,6 +383,10 @@ draw at each level.
      - Caught by ``fabreset`` (fabric reset release). The change takes the fabric reset straight from the port, so the fabric logic leaves reset as the port rises, and a pulse that falls and rises between two edges reaches no register with a synchronous reset. On the unmodified RTL the ID read driven at the rise ended at edge 9 after both a three-cycle reset and a 0.6 ns pulse. With the change applied by hand it ended at edge 7 after the three-cycle reset, which still meets the bound, and at edge 2 after the pulse, which fails it.
    * - earlier draws: skid entry address bit 42, flow 52 reserve clock gate
      - Caught, by the transfer number in address bits 55:32 and by the context capacity test in ``credit``.
+   * - slice #94 and #106 (control draw) on the RTL changed after the layouts: the upper context macro's enable held high, and the flag of the speculative read at P2 held low in ``p3_next_read``
+     - Remain survivors, not yet answered by a test. The slice's control draw catches 18 of 20 (bar 14).
+   * - top #97 and #102 (control draw) on the same RTL: ``!high_taken_q[m]`` stuck at 1 in ``two_usable`` of slice 3, and the new ``early_filled`` lookup of slice 3 stuck at 0
+     - Remain survivors, not yet answered by a test. The top's control draw catches 18 of 20 (bar 14); its full draw catches 27 of 30 with #1, #7 and #18 left as above.
 
 A change "applied by hand" was made to a scratch copy of the RTL outside the
 repository, with the RTL's assertions removed as the mutant check removes them,
@@ -420,10 +490,10 @@ write, the register map and its responses, ``DROPPED``, and the outcome of a
 packet reset. Each slice is modelled at frame granularity: a pick takes the head
 of the earliest occupied slot counted from V, its transfer is off the calendar
 for three frames (the 6-cycle repick), so the two picks that start meanwhile can
-take later slots, and V advances to the earliest slot that is occupied or that a
-pick in flight came from. Finish times follow the specification, with serial
-comparison, parking at V + 255, placement picks and the two-crossing rule for
-idle flows. The expected share of each backlogged flow is found by water-filling:
+take later slots, and V moves to the slot of each pick. A finish time that V has
+passed when its transfer is linked again is raised to V. Finish times follow the
+specification, with serial comparison, parking at V + 255, placement picks and
+the two-crossing rule for idle flows. The expected share of each backlogged flow is found by water-filling:
 frames in proportion to 1/w, at most one in three for any flow, and the frames
 that a limited flow leaves shared by the others in the same proportion.
 
@@ -473,10 +543,10 @@ hand, and the model's own picks against them:
      - 200 : 194 : 129 : 77 gets
    * - a lone transfer of 32 gets beside four flows of inverse weight 40
      - one frame in three for the lone transfer, 1/6 for each far flow
-     - 31 gets in 91 frames after the first slot, 14 to 16 picks of each far flow
+     - 31 gets in 91 frames after the first slot, 15 picks of each far flow
 
-In the second case the far flows' picks are placement picks once their finish
-times lie past V + 255, so they take their frames with 8 gets each. Among the
+In the second case the far flows are not parked, since V follows the picks, and
+they take their frames with gets. Among the
 flows below the limit, the largest lead of one flow over another in the bench's
 share cases is 0.78 of the finish-time bound (four flows of inverse weights 1, 2,
 3 and 5, over 300 gets).

@@ -1,5 +1,5 @@
---- a/model/rps_model.py	2026-12-22 01:48:27.995972243 +0000
-+++ b/model/rps_model.py	2026-12-22 01:48:28.000602363 +0000
+--- a/model/rps_model.py
++++ b/model/rps_model.py
 @@ -29,6 +29,9 @@
  # gets by which a flow at the one-in-three limit may differ from its share of a window
  CAPPED_SLACK = 2
@@ -50,8 +50,8 @@
      limit = 1 / REPICK_FRAMES
      shares = [0.0] * len(weights)
      capped = [False] * len(weights)
-@@ -146,8 +165,9 @@
-     pick pipeline, so the picks that start meanwhile may take later slots.
+@@ -148,8 +167,9 @@
+     to V and linked into slot V.
      """
  
 -    def __init__(self, index):
@@ -61,8 +61,8 @@
          self.reset()
  
      def reset(self):
-@@ -266,17 +286,18 @@
-             self.in_flight.append((self.frame + REPICK_FRAMES, local, slot, self.picks, finish))
+@@ -274,17 +294,18 @@
+             self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True))
              return "placement"
          transfer = self.transfers[local][0]
 -        charge = min(transfer.remaining, MAX_GET)
@@ -85,7 +85,7 @@
          if last:
              self.transfers[local].popleft()
              self.free_contexts.append(transfer.context)
-@@ -317,8 +338,8 @@
+@@ -324,8 +345,8 @@
  class Top:
      """Ports and registers of rps_top at transaction level."""
  
@@ -96,7 +96,7 @@
          self.credit = Credit()
          self.packet_ready = True
          self.next_tid = 0
-@@ -404,18 +425,29 @@
+@@ -411,18 +432,29 @@
  
  # scenarios shared by the self-test and the case generator
  
@@ -133,7 +133,7 @@
      served = [0] * len(weights)
      service = [0] * len(weights)
      excess = float("-inf")
-@@ -432,8 +464,11 @@
+@@ -439,8 +471,11 @@
          if first_frame is None:
              first_frame = result.frame
          last_frame = result.frame
@@ -146,7 +146,7 @@
          for a, weight_a in enumerate(weights):
              for b, weight_b in enumerate(weights):
                  if capped[a] or capped[b]:
-@@ -514,6 +549,40 @@
+@@ -521,6 +556,40 @@
      return gap, far_gets, last - first + 1, far_picks
  
  
@@ -187,7 +187,7 @@
  def run_rate_case(flows, transfers, lengths, first, last):
      """Gets per 1,000 cycles of one busy slice between two of its gets, at one frame per two cycles."""
      s = Slice(0)
-@@ -528,6 +597,27 @@
+@@ -535,6 +604,27 @@
      return (last - first) * 500 // (frames[last] - frames[first])
  
  
@@ -215,9 +215,9 @@
  # self-test
  
  class Check:
-@@ -703,6 +793,31 @@
-     check.true("far flows share the other frames", sum(far_picks) == frames - 31
-                and all(abs(p - (frames - 31) / 4) <= CAPPED_SLACK for p in far_picks), str(far_picks))
+@@ -756,6 +846,31 @@
+     gets = [sum(1 for g in top.port if g.slice == i) - start[i] for i in range(4)]
+     check.equal("two slices of weights 1, 2, 4, 8: gets per slice in 1,000 frames", gets, [1000, 0, 1000, 0])
  
 +    # flit charges of the revision
 +    check.equal("flit charges", [flit_charge(n) for n in [1, 63, 64, 65, 4095, 4096]], [64, 64, 64, 128, 4096, 4096])
@@ -247,7 +247,7 @@
      print(f"{check.count} checks, {check.failures} failed")
      return check.failures == 0
  
-@@ -716,8 +831,49 @@
+@@ -769,8 +884,49 @@
              handle.write(f"{word:0{digits}x}\n")
  
  
@@ -298,7 +298,7 @@
  
      # hash table: {slice, local flow} for every flow
      write_hex(os.path.join(directory, "hash.hex"), [(slice_of(f) << 8) | local_flow(f) for f in range(1024)], 12)
-@@ -745,42 +901,6 @@
+@@ -798,42 +954,6 @@
          words.append((len(gets) << 96) | (gets[-1][1] << 64) | gets[-1][0])
      write_hex(os.path.join(directory, "split.hex"), words, 128)
  
@@ -341,7 +341,7 @@
  
      # idle case: heavy weight, gets per idle burst, then arrivals as heavy gets and expected waits
      arrivals = [4, 9, 13, 21]
-@@ -853,6 +973,7 @@
+@@ -906,6 +1026,7 @@
      parser.add_argument("--selftest", action="store_true")
      parser.add_argument("--wrong", action="store_true", help="falsify one self-test expectation")
      parser.add_argument("--generate", action="store_true")
@@ -349,7 +349,7 @@
      parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
      args = parser.parse_args()
      if args.selftest:
-@@ -861,7 +982,7 @@
+@@ -914,7 +1035,7 @@
              return 1
          print("MODEL SELFTEST PASS")
      if args.generate:

@@ -1,6 +1,6 @@
 --- a/rtl/rps_pick_pipe.sv
 +++ b/rtl/rps_pick_pipe.sv
-@@ -441,7 +441,8 @@
+@@ -450,7 +450,8 @@
    assign activate3 = final3 && (next_filled || fill_next3);
    assign idle3 = final3 && !next_filled && !fill_next3;
    assign length3 = p3_small ? p3_word.remaining[12:0] : 13'(MAX_GET_BYTES);

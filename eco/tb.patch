@@ -1,9 +1,9 @@
 diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
---- a/tb/rps_tb.sv	2026-12-22 15:35:21.025718875 +0000
-+++ b/tb/rps_tb.sv	2026-12-22 15:44:08.214444021 +0000
-@@ -16,6 +16,11 @@
-   localparam int CONTEXT_FILL_FLOWS = 8;
-   localparam int DESC_WAIT_LIMIT = 480;
+--- a/tb/rps_tb.sv	2026-12-23 02:28:54.402984160 +0000
++++ b/tb/rps_tb.sv	2026-12-23 02:28:54.683516014 +0000
+@@ -18,6 +18,11 @@
+   localparam int HOLD_GAP_LIMIT = 20;
+   localparam int RATE_SKIP = 16;
  
 +  // reference gets between a flow's two gets when its second transfer waits in the next slot,
 +  // and when it stays in the current one
@@ -13,7 +13,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    // a flow at the one-in-three limit takes a third of the frames within this many gets
    localparam int CAPPED_SLACK = 2;
    localparam logic [31:0] ID_VALUE = 32'h5250_5301;
-@@ -116,6 +121,7 @@
+@@ -118,6 +123,7 @@
    longint cycle;
    int errors;
    bit checks_on;
@@ -21,7 +21,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
  
    // clocks
    initial begin
-@@ -176,6 +182,11 @@
+@@ -178,6 +184,11 @@
      return int'({l, low});
    endfunction
  
@@ -33,7 +33,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    // each backlogged flow keeps within one slot plus one 4 KB get's advance of a common service
    function automatic longint share_tolerance(input int weight_a, input int weight_b);
      return 2 * 4096 + 4096 * longint'(weight_a + weight_b);
-@@ -634,7 +645,7 @@
+@@ -650,7 +661,7 @@
        return;
      end
      i = share_index[f];
@@ -42,7 +42,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      share_bytes[i] += len;
      share_gets++;
      share_count[i]++;
-@@ -1429,14 +1440,22 @@
+@@ -1470,14 +1481,22 @@
    endtask
  
    function automatic void load_cases();
@@ -73,7 +73,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      for (int f = 0; f < 1024; f++) begin
        if (int'(hash_table[f][9:8]) != hash_slice(f) || int'(hash_table[f][7:0]) != (f >> 2)
            || int'(slice_of(f[9:0])) != hash_slice(f) || flow_in(hash_slice(f), f >> 2) != f) begin
-@@ -1621,6 +1640,7 @@
+@@ -1662,6 +1681,7 @@
      real inverse_sum;
      longint expected [16];
      longint tolerance [16];
@@ -81,7 +81,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      row = 0;
      for (int k = 0; k < index; k++) begin
        row += 1 + int'(share_words[row][95:64]);
-@@ -1635,6 +1655,7 @@
+@@ -1676,6 +1696,7 @@
        share_protect[i] = 1'b1;
        share_capped[i] = share_words[row + 1 + i][96];
        expected[i] = longint'(share_words[row + 1 + i][63:32]);
@@ -89,7 +89,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        tolerance[i] = longint'(share_words[row + 1 + i][31:0]);
        inverse_sum += 1.0 / share_weight[i];
        set_weight(share_flow[i], share_weight[i]);
-@@ -1645,7 +1666,18 @@
+@@ -1686,7 +1707,18 @@
      for (int i = 0; i < n; i++) begin
        int gets;
        gets = int'((window + warmup) * 1.3 / (share_weight[i] * inverse_sum)) + 12;
@@ -109,7 +109,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      end
      wait_share(20 * (window + warmup), what);
      for (int i = 0; i < n; i++) begin
-@@ -1682,6 +1714,7 @@
+@@ -1723,6 +1755,7 @@
      run_share_case(0, 0, 0, "weights 1, 2, 3 and 5");
      run_share_case(1, 1, 0, "weights 1 and 255");
      run_share_case(3, 2, 0, "four flows, weights 1, 2, 3 and 5");
@@ -117,7 +117,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
  
      // a burst of one flow's descriptors against a long transfer
      give_credit(220, 64'h3F_FFFF);
-@@ -1886,6 +1919,67 @@
+@@ -1927,6 +1960,67 @@
      end
    endtask
  
@@ -185,7 +185,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    task automatic test_idle();
      int heavy;
      int tid;
-@@ -3005,6 +3099,7 @@
+@@ -3265,6 +3359,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -193,17 +193,17 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
      void'(rnd());
      load_cases();
-@@ -3020,6 +3115,7 @@
+@@ -3280,6 +3375,7 @@
          test_merge();
          test_lone();
          test_idle();
 +        test_flit_charge();
+         test_descriptor_rates();
        end
        "credit": begin
-         test_credit();
 diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
---- a/tests/cases/shares.hex	2026-12-22 15:35:21.028880508 +0000
-+++ b/tests/cases/shares.hex	2026-12-22 15:35:21.034959181 +0000
+--- a/tests/cases/shares.hex
++++ b/tests/cases/shares.hex
 @@ -30,3 +30,10 @@
  00000000000000020006100000004a53
  00000000000000030004100000003c38
@@ -211,10 +211,10 @@ diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
 +00000000000000060000012c00000020
 +004100000000002000001595000001d0
 +0080000000000020000016000000027a
-+00000000000000010002c00000004f33
-+00000000000000010002a000000050af
-+00000000000000010002a000000050af
 +00000000000000010002b000000040af
++00000000000000010002b000000040af
++00000000000000010002b000000040af
++00000000000000010002a000000050af
 diff -Nru a/tests/cases/shares_flit.hex b/tests/cases/shares_flit.hex
 --- a/tests/cases/shares_flit.hex	1970-01-01 00:00:00.000000000 +0000
 +++ b/tests/cases/shares_flit.hex	2026-12-22 15:35:21.035141245 +0000

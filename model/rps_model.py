@@ -143,7 +143,9 @@ class Slice:
     """One slice's calendar at frame granularity.
 
     A picked transfer leaves the calendar for REPICK_FRAMES frames, as in the
-    pick pipeline, so the picks that start meanwhile may take later slots.
+    pick pipeline, so the picks that start meanwhile may take later slots, and V
+    follows them. A returning transfer whose finish time V has passed is raised
+    to V and linked into slot V.
     """
 
     def __init__(self, index):
@@ -160,6 +162,7 @@ class Slice:
         self.slots_advanced = 0
         self.frame = 0
         self.in_flight = []
+        self.latest = [0] * FLOWS
         self.dropped = 0
         self.free_contexts = deque(range(CONTEXTS))
         self.reserve = [None] * FLOWS
@@ -230,27 +233,31 @@ class Slice:
         return None
 
     def land(self):
+        """Flow write and link of the picks that reach P5, against V as it stands then."""
         keep = []
         for entry in self.in_flight:
-            ready, local, origin, order, finish = entry
-            if ready <= self.frame:
-                self.calendar[self.target_slot(finish)].appendleft(local)
-            else:
+            ready, local, order, finish, linked = entry
+            if ready > self.frame:
                 keep.append(entry)
+                continue
+            if serial_ahead(self.vtime, finish):
+                finish = self.vtime
+
+            # a flow that went idle and was picked again since has written a newer finish time
+            if self.latest[local] == order:
+                self.finish[local] = finish
+                self.age[local] = 0
+            if linked:
+                self.calendar[self.target_slot(finish)].appendleft(local)
         self.in_flight = keep
 
     def step(self):
-        """One frame: land finished picks, move V, start at most one pick."""
+        """One frame: land picks at P5, move V to the earliest occupied slot and pick there."""
         self.land()
-        marks = [origin for _, _, origin, _, _ in self.in_flight]
-        occupied = self.earliest_occupied(self.vslot())
-        if occupied is not None:
-            marks.append(occupied)
-        if marks:
-            self.advance(min(marks, key=lambda slot: (slot - self.vslot()) % SLOTS))
         slot = self.earliest_occupied(self.vslot())
         result = None
         if slot is not None:
+            self.advance(slot)
             result = self.pick(slot)
         self.frame += 1
         return result
@@ -259,11 +266,12 @@ class Slice:
         local = self.calendar[slot].popleft()
         self.picks += 1
         self.flow_picks[local] += 1
+        self.latest[local] = self.picks
         base_time = self.slot_time(slot)
         finish = self.finish[local]
         if not self.lagging(local) and serial_ahead(finish, base_time + SLOT_UNITS - 1):
             self.placements += 1
-            self.in_flight.append((self.frame + REPICK_FRAMES, local, slot, self.picks, finish))
+            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True))
             return "placement"
         transfer = self.transfers[local][0]
         charge = min(transfer.remaining, MAX_GET)
@@ -283,8 +291,7 @@ class Slice:
             if not self.transfers[local]:
                 self.free_contexts.append(self.reserve[local])
                 self.reserve[local] = None
-        if self.transfers[local]:
-            self.in_flight.append((self.frame + REPICK_FRAMES, local, slot, self.picks, finish))
+        self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, bool(self.transfers[local])))
         self.gets.append(get)
         return get
 
@@ -678,9 +685,9 @@ def selftest(wrong):
 
     # an idle flow restarts at once after virtual time ran 2048 slots and more
     waits, moved = run_idle_case(255, [4, 9, 13, 21], 8, [1, 2, 3, 4])
-    # while the restarted flow's first get is in flight the heavy flow's slot is the only one
-    # occupied, so it takes one get; its finish time then lies past V + 255 and its later picks place it
-    check.equal("heavy flow takes one get during each restart", waits, [1, 1, 1, 1])
+    # both flows are at the one-in-three limit and take turns, and the restarted flow is raised to
+    # V after every heavy pick, so the heavy flow takes one get between two of its 8
+    check.equal("heavy flow takes one get between two of the restarted flow", waits, [7, 7, 7, 7])
     check.true("virtual time ran past half the range", moved[2] > 2048, str(moved))
 
     # placement pick: a flow that was served ahead does not gain by restarting
@@ -695,13 +702,59 @@ def selftest(wrong):
         s.step()
     check.equal("returning flow takes a placement pick", s.placements - placements, 1)
 
-    # a lone transfer beside flows parked far ahead: it is limited to one frame in three,
-    # and the far flows share the other two (with placement picks once they are parked)
+    # a lone transfer beside flows whose gets advance 40 slots: it is limited to one frame in
+    # three, and the far flows share the other two
     gap, far_gets, frames, far_picks = run_order_case(40, 32, 4)
     check.equal("lone transfer every three frames beside far flows", gap, REPICK_FRAMES)
     check.equal("lone transfer takes one frame in three", frames, REPICK_FRAMES * 30 + 1)
     check.true("far flows share the other frames", sum(far_picks) == frames - 31
                and all(abs(p - (frames - 31) / 4) <= CAPPED_SLACK for p in far_picks), str(far_picks))
+
+    # lagging flow raised to V: flow 0 returns in frame 6 with its finish time in slot 2, after
+    # the flows of weight 8 moved V to slot 8, so it is linked into slot 8 and counts from there
+    s = Slice(0)
+    s.weight[1] = 8
+    s.weight[2] = 8
+    for local in (1, 2, 0):
+        s.descriptor(local, local << 32, MAX_GET * 8, 0)
+    trace = []
+    for _ in range(6):
+        result = s.step()
+        trace.append((result.local, s.vslot()))
+    s.land()
+    check.equal("lagging finish time raised to V", (s.finish[0], list(s.calendar[8])), (8 * SLOT_UNITS, [0]))
+    result = s.step()
+    trace.append((result.local, s.vslot()))
+    check.equal("V at the slot of each pick", trace, [(0, 0), (2, 0), (1, 0), (0, 1), (2, 8), (1, 8), (0, 8)])
+    check.equal("raised flow counts from slot 8", s.finish[0], 9 * SLOT_UNITS)
+
+    # weights 1, 2, 4, 8 and 1, 1, 16, 16 over 600 gets: the first two flows are at the limit
+    # (200 gets each) and the others share the remaining 200 as 2:1 and 1:1
+    for weights, expected in [([1, 2, 4, 8], [200, 200, 400 / 3, 200 / 3]), ([1, 1, 16, 16], [200, 200, 100, 100])]:
+        served, frames, excess = run_share_case(weights, 600, warmup_gets=32)
+        name = ", ".join(str(w) for w in weights)
+        check.equal(f"weights {name}: one get per frame", frames, 600)
+        check.true(f"weights {name}: water-filling shares", all(abs(served[i] - g * MAX_GET) <= CAPPED_SLACK * MAX_GET
+                                                              for i, g in enumerate(expected)), str(served))
+        check.true(f"weights {name}: within tolerance below the limit", excess <= 0, f"{excess}")
+
+    # two slices of four flows of weights 1, 2, 4, 8: one get every two cycles from each, two per
+    # frame at the port. The window is 1,000 frames because flows that run ahead of a held V reach
+    # V + 255 only after some 450 frames.
+    top = Top()
+    top.credit.balance = [CREDIT_MAX] * PEERS
+    for slice_index in (0, 2):
+        for local, weight in zip(range(4), [1, 2, 4, 8]):
+            flow = flow_of(slice_index, local)
+            top.ahb(True, 0x1000 + 4 * flow, wdata=weight)
+            top.descriptor(pack_descriptor(flow << 36, 1 << 26, local, flow))
+    for _ in range(40):
+        top.frame()
+    start = [sum(1 for g in top.port if g.slice == i) for i in range(4)]
+    for _ in range(1000):
+        top.frame()
+    gets = [sum(1 for g in top.port if g.slice == i) - start[i] for i in range(4)]
+    check.equal("two slices of weights 1, 2, 4, 8: gets per slice in 1,000 frames", gets, [1000, 0, 1000, 0])
 
     print(f"{check.count} checks, {check.failures} failed")
     return check.failures == 0

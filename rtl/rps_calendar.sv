@@ -15,8 +15,6 @@ module rps_calendar
   output logic            found,
   output logic [7:0]      first_slot,
 
-  input  logic [2:0]      flight_valid,
-  input  logic [2:0][7:0] flight_slot,
   input  logic            time_hold,
 
   output logic [11:0]     virtual_time,
@@ -38,9 +36,8 @@ module rps_calendar
   logic [15:0] above_any;
   logic [15:0] chosen_group;
   logic [3:0]  chosen_offset;
+  logic        wrapped;
 
-  logic [7:0]  nearest;
-  logic [7:0]  nearest_q;
   logic [11:0] time_next;
 
   // occupancy with this cycle's insertion bypassed in
@@ -70,6 +67,7 @@ module rps_calendar
     end
 
     found = |group_any;
+    wrapped = !(|at_masked) && !(|above_any);
     if (|at_masked) begin
       first_slot = {virtual_time[7:4], encode16(lowest_one16(at_masked))};
     end else if (found) begin
@@ -96,34 +94,15 @@ module rps_calendar
     end
   end
 
-  // nearest slot in flight, counted from the virtual time
-  always_comb begin
-    logic [2:0][7:0] distance;
-    for (int j = 0; j < 3; j++) begin
-      distance[j] = flight_valid[j] ? flight_slot[j] - virtual_time[7:0] : 8'hff;
-    end
-    if (!(|flight_valid)) begin
-      nearest = '0;
-    end else if (distance[0] <= distance[1] && distance[0] <= distance[2]) begin
-      nearest = distance[0];
-    end else if (distance[1] <= distance[2]) begin
-      nearest = distance[1];
-    end else begin
-      nearest = distance[2];
-    end
-  end
+  // V moves to the slot that the search finds, on the next lap when the search wrapped.
+  // Picks in flight do not hold it, because P5 raises their links to V.
+  assign time_next = {virtual_time[11:8] + 4'(wrapped), first_slot};
+  assign quarter_crossed = even && found && !time_hold && wrapped && virtual_time[9:8] == 2'b11;
 
-  assign time_next = virtual_time + 12'(nearest_q);
-  assign quarter_crossed = even && !time_hold && (time_next[11:10] != virtual_time[11:10]);
-
-  // the time moves at even edges by the distance found in the odd cycle before
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      nearest_q <= '0;
       virtual_time <= '0;
-    end else if (!even) begin
-      nearest_q <= nearest;
-    end else if (!time_hold) begin
+    end else if (even && found && !time_hold) begin
       virtual_time <= time_next;
     end
   end

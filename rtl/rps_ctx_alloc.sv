@@ -19,6 +19,8 @@ module rps_ctx_alloc
 
   input  logic [9:0]                 lookup_index,
   output logic                       lookup_filled,
+  input  logic [9:0]                 early_index,
+  output logic                       early_filled,
 
   output logic [CTX_MACROS-1:0]      has_one,
   output logic [CTX_MACROS-1:0]      has_two,
@@ -73,6 +75,7 @@ module rps_ctx_alloc
   // padded so that every context index selects a bit
   assign filled_padded = 1024'(filled);
   assign lookup_filled = filled_padded[lookup_index];
+  assign early_filled = filled_padded[early_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -20,8 +20,6 @@ module rps_pick_pipe
   output logic                          occupancy_value,
   output logic [15:0]                   insert_group,
   output logic [15:0]                   insert_offset,
-  output logic [2:0]                    flight_valid,
-  output logic [2:0][7:0]               flight_slot,
   output logic                          time_hold,
 
   output logic [7:0]                    pick_flow,
@@ -32,6 +30,8 @@ module rps_pick_pipe
 
   output logic [9:0]                    next_lookup,
   input  logic                          next_filled,
+  output logic [9:0]                    early_lookup,
+  input  logic                          early_filled,
   output logic                          release_head,
   output logic [9:0]                    release_head_index,
   output logic                          release_next,
@@ -81,7 +81,6 @@ module rps_pick_pipe
   // stage registers, named after the stage that uses them
   logic        p1_real;
   logic        p1_pseudo;
-  logic        p1_found;
   logic [7:0]  p1_slot;
 
   logic        p2_real;
@@ -104,12 +103,15 @@ module rps_pick_pipe
   logic [9:0]  p3_successor;
   logic        p3_small;
   logic        p3_next_read;
+  logic        p3_next_waiting;
   ctx_word_t   p3_word;
 
   logic        p4_valid;
   logic        p4_link;
   logic        p4_activate;
   logic        p4_relocate;
+  logic        p4_shift;
+  logic [9:0]  p4_shift_target;
   logic        p4_next_in_word;
   logic        p4_next_read;
   logic        p4_unlink;
@@ -135,7 +137,6 @@ module rps_pick_pipe
   logic [7:0]  p5_flow;
   logic [23:0] p5_finish;
   logic [7:0]  p5_weight;
-  logic [7:0]  p5_origin;
 
   logic        p6_link;
   logic        p6_direct;
@@ -181,8 +182,8 @@ module rps_pick_pipe
 
   // P3 flow
   logic        p3_write;
+  logic        next_waiting3;
   logic [11:0] slot_distance3;
-  logic        stale3;
   logic        use_finish3;
   logic        ahead3;
   logic        get3;
@@ -191,6 +192,8 @@ module rps_pick_pipe
   logic        activate3;
   logic        fill_next3;
   logic        relocate3;
+  logic        shift_ready3;
+  logic        shift3;
   logic        move3;
   logic [9:0]  dest3;
   logic        idle3;
@@ -204,7 +207,9 @@ module rps_pick_pipe
   logic        load4;
 
   // P5 slot
+  logic        behind5;
   logic [7:0]  target_slot5;
+  logic [23:0] finish5;
 
   // P6 link
   slot_entry_t entry6;
@@ -268,7 +273,7 @@ module rps_pick_pipe
   // search shows slot V when it finds nothing, so that only registered conditions
   // select between the search and V on the way to the slot-head read address.
   assign activation_hold = |want4 && !(|read4);
-  assign start_blocked = credit == 3'd0 || cfg_hold || desc_hold || activation_hold;
+  assign start_blocked = (credit == 3'd0 && !credit_return) || cfg_hold || desc_hold || activation_hold;
   assign real_start = even && sweep_done && cal_found && !start_blocked;
   assign pseudo_start = even && sweep_done && !real_start && desc_pseudo_ready && !activation_hold;
   assign start_slot = (start_blocked && desc_pseudo_ready) ? virtual_time[7:0] : cal_slot;
@@ -281,11 +286,9 @@ module rps_pick_pipe
     if (!rst_n) begin
       p1_real <= 1'b0;
       p1_pseudo <= 1'b0;
-      p1_found <= 1'b0;
     end else begin
       p1_real <= real_start;
       p1_pseudo <= pseudo_start;
-      p1_found <= even && cal_found;
     end
   end
 
@@ -316,19 +319,24 @@ module rps_pick_pipe
     end
   end
 
-  // a joining transfer avoids the macro that P6 writes in the next cycle, and the macro of
-  // an activation read that P2 could not make
+  // A joining transfer avoids the macro that P6 writes in the next cycle, and the macro of
+  // an activation read that P2 could not make when the next context is filled or a
+  // descriptor asks to fill it. The filled bit is looked up at P2 and registered, because
+  // the lookup at P3 comes too late for the join.
+  assign next_waiting3 = p3_next_waiting || (desc_write_request && desc_write_transfer == p3_word.flow_link);
+
   always_comb begin
     for (int m = 0; m < CTX_MACROS; m++) begin
       join_allowed[m] = p1_pseudo || !((p5_link && p5_target[9:8] == 2'(m))
-                                      || (p3_real && p3_small && !p3_next_read && p3_word.flow_link[9:8] == 2'(m)));
+                                      || (p3_real && p3_small && !p3_next_read && next_waiting3
+                                          && p3_word.flow_link[9:8] == 2'(m)));
     end
   end
 
   assign join1 = p1_valid && join_possible;
   assign join_commit = join1;
   assign count_after1 = count1 - 10'(p1_real) + 10'(join1);
-  assign lap1 = virtual_time[11:8] + 4'(p1_slot < virtual_time[7:0]);
+  assign lap1 = virtual_time[11:8];
 
   // a pick that takes the last transfer clears the slot, a descriptor taking a frame alone sets it
   assign occupancy_valid = p1_pseudo || (p1_real && !join1 && single1);
@@ -368,6 +376,7 @@ module rps_pick_pipe
   assign successor2 = p2_join ? p2_transfer : (p2_real ? data2.link : p2_head);
   assign merge2 = p6_link && (p2_real || p2_pseudo) && p6_slot == p2_slot;
   assign small2 = data2.remaining <= 32'(MAX_GET_BYTES);
+  assign early_lookup = data2.flow_link;
 
   rps_clock_gate u_p3_gate (
     .clk       (clk),
@@ -383,6 +392,7 @@ module rps_pick_pipe
     p3_count <= p2_count;
     p3_successor <= successor2;
     p3_small <= small2;
+    p3_next_waiting <= early_filled || (desc_write_request && desc_write_transfer == data2.flow_link);
   end
 
   // the context word waits here for P4. At the end of P3 a get advances it, or the next
@@ -429,8 +439,7 @@ module rps_pick_pipe
 
   // P3 placement or get, against the time of the pick's own slot
   assign slot_distance3 = flow_rdata.finish[23:12] - {p3_lap, p3_slot};
-  assign stale3 = pick_stale || behind(flow_rdata.finish[23:12], virtual_time);
-  assign use_finish3 = !stale3 && !slot_distance3[11];
+  assign use_finish3 = !pick_stale && !slot_distance3[11];
   assign ahead3 = use_finish3 && slot_distance3 != '0;
   assign get3 = p3_real && !ahead3;
   assign placement3 = p3_real && ahead3;
@@ -447,17 +456,21 @@ module rps_pick_pipe
   assign pick_flow = p3_word.flow;
   assign next_lookup = p3_word.flow_link;
   assign release_flow_valid = idle3;
-  // an activated transfer moves into the lower macro of the two contexts and frees the other
+  // An activated transfer moves into the lower macro of the two contexts and frees the
+  // other. When both lie above the lowest macro, it takes the move candidate there and
+  // frees both, so that single-get transfers do not keep their successors up there.
   assign relocate3 = p3_word.flow_link[9:8] >= p3_head[9:8];
-  assign release_head = idle3 || (activate3 && !relocate3) || move3;
+  assign shift_ready3 = p3_small && p3_head[9:8] != 2'd0 && p3_word.flow_link[9:8] != 2'd0 && move_room;
+  assign shift3 = activate3 && shift_ready3;
+  assign release_head = idle3 || (activate3 && (!relocate3 || shift_ready3)) || move3;
   assign release_head_index = p3_head;
-  assign release_next = idle3 || (activate3 && relocate3);
+  assign release_next = idle3 || (activate3 && (relocate3 || shift_ready3));
 
   // a transfer that has not yet been picked moves from a higher macro into the top free
   // context of the lowest one, which holds the calendar transfers
   assign move3 = p3_real && p3_word.fresh && !p3_small && p3_head[9:8] != 2'd0 && move_room;
   assign dest3 = move3 ? move_candidate : p3_head;
-  assign move = move3;
+  assign move = move3 || shift3;
   assign move_index = move_candidate;
 
   rps_clock_gate u_p4_gate (
@@ -469,6 +482,7 @@ module rps_pick_pipe
 
   always_ff @(posedge p4_clk) begin
     p4_head <= dest3;
+    p4_shift_target <= move_candidate;
     p4_next <= p3_word.flow_link;
     p4_flow <= p3_word.flow;
     p4_base <= base3;
@@ -487,6 +501,7 @@ module rps_pick_pipe
       p4_link <= 1'b0;
       p4_activate <= 1'b0;
       p4_relocate <= 1'b0;
+      p4_shift <= 1'b0;
       p4_next_in_word <= 1'b0;
       p4_next_read <= 1'b0;
       p4_unlink <= 1'b0;
@@ -495,6 +510,7 @@ module rps_pick_pipe
       p4_link <= p3_real && (!final3 || activate3);
       p4_activate <= activate3;
       p4_relocate <= relocate3;
+      p4_shift <= shift3;
       p4_next_in_word <= p3_next_read && activate3 && !fill_next3;
       p4_next_read <= |read3;
       p4_unlink <= p3_write;
@@ -525,7 +541,9 @@ module rps_pick_pipe
     end
   end
 
-  // skid credit, taken at P0 and returned by the top or by a pick without a get
+  // Skid credit, taken at P0 and returned by the top or by a pick without a get. A credit
+  // still in the return register may start a pick, so that the credit loop is a cycle
+  // shorter. Without that, six entries leave the slice that loses the merge one cycle of slack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 3'(SKID_DEPTH);
@@ -567,12 +585,17 @@ module rps_pick_pipe
   );
 
   always_ff @(posedge p5_clk) begin
-    p5_target <= (p4_activate && !p4_relocate) ? p4_next : p4_head;
+    if (p4_shift) begin
+      p5_target <= p4_shift_target;
+    end else if (p4_activate && !p4_relocate) begin
+      p5_target <= p4_next;
+    end else begin
+      p5_target <= p4_head;
+    end
     p5_next <= p4_next;
     p5_flow <= p4_flow;
     p5_finish <= finish4;
     p5_weight <= p4_weight;
-    p5_origin <= p4_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -591,8 +614,20 @@ module rps_pick_pipe
     end
   end
 
-  // P5 flow write-back and new slot, parked at V + 255 when further
-  assign target_slot5 = beyond_calendar(p5_finish[23:12], virtual_time) ? virtual_time[7:0] - 8'd1 : p5_finish[19:12];
+  // P5 flow write-back and new slot, parked at V + 255 when further. V may have passed
+  // the pick's own slot, so a finish time behind V is raised to V and linked there.
+  assign behind5 = behind(p5_finish[23:12], virtual_time);
+  assign finish5 = behind5 ? {virtual_time, 12'd0} : p5_finish;
+
+  always_comb begin
+    if (behind5) begin
+      target_slot5 = virtual_time[7:0];
+    end else if (beyond_calendar(p5_finish[23:12], virtual_time)) begin
+      target_slot5 = virtual_time[7:0] - 8'd1;
+    end else begin
+      target_slot5 = p5_finish[19:12];
+    end
+  end
 
   assign age_clear = p5_valid;
   assign age_clear_flow = p5_flow;
@@ -711,7 +746,7 @@ module rps_pick_pipe
   assign flow_read = p2_real;
   assign flow_write = p5_valid;
   assign flow_addr = p2_real ? data2.flow : p5_flow;
-  assign flow_wdata = {p5_weight, p5_finish};
+  assign flow_wdata = {p5_weight, finish5};
 
   // context macro ports, fixed accesses first
   always_comb begin
@@ -782,9 +817,6 @@ module rps_pick_pipe
     end
   end
 
-  // calendar bookkeeping
-  assign flight_valid = {p5_valid, p3_real || p3_pseudo, p1_valid || p1_found};
-  assign flight_slot = {p5_origin, p3_slot, p1_slot};
   assign pipe_empty = !(p1_real || p2_real || p3_real || p4_valid || p5_valid || p6_link);
 
   // one access per macro port and cycle, and no pick without a skid credit
@@ -803,7 +835,7 @@ module rps_pick_pipe
     !(p3_write && p6_link) && !(sweep_active && (p3_write || p6_link || real_start || pseudo_start)));
 
   start_with_credit: assert property (@(posedge clk) disable iff (!rst_n)
-    !real_start || credit != 3'd0);
+    !real_start || credit != 3'd0 || credit_return);
 
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
     credit <= 3'(SKID_DEPTH));
@@ -813,5 +845,16 @@ module rps_pick_pipe
 
   pseudo_pick_joins: assert property (@(posedge clk) disable iff (!rst_n)
     !p1_pseudo || join1);
+
+  // the next context's waiting state registered at P2 covers the lookup at P3
+  next_waiting_known: assert property (@(posedge clk) disable iff (!rst_n)
+    !(p3_real && p3_small && next_filled) || next_waiting3);
+
+  // V follows each pick, and no link lands behind the search that runs beside it
+  pick_at_virtual_time: assert property (@(posedge clk) disable iff (!rst_n)
+    !p1_valid || p1_slot == virtual_time[7:0]);
+
+  link_ahead_of_search: assert property (@(posedge clk) disable iff (!rst_n)
+    !p6_link || (cal_found && 8'(cal_slot - virtual_time[7:0]) <= 8'(p6_slot - virtual_time[7:0])));
 
 endmodule

@@ -43,8 +43,6 @@ module rps_slice
   logic                       occupancy_value;
   logic [15:0]                insert_group;
   logic [15:0]                insert_offset;
-  logic [2:0]                 flight_valid;
-  logic [2:0][7:0]            flight_slot;
   logic                       time_hold;
 
   slice_desc_t                staged;
@@ -66,6 +64,8 @@ module rps_slice
   logic [CTX_MACROS-1:0][9:0] highest;
   logic [9:0]                 next_lookup;
   logic                       next_filled;
+  logic [9:0]                 early_lookup;
+  logic                       early_filled;
   logic                       release_head;
   logic [9:0]                 release_head_index;
   logic                       release_next;
@@ -227,6 +227,8 @@ module rps_slice
     .next_index        (next_lookup),
     .lookup_index      (next_lookup),
     .lookup_filled     (next_filled),
+    .early_index       (early_lookup),
+    .early_filled      (early_filled),
     .has_one           (has_one),
     .has_two           (has_two),
     .has_high          (has_high),
@@ -248,8 +250,6 @@ module rps_slice
     .update_occupied (occupancy_value),
     .found           (cal_found),
     .first_slot      (cal_slot),
-    .flight_valid    (flight_valid),
-    .flight_slot     (flight_slot),
     .time_hold       (time_hold),
     .virtual_time    (virtual_time),
     .quarter_crossed (quarter_crossed)
@@ -273,8 +273,6 @@ module rps_slice
     .occupancy_value     (occupancy_value),
     .insert_group        (insert_group),
     .insert_offset       (insert_offset),
-    .flight_valid        (flight_valid),
-    .flight_slot         (flight_slot),
     .time_hold           (time_hold),
     .pick_flow           (pick_flow),
     .pick_stale          (pick_stale),
@@ -283,6 +281,8 @@ module rps_slice
     .age_clear_flow      (age_clear_flow),
     .next_lookup         (next_lookup),
     .next_filled         (next_filled),
+    .early_lookup        (early_lookup),
+    .early_filled        (early_filled),
     .release_head        (release_head),
     .release_head_index  (release_head_index),
     .release_next        (release_next),

@@ -133,7 +133,11 @@ module rps_top
   // for the get port
   assign desc_ready = desc_ready_q && pkt_reset_n;
   assign cpl_ready = cpl_ready_q && pkt_reset_n;
-  assign hreadyout = hreadyout_q && fab_reset_n;
+
+  // AHB-Lite requires HREADYOUT high while HRESETn is low, so the port forces it
+  // high. From the port's release until the synchronizer lets go it stays low, so
+  // that an access started at the release waits for the slave.
+  assign hreadyout = !fab_rst_n || (hreadyout_q && fab_reset_n);
 
   // descriptors
   rps_desc_port u_desc_port (

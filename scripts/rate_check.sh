@@ -13,7 +13,11 @@ cd "$(dirname "$0")/.."
 cpus=${CHECKS_CPUS:-12-14}
 build_limit=${RATE_BUILD_SECONDS:-600}
 run_limit=${RATE_RUN_SECONDS:-120}
-cases=(1 2 3 4)
+
+# gets per 1,000 cycles that each case must reach, from the rate table: one slice
+# with four or more backlogged flows sends one get every 2 cycles
+declare -A expected=([1]=500 [2]=500 [3]=500 [4]=500 [5]=500)
+cases=(1 2 3 4 5)
 
 fail() {
   echo "FAIL rate-check: $*"
@@ -60,6 +64,16 @@ for number in "${cases[@]}"; do
   line=$(grep "^RATE CASE $number \(PASS\|FAIL\): " "$out/run.log")
   echo "$line"
   [[ $line == "RATE CASE $number PASS: "* ]] || failed=1
+
+  # the first rate on the line is the case's figure, and must lie within 2% of the table's
+  rate=$(grep -oE '[0-9]+\.[0-9] gets per 1,000 cycles' <<< "$line" | head -1 | cut -d' ' -f1)
+  if [ -z "$rate" ]; then
+    echo "FAIL rate case $number: no rate in its summary line"
+    failed=1
+  elif ! awk -v rate="$rate" -v goal="${expected[$number]}" 'BEGIN { exit !(rate >= 0.98 * goal && rate <= 1.02 * goal) }'; then
+    echo "FAIL rate case $number: $rate gets per 1,000 cycles, expected ${expected[$number]} within 2%"
+    failed=1
+  fi
 done
 
 if [ $status -eq 124 ]; then

@@ -12,6 +12,10 @@ module rps_rate_tb;
   localparam int LONG_FLOWS [3] = '{10, 11, 12};
   localparam int LONG_GETS = 24;
   localparam int SHORT_HELD = 64;
+  localparam int HELD_FLOWS = 16;
+  localparam int HELD_TRANSFERS = 30;
+  localparam int HELD_WARMUP_CYCLES = 60;
+  localparam int HELD_WINDOW_CYCLES = 760;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -336,6 +340,35 @@ module rps_rate_tb;
                                           RATE_GOAL * (1.0 + RATE_MARGIN), JOIN_WINDOW_CYCLES, figures));
   endtask
 
+  // single-get transfers of many flows, all taken while no pick can start
+  task automatic held_backlog(input int number, input string name);
+    real   rate;
+    bit    pass;
+    string figures;
+    int    dry;
+
+    reset_slice();
+    credit_hold = 1'b1;
+    for (int k = 0; k < HELD_TRANSFERS; k++) begin
+      for (int f = 0; f < HELD_FLOWS; f++) post(f, 1, k * HELD_FLOWS + f);
+    end
+    while (taken < posted) @(posedge clk);
+    credit_hold = 1'b0;
+    repeat (HELD_WARMUP_CYCLES) @(posedge clk);
+    measure(HELD_WINDOW_CYCLES);
+
+    rate = per_kcycle(window_gets, HELD_WINDOW_CYCLES);
+    dry = 0;
+    for (int f = 0; f < HELD_FLOWS; f++) if (owed[f] < 2) dry++;
+    pass = rate_ok(rate) && bad_gets == 0 && dry == 0;
+    figures = $sformatf("%0.1f gets per 1,000 cycles (%0d in %0d cycles after %0d), limit %0.0f to %0.0f, %0d flows of %0d transfers",
+                        rate, window_gets, HELD_WINDOW_CYCLES, HELD_WARMUP_CYCLES, RATE_GOAL * (1.0 - RATE_MARGIN),
+                        RATE_GOAL * (1.0 + RATE_MARGIN), HELD_FLOWS, HELD_TRANSFERS);
+    if (dry != 0) figures = {figures, $sformatf(", %0d flows ran dry", dry)};
+    if (bad_gets != 0) figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
+    verdict(number, name, pass, figures);
+  endtask
+
   // watchdog
   initial begin
     #200us;
@@ -348,9 +381,10 @@ module rps_rate_tb;
     backlogged(2, "weights 1 2 4 8", '{1, 2, 4, 8});
     backlogged(3, "weights 1 1 16 16", '{1, 1, 16, 16});
     joins(4, "single-get joins after long transfers");
+    held_backlog(5, "16 flows of 30 transfers taken while held");
 
     if (failures != 0) begin
-      $display("RATE BENCH FAIL: %0d of 4 cases failed", failures);
+      $display("RATE BENCH FAIL: %0d of 5 cases failed", failures);
       $fatal(1, "rate bench failed");
     end
     $display("RATE BENCH PASS");

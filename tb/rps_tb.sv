@@ -15,6 +15,8 @@ module rps_tb;
   localparam logic [23:0] ADDR_SCRAMBLE = 24'h9E_3779;
   localparam int CONTEXT_FILL_FLOWS = 8;
   localparam int DESC_WAIT_LIMIT = 480;
+  localparam int HOLD_GAP_LIMIT = 20;
+  localparam int RATE_SKIP = 16;
 
   // a flow at the one-in-three limit takes a third of the frames within this many gets
   localparam int CAPPED_SLACK = 2;
@@ -294,6 +296,13 @@ module rps_tb;
   int cpl_low_run;
   int cpl_peer_watch;
   int get_peer_watch;
+  bit get_streaming;
+  bit fall_desc_offered;
+  bit fall_cpl_offered;
+  bit fall_get_offered;
+  bit fab_ready_watch;
+  int fab_reset_edges;
+  int fab_reset_low_edges;
   longint get_take_cycle [$];
   longint cpl_take_cycle [$];
   logic [31:0] cpl_take_word [$];
@@ -426,6 +435,13 @@ module rps_tb;
     cpl_low_run = 0;
     cpl_peer_watch = -1;
     get_peer_watch = -1;
+    get_streaming = 1'b0;
+    fall_desc_offered = 1'b0;
+    fall_cpl_offered = 1'b0;
+    fall_get_offered = 1'b0;
+    fab_ready_watch = 1'b0;
+    fab_reset_edges = 0;
+    fab_reset_low_edges = 0;
     get_hold = 1'b0;
     get_held = '0;
     errors = 0;
@@ -914,6 +930,20 @@ module rps_tb;
   always @(posedge pkt_clk) begin
     if (checks_on && reset_phase) begin
       if (!pkt_rst_n) begin
+        if (desc_valid && desc_ready) begin
+          fail("descriptor taken at an edge with pkt_rst_n low");
+        end
+        if (cpl_valid && cpl_ready) begin
+          fail("completion taken at an edge with pkt_rst_n low");
+        end
+        if (get_valid && get_ready) begin
+          fail("get taken at an edge with pkt_rst_n low");
+        end
+        if (cycle == fall_cycle) begin
+          fall_desc_offered = desc_valid;
+          fall_cpl_offered = cpl_valid;
+          fall_get_offered = get_streaming;
+        end
         if (cycle >= fall_cycle + 3) begin
           if (desc_ready) begin
             fail("desc_ready high during packet reset");
@@ -957,6 +987,17 @@ module rps_tb;
       end
     end else begin
       cpl_low_run = 0;
+    end
+    get_streaming <= get_valid && get_ready;
+  end
+
+  // hreadyout at the fabric clock edges while fab_rst_n is low
+  always @(posedge fab_clk) begin
+    if (fab_ready_watch && !fab_rst_n) begin
+      fab_reset_edges++;
+      if (!hreadyout) begin
+        fab_reset_low_edges++;
+      end
     end
   end
 
@@ -1936,6 +1977,68 @@ module rps_tb;
     set_weight(heavy, 1);
   endtask
 
+  // rate over the takes after the first RATE_SKIP, which fill the port register and queues
+  function automatic int take_rate(ref int tids [$]);
+    longint span;
+    span = t_taken_cycle[tids[tids.size() - 1]] - t_taken_cycle[tids[RATE_SKIP]];
+    return (span > 0) ? int'(1000 * longint'(tids.size() - 1 - RATE_SKIP) / span) : 0;
+  endfunction
+
+  task automatic check_take_rate(ref int tids [$], input string what, input string figure, input int expected);
+    int rate;
+    wait_taken(1000, what);
+    foreach (tids[k]) begin
+      if (t_state[tids[k]] == ST_QUEUED) begin
+        return;
+      end
+    end
+    rate = take_rate(tids);
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < expected * 98 / 100 || rate > expected * 102 / 100) begin
+      fail($sformatf("%s: %0d taken per kcycle, expected %0d", what, rate, expected));
+    end
+  endtask
+
+  // one slice offered descriptors in every cycle: for idle flows, for busy flows, of length 0,
+  // and for idle flows again while the busy flows end transfers and activate waiting ones
+  task automatic test_descriptor_rates();
+    int flows [4];
+    int tids [$];
+
+    give_credit(996, 64'h3F_FFFF);
+    wait_completions(200, "descriptor rate credit");
+    for (int k = 0; k < 64; k++) begin
+      tids.push_back(add_transfer(flow_in(1, 100 + k), 996, 4096));
+    end
+    check_take_rate(tids, "descriptors for idle flows", "idle_descriptors_per_kcycle", 500);
+    drain(1000, "idle flows");
+
+    for (int i = 0; i < 4; i++) begin
+      flows[i] = flow_in(1, 40 + i);
+      void'(add_transfer(flows[i], 996, 48 * 4096));
+    end
+    wait_gets(4'b0010, 8, 500, "descriptor rate warm-up");
+
+    tids.delete();
+    for (int k = 0; k < 64; k++) begin
+      tids.push_back(add_transfer(flows[k % 4], 996, 1));
+    end
+    check_take_rate(tids, "descriptors for busy flows", "busy_descriptors_per_kcycle", 1000);
+
+    tids.delete();
+    for (int k = 0; k < 64; k++) begin
+      tids.push_back(add_transfer(flows[k % 4], 996, 0));
+    end
+    check_take_rate(tids, "descriptors of length 0", "empty_descriptors_per_kcycle", 1000);
+
+    tids.delete();
+    for (int k = 0; k < 64; k++) begin
+      tids.push_back(add_transfer(flow_in(1, 164 + k), 996, 4096));
+    end
+    check_take_rate(tids, "descriptors for idle flows beside activations", "idle_beside_activations_per_kcycle", 500);
+    drain(3000, "descriptor rates");
+  endtask
+
   task automatic test_credit();
     int tid;
     int held;
@@ -2326,6 +2429,69 @@ module rps_tb;
     $display("note: 24 descriptors with reserves in the lower macro taken in %0d cycles beside picks in every frame",
              cycle - start);
     drain(4000, "descriptor wait");
+  endtask
+
+  // Eight flows of slice 2 pick in every frame from the lower context macro, and their
+  // reserves and 247 waiting transfers leave one context of the upper macro free. A new flow
+  // that joins at a pick then finds the lower macro taken by the link write, so its transfer
+  // takes the last upper context and its reserve must come from the lower macro. The flow's
+  // second descriptor is written into that reserve while the first transfer still has gets
+  // to send. With the upper macro full, new flows can join only in a frame held for them,
+  // and their transfers are long so that their own picks also link into the lower macro.
+  task automatic test_reserve_and_hold();
+    int flows [8];
+    int first;
+    int second;
+    int idle [$];
+    longint start;
+    longint gap;
+    longint longest;
+
+    give_credit(985, 64'h3F_FFFF);
+    wait_completions(200, "reserve case credit");
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = flow_in(2, 160 + i);
+      void'(add_transfer(flows[i], 985, 64 * 4096));
+    end
+    wait_gets(4'b0100, 16, 500, "reserve case warm-up");
+    for (int k = 0; k < 256 - 8 - 1; k++) begin
+      void'(add_transfer(flows[k % 8], 985, 1));
+    end
+    wait_taken(1000, "waiting transfers that leave one upper context");
+
+    // transfer and reserve
+    first = add_transfer(flow_in(2, 180), 985, 32 * 4096);
+    second = add_transfer(flow_in(2, 180), 985, 2 * 4096);
+    wait_taken(DESC_WAIT_LIMIT, "a new flow beside one free upper context");
+    if (t_state[first] == ST_DONE || t_state[second] == ST_QUEUED) begin
+      fail("reserve case: the second descriptor was not taken while the first transfer had gets to send");
+    end
+
+    // new flows while the first transfer holds the last upper context
+    start = cycle;
+    for (int k = 0; k < 16; k++) begin
+      idle.push_back(add_transfer(flow_in(2, 200 + k), 985, 16 * 4096));
+    end
+    wait_taken(16 * HOLD_GAP_LIMIT, "new flows beside a full upper macro");
+    if (t_state[first] == ST_DONE) begin
+      fail("held join: the first transfer ended before the last new flow was taken, so the upper macro had room");
+    end
+    wait_done(second, 2000, "second transfer of the flow that took the last upper context");
+    $display("note: the new flow's transfers carried contexts %0d and %0d", t_ctx[first], t_ctx[second]);
+    longest = 0;
+    foreach (idle[k]) begin
+      if (t_state[idle[k]] != ST_QUEUED) begin
+        gap = t_taken_cycle[idle[k]] - ((k == 0) ? start : t_taken_cycle[idle[k - 1]]);
+        longest = (gap > longest) ? gap : longest;
+      end
+    end
+    $display("note: 16 new flows beside a full upper macro taken in %0d cycles, longest gap %0d",
+             t_taken_cycle[idle[15]] - start, longest);
+    if (longest > HOLD_GAP_LIMIT) begin
+      fail($sformatf("new flows beside a full upper macro: %0d cycles between two descriptors taken, limit %0d",
+                     longest, HOLD_GAP_LIMIT));
+    end
+    drain(4000, "reserve and hold");
   endtask
 
   // one slice's skid credit used up by single-byte gets of its first flows on a peer without
@@ -2748,6 +2914,12 @@ module rps_tb;
     end
     wait_gets(4'b1111, 60, 1000, "traffic before reset");
 
+    // descriptors and completions offered in every cycle as the reset falls
+    for (int k = 0; k < 40; k++) begin
+      void'(add_transfer(flow_in(k % 4, 30), 520, 0));
+      give_credit(520, 1);
+    end
+
     d = -1;
     fork
       begin
@@ -2785,12 +2957,26 @@ module rps_tb;
         fork
           pkt_reset_pulse(90);
           begin
+            // the rest of the stream is withdrawn, so only the first edge of the reset sees it
+            wait (!pkt_rst_n);
+            for (int i = dq.size() - 1; i >= 0; i--) begin
+              if (t_len[dq[i]] == 0) begin
+                t_state[dq[i]] = ST_KILLED;
+                outstanding--;
+                dq.delete(i);
+              end
+            end
+            cq.delete();
             wait_cycles(6);
             d = add_transfer(flow_in(1, 88), 510, 3 * 4096);
           end
         join
       end
     join
+    if (!fall_desc_offered || !fall_cpl_offered || !fall_get_offered) begin
+      fail($sformatf("packet reset edge not checked: descriptor %0d, completion %0d, get stream %0d offered at the first edge",
+                     fall_desc_offered, fall_cpl_offered, fall_get_offered));
+    end
     wait_sweep("packet reset");
     wait_cycles(2);
     if (t_state[d] == ST_QUEUED) begin
@@ -2868,6 +3054,7 @@ module rps_tb;
     end
     wait_gets(4'b1111, 40, 1000, "traffic before fabric reset");
 
+    fab_ready_watch = 1'b1;
     for (int it = 0; it < 12; it++) begin
       variant = it % 3;
       delay = 1 + it / 3;
@@ -2951,6 +3138,15 @@ module rps_tb;
       if (b_resp[0] || b_rdata[0] != ID_VALUE) begin
         fail($sformatf("ID read after fabric reset: resp %0d data %h", b_resp[0], b_rdata[0]));
       end
+    end
+
+    // an AHB-Lite slave keeps HREADYOUT high while HRESETn is low
+    fab_ready_watch = 1'b0;
+    $display("note: hreadyout low at %0d of %0d fab_clk edges with fab_rst_n low", fab_reset_low_edges, fab_reset_edges);
+    if (fab_reset_edges < 12) begin
+      fail($sformatf("fabric reset: only %0d fab_clk edges with fab_rst_n low were seen", fab_reset_edges));
+    end else if (fab_reset_low_edges != 0) begin
+      fail($sformatf("hreadyout low at %0d of %0d fab_clk edges with fab_rst_n low", fab_reset_low_edges, fab_reset_edges));
     end
     ret_every = 0;
     drain(8000, "traffic across fabric resets");
@@ -3084,6 +3280,7 @@ module rps_tb;
         test_merge();
         test_lone();
         test_idle();
+        test_descriptor_rates();
       end
       "credit": begin
         test_credit();
@@ -3091,6 +3288,7 @@ module rps_tb;
         test_context_reuse();
         test_contexts();
         test_descriptor_wait();
+        test_reserve_and_hold();
       end
       "ahb": begin
         test_ahb();
