@@ -17,41 +17,49 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-Release 1.0 is not signed off. Run r14 (`runs/r14_both_levels.rst`) built
-both levels of both revisions from an empty `build/`, with the flow of commit
-9098cff (the top's ECO stage gained its retry on shorts during the run, as
-the record says) and the RTL frozen at 7a6f432.
+Release 1.0 is not signed off. The layouts are of the RTL frozen at 7a6f432.
+Run r14 (`runs/r14_both_levels.rst`) built both levels of both revisions from
+an empty `build/`; run r15 (`runs/r15_top_slew.rst`) ran the top's ECO and
+final stages again on r14's routed top, with the ECO's new slew step. After
+those runs, and after the record commit 864e029, the RTL changed, and the
+changed RTL has not been laid out yet.
 
-- The slice ends `SIGNOFF PASS` (28 checks, recorded): setup +10.9 ps at SS,
-  hold +10.1 ps at FF, routing, drc and lvs clean. Its flit revision, an ECO
-  of 34 added cells with none moved and 79 nets rerouted, ends `SIGNOFF PASS`
-  (29 checks, frozen among them, recorded).
-- The top was placed and routed on provisional slice views while the slice
-  routed, and its detailed router ran to its own end for the first time: no
-  violation after eight passes (2 h 5 min on seven threads). Its ECO added 22
-  hold buffers and rerouted 326 nets against the held wiring, clean. The final
-  extraction reads setup met at SS and hold +17.9 ps (SS) and +10.2 ps (FF).
-- The top's full sign-off passes setup and hold at SS and FF in both modes,
-  routing, lvs, port skew and clock slew, IR drop (1.28% on VDD and 1.40% on
-  VSS, against 2.2%), equiv, crossings, the bench and the gate-level bench.
-  drc passes too. Slew stays open on 31 pins at SS (worst 0.385 ns against
-  0.32), the one open item: the run with `--record` read setup +3.8 ps at SS
-  and hold +8.9 ps at FF, and ended `SIGNOFF FAIL` only because the rows of
-  `signoff/pending` for slack, lvs, clocks, routing, ir and drc no longer had
-  anything to hold. Those rows are removed, so the top stands open on slew.
-  The top's flit revision reads the same (setup +3.8 ps, hold +8.9 ps, drc,
-  lvs and ir pass) and fails `frozen`, which stops because its database is
-  the base top's own.
-- Flat timing across both levels (`make checks`) passes setup and hold in
-  both modes at SS and FF, the scan shift passes through every chain, and the
-  target checks pass except one: a 10.7 x 11.3 um bin at the north end of the
-  north arm holds no logic cell.
-- The design misses the specified get rate when a slice's backlogged flows
-  have unequal weights (design review D1 to D3): one slice sends 312.5 gets
-  per 1,000 cycles with inverse weights 1, 2, 4 and 8 where the specification
-  gives 500 (`make rate-check`, r14). The fix changes the pick pipeline and
-  is open, as is the AHB-Lite reset fault D11. Both need an RTL change after
-  the freeze, and with it both levels' layouts again.
+- The slice ends `SIGNOFF PASS` (28 checks, recorded in r14 and again in
+  r15, with the same figures): setup +10.9 ps at SS, hold +10.1 ps at FF,
+  routing, drc and lvs clean. `signoff run --release` on it passes too (r15).
+  Its flit revision, an ECO of 34 added cells with none moved and 79 nets
+  rerouted, ends `SIGNOFF PASS` (29 checks, frozen among them, r14).
+- The top's sign-off of r15 passes setup (+4.0 ps at SS) and hold
+  (+8.0 ps at FF) in both modes, routing, drc, lvs, port skew, clock slew,
+  IR drop (1.28% on VDD and 1.40% on VSS against 2.2%, estimates), equiv,
+  crossings, the bench, the mutants and the gate-level bench. It is open on slew alone: 18 pins over 0.32 ns at SS
+  (31 in r14), worst 0.418 ns at the input of a buffer that the ECO's
+  `repair_design` added in the same round. A second ECO round left 2 such
+  pins and setup at -0.8 ps on the flow's extraction, and was not signed off.
+  The slices' input pins carry no slew limit in their timing views, so
+  sign-off does not judge them: on r14's top they saw up to 0.952 ns at SS
+  on the configuration and descriptor buses. A limit of 320 ps on every pin
+  in the top's ECO of r15 buffered 260 more nets, and its route did not
+  converge; the limit is to come with the next layout, from placement on.
+- The top's flit revision now has a database of its own, read from the frozen
+  top's DEF with the revised slice's abstract, and sign-off's frozen check
+  passes on it (`--only frozen`, r15). Its full sign-off was last run in r14.
+- Flat timing across both levels (`make checks`, r15) passes setup and hold
+  in both modes at SS and FF (worst hold +4.8 ps at SS and +5.3 ps at FF,
+  across the slices' edge), the scan shift passes through every chain, and
+  the target checks pass except one: a 10.7 x 11.3 um bin at the north end of
+  the north arm holds no logic cell. The rate check fails on the laid-out RTL
+  (312.5 gets per 1,000 cycles with inverse weights 1, 2, 4 and 8 against
+  500).
+- The RTL after the layouts fixes the get rate with unequal weights (design
+  review D1), the activation of single-get transfers beside long ones (D2),
+  `hreadyout` during the fabric reset (D11), the idle-flow descriptor rate
+  (D6, found by a new bench case) and a credit-loop margin (D12). On it
+  the bench passes at both levels, the rate check gives 500 gets per 1,000
+  cycles in its first four cases, and the mutant check catches 30 of 30 at
+  the slice and 27 of 30 at the top. Rate case 5 (D3: 16 flows of 30
+  single-get transfers queued while no pick runs) gives 435.5 against 500 and
+  is open. Both levels need their layouts again on this RTL.
 
 Every open item stands in `signoff/pending` with its figure. Figures that
 rest on the macros' typical-only views are estimates, and so are power and
@@ -60,26 +68,26 @@ IR drop.
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
 | packet clock, slice | 1.111 ns, setup and hold met at every corner | sign-off: setup +10.9 ps (SS), hold +10.1 ps (FF); flit revision +10.4 ps and +10.1 ps | r14 |
-| packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off, slice as its views: setup +3.8 ps (SS), hold +8.9 ps (FF), both modes (flow's extraction: hold +17.9 ps at SS, +10.2 ps at FF); flat timing across both levels passes setup and hold in both modes at SS and FF, worst hold +5.3 ps across the slices' edge (FF) | r14 |
+| packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off, slice as its views: setup +4.0 ps (SS), hold +8.0 ps (FF), both modes (flow's extraction: hold +19.0 ps at SS, +10.2 ps at FF); flat timing across both levels passes setup and hold in both modes at SS and FF, worst hold +4.8 ps (SS) and +5.3 ps (FF) across the slices' edge | r15 |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels | r14 |
 | detailed route | no violation | sign-off routing, drc and lvs pass at both levels; slice 0 after five passes (2 h 3 min for global and detailed route); top 0 after eight passes (2 h 5 min) | r14 |
 | slice starting utilization | 52% | 51.9% | r06 |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r14 |
 | slice cells | about 22,000 (corrected in the design plan) | 32,794 synthesized, 43,251 final | r14 |
-| top's own cells | about 14,000 (corrected in the design plan) | 49,099 final without fill and taps | r14 |
+| top's own cells | about 14,000 (corrected in the design plan) | 49,166 final without fill and taps | r15 |
 | top outline | 2:1 upright, edge margins at most 12 um | 220.37 x 440.75 um, widest margin 4.03 um | r06 |
 | SLVT share | at most 28% | slice 1.1% (471 of 43,251 cells) | r14 |
 | clock slew at registers, typical | at most 60 ps | slice 53.1 ps (flow's extraction); top passes | r14 |
 | skew at port registers | within the port budgets | slice 16.3 ps; top passes at every corner | r14 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
-| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles | 500 with equal weights; 312.5 with inverse weights 1, 2, 4, 8 and 354.0 with 1, 1, 16, 16; 373.3 with single-get transfers joining beside long ones | bench `workload`; `make rate-check` (r14) |
+| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles | laid-out RTL: 500 with equal weights; 312.5 with inverse weights 1, 2, 4, 8 and 354.0 with 1, 1, 16, 16; 373.3 with single-get transfers joining beside long ones. Current RTL: 500.0 in those four cases, 435.5 with 16 flows of 30 single-get transfers queued while no pick runs | bench `workload`; `make rate-check` (r15) |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
 | coverage | 90% of lines and branches | slice 99.64% of lines and 99.37% of branches; top 99.25% and 98.45% | r11, r09 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 18 (r14 sign-off); top 27 and 20, with the freed-context step that catches top #28 (`signoff run --only lock,design,bench,mutants` on the bench of 83b6144) | r14 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | laid-out RTL: slice 30 and 18 (r14 sign-off), top 27 and 20 (r15 sign-off). Current RTL and bench: slice 30 and 18, top 27 and 18 (`signoff run --only lock,design,bench,mutants`) | r14, r15 |
 | gate-level bench | every run from random starts | slice 24 of 24; top 24 of 24 | r14 |
 | scan shift through every chain | 4 chains per slice, 20 at the top | slice: 4 chains, 5,619 flops; top: all chains of the four slices and the top pass; the flit revision's slice passes too | r14, `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes on both revisions' RTL (Icarus, and on Yosys's elaboration) | r14, `make reset-sim` |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.56% (3.9 mV); top 1.28% on VDD and 1.40% on VSS (dense M8 and M9 mesh) | r14 |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.56% (3.9 mV); top 1.28% on VDD and 1.40% on VSS (dense M8 and M9 mesh), estimates | r14, r15 |
 | flit revision | an ECO of at most 300 cells added or moved, none farther than 15 um | 34 added, 0 moved, largest move 0 um; 79 nets rerouted | r14 |
 
 The top's sign-off reads the slice through its timing views, which carry one
