@@ -160,6 +160,11 @@ Sign-off
      - +10.9 ps
      - +10.1 ps
      - 36.6 mW
+   * - ``rps_slice_flits``, ``--release``, on r14's revised slice and its source tree in ``build/eco/src``
+     - SIGNOFF PASS, 30 passed (frozen and record among them, 27 min on cores 0 to 6)
+     -
+     -
+     -
 
 The top's run passed drc (258 rules), lvs, routing, IR drop (1.28% on VDD and
 1.40% on VSS against 2.2), port skew (40.0 ps at SS against 55.6) and clock
@@ -176,8 +181,7 @@ Not run
   are still r14's, streamed from r14's base top, and were not built again
   from r15's. ``make handoff`` was not run for the same reason.
 - ``signoff run --release`` on the top configurations, which fail on any
-  open item; ``rps_slice_flits`` with ``--release`` was started at the end of
-  the run and its result is not part of this record.
+  open item.
 - A sign-off of C1, the second ECO round, and an ECO of the committed stage
   in one round from the routed database.
 - ``make checks-flits``.

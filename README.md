@@ -28,7 +28,8 @@ changed RTL has not been laid out yet.
   r15, with the same figures): setup +10.9 ps at SS, hold +10.1 ps at FF,
   routing, drc and lvs clean. `signoff run --release` on it passes too (r15).
   Its flit revision, an ECO of 34 added cells with none moved and 79 nets
-  rerouted, ends `SIGNOFF PASS` (29 checks, frozen among them, r14).
+  rerouted, ends `SIGNOFF PASS` (29 checks, frozen among them, r14), and
+  passes `signoff run --release` (r15).
 - The top's sign-off of r15 passes setup (+4.0 ps at SS) and hold
   (+8.0 ps at FF) in both modes, routing, drc, lvs, port skew, clock slew,
   IR drop (1.28% on VDD and 1.40% on VSS against 2.2%, estimates), equiv,
