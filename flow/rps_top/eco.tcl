@@ -50,11 +50,14 @@ global_route -start_incremental
 # with a pin over the limit less a margin, read on the extracted wires, gets
 # a stronger driver where that is a small buffer or inverter, and where its
 # loads reach farther than MIN_REACH um, buffers towards the far loads at
-# most SEGMENT um apart. The margin is applied as a limit on every pin, and
-# the slices' own pins are then left out, since their views carry no limit.
-# In a first attempt of r15 the SDC limited every pin, the repair buffered
-# 260 nets and this step 107, 1,006 nets were routed again, and the scratch
-# route still had 1,535 violations after six passes. Run after repair_design,
+# most SEGMENT um apart. The margin is applied as a limit on every pin. The
+# slices' input pins, whose views carry no limit, take the kit's 0.32 ns from
+# read_constraints in every stage from placement on, so only the nets whose
+# extracted wires exceed their estimate are left for this step. In a first
+# attempt of r15, when no earlier stage limited those pins, the ECO's SDC
+# limited every pin, the repair buffered 260 nets and this step 107, 1,006
+# nets were routed again, and the scratch route still had 1,535 violations
+# after six passes. Run after repair_design,
 # this step missed the nets that the repair had buffered (up to 0.418 ns at
 # SS after r15's first round), so it runs first.
 proc slew_pin_xy {pin} {
@@ -127,15 +130,18 @@ proc slew_split {net x0 y0 min_reach segment buffer depth} {
   return $count
 }
 
-proc repair_slew_on_wires {limit margin min_reach segment buffer} {
+# ONLY, unless it is *, is a dict whose keys name the nets that the step may
+# change (the others' pins are read and left), and TAG names its report.
+proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {only *}} {
   global reports
   set buffer [lindex [get_lib_cells $buffer] 0]
   set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
-  report_check_types -max_slew -violators > $reports/eco_slew_targets.rpt
-  # the design's limit is then lifted out of the way: the lower of it and the
-  # Liberty's limit holds on a cell's pin, and the slices' pins take it alone
-  set_max_transition 100000 [current_design]
-  set channel [open $reports/eco_slew_targets.rpt]
+  report_check_types -max_slew -violators > $reports/eco_slew_$tag.rpt
+  # the design's limit is then set back to the kit's: the lower of it and the
+  # Liberty's limit holds on a cell's pin, and the slices' pins, whose views
+  # carry no limit, take it alone
+  set_max_transition $limit [current_design]
+  set channel [open $reports/eco_slew_$tag.rpt]
   set lines [split [read $channel] \n]
   close $channel
   set nets {}
@@ -150,12 +156,20 @@ proc repair_slew_on_wires {limit margin min_reach segment buffer} {
     set object [get_pins -quiet $name]
     if {$object eq ""} {
       set object [get_ports $name]
-    } elseif {[get_property [get_cells -of_objects $object] ref_name] eq "rps_slice"} {
-      continue
     }
     lappend nets [get_full_name [get_nets -of_objects $object]]
   }
   set nets [lsort -unique $nets]
+  if {$only ne "*"} {
+    set kept {}
+    foreach name $nets {
+      if {[dict exists $only $name]} {
+        lappend kept $name
+      }
+    }
+    puts "eco: slew ($tag): [llength $nets] nets over the limit, [llength $kept] of them changed in this round"
+    set nets $kept
+  }
   set resized 0
   set inserted 0
   set skipped 0
@@ -179,7 +193,7 @@ proc repair_slew_on_wires {limit margin min_reach segment buffer} {
     lassign [slew_pin_xy $driver] x0 y0
     incr inserted [slew_split $net $x0 $y0 $min_reach $segment $buffer 4]
   }
-  puts "eco: slew on the extracted wires: [llength $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped without a cell driver"
+  puts "eco: slew ($tag): [llength $nets] nets, $resized drivers resized, $inserted buffers inserted, $skipped without a cell driver"
   return $skipped
 }
 if {[repair_slew_on_wires 320.0 8.0 40.0 120.0 BUFx4f_ASAP7_75t_L] > 0} {
@@ -233,6 +247,26 @@ puts "after hold repair: [slack_figures $corners]"
 # on desc_data[75] left setup at -25.9 ps (SS) on two endpoints. A second
 # round of sizing alone wins it back and keeps the new buffers.
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+# The nets that this round changed have no extracted wire, so the step above
+# and the repairs judged them without one: in r15's second round a long-wire
+# buffer's input and a hold buffer's output, both new, were left at 0.396
+# and 0.379 ns at SS. Those nets are judged again here on placement
+# estimates, with a wider margin for the estimate, and the step repairs them
+# alone; the other nets keep what the extracted wires showed.
+proc eco_changed_nets {block before} {
+  set after [eco_net_pins $block]
+  set changed [dict create]
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+estimate_parasitics -placement
+if {[repair_slew_on_wires 320.0 15.0 40.0 120.0 BUFx4f_ASAP7_75t_L changed [eco_changed_nets $block $before]] > 0} {
+  error "eco: a changed net over the slew limit has no cell driver"
+}
 set locked [eco_lock_cells $block $masters]
 detailed_placement
 eco_unlock_cells $locked

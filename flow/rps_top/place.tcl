@@ -4,6 +4,11 @@ foreach lib $::env(TOP_LIBS) {
   read_liberty $lib
 }
 read_sdc $::env(TOP_SDC)
+# The slices' input pins take the kit's 0.32 ns slew limit in the flow, since
+# their timing views carry none: the final top of r14 drove some of them at
+# up to 0.952 ns at SS. On a cell's pin the lower of this and the Liberty's
+# own 320 ps holds, which is the same. Sign-off reads the SDC alone.
+set_max_transition 320 [current_design]
 
 # Sign-off holds scan_en low in func and times it in shift at 10 ns, so its
 # setup against the func budget is left out of the flow's repair; its hold

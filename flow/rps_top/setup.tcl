@@ -57,6 +57,8 @@ proc read_constraints {} {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
+  # the slices' input pins take the kit's slew limit, as in placement
+  set_max_transition 320 [current_design]
 
   # scan_en setup is timed in shift alone, as in placement
   set_false_path -setup -from [get_ports scan_en]
