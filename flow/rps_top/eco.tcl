@@ -131,17 +131,21 @@ proc slew_split {net x0 y0 min_reach segment buffer depth} {
 }
 
 # ONLY, unless it is *, is a dict whose keys name the nets that the step may
-# change (the others' pins are read and left), and TAG names its report.
-proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {only *}} {
+# change (the others' pins are read and left), TAG names its report, and
+# REPORT, where given, is a report of violators written elsewhere.
+proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {only *} {report {}}} {
   global reports
   set buffer [lindex [get_lib_cells $buffer] 0]
-  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
-  report_check_types -max_slew -violators > $reports/eco_slew_$tag.rpt
-  # the design's limit is then set back to the kit's: the lower of it and the
-  # Liberty's limit holds on a cell's pin, and the slices' pins, whose views
-  # carry no limit, take it alone
-  set_max_transition $limit [current_design]
-  set channel [open $reports/eco_slew_$tag.rpt]
+  if {$report eq ""} {
+    set report $reports/eco_slew_$tag.rpt
+    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+    report_check_types -max_slew -violators > $report
+    # the design's limit is then set back to the kit's: the lower of it and
+    # the Liberty's limit holds on a cell's pin, and the slices' pins, whose
+    # views carry no limit, take it alone
+    set_max_transition $limit [current_design]
+  }
+  set channel [open $report]
   set lines [split [read $channel] \n]
   close $channel
   set nets {}
@@ -151,7 +155,7 @@ proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {
       continue
     }
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
-      error "eco: unparsed line in $reports/eco_slew_targets.rpt: $line"
+      error "eco: unparsed line in $report: $line"
     }
     set object [get_pins -quiet $name]
     if {$object eq ""} {
@@ -247,12 +251,17 @@ puts "after hold repair: [slack_figures $corners]"
 # on desc_data[75] left setup at -25.9 ps (SS) on two endpoints. A second
 # round of sizing alone wins it back and keeps the new buffers.
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+set locked [eco_lock_cells $block $masters]
+detailed_placement
+eco_unlock_cells $locked
+
 # The nets that this round changed have no extracted wire, so the step above
 # and the repairs judged them without one: in r15's second round a long-wire
 # buffer's input and a hold buffer's output, both new, were left at 0.396
-# and 0.379 ns at SS. Those nets are judged again here on placement
-# estimates, with a wider margin for the estimate, and the step repairs them
-# alone; the other nets keep what the extracted wires showed.
+# and 0.379 ns at SS. Those nets are judged again on placement estimates,
+# with a wider margin for the estimate, and the step repairs them alone. The
+# estimate runs in a session of its own, since the resizer cannot change the
+# netlist here once it has estimated (EST-0104).
 proc eco_changed_nets {block before} {
   set after [eco_net_pins $block]
   set changed [dict create]
@@ -263,11 +272,16 @@ proc eco_changed_nets {block before} {
   }
   return $changed
 }
-estimate_parasitics -placement
-if {[repair_slew_on_wires 320.0 15.0 40.0 120.0 BUFx4f_ASAP7_75t_L changed [eco_changed_nets $block $before]] > 0} {
+set changed [eco_changed_nets $block $before]
+write_db $build/eco_placed.odb
+exec env PROBE_DB=$build/eco_placed.odb PROBE_REPORT=$reports/eco_slew_changed.rpt PROBE_LIMIT=[expr {320.0 * 0.85}] \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] slew_probe.tcl] >@ stdout 2>@ stderr
+file delete $build/eco_placed.odb
+set placed [eco_masters $block]
+if {[repair_slew_on_wires 320.0 15.0 40.0 120.0 BUFx4f_ASAP7_75t_L changed $changed $reports/eco_slew_changed.rpt] > 0} {
   error "eco: a changed net over the slew limit has no cell driver"
 }
-set locked [eco_lock_cells $block $masters]
+set locked [eco_lock_cells $block $placed]
 detailed_placement
 eco_unlock_cells $locked
 check_placement -verbose

@@ -120,7 +120,7 @@ TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),16)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_LEF = $(TOP_SLICE_LEF)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_VIEW_PREFIX = $(TOP_SLICE_VIEW_PREFIX)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
 		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
 		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt
