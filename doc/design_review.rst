@@ -195,3 +195,9 @@ that the plan and the specification now carry, and the bench run that covers it
      - medium
      - A skid credit in the slice's return register may start a pick in the same cycle, one more cycle of slack. ``workload`` reads 1,000.
      - ``workload``; a longer bank stall would still cost frames, and no run provokes one
+   * - D13
+     - Chains of 24 single-get transfers in four to eight flows of one slice, while new flows join. Every pick of a chain flow activates a waiting transfer, and the slice sent 340, 380 and 410 gets per 1,000 cycles over 100 cycles with four, six and eight chains, against 500 in the rate table. Found by scratch runs of ``directed`` while mutant survivors were answered.
+     - medium
+     - Open, of the same kind as D3. No fix has been tried.
+     - ``directed`` (chains beside new flows) checks a chain length of eight only, where the RTL reaches 500; the longer chains are not checked
+

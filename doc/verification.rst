@@ -105,6 +105,10 @@ Checks
      - While the upper macro of slice 2 is full and the lower one is written by a link in every frame, 16 descriptors of new flows are taken with at most 20 cycles between two of them (``desc_ready``, from the offer of the first), and all within 320 cycles. Each waits seven cycles and then holds a pick start, and the held frame takes it. The run fails if the transfer that holds the last upper context ends before the last of them is taken, because the upper macro then has room again.
    * - descriptor rates
      - Slice 1 is offered 64 descriptors in a row, four times: for 64 idle flows while nothing else runs in the slice, for four busy flows, of length 0, and for 64 idle flows while the four busy flows end their transfers and activate the waiting ones. Over the takes after the 16th, which fill the port register and the queues, the rate at ``desc_ready`` must be within 2% of 500 per kcycle for idle flows and of 1,000 for the others.
+   * - chains beside new flows
+     - Sixteen flows of slice 3 hold chains of eight single-get transfers, so every pick of them activates a waiting transfer, while 32 flows that the run has not served join the slice. None of the new flows has a finish time ahead, so no pick is a placement and the rate table gives one get every 2 cycles. The slice must send at least 50 gets in the 100 cycles that start 12 cycles after the new flows are offered.
+   * - busy and new flows
+     - While eight flows of slice 3 with transfers of 16 gets pick in every frame from the lower context macro, descriptors arrive in every cycle, two or three for those flows before each one for a flow that the run has not served. Every transfer must end whole and in order. Two flows given the same reserve would have a later descriptor of one written over a waiting transfer of the other.
    * - AHB-Lite
      - ``rps_ahb_check`` requires every ERROR response to take two cycles (HREADYOUT low, then high, with HRESP high in both) and no ERROR without a transfer in its data phase. The master issues back-to-back accesses, SEQ beats, and accesses held in their address phase by another slave's wait states.
 
@@ -130,7 +134,7 @@ Runs
    * - ``shares``
      - Eight flows with inverse weights 1, 2, 3 and 5; eight flows with seven at weight 1 and one at 255; four flows with inverse weights 1, 2, 3 and 5, in which the weight-1 flow is at the limit; a long transfer against a burst of 30 single-get transfers of one flow; a long transfer against a flow that starts a new transfer whenever its last one ends.
    * - ``directed``
-     - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots. Last, the descriptor rates of slice 1 (idle flows, busy flows, length 0, and idle flows beside activations), printed as four figures.
+     - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots. Then the descriptor rates of slice 1 (idle flows, busy flows, length 0, and idle flows beside activations), printed as four figures. Last, in slice 3, sixteen chains of eight single-get transfers while 32 new flows join (chains beside new flows), and eight flows with transfers of 16 gets while 16 new flows arrive among two or three descriptors of those flows each (busy and new flows).
    * - ``credit``
      - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join).
    * - ``ahb``
@@ -219,6 +223,15 @@ kcycle there in every slice (``flows``, 400 cycles from the 20th get of the
 drain). The bench prints that rate and does not check it, so this miss of the
 design against the specification's rate does not fail a run.
 
+The chains beside new flows in ``directed`` hold the rate over the one window
+that the check uses, in which the unmodified RTL sends 50 gets. The same kind of
+traffic misses the rate table's figure elsewhere, and the bench does not check
+it. In scratch runs of ``directed`` with the chain length raised to 24 transfers,
+so that every chain flow keeps a waiting transfer through the window, the
+unmodified RTL sent 340, 380 and 410 gets per kcycle over the same 100 cycles
+with four, six and eight chains. Those runs were built with the RTL's assertions
+left out.
+
 Review cases
 ~~~~~~~~~~~~
 
@@ -295,11 +308,11 @@ The cases of the design review are covered as follows.
      - ``credit``
      - Held join: new flows with no usable macro are taken at least once every 20 cycles.
    * - D5
-     - ``credit``
-     - Transfer and reserve: a second descriptor written into the reserve leaves the first transfer whole.
+     - ``credit``, ``directed``
+     - Transfer and reserve: a second descriptor written into the reserve leaves the first transfer whole. Busy and new flows: new flows that join in the cycle after a busy flow took a reserve keep reserves of their own.
    * - D6
      - ``directed``
-     - Descriptor rates of busy flows, length 0 and idle flows, the last alone and beside activations.
+     - Descriptor rates of busy flows, length 0 and idle flows, the last alone and beside activations. Chains beside new flows: joins do not cost the chains' picks their frames.
    * - D9
      - ``pktreset``
      - Reset edge: no handshake at the first edge after ``pkt_rst_n`` falls.
@@ -367,8 +380,8 @@ draw at each level.
      - Caught by ``flows``. With all 256 flows of slice 0 linked into slot 1, the count of slot 1 is written as 0. Read from the RTL, the picks of slot 1 then count down from 1,023 and never clear its occupancy, so the slice keeps picking slot 1 once it is empty and the drain alone shows nothing. A transfer of three gets that follows gets no further than its first get: "a transfer after the full slot: 1 transfers incomplete after 1000 cycles", and the spare credit then lets stale gets through ("repeats bytes of transfer 3453").
    * - slice #16, activation flag at the fifth pick stage
      - Caught by ``credit``. The change keeps a transfer marked as not yet picked after its first get, so a transfer outside the lower context macro can move into that macro between two of its gets. After the fill of slice 0 the lower macro is still full of waiting transfers, so the 96-get transfer of local flow 8 starts in the upper macro. Once the chains have freed part of the lower macro it is moved: "transfer 1534 get: context 6, earlier gets had 294".
-   * - top #1 and slice #93, context macro 1 enabled in every cycle
-     - Remains a survivor, equivalent at the ports. At the top the change is in slice 0 and holds the enable of context macro 1 high ahead of the gate that ``test_mode`` closes. A write needs ``ctx_write``, which is raised only by an access that already enables the macro, so the change adds only reads, at the descriptor write address, in cycles without another access to macro 1. The macro updates its read data only on an enabled read, so the change alters the read data only in a cycle that follows one without an access. Every stage that takes context data takes it in the cycle after its own read of the same macro: P2 after the head read at P1 (``p2_head`` holds ``head1``), the P3 word after the speculative read at P2 (``p3_next_read``, whose macro is the word's own ``flow_link``), ``link_word`` after the read at P3 or P4 (``p4_next_read``, ``p5_read_late``), and the P6 word after the read at P5 (``p6_direct``, which implies ``p5_link``). A pseudo pick also loads ``p3_small`` from unread data, but that bit is used only under ``p3_real``, and the product it feeds only under ``p4_get``. In test mode the macro stays idle in both. The mutant check cannot prove this, because its proof cuts the macro out and leaves the read data free. All twelve runs pass with the change applied by hand to slice 0, and their output is the same, line for line, as on the unmodified RTL.
+   * - top #1, slice #93 and slice #94, context macro 1 enabled in every cycle
+     - Remains a survivor, equivalent at the ports. At the top the change is in slice 0 and holds the enable of context macro 1 high ahead of the gate that ``test_mode`` closes. A write needs ``ctx_write``, which is raised only by an access that already enables the macro, so the change adds only reads, at the descriptor write address, in cycles without another access to macro 1. The macro updates its read data only on an enabled read, so the change alters the read data only in a cycle that follows one without an access. Every stage that takes context data takes it in the cycle after its own read of the same macro: P2 after the head read at P1 (``p2_head`` holds ``head1``), the P3 word after the speculative read at P2 (``p3_next_read``, whose macro is the word's own ``flow_link``), ``link_word`` after the read at P3 or P4 (``p4_next_read``, ``p5_read_late``), and the P6 word after the read at P5 (``p6_direct``, which implies ``p5_link``). A pseudo pick also loads ``p3_small`` from unread data, but that bit is used only under ``p3_real``, and the product it feeds only under ``p4_get``. In test mode the macro stays idle in both. The mutant check cannot prove this, because its proof cuts the macro out and leaves the read data free. All twelve runs pass with the change applied by hand to slice 0, and their output is the same, line for line, as on the unmodified RTL. Slice #94 is the same change in the slice's draw on the RTL changed after the layouts, where it acts in all four slices. That RTL takes one more field from the P2 data, the next context's filled bit (``early_lookup``), which is registered in ``p3_next_waiting`` and used only under ``p3_real``, so the argument still holds. With the change applied by hand to all four slices the twelve runs of this bench passed, and their output was the same, line for line, as on the unmodified RTL.
    * - top #28, relocation at stage 3 always taken
      - Caught by ``flows`` (freed context). The change keeps an activated transfer in the context of the transfer that ended even when that context lies in the upper macro and the activated one in the lower, so the lower context is freed and the upper one stays in use. The context values that the gets carry are free, but the context that is freed decides where the next reserve lies. In the new step local flow 120 holds the last free upper context, and its second transfer lies in the lower macro. On the unmodified RTL the upper context is freed when the first transfer ends, the first of the two descriptors that follow takes it as its reserve, and the second is written there at once, so the eight flows keep 500 gets per kcycle. With the change the upper macro stays full, that reserve lies in the lower macro, whose port the eight flows' picks use in both phases, and the second descriptor holds a pick start after waiting seven cycles, which costs one get: "eight flows beside descriptors written into a freed context: 497 gets per kcycle, expected 500".
    * - top #7, credit bank 1, a clean line taken as dirty
@@ -376,23 +389,29 @@ draw at each level.
    * - top #109, descriptor wait counter, slice 3
      - Caught by ``credit`` (descriptor wait). With the change the counter steps 0, 2, 4, 6, 0 and never reaches 7, so no pick start is held for a waiting descriptor. Eight flows of slice 3 pick in every frame from the lower macro, and their waiting transfers fill the upper macro, so the reserves of the later descriptors lie in the lower one, whose port the picks use in both phases. On the unmodified RTL the 24 descriptors were taken in 128 cycles. With the change applied by hand: "descriptors whose reserves lie in the macro that the picks use: 17 descriptors not taken after 480 cycles".
    * - slice #105, next read at stage 3
-     - Remains a survivor. The change drops the context word that the speculative read at P2 brings for a flow's next transfer, so every activation reads it again at P3, P4 or P5, and a read that loses its port to a head read, a link write or a descriptor write holds the next pick start. Only the rate changes. In the drain of the full slot in ``flows``, where each of 256 flows holds a transfer waiting behind its single get, the change applied by hand lowered the rate of every slice from 417 to 380 gets per kcycle, and the run took 24,899 cycles against 24,219. The specification gives 500 for that traffic, which the unmodified RTL does not reach either (see the note below the figures), so the bench prints that rate and does not check it, and no bound between the two figures follows from the specification.
+     - Remains a survivor. The change drops the context word that the speculative read at P2 brings for a flow's next transfer, so every activation reads it again at P3, P4 or P5, and a read that loses its port to a head read, a link write or a descriptor write holds the next pick start. Only the rate changes. In the drain of the full slot in ``flows``, where each of 256 flows holds a transfer waiting behind its single get, the change applied by hand lowered the rate of every slice from 417 to 380 gets per kcycle, and the run took 24,899 cycles against 24,219. The specification gives 500 for that traffic, which the unmodified RTL does not reach either (see the note below the figures), so the bench prints that rate and does not check it, and no bound between the two figures follows from the specification. Slice #106 below drops the same word on the RTL changed after the layouts, and the chains beside new flows catch it.
    * - top #18, ``test_mode`` at a credit-bank clock gate, stuck at 0
      - Remains a survivor, equivalent at the ports under everything that the specification fixes. The change ties low the test pin of the clock gate of the tag register of line 5 of bank 3, so in test mode that register loads only when its line is allocated, where the unmodified RTL loads it in every cycle. With ``test_mode`` low nothing changes. With it high the specification gives the ports no function beyond scan, and the RTL has no chains (they are stitched after placement and ``scan_out`` is tied low), so a difference can appear only after test mode ends. A tag is compared only while its line is valid, and after a packet reset the lines become valid from line 0 upwards, because an invalid line is always the first victim, so a valid line 5 means that lines 0 to 5 are valid. One cycle of test mode then gives all eight tags of the bank the same value in the unmodified RTL, whose duplicate-tag assertion fails at once, and every line balance is reloaded from the idle RAM. After test mode without a packet reset the unmodified RTL therefore holds no defined credit state, and the specification defines none. In scratch runs that held ``test_mode`` high for 20 cycles with eight peers of bank 3 cached, five of the eight balances read back as 0 afterwards, with and without the change, when the lines had not yet been written back. When every line had been written back first, the unmodified RTL read all eight correctly, because each read missed the shared tag and filled from the RAM, and with the change the peer of line 5 read 0. A run that checked this would fail the assertion on the unmodified RTL. A packet reset clears every valid bit, and a tag is loaded in the cycle in which its line becomes valid, in both, so after a reset the two cannot differ, and runs with a packet reset after test mode passed with and without the change. The shift test of the netlist's chains (``tb/rps_scan_tb.sv``) would show the closed gate, but it needs the mutated RTL synthesized with scan, and it was not run for this mutant.
    * - top #95, ``test_mode`` stuck at 1 in the fabric reset synchronizer
      - Caught by ``fabreset`` (fabric reset release). The change takes the fabric reset straight from the port, so the fabric logic leaves reset as the port rises, and a pulse that falls and rises between two edges reaches no register with a synchronous reset. On the unmodified RTL the ID read driven at the rise ended at edge 9 after both a three-cycle reset and a 0.6 ns pulse. With the change applied by hand it ended at edge 7 after the three-cycle reset, which still meets the bound, and at edge 2 after the pulse, which fails it.
    * - earlier draws: skid entry address bit 42, flow 52 reserve clock gate
      - Caught, by the transfer number in address bits 55:32 and by the context capacity test in ``credit``.
-   * - slice #94 and #106 (control draw) on the RTL changed after the layouts: the upper context macro's enable held high, and the flag of the speculative read at P2 held low in ``p3_next_read``
-     - Remain survivors, not yet answered by a test. The slice's control draw catches 18 of 20 (bar 14).
-   * - top #97 and #102 (control draw) on the same RTL: ``!high_taken_q[m]`` stuck at 1 in ``two_usable`` of slice 3, and the new ``early_filled`` lookup of slice 3 stuck at 0
-     - Remain survivors, not yet answered by a test. The top's control draw catches 18 of 20 (bar 14); its full draw catches 27 of 30 with #1, #7 and #18 left as above.
+   * - slice #106 (control draw), the flag of the speculative read at P2 held low in ``p3_next_read``
+     - Caught by ``directed`` (chains beside new flows). Without the flag no activation takes the word that the read at P2 brought, so every activation reads its next transfer again at P3, P4 or P5. The join rule then treats every final get with a waiting transfer as one whose read at P2 failed, and keeps the next pick's join out of the macro of that transfer, while the link written at P6 keeps it out of the other. A new flow that waits seven cycles holds a pick start, and so does an activation read that finds no free cycle. On the unmodified RTL the slice sent 50 gets in the check's window. With the change applied by hand it sent 49: "new flows beside chains of single-get transfers: 490 gets per kcycle, expected 500". The mutant check failed it in ``directed`` with the same line.
+   * - top #97 (control draw), ``!high_taken_q[m]`` stuck at 1 in ``two_usable`` of slice 3, upper macro
+     - Caught by ``directed`` (busy and new flows). Read from the RTL, the change makes the upper context macro report two usable free contexts in the cycle after its highest free context was allocated, while the highest-free register still holds that context. A busy flow's descriptor takes the highest free context as its new reserve when the lowest was taken in the cycle before, and a new flow that joins in the upper macro in the next cycle, because the link at P6 holds the lower one, takes the same context as its reserve. The two flows then write their next descriptors into one context. With the change applied by hand, run with seed 1: "busy and new flows beside picks in every frame: 9 transfers incomplete after 3000 cycles". With seeds 2, 4 and 5 the first failure was a get that overtook an earlier transfer of its flow, and with seed 3 transfers were left incomplete. On the unmodified RTL every transfer ended with all five seeds. The mutant check failed it in ``directed`` with the same three lines as the run by hand.
+   * - top #102 (control draw), the ``early_filled`` lookup of slice 3 stuck at 0
+     - Caught by ``directed`` (chains beside new flows). The lookup marks at P2 that the next context of a final get is filled, so that when the read of that context at P2 lost its cycle, the next pick's join keeps out of its macro. Read from the RTL, with the change the join is written there at P2 of the next pick, the cycle of the activation read's last chance at P4, and when a head read took the cycle at P3 as well the next pick start is held. With the change applied by hand the slice sent 49 gets in the check's window against 50 on the unmodified RTL, the same line as for slice #106. The mutant check failed it in ``directed`` with the same line.
 
 A change "applied by hand" was made to a scratch copy of the RTL outside the
 repository, with the RTL's assertions removed as the mutant check removes them,
 and the runs named in its row were built and run on that copy with the bench of
 this table. A "scratch run" used a copy of this bench with traffic added for the
-purpose, built on such a copy of the RTL. It is not part of the bench.
+purpose, built on such a copy of the RTL. It is not part of the bench. For slice
+#94 and #106 and top #97 and #102 one scratch build held all four changes, each
+switched on by a plusarg, and the copy of the bench took the number and length
+of the chains as plusargs, which with the values of this bench give the same
+traffic and the same lines.
 
 The real check was run on this bench at both levels, two runs at a time on two
 cores that other jobs also used, each with ``--out`` set to a scratch folder of
@@ -427,6 +446,27 @@ run before. The step lengthened ``flows`` from 24,219 to 26,573 cycles. The
 twelve runs took 2,121 s together, beside other runs on the same core, and the
 mutant stage 4,193 s. The slice was not run again, so its figures above are
 those of the bench without the step.
+
+After the chains beside new flows and the busy and new flows were added to
+``directed``, both levels were run again, one after the other, on one core with
+``-j 1``:
+
+.. code-block:: text
+
+   signoff run signoff/rps_top.toml -j 1 --only lock,design,bench,mutants --out <scratch>/so_top
+   signoff run signoff/rps_slice.toml -j 1 --only lock,design,bench,mutants --out <scratch>/so_slice
+
+At the top the twelve runs passed, and the mutant check caught 27 of 30 (bar 26),
+with #1, #7 and #18 left, and 20 of 20 in control logic (bar 14), #97 and #102 in
+``directed``. The twelve runs took 21.0 s together by their own wall-clock
+figures, beside the build of the mutant bench on the same core, and the mutant
+stage 2,871 s. The two steps lengthened ``directed`` from 4,208 to 5,034 cycles.
+At the slice the twelve runs passed, and the mutant check caught 30 of 30 (bar 26)
+and 19 of 20 in control logic (bar 14), #106 in ``directed``, with #94 left. The
+check names #94 as the enable of the wrapper of context macro 1 stuck at 1
+ahead of its ``test_mode`` gate, the change of the row for top #1. The twelve runs
+took 20.4 s together by their own wall-clock figures, and the mutant stage
+1,105 s.
 
 Flit-rounding revision
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -479,7 +519,9 @@ rounded up to a multiple of 64, with the patched bench built there:
 
 On a copy of the repository with ``eco/rtl.patch``, ``eco/model.patch`` and
 ``eco/tb.patch`` applied, ``directed`` and ``shares`` pass with ``+flits`` and fail
-without it, with the same figures as the revision's rows above.
+without it, with the same figures as the revision's rows above. That run came
+before the chains beside new flows and the busy and new flows were added to
+``directed``, and the revision has not been run with them.
 
 Reference model
 ~~~~~~~~~~~~~~~

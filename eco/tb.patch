@@ -1,6 +1,6 @@
 diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
---- a/tb/rps_tb.sv	2026-12-23 02:28:54.402984160 +0000
-+++ b/tb/rps_tb.sv	2026-12-23 02:28:54.683516014 +0000
+--- a/tb/rps_tb.sv	2026-12-23 08:20:21.989127362 +0000
++++ b/tb/rps_tb.sv	2026-12-23 08:20:22.315533892 +0000
 @@ -18,6 +18,11 @@
    localparam int HOLD_GAP_LIMIT = 20;
    localparam int RATE_SKIP = 16;
@@ -185,7 +185,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    task automatic test_idle();
      int heavy;
      int tid;
-@@ -3265,6 +3359,7 @@
+@@ -3339,6 +3433,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -193,14 +193,14 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
      void'(rnd());
      load_cases();
-@@ -3280,6 +3375,7 @@
+@@ -3354,6 +3449,7 @@
          test_merge();
          test_lone();
          test_idle();
 +        test_flit_charge();
          test_descriptor_rates();
-       end
-       "credit": begin
+         test_joins_beside_chains();
+         test_mixed_joins();
 diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
 --- a/tests/cases/shares.hex
 +++ b/tests/cases/shares.hex

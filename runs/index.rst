@@ -159,3 +159,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - 0 router violations in the ECO's scratch route; sign-off drc pass, lvs pass
      - top 49,166 cells without fill and taps
      - :doc:`r15_top_slew`
+   * - r16
+     - rps_slice, rps_slice_flits, rps_top
+     - both levels from an empty build on the RTL changed after the freeze; the slice and its revision signed off; the top routed, its ECO stopped
+     - slice +9.5 (sign-off); top -28.1 (routed, before ECO)
+     - 0
+     - slice +10.0 (FF, sign-off)
+     - 0 at both levels
+     - slice 0 after seven passes; top 0 after detailed route
+     - slice 45,618 cells
+     - :doc:`r16_new_rtl`

@@ -1,46 +1,54 @@
 name,figure,value
 rps_slice,bench_bank_miss_gets_per_kcycle,500
 rps_slice,bench_bank_pair_gets_per_kcycle,1000
-rps_slice,bench_cycles,3063
+rps_slice,bench_busy_descriptors_per_kcycle,1000
+rps_slice,bench_cycles,3064
+rps_slice,bench_empty_descriptors_per_kcycle,1000
 rps_slice,bench_gets_per_kcycle,1000
 rps_slice,bench_hot_peer_gets_per_kcycle,1000
+rps_slice,bench_idle_beside_activations_per_kcycle,500
+rps_slice,bench_idle_descriptors_per_kcycle,500
 rps_slice,bench_multi_transfer_gets_per_kcycle,500
 rps_slice,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice,bench_repick_cycles,6
 rps_slice,bench_slice_gets_per_kcycle,500
-rps_slice,cell_area_um2,6273.12
+rps_slice,cell_area_um2,6255.33
 rps_slice,core_area_um2,15495
 rps_slice,die_area_um2,16264.9
 rps_slice,excepted_endpoints,0
 rps_slice,exceptions,3
-rps_slice,hold_slack_ns,0.010063
+rps_slice,hold_slack_ns,0.010015
 rps_slice,period_ns,1.111
-rps_slice,power_mw,36.5695
-rps_slice,setup_slack_ns,0.01094
-rps_slice,synth_cells,32794
-rps_slice,timed_endpoints,24139
-rps_slice,wire_length_um,331428
+rps_slice,power_mw,36.3646
+rps_slice,setup_slack_ns,0.009473
+rps_slice,synth_cells,33249
+rps_slice,timed_endpoints,24111
+rps_slice,wire_length_um,342267
 rps_slice_flits,bench_bank_miss_gets_per_kcycle,500
 rps_slice_flits,bench_bank_pair_gets_per_kcycle,1000
-rps_slice_flits,bench_cycles,3063
+rps_slice_flits,bench_busy_descriptors_per_kcycle,1000
+rps_slice_flits,bench_cycles,3066
+rps_slice_flits,bench_empty_descriptors_per_kcycle,1000
 rps_slice_flits,bench_gets_per_kcycle,1000
 rps_slice_flits,bench_hot_peer_gets_per_kcycle,1000
+rps_slice_flits,bench_idle_beside_activations_per_kcycle,500
+rps_slice_flits,bench_idle_descriptors_per_kcycle,500
 rps_slice_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_slice_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice_flits,bench_repick_cycles,6
 rps_slice_flits,bench_slice_gets_per_kcycle,500
-rps_slice_flits,cell_area_um2,6276.33
+rps_slice_flits,cell_area_um2,6259.12
 rps_slice_flits,core_area_um2,15495
 rps_slice_flits,die_area_um2,16264.9
 rps_slice_flits,excepted_endpoints,0
 rps_slice_flits,exceptions,3
-rps_slice_flits,hold_slack_ns,0.010063
+rps_slice_flits,hold_slack_ns,0.010025
 rps_slice_flits,period_ns,1.111
-rps_slice_flits,power_mw,36.5757
-rps_slice_flits,setup_slack_ns,0.010383
-rps_slice_flits,synth_cells,32976
-rps_slice_flits,timed_endpoints,24115
-rps_slice_flits,wire_length_um,333901
+rps_slice_flits,power_mw,36.363
+rps_slice_flits,setup_slack_ns,0.008875
+rps_slice_flits,synth_cells,33656
+rps_slice_flits,timed_endpoints,24087
+rps_slice_flits,wire_length_um,343653
 rps_top,bench_bank_miss_gets_per_kcycle,500
 rps_top,bench_bank_pair_gets_per_kcycle,1000
 rps_top,bench_cycles,3063

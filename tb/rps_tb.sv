@@ -2039,6 +2039,80 @@ module rps_tb;
     drain(3000, "descriptor rates");
   endtask
 
+  // local flows of a slice that the run has not served, from local flow 255 downwards
+  task automatic fresh_flows(input int s, input int n, ref int flows [$]);
+    flows.delete();
+    for (int l = 255; l >= 0 && flows.size() < n; l--) begin
+      if (flow_gets[flow_in(s, l)] == 0 && flow_head[flow_in(s, l)] == NO_TRANSFER) begin
+        flows.push_back(flow_in(s, l));
+      end
+    end
+    if (flows.size() < n) begin
+      fail($sformatf("bench: slice %0d has %0d unserved flows, %0d needed", s, flows.size(), n));
+    end
+  endtask
+
+  // Sixteen flows of slice 3 with chains of single-get transfers activate a waiting transfer
+  // at every pick while 32 new flows arrive. The new flows have not been served, so no pick is
+  // a placement, and the slice owes one get every 2 cycles.
+  task automatic test_joins_beside_chains();
+    int flows [$];
+    int tids [$];
+    int rate;
+
+    give_credit(998, 64'h3F_FFFF);
+    give_credit(998, 64'h3F_FFFF);
+    wait_completions(200, "chain credit");
+    fresh_flows(3, 16 + 32, flows);
+    for (int k = 0; k < 16 * 8; k++) begin
+      void'(add_transfer(flows[k % 16], 998, 4096));
+    end
+    wait_taken(400, "chains");
+    wait_gets(4'b1000, 8, 200, "chain warm-up");
+    for (int k = 0; k < 32; k++) begin
+      tids.push_back(add_transfer(flows[16 + k], 998, 4096));
+    end
+    fork
+      begin
+        wait_cycles(12);
+        measure(4'b1000, 100, rate);
+      end
+      begin
+        wait_taken(1000, "new flows beside chains");
+      end
+    join
+    $display("note: new flows beside chains: %0d gets per kcycle, %0d new flows taken per kcycle", rate, take_rate(tids));
+    if (rate < 500) begin
+      fail($sformatf("new flows beside chains of single-get transfers: %0d gets per kcycle, expected 500", rate));
+    end
+    drain(3000, "new flows beside chains");
+  endtask
+
+  // Eight flows of slice 3 pick in every frame from the lower context macro while descriptors
+  // arrive in every cycle, two or three for those flows before each one for a new flow
+  task automatic test_mixed_joins();
+    int flows [$];
+    int next;
+
+    fresh_flows(3, 8 + 16, flows);
+    for (int i = 0; i < 8; i++) begin
+      void'(add_transfer(flows[i], 998, 16 * 4096));
+    end
+    wait_taken(200, "mixed case flows");
+    wait_gets(4'b1000, 8, 200, "mixed case warm-up");
+    next = 0;
+    for (int g = 0; g < 16; g++) begin
+      int n;
+      n = 2 + rnd_below(2);
+      for (int k = 0; k < n; k++) begin
+        void'(add_transfer(flows[next % 8], 998, 4096));
+        next++;
+      end
+      void'(add_transfer(flows[8 + g], 998, 4096));
+    end
+    drain(3000, "busy and new flows beside picks in every frame");
+  endtask
+
   task automatic test_credit();
     int tid;
     int held;
@@ -3281,6 +3355,8 @@ module rps_tb;
         test_lone();
         test_idle();
         test_descriptor_rates();
+        test_joins_beside_chains();
+        test_mixed_joins();
       end
       "credit": begin
         test_credit();

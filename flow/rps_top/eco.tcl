@@ -50,14 +50,15 @@ global_route -start_incremental
 # with a pin over the limit less a margin, read on the extracted wires, gets
 # a stronger driver where that is a small buffer or inverter, and where its
 # loads reach farther than MIN_REACH um, buffers towards the far loads at
-# most SEGMENT um apart. The margin is applied as a limit on every pin. The
-# slices' input pins, whose views carry no limit, take the kit's 0.32 ns from
-# read_constraints in every stage from placement on, so only the nets whose
-# extracted wires exceed their estimate are left for this step. In a first
-# attempt of r15, when no earlier stage limited those pins, the ECO's SDC
-# limited every pin, the repair buffered 260 nets and this step 107, 1,006
-# nets were routed again, and the scratch route still had 1,535 violations
-# after six passes. Run after repair_design,
+# most SEGMENT um apart. The margin is applied as a limit on every pin, and
+# the slices' own pins are then left out. Their views carry no limit, and the
+# design limit that read_constraints sets from placement on is not seen by
+# repair_design, which left 48 slice pins at up to 0.485 ns after placement
+# in r16. With those pins in this step, r16's ECO buffered 225 nets, 804 nets
+# were routed again, and the scratch route kept 302 violations after its 16
+# passes. In a first attempt of r15 the SDC limited every pin, 1,006 nets
+# were routed again, and 1,535 violations were left after six passes. Run
+# after repair_design,
 # this step missed the nets that the repair had buffered (up to 0.418 ns at
 # SS after r15's first round), so it runs first.
 proc slew_pin_xy {pin} {
@@ -160,6 +161,8 @@ proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {
     set object [get_pins -quiet $name]
     if {$object eq ""} {
       set object [get_ports $name]
+    } elseif {[get_property [get_cells -of_objects $object] ref_name] eq "rps_slice"} {
+      continue
     }
     lappend nets [get_full_name [get_nets -of_objects $object]]
   }

@@ -17,50 +17,26 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-Release 1.0 is not signed off. The layouts are of the RTL frozen at 7a6f432.
-Run r14 (`runs/r14_both_levels.rst`) built both levels of both revisions from
-an empty `build/`; run r15 (`runs/r15_top_slew.rst`) ran the top's ECO and
-final stages again on r14's routed top, with the ECO's new slew step. After
-those runs, and after the record commit 864e029, the RTL changed, and the
-changed RTL has not been laid out yet.
+Release 1.0 is not signed off. Run r16 (`runs/r16_new_rtl.rst`) laid out the
+current RTL from an empty `build/`: the slice ends `SIGNOFF PASS` (28 checks,
+setup +9.5 ps at SS, hold +10.0 ps at FF) and its flit revision ends
+`SIGNOFF PASS` (29 checks). The top was routed without violations, but its
+ECO's scratch route did not converge after slew buffering at the slices' pins
+(302 violations left), so the top on the current RTL has no final layout or
+sign-off yet. The figures of the top below are from r14 and r15, on the RTL
+frozen at 7a6f432, which lacks the fixes of design review D1, D2, D6, D11
+and D12.
 
-- The slice ends `SIGNOFF PASS` (28 checks, recorded in r14 and again in
-  r15, with the same figures): setup +10.9 ps at SS, hold +10.1 ps at FF,
-  routing, drc and lvs clean. `signoff run --release` on it passes too (r15).
-  Its flit revision, an ECO of 34 added cells with none moved and 79 nets
-  rerouted, ends `SIGNOFF PASS` (29 checks, frozen among them, r14), and
-  passes `signoff run --release` (r15).
-- The top's sign-off of r15 passes setup (+4.0 ps at SS) and hold
-  (+8.0 ps at FF) in both modes, routing, drc, lvs, port skew, clock slew,
-  IR drop (1.28% on VDD and 1.40% on VSS against 2.2%, estimates), equiv,
-  crossings, the bench, the mutants and the gate-level bench. It is open on slew alone: 18 pins over 0.32 ns at SS
-  (31 in r14), worst 0.418 ns at the input of a buffer that the ECO's
-  `repair_design` added in the same round. A second ECO round left 2 such
-  pins and setup at -0.8 ps on the flow's extraction, and was not signed off.
-  The slices' input pins carry no slew limit in their timing views, so
-  sign-off does not judge them: on r14's top they saw up to 0.952 ns at SS
-  on the configuration and descriptor buses. A limit of 320 ps on every pin
-  in the top's ECO of r15 buffered 260 more nets, and its route did not
-  converge; the limit is to come with the next layout, from placement on.
-- The top's flit revision now has a database of its own, read from the frozen
-  top's DEF with the revised slice's abstract, and sign-off's frozen check
-  passes on it (`--only frozen`, r15). Its full sign-off was last run in r14.
-- Flat timing across both levels (`make checks`, r15) passes setup and hold
-  in both modes at SS and FF (worst hold +4.8 ps at SS and +5.3 ps at FF,
-  across the slices' edge), the scan shift passes through every chain, and
-  the target checks pass except one: a 10.7 x 11.3 um bin at the north end of
-  the north arm holds no logic cell. The rate check fails on the laid-out RTL
-  (312.5 gets per 1,000 cycles with inverse weights 1, 2, 4 and 8 against
-  500).
-- The RTL after the layouts fixes the get rate with unequal weights (design
-  review D1), the activation of single-get transfers beside long ones (D2),
-  `hreadyout` during the fabric reset (D11), the idle-flow descriptor rate
-  (D6, found by a new bench case) and a credit-loop margin (D12). On it
-  the bench passes at both levels, the rate check gives 500 gets per 1,000
-  cycles in its first four cases, and the mutant check catches 30 of 30 at
-  the slice and 27 of 30 at the top. Rate case 5 (D3: 16 flows of 30
-  single-get transfers queued while no pick runs) gives 435.5 against 500 and
-  is open. Both levels need their layouts again on this RTL.
+- The top's sign-off of r15 passes every check but slew: 18 pins over
+  0.32 ns at SS. The slices' input pins carry no limit in their views, and
+  `repair_design` does not take the flow's design limit for them (r16: up to
+  0.485 ns after placement); this stays a listed weakness.
+- On the current RTL the bench passes at both levels, and the mutant check
+  catches 30 of 30 and 19 of 20 at the slice and 27 of 30 and 20 of 20 at
+  the top (new `directed` steps catch slice #106 and top #97 and #102). The
+  rate check gives 500 gets per 1,000 cycles in cases 1 to 4 and 435.5 in
+  case 5 (D3, open). Longer chains of single-get transfers beside new flows
+  give 340 to 410 (D13, open, not checked).
 
 Every open item stands in `signoff/pending` with its figure. Figures that
 rest on the macros' typical-only views are estimates, and so are power and
