@@ -739,7 +739,41 @@ frames were held and 330 of 380 frames started a pick (counted by a probe bound
 into the pick pipeline). The move of section One transfer per flow does not
 apply, because it needs both contexts above the lowest macro. Such a pick needs
 three accesses to one macro in a frame of two cycles, so no choice of cycle
-avoids the hold. A fix needs another placement rule, for example linking these
-activations into the upper macro, which puts a second move candidate on the
-activation's path into the free-context bitmap, the slice's worst path. It is
-left open.
+avoids the hold. In all 50 held starts a P6 write of the lowest macro took the
+cycle at P2 and at P4, and the P3 cycle went to the next pick's P1 read in 25 of
+them and to the P5 read of the previous held pick in the other 25.
+
+Rate case 6 (chains of 24 single-get transfers beside new flows) gives 500.0
+gets per 1,000 cycles with a new flow every 8 cycles and 474.0 with one every 16,
+and its loss has another cause. A busy flow's descriptor is written into the
+upper macro, where an activation read at P4 outranks it, so the descriptor port
+falls behind. A chain flow then runs out of waiting transfers while its
+descriptors are still queued, and each restart one slot ahead of V costs a
+placement pick. The design review (row D13) gives the counts.
+
+Two placement rules were tried on this RTL, and neither was kept. The first
+lifts such an activation into the top free context of the upper macro and frees
+both contexts. Descriptors leave that context alone in the P3 cycle of a pick
+whose head and next context both lie in the lowest macro and whose next context
+is filled or being filled. Rate case 5 then gives 477.6 gets per 1,000 cycles
+(``scripts/rate_check.sh``) with 17 held starts. Eight of them are activations of a lifted flow, whose
+finished transfer lies in the upper macro and next context in the lowest, so the
+word goes back to the lowest macro. The bench passes all of its runs at both
+levels (``signoff run --only lock,design,bench``). The second rule adds that a
+next context in the lowest macro leaves the activated word in the finished
+transfer's context, wherever that lies. Case 5 then gives 498.7 with one held
+start, but ``flows`` reads 497 gets per 1,000 cycles for eight flows beside
+descriptors written into a freed context, against 500, at both levels. Read
+from the step, its activation now keeps the upper context and frees the lower
+one, so the upper macro stays full and the step's two descriptors are written
+into the lowest macro. How the frames are lost there was not traced.
+Case 6 gives 474.0 under both rules, as on this RTL.
+
+Read from the RTL, neither rule adds a level to the path from the next-transfer
+pointer through the filled lookup and the activation decision into the
+free-context bitmap, because the activation meets only terms formed from
+registers (the lift flag registered at P2 beside the small flag, and the upper
+macro's registered free-context flags). The lift adds a 2:1 multiplexer ahead
+of the move candidate's decoder, and two levels (the lift condition and its mask)
+to the upper macro's free-context flags ahead of a descriptor's choice of
+context. Neither rule was synthesized.

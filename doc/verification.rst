@@ -301,9 +301,9 @@ The cases of the design review are covered as follows.
    * - S5
      - ``directed``
      - After virtual time moved by 765, 2,040, 3,060 and 5,100 slots, an idle flow's first get comes within 40 cycles of its descriptor, and the heavy flow sends no more gets during its 8 gets than the model (one, taken while the restarted flow's first get is in flight).
-   * - D1, D2, D3
+   * - D1, D2, D3, D13
      - rate bench
-     - Cases 2 and 3 (D1), case 4 (D2) and case 5 (D3) below, each held to 500 gets per kcycle.
+     - Cases 2 and 3 (D1), case 4 (D2), case 5 (D3) and case 6 (D13) below, each held to 500 gets per kcycle.
    * - D4
      - ``credit``
      - Held join: new flows with no usable macro are taken at least once every 20 cycles.
@@ -341,6 +341,8 @@ table's figure for one slice with four or more backlogged flows.
      - Three long transfers, with single-get transfers of four flows joining at six offsets, measured over 300 cycles after the long transfers end.
    * - 5
      - 16 flows of 30 single-get transfers each, all taken while the skid credit is held, then released and measured over 760 cycles after 60. Every flow must still hold two transfers at the end of the window.
+   * - 6
+     - Four, six and eight flows each hold 24 single-get transfers, topped up as their gets leave, while a flow with one single-get transfer arrives every 8 or 16 cycles. Each of the six runs is measured over 2,000 cycles after 1,000, and the case's figure is the lowest of them. New flows rotate through local flows 16 to 255 and skip any that still holds a transfer.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~

@@ -16,6 +16,12 @@ module rps_rate_tb;
   localparam int HELD_TRANSFERS = 30;
   localparam int HELD_WARMUP_CYCLES = 60;
   localparam int HELD_WINDOW_CYCLES = 760;
+  localparam int CHAIN_LENGTH = 24;
+  localparam int CHAIN_COUNTS [3] = '{4, 6, 8};
+  localparam int NEW_FLOW_INTERVALS [2] = '{8, 16};
+  localparam int FIRST_NEW_FLOW = 16;
+  localparam int CHAIN_WARMUP_CYCLES = 1000;
+  localparam int CHAIN_WINDOW_CYCLES = 2000;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -369,6 +375,78 @@ module rps_rate_tb;
     verdict(number, name, pass, figures);
   endtask
 
+  // chains of single-get transfers, topped up as their gets leave, while flows
+  // with one single-get transfer arrive at a fixed interval
+  task automatic chains_beside_new_flows(input int number, input string name);
+    bit     pass;
+    real    rate;
+    real    worst;
+    string  worst_run;
+    string  figures;
+    int     chains;
+    int     interval;
+    int     next_flow;
+    int     new_flows;
+    int     deepest;
+    longint stop;
+
+    pass = 1'b1;
+    worst = 1.0e9;
+    figures = "";
+    foreach (CHAIN_COUNTS[c]) begin
+      foreach (NEW_FLOW_INTERVALS[i]) begin
+        chains = CHAIN_COUNTS[c];
+        interval = NEW_FLOW_INTERVALS[i];
+        reset_slice();
+        for (int k = 0; k < chains * CHAIN_LENGTH; k++) post(k % chains, 1, k);
+        next_flow = FIRST_NEW_FLOW;
+        new_flows = 0;
+        deepest = 0;
+        stop = cycle + CHAIN_WARMUP_CYCLES + CHAIN_WINDOW_CYCLES + 8;
+        fork
+          while (cycle < stop) begin
+            for (int f = 0; f < chains; f++) begin
+              while (owed[f] < CHAIN_LENGTH) post(f, 1, 0);
+            end
+
+            // the next local flow that holds no transfer
+            if (cycle % interval == 0) begin
+              for (int tries = 0; tries < 256 - FIRST_NEW_FLOW && owed[next_flow] != 0; tries++) begin
+                next_flow = next_flow == 255 ? FIRST_NEW_FLOW : next_flow + 1;
+              end
+              if (owed[next_flow] == 0) begin
+                post(next_flow, 1, 1);
+                new_flows++;
+              end
+              next_flow = next_flow == 255 ? FIRST_NEW_FLOW : next_flow + 1;
+            end
+
+            if (cycle >= window_start && cycle < window_end && offered.size() > deepest) deepest = offered.size();
+            @(posedge clk);
+          end
+          begin
+            repeat (CHAIN_WARMUP_CYCLES) @(posedge clk);
+            measure(CHAIN_WINDOW_CYCLES);
+          end
+        join
+
+        rate = per_kcycle(window_gets, CHAIN_WINDOW_CYCLES);
+        if (!rate_ok(rate) || bad_gets != 0) pass = 1'b0;
+        if (rate < worst) begin
+          worst = rate;
+          worst_run = $sformatf("%0d chains, a new flow every %0d cycles", chains, interval);
+        end
+        if (figures != "") figures = {figures, "; "};
+        figures = {figures, $sformatf("%0d chains, new flow every %0d cycles: %0.1f, %0d new flows, up to %0d descriptors waiting at the port",
+                                      chains, interval, rate, new_flows, deepest)};
+        if (bad_gets != 0) figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
+      end
+    end
+    verdict(number, name, pass, $sformatf("lowest %0.1f gets per 1,000 cycles (%s), limit %0.0f to %0.0f, chains of %0d, %0d cycles after %0d; %s",
+                                          worst, worst_run, RATE_GOAL * (1.0 - RATE_MARGIN), RATE_GOAL * (1.0 + RATE_MARGIN),
+                                          CHAIN_LENGTH, CHAIN_WINDOW_CYCLES, CHAIN_WARMUP_CYCLES, figures));
+  endtask
+
   // watchdog
   initial begin
     #200us;
@@ -382,9 +460,10 @@ module rps_rate_tb;
     backlogged(3, "weights 1 1 16 16", '{1, 1, 16, 16});
     joins(4, "single-get joins after long transfers");
     held_backlog(5, "16 flows of 30 transfers taken while held");
+    chains_beside_new_flows(6, "chains of single-get transfers beside new flows");
 
     if (failures != 0) begin
-      $display("RATE BENCH FAIL: %0d of 5 cases failed", failures);
+      $display("RATE BENCH FAIL: %0d of 6 cases failed", failures);
       $fatal(1, "rate bench failed");
     end
     $display("RATE BENCH PASS");
