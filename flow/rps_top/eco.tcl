@@ -211,7 +211,17 @@ if {[repair_slew_on_wires 320.0 8.0 40.0 120.0 BUFx4f_ASAP7_75t_L] > 0} {
 # estimated wires, and sign-off of r08 read slews up to 0.468 ns against
 # 0.32 at SS in the credit unit and the configuration registers. The margins
 # allow for the difference between this extraction and sign-off's.
+# The nets into the slices' pins are held out, as in the slew step. The design
+# limit that the flow sets from placement on reaches those pins here through
+# the extracted wires: in r17 the repair put 124 buffers on 126 nets, mostly
+# at the hub's ends of the descriptor buses, 614 nets were routed again, and
+# 63 markers were left after 16 passes, 52 of them where the new nets turn
+# round slice 3's corner. Held out, it puts 8 buffers on 13 nets, and 385 nets
+# are routed again.
+set slice_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name==rps_slice"] -filter "direction==input"]]
+set_dont_touch $slice_nets
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+unset_dont_touch $slice_nets
 
 # Setup is repaired by sizing and threshold swaps alone: a buffer that the
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
