@@ -34,6 +34,9 @@ exec env EXTRACT_DB=$build/$eco_from.odb EXTRACT_SPEF=$build/eco_routed.spef \
 foreach corner $corners {
   read_spef -corner $corner $build/eco_routed.spef
 }
+# the port budgets count from the register at the mean clock arrival, which
+# the SDC picks from the loaded wires, so it is read again as sign-off reads it
+read_constraints
 puts "routed: [slack_figures $corners]"
 write_reports eco_before_repair $corners
 

@@ -55,6 +55,9 @@ foreach corner {slow typical fast} {
 foreach corner $corners {
   read_spef -corner $corner $build/final_$corner.spef
 }
+# the port budgets count from the register at the mean clock arrival, which
+# the SDC picks from the loaded wires, so it is read again as sign-off reads it
+read_constraints
 
 set figures [slack_figures $corners]
 puts "extracted: $figures"
