@@ -292,7 +292,8 @@ its own data. In the delivered layouts (runs r14 and r15) the slave also holds
 ``hreadyout`` low while ``fab_rst_n`` is low, where AHB-Lite requires it high
 (design review, D11), so the fabric master must leave reset no earlier than the
 block's fabric domain. The RTL after those runs drives ``hreadyout`` high during
-the fabric reset; its layout has not been built.
+the fabric reset. Its layouts (the slice of r16, the top of r17) carry the fix,
+and the top of r17 is not yet signed off.
 
 Credit after a packet reset
 ---------------------------

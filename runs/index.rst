@@ -169,3 +169,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after seven passes; top 0 after detailed route
      - slice 45,618 cells
      - :doc:`r16_new_rtl`
+   * - r17
+     - rps_top, rps_slice, rps_slice_flits
+     - r16's build continued: the top's ECO (repair_design off the slices' pins), final stage, views and revision's top; sign-off of both slices with the current bench and of the top
+     - top -19.0 (sign-off, 71 endpoints)
+     - top -343
+     - top +10.9 (FF, sign-off)
+     - not rerun (r16's route)
+     - 0 in the ECO's scratch route; sign-off routing and lvs find one short
+     - top 49,206 cells without fill and taps
+     - :doc:`r17_top_eco`
