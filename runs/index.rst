@@ -189,3 +189,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after seven passes; top 0 after detailed route and in the ECO; sign-off routing, drc and lvs pass at both levels
      - slice 43,559 placed cells; top 49,216
      - :doc:`r18_clean_build`
+   * - r19
+     - rps_slice_flits, rps_top_flits
+     - r18's layouts: the revision's checks with its starting utilization taken from the base's netlist and the patch; attempts at the rate cases of D3 and D13 on the RTL
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - revision's starting utilization 52.11%
+     - :doc:`r19_revision_checks`

@@ -47,10 +47,42 @@ foreach {line name} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+\S+\s*\($} $
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-item utilization [near $utilization 52.0 0.5] \
-  [format "%.2f%% (target 52 +- 0.5): cells %.1f um2, macros %.1f um2, core %.1f um2" \
-    $utilization $cell_area $macro_area $core_area]
+
+# A revision made as an ECO keeps the base's floorplan and netlist, so its own
+# synthesis serves only its equivalence check. Its starting netlist is the
+# base's with the cells that the patch added and removed.
+set patch_note ""
+if {[info exists ::env(ECO_BASE)] || [info exists ::env(ECO_PATCHED)]} {
+  set patch_area 0.0
+  foreach {variable sign} {ECO_BASE -1 ECO_PATCHED 1} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+      item utilization 0 "$variable is not set or its database is missing"
+      set patch_area ""
+      break
+    }
+    set patch_db [odb::dbDatabase_create]
+    odb::read_db $patch_db $::env($variable)
+    foreach inst [[[$patch_db getChip] getBlock] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+      set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set patch_area [expr {$patch_area + $sign * $area}]
+    }
+    odb::dbDatabase_destroy $patch_db
+  }
+  if {$patch_area ne ""} {
+    set cell_area [expr {$cell_area + $patch_area}]
+    set patch_note [format ", of which the patch %+.1f um2" $patch_area]
+  }
+}
+
+if {$patch_note ne "" || ![info exists patch_area]} {
+  set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+  item utilization [near $utilization 52.0 0.5] \
+    [format "%.2f%% (target 52 +- 0.5): cells %.1f um2%s, macros %.1f um2, core %.1f um2" \
+      $utilization $cell_area $patch_note $macro_area $core_area]
+}
 
 # outline
 item outline [near [expr {$die_h / $die_w}] 2.0 0.001] \

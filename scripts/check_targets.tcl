@@ -1,4 +1,5 @@
-# usage: LEVEL=slice|top ODB=final.odb [NETLIST=synth.v] openroad -exit scripts/check_targets.tcl
+# usage: LEVEL=slice|top ODB=final.odb [NETLIST=synth.v] [ECO_BASE=base.odb ECO_PATCHED=patch.odb]
+#   openroad -exit scripts/check_targets.tcl
 
 set level $::env(LEVEL)
 set odb $::env(ODB)
@@ -82,7 +83,13 @@ if {![info exists ::env(CHECKS_LOG_DIR)]} {
 file mkdir $::env(CHECKS_LOG_DIR)
 
 if {$level eq "slice"} {
-  floorplan_items $script_dir/check_floorplan.tcl [list ODB=$odb NETLIST=$::env(NETLIST)] 22 {
+  set environment [list ODB=$odb NETLIST=$::env(NETLIST)]
+  foreach variable {ECO_BASE ECO_PATCHED} {
+    if {[info exists ::env($variable)]} {
+      lappend environment $variable=$::env($variable)
+    }
+  }
+  floorplan_items $script_dir/check_floorplan.tcl $environment 22 {
     utilization    "starting utilization"
     macro_count    "macros"
     context_west   "macro orientation, west context"

@@ -4,6 +4,8 @@ CHECKS_THREADS ?= 3
 CHECKS_SLICE ?= $(or $(SLICE_BUILD),build/rps_slice)
 CHECKS_TOP ?= $(or $(TOP_BUILD),build/rps_top)
 CHECKS_SLICE_ODB ?= $(CHECKS_SLICE)/final.odb
+CHECKS_SLICE_NETLIST ?= $(CHECKS_SLICE)/synth.v
+CHECKS_PATCH ?=
 CHECKS_TOP_ODB ?= $(CHECKS_TOP)/final.odb
 CHECKS_CORNERS ?= slow fast
 CHECKS_MODES ?= func shift
@@ -46,11 +48,13 @@ reset-sim:
 
 # the flit revision: its slice in the frozen top, on the revised RTL for the
 # reset simulation. The patch adds no flop, so the slice keeps the base's
-# chains. The rate check stays with the base, since the revision changes
-# charges and not the rate; its shares are the revision's bench's.
+# chains. Its starting netlist is the base's with the patch's cells. The rate
+# check stays with the base, since the revision changes charges and not the
+# rate; its shares are the revision's bench's.
 .PHONY: checks-flits
 checks-flits:
 	$(MAKE) --no-print-directory checks CHECKS_SLICE=$(ECO_SLICE_BUILD) CHECKS_SLICE_CHAINS=$(SLICE_BUILD)/scan_chains.txt \
+		CHECKS_SLICE_NETLIST=$(SLICE_BUILD)/synth.v CHECKS_PATCH="ECO_BASE=$(ECO_BASE) ECO_PATCHED=$(ECO_SLICE_BUILD)/patch.odb" \
 		CHECKS_RTL=$(ECO_SRC)/rtl CHECKS_BUILD=build/checks_flits CHECKS_LIST="scan-sim reset-sim flat-timing check-targets"
 
 # one stitched SPEF per corner serves both modes; every corner and mode runs,
@@ -116,7 +120,7 @@ flat-timing-probe:
 check-targets:
 	mkdir -p $(CHECKS_BUILD)/targets
 	status=0; \
-	CHECKS_LOG_DIR=$(CHECKS_BUILD)/targets LEVEL=slice ODB=$(CHECKS_SLICE_ODB) NETLIST=$(CHECKS_SLICE)/synth.v \
+	CHECKS_LOG_DIR=$(CHECKS_BUILD)/targets LEVEL=slice ODB=$(CHECKS_SLICE_ODB) NETLIST=$(CHECKS_SLICE_NETLIST) $(CHECKS_PATCH) \
 		taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/check_targets.tcl \
 		> $(CHECKS_BUILD)/targets/slice.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(CHECKS_BUILD)/targets/slice.log || true; \

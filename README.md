@@ -17,7 +17,7 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-Release 1.0 is not signed off, because two of the project's own checks fail.
+Release 1.0 is not signed off, because one of the project's own checks fails.
 Every sign-off configuration ends `SIGNOFF PASS` with `--release` on the
 layouts of r18 (`runs/r18_clean_build.rst`), built from an empty `build/` by
 `make signoff` at 85cd7da, with the top's final stage made again at d937427:
@@ -30,9 +30,10 @@ layouts of r18 (`runs/r18_clean_build.rst`), built from an empty `build/` by
 `make checks` passes scan shift, reset simulation, flat timing and the target
 checks, and fails the rate check. It gives 500 gets per 1,000 cycles in cases
 1 to 4, 435.5 in case 5 (design review D3) and 474.0 in case 6 (D13). Both
-need a change to the RTL and a new layout. `make checks-flits` fails one
-target check, the starting utilization of the revision's slice (52.89%),
-which it reads from the revision's own synthesis rather than its layout.
+need a change to the RTL and a new layout. `make checks-flits` passes on the
+same layouts (r19). It reads the revision's starting utilization as 52.11%,
+from the base's synthesized netlist and the cells that the patch added
+(+3.3 um2), since the revision's layout starts from the base's.
 
 The slices' input pins carry no slew limit in their views, and sign-off does
 not judge them (75 stood over 0.32 ns at SS in r17, up to 0.519 ns).
@@ -47,7 +48,7 @@ IR drop.
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +5.2 ps (SS), hold +27.2 ps (SS) and +10.9 ps (FF), shift passes; flat timing: setup +5.2 ps (SS), hold +12.3 ps (SS) and +4.4 ps (FF), shift passes; the flit revision the same | r18 |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels | r18 |
 | detailed route | no violation | slice 0 after seven passes (4,098 s for global and detailed route); top 0 (4,989 s) and 0 in the ECO; sign-off routing, drc and lvs pass at both levels of both revisions | r18 |
-| slice starting utilization | 52% | 51.9% | r06 |
+| slice starting utilization | 52% | 52.09%; flit revision 52.11% | r18 and r19, `make checks` and `make checks-flits` |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r18 |
 | slice cells | about 22,000 (corrected in the design plan) | 33,249 synthesized, 43,559 placed (sign-off) | r18 |
 | top's own cells | about 14,000 (corrected in the design plan) | 32,699 synthesized, 49,216 placed (sign-off) | r18 |
@@ -128,7 +129,7 @@ the top's two sign-off configurations and both sets of checks.
 | `make eco-patch`, `eco-route`, `eco-final` | the revision as an ECO on the base slice's routed database: the patch and its check of cells added and moved (`eco/check_patch.tcl`), the changed nets routed against the base's held wiring (`eco/route.tcl`), then the slice's final stage and views in `build/eco/rps_slice`; `signoff/rps_slice_flits.toml` signs it off |
 | `make top-flits` | the top's flit revision: the frozen top streamed with the revised slice's GDS, and its views written with the revised slice's views; `signoff/rps_top_flits.toml` signs it off |
 | `make handoff` | copies the views of both levels of both revisions into `build/handoff` (see `doc/integration.rst`); it builds nothing and copies nothing while any input is missing |
-| `make checks-flits` | scan shift, reset simulation, flat timing and target checks on the flit revision |
+| `make checks-flits` | scan shift, reset simulation, flat timing and target checks on the flit revision; its starting utilization counts the base's synthesized netlist and the cells that the patch added and removed |
 | `scripts/cell_classes.py` | cell counts by class from a synthesized netlist or a DEF |
 | `scripts/route_markers.py`, `scripts/route_density.tcl` | the router's markers binned by place, layer, rule and master, and each bin's density, pins and global-route load |
 
