@@ -257,7 +257,25 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 
-# paths across the slices' edges, both ways, in one search for each side
+# Slew at every cell pin against its Liberty limit. Each level's sign-off
+# judges its own cells, but a slice's view carries no limit at its pins, so
+# a top net that reaches a slice's first cells slowly is seen only here.
+report_check_types -max_slew -violators > $prefix.slew.rpt
+set stream [open $prefix.slew.rpt]
+set slew_lines [split [read $stream] \n]
+close $stream
+set slew_misses {}
+foreach line $slew_lines {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
+    fail "$label: unparsed line in $prefix.slew.rpt: $line"
+  }
+  lappend slew_misses [list $name $slew $limit]
+}
+
 set crossing {}
 foreach instance $slices {
   foreach pin [get_pins -quiet $instance/*] {
@@ -362,6 +380,16 @@ dict for {kind list} $rows {
     puts [format "  hold %-17s none below %d ps" $kind $near]
   }
 }
+if {[llength $slew_misses]} {
+  set inside 0
+  foreach miss $slew_misses {
+    incr inside [in_slice [lindex $miss 0]]
+  }
+  puts [format "  slew: %d pins over their limit, %d of them inside the slices, worst %s at %.1f ps against %.1f (%s.slew.rpt)" \
+    [llength $slew_misses] $inside {*}[lindex $slew_misses 0] $prefix]
+} else {
+  puts "  slew: every pin within its limit ($prefix.slew.rpt)"
+}
 puts "  unconstrained endpoints: [llength $free], besides [expr {[llength $unconstrained] - [llength $free]}] bounded only by set_max_delay ($prefix.unconstrained.rpt)"
 foreach reference $references {
   puts "  port budgets: $reference"
@@ -379,6 +407,9 @@ if {$unannotated || $partial} {
 }
 if {[llength $free]} {
   lappend failures "[llength $free] unconstrained endpoints, first [lindex $free 0]"
+}
+if {[llength $slew_misses]} {
+  lappend failures "[llength $slew_misses] pins over their slew limit"
 }
 if {[llength $failures]} {
   fail "$label: [join $failures {, }] (reports $prefix.*)"
