@@ -148,7 +148,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D3
      - 16 flows with 30 transfers each, posted while ``get_ready`` is low, fill macro 1 with waiting transfers and reserves, and the last 13 transfers of each flow wait in macro 0. Their activations then meet P6 and P1 in macro 0 and hold pick starts: 310 to 340 gets per 1,000 cycles. The RTL has the fault.
      - medium
-     - Open. Rate case 5 gives 436.8 gets per 1,000 cycles on the frozen RTL and 435.5 on the changed one. Once the chains reach the lowest macro, a final get finds its calendar transfer and its next context both there. A probe bound into the pick pipeline counted 50 held starts in the case's 760 cycles (66 per 1,000 cycles), all of such activations. In every one a P6 write of the lowest macro took the cycle at P2 and at P4, and the P3 cycle went to the next pick's P1 read in 25 and to the P5 read of the previous held pick in the other 25. Two placement rules were tried and not kept. Lifting these activations into the upper macro gave 477.6 and passed the bench at both levels. Adding that a next context in the lowest macro leaves the word in the finished transfer's upper context gave 498.7, but ``flows`` then missed 500 (497) at both levels. The plan (section RTL freeze) gives both.
+     - Open. Rate case 5 gives 436.8 gets per 1,000 cycles on the frozen RTL and 435.5 on the changed one. Once the chains reach the lowest macro, a final get finds its calendar transfer and its next context both there. A probe bound into the pick pipeline counted 50 held starts in the case's 760 cycles (66 per 1,000 cycles), all of such activations. In every one a P6 write of the lowest macro took the cycle at P2 and at P4, and the P3 cycle went to the next pick's P1 read in 25 and to the P5 read of the previous held pick in the other 25. Two placement rules were tried and not kept. Lifting these activations into the upper macro gave 477.6 and passed the bench at both levels. Adding that a next context in the lowest macro leaves the word in the finished transfer's upper context gave 498.7, but ``flows`` then missed 500 (497) at both levels. A third rule keeps only lifted words up, marked in the context word's spare bit: 498.7, and the bench passes at both levels with ``flows`` at 500. It is not yet laid out or in ``rtl/``. The plan (section RTL freeze) gives all three.
      - ``tb/rps_rate_tb.sv`` case 5, failing
    * - D4
      - As the plan was written, an idle flow's descriptor that finds no usable macro (macro 1 full, P6 writing macro 0 in every frame) waits until an activation frees a context, about 2,000 cycles, and stops descriptors for every slice. The RTL does not have the fault: an idle flow's descriptor counts towards the seven-cycle hold, and the held frame takes the join in any macro.
@@ -198,6 +198,6 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D13
      - Chains of 24 single-get transfers in four to eight flows of one slice, while new flows join. Every pick of a chain flow activates a waiting transfer, and the slice sent 340, 380 and 410 gets per 1,000 cycles over 100 cycles with four, six and eight chains, against 500 in the rate table. Found by scratch runs of ``directed`` while mutant survivors were answered.
      - medium
-     - Open, with a cause other than D3's. The scratch figures come from a window that outlasts the work. A copy of ``directed`` with four, six and eight chains of 24 gave the same 340, 380 and 410 from 34, 38 and 41 gets, and a window of 200 cycles held the same 34 and 41 gets for four and eight chains. In the 100-cycle window a probe counted no activation and no held start, and the calendar was empty in 21, 17 and 14 of 51 frames, so the chains had ended and the 32 new flows of one get each were nearly all that was left. Rate case 6 keeps the chains backlogged and gives 500.0 with a new flow every 8 cycles, but 474.0, 474.0 and 476.0 with one every 16. There the descriptor port falls behind. In a probe run of four chains with a new flow every 16 cycles (478.5), the port took 956 descriptors in 2,001 cycles with ``desc_valid`` high throughout, where the rate table's one per cycle for busy flows and one per frame for idle flows would take them in 1,126. A busy flow's descriptor write into the upper macro was refused in 525 cycles, 413 times by an activation read at P4, which outranks it, and 110 times by the P1 read of a joined transfer there. Chain flows then run out of waiting transfers while their descriptors are still queued, and each restart one slot ahead of V costs a placement pick (43 in the 2,000 cycles, all of chain flows). Every one of the 786 activations had its next context in the upper macro, and no start was held. Neither of the placement rules tried for D3 changed case 6.
+     - Open, with a cause other than D3's. The scratch figures come from a window that outlasts the work. A copy of ``directed`` with four, six and eight chains of 24 gave the same 340, 380 and 410 from 34, 38 and 41 gets, and a window of 200 cycles held the same 34 and 41 gets for four and eight chains. In the 100-cycle window a probe counted no activation and no held start, and the calendar was empty in 21, 17 and 14 of 51 frames, so the chains had ended and the 32 new flows of one get each were nearly all that was left. Rate case 6 keeps the chains backlogged and gives 500.0 with a new flow every 8 cycles, but 474.0, 474.0 and 476.0 with one every 16. There the descriptor port falls behind. In a probe run of four chains with a new flow every 16 cycles (478.5), the port took 956 descriptors in 2,001 cycles with ``desc_valid`` high throughout, where the rate table's one per cycle for busy flows and one per frame for idle flows would take them in 1,126. A busy flow's descriptor write into the upper macro was refused in 525 cycles, 413 times by an activation read at P4, which outranks it, and 110 times by the P1 read of a joined transfer there. Chain flows then run out of waiting transfers while their descriptors are still queued, and each restart one slot ahead of V costs a placement pick (43 in the 2,000 cycles, all of chain flows). Every one of the 786 activations had its next context in the upper macro, and no start was held. Neither of the placement rules tried for D3 changed case 6. Traced further, the port falls behind because a waiting join stops every descriptor behind it: 103 P1 cycles refused the join in both macros, 101 of them because the upper macro was kept clear for an activation read at P4, which a waiting join leaves free, since with no descriptor writing the read is made at P3. Three rules were tried. Keeping the upper macro clear only for a held read at P5 gave 499.5 but ``directed`` read 490 at both levels. Keeping it clear only when the P1 read of the picked head takes the P3 cycle gave 500.0 in every run of case 6, and the bench passes at both levels; it adds a path from the slot-head regfile into the join's choice of macro. Taking a busy flow's reserve from the lowest macro gave 424.5. The second rule is not yet laid out or in ``rtl/``.
      - ``tb/rps_rate_tb.sv`` case 6, failing. ``directed`` (chains beside new flows) checks a chain length of eight only
 

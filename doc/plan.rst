@@ -593,6 +593,19 @@ to 6 ps by which its own hold reads worse in flat timing; in r11 that ECO's
 router had not finished, and the signed-off slice took the ECO with no margin,
 at +4.6 ps of hold at FF.
 
+Slew across the slices' edges is judged in the flat session too. A slice's
+timing view gives each input pin a capacitance but no slew limit, and each
+level's sign-off judges only its own cells, so a top net that reaches a
+slice's first cells slowly is seen nowhere else. On r18's layouts the flat
+session read 44 such cells over the kit's 320 ps at SS (up to 386 ps), all
+behind the descriptor pins of slices 1 and 3, which lie 140 to 170 um from
+the descriptor port's BUFx2 drivers. The top's placement stage therefore
+buffers every net into a slice pin that reads over 200 ps on placement
+parasitics. On r18 every pin that the routed wires put over 290 ps read at
+least 225 ps at placement. Pins to which the view gives no capacitance (the
+configuration write data above bit 7, which the slice does not read) have no
+cell behind them and are left out.
+
 Repair on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -805,3 +818,44 @@ macro's registered free-context flags). The lift adds a 2:1 multiplexer ahead
 of the move candidate's decoder, and two levels (the lift condition and its mask)
 to the upper macro's free-context flags ahead of a descriptor's choice of
 context. Neither rule was synthesized.
+
+A third rule was traced first on the second rule's loss in ``flows``. There the
+weight-16 flow's first transfer had joined in the last free context of the
+upper macro with its next transfer in the lowest one, so the second rule kept
+the word up and freed the lower context. The busy flow's next descriptor then
+took that context as its reserve, and the following write into it found no
+free cycle in the lowest macro for seven cycles and held a pick start. The word
+that caused the loss had joined up there and was never lifted. The third rule
+therefore marks a lifted word in the spare bit 127 of the context word, and
+only a marked word stays in its upper context while the flow's next context
+lies in the lowest macro. Words that joined in the upper macro keep the rule
+of this RTL. The lift itself is the first rule's, made only while the upper
+macro has two free contexts and its top one was not allocated in the previous
+cycle. In case 5 a probe counted 16 lifts, 131 activations that kept a marked
+word and one held start. The rate check gives 500.0 in cases 1 to 4, 498.7 in
+case 5 and 474.0 in case 6, and the bench passes at both levels, with ``flows``
+at 500 in its freed-context step (``signoff run --only lock,design,bench``).
+Slice synthesis counts 33,730 cells (4,691.2 um2 of cells, 61.0 um2 over this
+RTL), and ``make slice-place`` ends its setup repair at +3.4 ps, against +1.5 ps
+on this RTL. A marked word also stays up when the upper macro is full, which
+could push a busy flow's reserve into the lowest macro as in ``flows``; no run
+provokes it. The rule awaits a layout and is not yet in ``rtl/``.
+
+Case 6 was traced in a probe bench of one slice with four chains and a new flow
+every 16 cycles (478.5 gets per 1,000 cycles on this RTL). A descriptor for an
+idle flow that waits to join stops every descriptor behind it, and 103 P1
+cycles refused the join in both macros. In 101 of them P6 wrote the lowest
+macro and the upper one was kept clear for the activation read at P4 of the
+pick at P3. While a join waits no descriptor writes, so that read is made at
+P3 and P4 is free for the join's write at P2 of the next pick. The rule of
+section Descriptor join and credit therefore keeps the macro clear only when
+the P1 read of the head being picked takes the P3 cycle there. In the probe
+bench the slice then sent 1,000 gets with no placement pick, and the upper
+macro was busy in all 2,000 cycles, so the case has no margin there. The rate
+check gives 500.0 in every run of case 6, and the bench passes at both levels.
+The new term reads the slot-head regfile's data through the forwarding
+multiplexer into the join's choice of macro, a path that did not exist
+before. Two other rules missed: keeping the macro clear only for a held read
+at P5 (case 6 at 499.5, ``directed`` at 490 gets per 1,000 cycles at both
+levels), and taking a busy flow's reserve from the lowest macro (424.5, with
+84 held starts for activation reads there, the cause of D3).

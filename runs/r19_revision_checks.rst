@@ -40,3 +40,63 @@ no patch database named beside ``ECO_BASE``.
 scan shift through the 4 chains of the revision's slice and the 20 of the
 top, reset simulation on the revision's RTL, flat timing in both modes at
 both corners, and every target check of both levels.
+
+Rate cases 5 and 6
+------------------
+
+Both cases were traced with probes bound into the pick pipeline, in copies of
+the rate bench outside the repository, and one rule for each passed. The two
+rules together are ``runs/r19_rate_rules.patch`` (``git apply`` on ``rtl/`` at
+this commit). They are not in ``rtl/`` yet, because every layout, sign-off and
+check of this repository rests on the RTL as it stands, and a new layout of
+both levels takes longer than the rest of this run allowed. The plan (section
+RTL freeze) and the design review (rows D3 and D13) give the causes and every
+rule tried.
+
+.. list-table:: ``scripts/rate_check.sh``, gets per 1,000 cycles
+   :header-rows: 1
+
+   * - Case
+     - ``rtl/``
+     - D3 rule 3
+     - D13 rule 2
+     - both rules
+   * - 1 to 4
+     - 500.0
+     - 500.0
+     - 500.0
+     - 500.0
+   * - 5
+     - 435.5
+     - 498.7
+     - 435.5
+     - 498.7
+   * - 6 (lowest run)
+     - 474.0
+     - 474.0
+     - 500.0
+     - 500.0
+
+The other D13 rules gave 499.5 in case 6, with ``directed`` at 490 at both
+levels (the macro kept clear only for a held read at P5), and 424.5 (a busy
+flow's reserve taken from the lowest macro). The second D3 rule of the earlier
+record gave 498.7 in case 5 and 497 in ``flows``.
+
+With both rules, ``signoff run --only lock,design,bench,mutants`` (cores 11
+to 14) passes the bench at both levels (slice 15 of 15 items, top 16 of 16)
+and both mutant checks: the slice catches 28 of 30 (one more proved
+equivalent) and 18 of 20 in control logic, the top 26 of 30 and 19 of 20.
+Three survivors lie in the new logic: at the slice the compare of the move
+index with a macro's candidate in ``rps_ctx_alloc`` held at 0 and the reset
+value of the lifted flag at P4 held at 1, at the top the lift condition held
+at 0. The bench never lifts a word, since no run of it fills the upper macro
+with waiting transfers. Only the rate bench does, and it checks rates, not the
+gets against the reference model. The bench needs such a run before the rules
+go into ``rtl/``.
+
+Slice synthesis with both rules counts 33,754 cells (4,669.1 um2 of cells,
+38.9 um2 over ``rtl/``), and the floorplan sizes the core to 88.56 x 177.12 um
+at 51.7%. The placement stage (``make slice-place``, cores 7 to 10, four
+threads) read -173.4 ps before repair, into the filled-context bitmap through
+the join's new term, and its repair ended at +0.02 ps, with the stage's report
+at +3.3 ps from the flow macro into the filled-context bitmap.

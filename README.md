@@ -87,7 +87,7 @@ project's sign-off.
 | `make top-place` | the top through synthesis, floorplan, power grid, scan and placement |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-views` | the same stages for the top, and its views |
 | `make top-check` | the top floorplan check; `scripts/keepout_probe.tcl` writes a copy of a routed top with one wire across the keep-out, on which it must fail |
-| `make checks` | the project's own checks, each run even when another fails: scan shift through every chain, four-state reset simulation, flat timing across both levels (one SPEF per corner joined across the slices' edges by `scripts/spef_stitch.py`), and the targets that `signoff` does not measure |
+| `make checks` | the project's own checks, each run even when another fails: scan shift through every chain, four-state reset simulation, flat timing across both levels (setup, hold and the slew at every cell pin, on one SPEF per corner joined across the slices' edges by `scripts/spef_stitch.py`), and the targets that `signoff` does not measure |
 | `make signoff` | both levels of both revisions from a clean checkout to GDS, then `signoff run` on the four configurations, `make checks` and `make checks-flits`; it fails when any of them fails; r14 ran the same steps one by one in about six hours on 15 cores |
 
 Each stage writes `build/<level>/<stage>.odb` and restarts from the stage whose
