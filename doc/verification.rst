@@ -109,6 +109,8 @@ Checks
      - Sixteen flows of slice 3 hold chains of eight single-get transfers, so every pick of them activates a waiting transfer, while 32 flows that the run has not served join the slice. None of the new flows has a finish time ahead, so no pick is a placement and the rate table gives one get every 2 cycles. The slice must send at least 50 gets in the 100 cycles that start 12 cycles after the new flows are offered.
    * - busy and new flows
      - While eight flows of slice 3 with transfers of 16 gets pick in every frame from the lower context macro, descriptors arrive in every cycle, two or three for those flows before each one for a flow that the run has not served. Every transfer must end whole and in order. Two flows given the same reserve would have a later descriptor of one written over a waiting transfer of the other.
+   * - held backlog
+     - Sixteen flows of slice 1 are given 30 single-get transfers each while ``get_ready`` is low, so the slice holds 480 transfers and 16 reserves, which is below ``CONTEXTS``, and every descriptor must be taken within 2,000 cycles. The waiting transfers fill the upper context macro and the later ones lie in the lower macro. Once 192 gets have left, each flow is given 12 more transfers while the drain runs, and all 192 descriptors must be taken within 2,000 cycles. Every transfer must then end whole and in order. A context given to two transfers or reserves at once shows as a get that repeats bytes or overtakes an earlier transfer of its flow.
    * - AHB-Lite
      - ``rps_ahb_check`` requires every ERROR response to take two cycles (HREADYOUT low, then high, with HRESP high in both) and no ERROR without a transfer in its data phase. The master issues back-to-back accesses, SEQ beats, and accesses held in their address phase by another slave's wait states.
 
@@ -130,7 +132,7 @@ Runs
    * - ``bankpeers``
      - Two slices streaming two peers of bank 0, then two slices streaming 128 peers of bank 0 with single-get transfers, so that every get misses the peer cache. Prints both rates. After the all-miss window, one completion per get to the same bank while the traffic drains, so completions wait behind misses. The all-miss window and its drain are then repeated on banks 1, 2 and 3, each held to the same rate.
    * - ``multi``
-     - One slice with 16 flows of 8 transfers each, taken while the peers have no credit and then released: once with 4 KB transfers and once with 6 KB transfers. Then eight flows with inverse weights 1 and 3 at the full pick rate.
+     - One slice with 16 flows of 8 transfers each, taken while the peers have no credit and then released: once with 4 KB transfers and once with 6 KB transfers. Then eight flows with inverse weights 1 and 3 at the full pick rate. Last, 16 flows of slice 1 with 30 single-get transfers each, taken while ``get_ready`` is low, drained and topped up with 12 more each once 192 gets have left (held backlog). Prints the get rate and the descriptor rate during the top-up.
    * - ``shares``
      - Eight flows with inverse weights 1, 2, 3 and 5; eight flows with seven at weight 1 and one at 255; four flows with inverse weights 1, 2, 3 and 5, in which the weight-1 flow is at the limit; a long transfer against a burst of 30 single-get transfers of one flow; a long transfer against a flow that starts a new transfer whenever its last one ends.
    * - ``directed``
@@ -222,6 +224,14 @@ specification gives one get every 2 cycles. The design sends 417 gets per
 kcycle there in every slice (``flows``, 400 cycles from the 20th get of the
 drain). The bench prints that rate and does not check it, so this miss of the
 design against the specification's rate does not fail a run.
+
+In the held backlog in ``multi`` every flow keeps a transfer waiting, so the rate
+table gives one get every 2 cycles, and the top-up's descriptors are for busy
+flows, which the table takes at one per cycle. The design sends 430 gets per
+kcycle over the 200 cycles that follow the top-up and takes the 192 descriptors in
+307 cycles (``multi`` at both levels). The bench prints both figures and checks
+neither, so these shortfalls do not fail a run. The step can also be run alone with ``+test=backlog``, which is not a line of
+``tb/runs.txt`` because sign-off allows at most twelve runs.
 
 The chains beside new flows in ``directed`` hold the rate over the one window
 that the check uses, in which the unmodified RTL sends 50 gets. The same kind of

@@ -15,6 +15,10 @@ module rps_tb;
   localparam logic [23:0] ADDR_SCRAMBLE = 24'h9E_3779;
   localparam int CONTEXT_FILL_FLOWS = 8;
   localparam int DESC_WAIT_LIMIT = 480;
+  localparam int BACKLOG_DEPTH = 30;
+  localparam int BACKLOG_UPPER = 12;
+  localparam int BACKLOG_TOP_UP = 12;
+  localparam int BACKLOG_WINDOW = 200;
   localparam int HOLD_GAP_LIMIT = 20;
   localparam int RATE_SKIP = 16;
 
@@ -2113,6 +2117,56 @@ module rps_tb;
     drain(3000, "busy and new flows beside picks in every frame");
   endtask
 
+  // Sixteen flows of slice 1 queue 30 single-get transfers each while get_ready is low. Their
+  // waiting transfers fill the upper context macro and the later ones lie in the lower macro,
+  // so once the drain reaches them a finished transfer and its successor both lie there. The
+  // flows are topped up just before that point, so descriptors take reserves in the upper
+  // macro while the chains pass into the lower one, and the new transfers bring them back up.
+  task automatic test_backlog();
+    int flows [16];
+    int rate;
+    longint start;
+    longint took;
+
+    give_credit(990, 64'h3F_FFFF);
+    give_credit(990, 64'h3F_FFFF);
+    wait_completions(200, "backlog credit");
+    for (int i = 0; i < 16; i++) begin
+      flows[i] = flow_in(1, 96 + i);
+    end
+
+    // held backlog
+    get_stall = 1_000_000;
+    for (int k = 0; k < BACKLOG_DEPTH; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(add_transfer(flows[i], 990, 4096));
+      end
+    end
+    wait_taken(2000, "backlog taken while get_ready is low");
+    start = cycle;
+    get_stall = 0;
+
+    // top-up while the chains pass into the lower macro
+    wait_gets(4'b0010, 16 * BACKLOG_UPPER, 2000, "backlog drain from the upper macro");
+    $display("note: backlog: %0d gets in %0d cycles before the top-up", 16 * BACKLOG_UPPER, cycle - start);
+    for (int k = 0; k < BACKLOG_TOP_UP; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(add_transfer(flows[i], 990, 4096));
+      end
+    end
+    start = cycle;
+    fork
+      measure(4'b0010, BACKLOG_WINDOW, rate);
+      begin
+        wait_taken(2000, "backlog top-up while the flows drain");
+        took = cycle - start;
+      end
+    join
+    $display("note: backlog: %0d top-up descriptors taken in %0d cycles, %0d gets per kcycle over the first %0d",
+             16 * BACKLOG_TOP_UP, took, rate, BACKLOG_WINDOW);
+    drain(4000, "backlog");
+  endtask
+
   task automatic test_credit();
     int tid;
     int held;
@@ -3348,7 +3402,10 @@ module rps_tb;
       "workload": test_workload();
       "hotpeer": test_hotpeer();
       "bankpeers": test_bankpeers();
-      "multi": test_slice_rate();
+      "multi": begin
+        test_slice_rate();
+        test_backlog();
+      end
       "shares": test_shares();
       "directed": begin
         test_merge();
@@ -3371,6 +3428,7 @@ module rps_tb;
         test_weight_write();
       end
       "flows": test_flow_fill();
+      "backlog": test_backlog();
       "pktreset": test_pkt_reset();
       "fabreset": test_fab_reset();
       "random": test_random();
