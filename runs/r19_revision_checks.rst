@@ -100,3 +100,38 @@ at 51.7%. The placement stage (``make slice-place``, cores 7 to 10, four
 threads) read -173.4 ps before repair, into the filled-context bitmap through
 the join's new term, and its repair ended at +0.02 ps, with the stage's report
 at +3.3 ps from the flow macro into the filled-context bitmap.
+
+The slice with both rules was then laid out to its final stage in a scratch
+build (``make slice-final``, cores 7 to 10, four threads, 127 min): detailed
+routing ended with no violation after five passes (6,315 s), and the ECO
+rerouted 148 nets clean. Setup misses at SS.
+
+.. list-table:: slice with both rules, scratch build (ps at SS unless noted)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS (FF)
+     - Cells
+   * - clock tree
+     - -6.2
+     - +7.8
+     - 44,043
+   * - routed, before the ECO's repair
+     - -37.9
+     - -4.5
+     - 44,144
+   * - final
+     - -1.1 (TNS -2.2)
+     - +9.4
+     - 44,189
+   * - final of ``rtl/`` (r18)
+     - +10.9
+     - +10.0
+     - 43,559
+
+The worst path runs from ``u_pick.next_lookup[1]`` through the filled lookup
+and the activation decision into the free-context and filled-context bitmaps,
+the path that bounded this RTL as well (plan, section RTL freeze). The rules
+cost about 12 ps there, and the slice needs a repair of its own on that path
+before they can go into ``rtl/``.
