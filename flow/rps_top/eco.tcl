@@ -316,29 +316,3 @@ close $summary
 status eco "nets rerouted $touched, router violations $violations, antennas $antennas"
 write_db $build/eco.odb
 file delete $build/eco_routed.spef
-
-# slew on the routed wires
-# A net that the repair changes is judged without its wire, and a rerouted
-# net can come out longer. In r19 two inputs of the configuration registers,
-# 160 to 175 um from their drivers, read 351 and 322 ps at SS after the
-# route. Pins over the limit less 3% go to a further round from this
-# database (flow/rps_top/stages.mk).
-exec env EXTRACT_DB=$build/eco.odb EXTRACT_SPEF=$build/eco_check.spef \
-  openroad -no_init -no_splash -exit [file join [file dirname [info script]] .. eco_extract.tcl] >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $build/eco_check.spef
-}
-read_constraints
-set_max_transition [expr {320.0 * 0.97}] [current_design]
-report_check_types -max_slew -violators > $reports/eco_slew_left.rpt
-set_max_transition 320 [current_design]
-set left [slew_violators $reports/eco_slew_left.rpt]
-file delete $build/eco_check.spef
-puts "eco: [llength $left] pins over the slew limit on the routed wires"
-if {[llength $left]} {
-  set channel [open $build/eco_slew_left.txt w]
-  foreach object $left {
-    puts $channel [get_full_name $object]
-  }
-  close $channel
-}

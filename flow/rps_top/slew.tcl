@@ -74,15 +74,28 @@ proc slew_split {net x0 y0 min_reach segment buffer depth} {
   return $count
 }
 
-# The pins or ports over the limit in REPORT (report_check_types -max_slew
-# -violators), in SCOPE (all, or slices for the slices' pins alone). A slice
-# pin that its view gives no capacitance (the configuration write data above
-# bit 7) has no cell behind it and is left out.
-proc slew_violators {report {scope all}} {
+# ONLY, unless it is *, is a dict whose keys name the nets that the step may
+# change (the others' pins are read and left), TAG names its report, and
+# REPORT, where given, is a report of violators written elsewhere. SCOPE is
+# all, or slices for the nets into the slices' pins alone. A slice pin that
+# its view gives no capacitance (the configuration write data above bit 7)
+# has no cell behind it and is left out.
+proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {only *} {report {}} {scope all}} {
+  global reports
+  set buffer [lindex [get_lib_cells $buffer] 0]
+  if {$report eq ""} {
+    set report $reports/${::slew_stage}_slew_$tag.rpt
+    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+    report_check_types -max_slew -violators > $report
+    # the design's limit is then set back to the kit's: the lower of it and
+    # the Liberty's limit holds on a cell's pin, and the slices' pins, whose
+    # views carry no limit, take it alone
+    set_max_transition 320 [current_design]
+  }
   set channel [open $report]
   set lines [split [read $channel] \n]
   close $channel
-  set objects {}
+  set nets {}
   foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
@@ -105,29 +118,6 @@ proc slew_violators {report {scope all}} {
     if {$scope eq "slices" && !$slice_pin} {
       continue
     }
-    lappend objects $object
-  }
-  return $objects
-}
-
-# ONLY, unless it is *, is a dict whose keys name the nets that the step may
-# change (the others' pins are read and left), TAG names its report, and
-# REPORT, where given, is a report of violators written elsewhere, and SCOPE
-# is passed to slew_violators.
-proc repair_slew_on_wires {limit margin min_reach segment buffer {tag targets} {only *} {report {}} {scope all}} {
-  global reports
-  set buffer [lindex [get_lib_cells $buffer] 0]
-  if {$report eq ""} {
-    set report $reports/${::slew_stage}_slew_$tag.rpt
-    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
-    report_check_types -max_slew -violators > $report
-    # the design's limit is then set back to the kit's: the lower of it and
-    # the Liberty's limit holds on a cell's pin, and the slices' pins, whose
-    # views carry no limit, take it alone
-    set_max_transition 320 [current_design]
-  }
-  set nets {}
-  foreach object [slew_violators $report $scope] {
     lappend nets [get_full_name [get_nets -of_objects $object]]
   }
   set nets [lsort -unique $nets]

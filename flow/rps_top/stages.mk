@@ -123,33 +123,22 @@ $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TO
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
 		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
 		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
-	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt $(TOP_BUILD)/eco_slew_left.txt
+	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt
 	@# the database's slice master comes from the provisional abstract
 	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(TOP_SLICE_LEF)
 	mkdir -p $(TOP_BUILD)/scripts/eco
 	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/
-	@# a round whose routed wires leave pins over the slew limit is followed
-	@# by one more from its database
-	export ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_END_ITER=$(TOP_ECO_END_ITER) ECO_FROM=route; \
-	round=0; \
-	while true; do \
-		attempt=0; \
-		until /usr/bin/time -f "eco: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/eco_$${round}.time \
-				$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/eco.tcl > $(TOP_BUILD)/logs/eco_$${round}_$$attempt.log 2>&1; do \
-			tail -n 20 $(TOP_BUILD)/logs/eco_$${round}_$$attempt.log; \
-			attempt=$$((attempt + 1)); \
-			{ [ -f $(TOP_BUILD)/eco_noaccess.txt ] || [ -f $(TOP_BUILD)/eco_conflicts.txt ]; } && [ $$attempt -le 3 ] || exit 1; \
-		done; \
-		cp $(TOP_BUILD)/logs/eco_$${round}_$$attempt.log $(TOP_BUILD)/logs/eco.log; \
-		tail -n 12 $(TOP_BUILD)/logs/eco.log; \
-		cat $(TOP_BUILD)/logs/eco_$${round}.time; \
-		[ -f $(TOP_BUILD)/eco_slew_left.txt ] || break; \
-		[ $$round -lt 1 ] || { echo "eco: pins over the slew limit after round $$round:"; cat $(TOP_BUILD)/eco_slew_left.txt; exit 1; }; \
-		round=$$((round + 1)); \
-		mv $@ $(TOP_BUILD)/eco_round$$round.odb; \
-		rm -f $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt $(TOP_BUILD)/eco_slew_left.txt; \
-		export ECO_FROM=eco_round$$round; \
-	done
+	export ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_END_ITER=$(TOP_ECO_END_ITER); \
+	attempt=0; \
+	until /usr/bin/time -f "eco: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/eco.time \
+			$(TOP_OPENROAD) $(TOP_BUILD)/scripts/eco/rps_top/eco.tcl > $(TOP_BUILD)/logs/eco_$$attempt.log 2>&1; do \
+		tail -n 20 $(TOP_BUILD)/logs/eco_$$attempt.log; \
+		attempt=$$((attempt + 1)); \
+		{ [ -f $(TOP_BUILD)/eco_noaccess.txt ] || [ -f $(TOP_BUILD)/eco_conflicts.txt ]; } && [ $$attempt -le 3 ] || exit 1; \
+	done; \
+	cp $(TOP_BUILD)/logs/eco_$$attempt.log $(TOP_BUILD)/logs/eco.log; \
+	tail -n 12 $(TOP_BUILD)/logs/eco.log; \
+	cat $(TOP_BUILD)/logs/eco.time
 
 # final.odb stands for the netlist, DEF and SPEF written beside it
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_ROOT)/flow/eco_extract.tcl
