@@ -147,20 +147,6 @@ repair_design -pre_placement
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-
-# nets into the slices' pins
-# repair_design does not judge the slices' pins, whose views carry no slew
-# limit. On r18's routed top, the 109 of them that read over 290 ps at SS (up
-# to 386 ps: descriptor pins of slices 1 and 3, 140 to 170 um from the
-# descriptor port's BUFx2 drivers) read 225 ps or more on placement
-# parasitics, so nets into slice pins over 200 ps here are buffered while
-# the placer and router can still take the buffers.
-estimate_parasitics -placement
-set slew_stage place
-source [file join [file dirname [info script]] slew.tcl]
-if {[repair_slew_on_wires 200.0 0.0 40.0 120.0 BUFx4f_ASAP7_75t_L slices * {} slices] > 0} {
-  error "place: a net into a slice pin has no cell driver"
-}
 detailed_placement
 
 # setup repair

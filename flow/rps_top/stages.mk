@@ -86,7 +86,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/pdn.tcl
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/scan.tcl $(TOP_ROOT)/flow/scan_chains.tcl
 	$(call top_stage,scan)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/slew.tcl $(TOP_SDC)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_FLOW)/place.tcl $(TOP_SDC)
 	$(call top_stage,place)
 
 top-cts: $(TOP_BUILD)/cts.odb
@@ -120,7 +120,7 @@ TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),16)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_LEF = $(TOP_SLICE_LEF)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_VIEW_PREFIX = $(TOP_SLICE_VIEW_PREFIX)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
 		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
 		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
 	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt
