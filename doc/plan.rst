@@ -597,14 +597,17 @@ Slew across the slices' edges is judged in the flat session too. A slice's
 timing view gives each input pin a capacitance but no slew limit, and each
 level's sign-off judges only its own cells, so a top net that reaches a
 slice's first cells slowly is seen nowhere else. On r18's layouts the flat
-session read 44 such cells over the kit's 320 ps at SS (up to 386 ps), all
+session reads 44 such cells over the kit's 320 ps at SS (up to 386 ps), all
 behind the descriptor pins of slices 1 and 3, which lie 140 to 170 um from
-the descriptor port's BUFx2 drivers. The top's placement stage therefore
-buffers every net into a slice pin that reads over 200 ps on placement
-parasitics. On r18 every pin that the routed wires put over 290 ps read at
-least 225 ps at placement. Pins to which the view gives no capacitance (the
-configuration write data above bit 7, which the slice does not read) have no
-cell behind them and are left out.
+the descriptor port's BUFx2 drivers. Every pin that r18's routed wires put
+over 290 ps read at least 225 ps on placement parasitics, so a placement step
+that buffers the nets into slice pins over 200 ps catches them. Pins to which
+the view gives no capacitance (the configuration write data above bit 7, which
+the slice does not read) have no cell behind them and need none. In r19 that
+step cleared every slice pin, but the top's ECO then left two inputs of the
+configuration registers, 160 to 175 um from their drivers, over the limit,
+and a second ECO round could not route the buffers that mend them. The flow
+is therefore still r18's (run record r19).
 
 Repair on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -190,12 +190,12 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 43,559 placed cells; top 49,216
      - :doc:`r18_clean_build`
    * - r19
-     - rps_slice_flits, rps_top_flits
-     - r18's layouts: the revision's checks with its starting utilization taken from the base's netlist and the patch; attempts at the rate cases of D3 and D13 on the RTL
-     - not rerun
-     - not rerun
-     - not rerun
-     - not rerun
-     - not rerun
+     - rps_top, rps_slice (scratch), rps_slice_flits, rps_top_flits
+     - r18's layouts with the revision's checks and a flat slew check; the top rebuilt from placement with slice pins buffered, routed and signed off but for two slew pins, and not kept; the slice with the rate rules laid out in a scratch build
+     - top 0.0 (final stage, not kept); scratch slice -1.1
+     - scratch slice -2.2
+     - top +10.3 (FF, final stage, not kept)
+     - not read
+     - top 0 after detailed route (4,434 s) and in the ECO; its second ECO round left one short
      - revision's starting utilization 52.11%
      - :doc:`r19_revision_checks`

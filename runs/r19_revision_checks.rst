@@ -1,8 +1,11 @@
-r19: the revision's checks and the rate cases
-=============================================
+r19: revision checks, slew into the slices, rate cases
+======================================================
 
-Work on r18's layouts (no stage of the flow was run again) at the commit that
-adds this record.
+On r18's layouts, at the commits of this record: the revision's target check,
+a flat check of slew, two attempts to mend that slew at the top (one a rebuild
+of the top from placement, not kept), and rules for rate cases 5 and 6 laid
+out in a scratch build of the slice. The top ran on cores 0 to 6 with seven
+threads; the rest is named where it ran.
 
 Starting utilization of the revision
 ------------------------------------
@@ -40,6 +43,53 @@ no patch database named beside ``ECO_BASE``.
 scan shift through the 4 chains of the revision's slice and the 20 of the
 top, reset simulation on the revision's RTL, flat timing in both modes at
 both corners, and every target check of both levels.
+
+Slew into the slices' pins
+--------------------------
+
+Flat timing (``scripts/flat_timing.tcl``) now also reports every cell pin over
+its Liberty limit. On r18's layouts at SS in ``func`` it fails on 44 pins, all
+inside slices 1 and 3: the input buffers and hold buffers behind their
+descriptor pins, at up to 386.2 ps against 320 (``u_slice1/input3560/A``).
+Sign-off does not see them, since the slice's view gives its pins no limit and
+the slice's own sign-off drives them from a BUFx2 at the pin. The nets are
+driven by BUFx2 cells of the descriptor port, 140 to 170 um away. Of the 75
+slice pins over 320 ps in r18's final report, the other 33 are configuration
+write data above bit 7, which the view gives no capacitance and the slice does
+not read.
+
+Two fixes were tried on the top, and neither is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - A: the ECO's slew step on r18's route takes slice pins with a load
+     - 178 nets buffered (189 buffers), 714 nets routed again; the scratch route
+       fell from 6,931 to 295 violations in seven passes, 252 of them in the
+       20 um at slice 3's north-west corner, where the new buffers crowd its
+       pins. Stopped; r18's top restored.
+   * - B: the placement stage buffers nets into loaded slice pins over 200 ps
+       on placement parasitics (every pin over 290 ps on r18's route read at
+       least 225 ps there), the top rebuilt from placement
+     - 213 nets, 214 buffers; setup and hold at placement as in r18. Detailed
+       routing 4,434 s, 0 violations (first pass 14,125 against 14,935). The
+       ECO found one loaded slice pin over 294 ps (``u_slice0/rst_n``, 301.8 ps)
+       and 96 nets in all, its second attempt routed clean, and the final stage
+       swapped 130 cells. Sign-off then failed only its electrical check: two
+       inputs of the configuration registers at 351.2 and 321.7 ps at SS,
+       160 and 175 um from their drivers (a BUFx16f, and slice 3's
+       ``cfg_rdata[25]``), under 294 ps before the ECO. A second ECO round
+       from that database buffered four nets and routed 44 to 46 nets, and
+       each of its four attempts ended with one short at slice 3's
+       north-west corner (126.0, 184.7 um, M2 and M3).
+
+The flow is back at r18's, and r18's top, which passes sign-off, stays the
+release. The flat check stands and fails on it; the item is listed in
+``signoff/pending``. A fix needs the placement step of B and the same
+treatment for long nets from the slices' outputs to the configuration
+registers, before routing.
 
 Rate cases 5 and 6
 ------------------

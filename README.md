@@ -17,26 +17,29 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-Release 1.0 is not signed off, because one of the project's own checks fails.
+Release 1.0 is not signed off, because two of the project's own checks fail.
 Every sign-off configuration ends `SIGNOFF PASS` with `--release` on the
 layouts of r18 (`runs/r18_clean_build.rst`), built from an empty `build/` by
-`make signoff` at 85cd7da, with the top's final stage made again at d937427:
+`make signoff` at 85cd7da, with the top's final stage made again at d937427,
+and again with the bench of r19 (`runs/r19_revision_checks.rst`):
 
 - the slice (29 checks, setup +9.5 ps at SS, hold +10.0 ps at FF) and its
   flit revision;
 - the top (30 checks, setup +5.2 ps at SS, hold +10.9 ps at FF) and its flit
   revision (31 checks).
 
-`make checks` passes scan shift, reset simulation, flat timing and the target
-checks, and fails the rate check. It gives 500 gets per 1,000 cycles in cases
-1 to 4, 435.5 in case 5 (design review D3) and 474.0 in case 6 (D13). Both
-need a change to the RTL and a new layout. `make checks-flits` passes on the
-same layouts (r19). It reads the revision's starting utilization as 52.11%,
-from the base's synthesized netlist and the cells that the patch added
-(+3.3 um2), since the revision's layout starts from the base's.
-
-The slices' input pins carry no slew limit in their views, and sign-off does
-not judge them (75 stood over 0.32 ns at SS in r17, up to 0.519 ns).
+`make checks` passes scan shift, reset simulation and the target checks, and
+fails two checks. Flat timing meets setup and hold but finds 44 cells behind
+the descriptor pins of slices 1 and 3 over the 320 ps slew limit at SS (up to
+386 ps), which neither level's sign-off judges. The rate check gives 500 gets
+per 1,000 cycles in cases 1 to 4, 435.5 in case 5 (design review D3) and 474.0
+in case 6 (D13). Rules that give 498.7 and 500.0 (`runs/r19_rate_rules.patch`)
+pass the bench at both levels but miss setup by 1.1 ps in a scratch layout of
+the slice, so they are not yet in `rtl/`. A placement step that buffered the
+slices' slow pins routed clean in r19, but the top's ECO then left two other
+pins over the limit, so the flow stays r18's. `make checks-flits` fails on the
+same flat slew and passes the rest, with the revision's starting utilization
+at 52.11% (the base's synthesized netlist and the patch's +3.3 um2).
 
 Every open item stands in `signoff/pending` with its figure. Figures that
 rest on the macros' typical-only views are estimates, and so are power and
@@ -55,6 +58,7 @@ IR drop.
 | top outline | 2:1 upright, edge margins at most 12 um | 220.37 x 440.75 um, widest margin 4.03 um | r06 |
 | SLVT share | at most 28% | slice 1.0% (416 of 43,559 cells); top 0.8% (378 of 49,216) | r18, `make checks` |
 | clock slew at registers, typical | at most 60 ps | slice 50.5 ps; top 51.9 ps (sign-off) | r18 |
+| data slew | the cells' limit, 320 ps at SS | sign-off passes at both levels; flat timing finds 44 cells behind the descriptor pins of slices 1 and 3 at up to 386.2 ps (open) | r18, `make checks` in r19 |
 | skew at port registers | within the port budgets | slice 24.7 ps at SS; top 51.2 ps (within 55.6) | r18 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
 | one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles | 500.0 with equal weights, with inverse weights 1, 2, 4, 8 and 1, 1, 16, 16, and with single-get transfers joining beside long ones; 435.5 with 16 flows of 30 single-get transfers queued while no pick runs (D3, open); 474.0 with chains of 24 single-get transfers beside a new flow every 16 cycles (D13, open) | `make rate-check`, r18 |
