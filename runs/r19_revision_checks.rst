@@ -194,7 +194,9 @@ configuration was signed off again with ``--release`` on r18's layouts (the
 slices on cores 11 to 14, four jobs; the top on cores 0 to 6, seven jobs; its
 revision on cores 7 to 10, four jobs). ``rps_slice`` and ``rps_slice_flits``
 end ``SIGNOFF PASS`` (29 and 30 checks), and so does ``rps_top`` (30 checks,
-setup +5.2 ps at SS, hold +10.9 ps at FF, 171.0 mW, the figures of r18). Flat timing (``make flat-timing`` for
+setup +5.2 ps at SS, hold +10.9 ps at FF, 171.0 mW, the figures of r18).
+``rps_top_flits`` had passed 26 checks and was still running drc, mutants and
+record when this record was written; its last full release run is r18's. Flat timing (``make flat-timing`` for
 each revision, two threads each) meets setup and hold as in r18 and fails the
 slew at SS in both modes on the 44 cells above; at FF every pin is within its
 limit.

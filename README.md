@@ -21,7 +21,8 @@ Release 1.0 is not signed off, because two of the project's own checks fail.
 Every sign-off configuration ends `SIGNOFF PASS` with `--release` on the
 layouts of r18 (`runs/r18_clean_build.rst`), built from an empty `build/` by
 `make signoff` at 85cd7da, with the top's final stage made again at d937427,
-and again with the bench of r19 (`runs/r19_revision_checks.rst`):
+and again with the bench of r19 (`runs/r19_revision_checks.rst`; there the
+top's revision passed the 26 checks that had ended by the record's writing):
 
 - the slice (29 checks, setup +9.5 ps at SS, hold +10.0 ps at FF) and its
   flit revision;
