@@ -7,10 +7,10 @@
 +# the revision charges each get in whole flits of the link
 +FLIT_BYTES = 64
 +
- OKAY = 0
- ERROR = 1
+ # slots of lag behind virtual time that a flow keeps
+ LAG_SLOTS = 1
  
-@@ -56,19 +59,35 @@
+@@ -59,6 +62,10 @@
      return gets
  
  
@@ -18,9 +18,10 @@
 +    return -(-length // FLIT_BYTES) * FLIT_BYTES
 +
 +
- def serial_ahead(a, b):
-     """a lies after b in wrap-around arithmetic over 2^24"""
-     distance = (a - b) & TIME_MASK
+ def slot_distance(a, b):
+     """signed distance in slots from the slot of b to the slot of a, over the 12-bit lap and slot"""
+     distance = ((a >> 12) - (b >> 12)) & 0xFFF
+@@ -71,13 +78,25 @@
      return 0 < distance < HALF_RANGE
  
  
@@ -50,8 +51,8 @@
      limit = 1 / REPICK_FRAMES
      shares = [0.0] * len(weights)
      capped = [False] * len(weights)
-@@ -148,8 +167,9 @@
-     to V and linked into slot V.
+@@ -158,8 +177,9 @@
+     time further behind is raised to the start of slot V - LAG_SLOTS.
      """
  
 -    def __init__(self, index):
@@ -61,14 +62,15 @@
          self.reset()
  
      def reset(self):
-@@ -274,17 +294,18 @@
+@@ -284,18 +304,19 @@
              self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True))
              return "placement"
          transfer = self.transfers[local][0]
 -        charge = min(transfer.remaining, MAX_GET)
 +        size = min(transfer.remaining, MAX_GET)
 +        charge = flit_charge(size) if self.flits else size
-         if self.lagging(local) or serial_ahead(base_time, finish):
+         # the charge counts from F while F lags the pick's slot by no more than LAG_SLOTS
+         if self.lagging(local) or slot_distance(finish, base_time) < -LAG_SLOTS:
              finish = base_time
          finish = (finish + charge * self.weight[local]) & TIME_MASK
          self.finish[local] = finish
@@ -85,7 +87,7 @@
          if last:
              self.transfers[local].popleft()
              self.free_contexts.append(transfer.context)
-@@ -324,8 +345,8 @@
+@@ -335,8 +356,8 @@
  class Top:
      """Ports and registers of rps_top at transaction level."""
  
@@ -96,7 +98,7 @@
          self.credit = Credit()
          self.packet_ready = True
          self.next_tid = 0
-@@ -411,18 +432,29 @@
+@@ -422,18 +443,29 @@
  
  # scenarios shared by the self-test and the case generator
  
@@ -133,7 +135,7 @@
      served = [0] * len(weights)
      service = [0] * len(weights)
      excess = float("-inf")
-@@ -439,8 +471,11 @@
+@@ -450,8 +482,11 @@
          if first_frame is None:
              first_frame = result.frame
          last_frame = result.frame
@@ -146,7 +148,7 @@
          for a, weight_a in enumerate(weights):
              for b, weight_b in enumerate(weights):
                  if capped[a] or capped[b]:
-@@ -521,6 +556,40 @@
+@@ -532,6 +567,40 @@
      return gap, far_gets, last - first + 1, far_picks
  
  
@@ -187,7 +189,7 @@
  def run_rate_case(flows, transfers, lengths, first, last):
      """Gets per 1,000 cycles of one busy slice between two of its gets, at one frame per two cycles."""
      s = Slice(0)
-@@ -535,6 +604,27 @@
+@@ -546,6 +615,27 @@
      return (last - first) * 500 // (frames[last] - frames[first])
  
  
@@ -215,7 +217,7 @@
  # self-test
  
  class Check:
-@@ -756,6 +846,31 @@
+@@ -775,6 +865,31 @@
      gets = [sum(1 for g in top.port if g.slice == i) - start[i] for i in range(4)]
      check.equal("two slices of weights 1, 2, 4, 8: gets per slice in 1,000 frames", gets, [1000, 0, 1000, 0])
  
@@ -247,7 +249,7 @@
      print(f"{check.count} checks, {check.failures} failed")
      return check.failures == 0
  
-@@ -769,8 +884,49 @@
+@@ -788,8 +903,49 @@
              handle.write(f"{word:0{digits}x}\n")
  
  
@@ -298,7 +300,7 @@
  
      # hash table: {slice, local flow} for every flow
      write_hex(os.path.join(directory, "hash.hex"), [(slice_of(f) << 8) | local_flow(f) for f in range(1024)], 12)
-@@ -798,42 +954,6 @@
+@@ -817,42 +973,6 @@
          words.append((len(gets) << 96) | (gets[-1][1] << 64) | gets[-1][0])
      write_hex(os.path.join(directory, "split.hex"), words, 128)
  
@@ -341,7 +343,7 @@
  
      # idle case: heavy weight, gets per idle burst, then arrivals as heavy gets and expected waits
      arrivals = [4, 9, 13, 21]
-@@ -906,6 +1026,7 @@
+@@ -925,6 +1045,7 @@
      parser.add_argument("--selftest", action="store_true")
      parser.add_argument("--wrong", action="store_true", help="falsify one self-test expectation")
      parser.add_argument("--generate", action="store_true")
@@ -349,7 +351,7 @@
      parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
      args = parser.parse_args()
      if args.selftest:
-@@ -914,7 +1035,7 @@
+@@ -933,7 +1054,7 @@
              return 1
          print("MODEL SELFTEST PASS")
      if args.generate:

@@ -29,6 +29,9 @@ REPICK_FRAMES = 3
 # gets by which a flow at the one-in-three limit may differ from its share of a window
 CAPPED_SLACK = 2
 
+# slots of lag behind virtual time that a flow keeps
+LAG_SLOTS = 1
+
 OKAY = 0
 ERROR = 1
 
@@ -54,6 +57,12 @@ def split(address, length):
         gets.append(((address + offset) & ADDR_MASK, size, offset + size == length))
         offset += size
     return gets
+
+
+def slot_distance(a, b):
+    """signed distance in slots from the slot of b to the slot of a, over the 12-bit lap and slot"""
+    distance = ((a >> 12) - (b >> 12)) & 0xFFF
+    return distance - 0x1000 if distance & 0x800 else distance
 
 
 def serial_ahead(a, b):
@@ -144,8 +153,9 @@ class Slice:
 
     A picked transfer leaves the calendar for REPICK_FRAMES frames, as in the
     pick pipeline, so the picks that start meanwhile may take later slots, and V
-    follows them. A returning transfer whose finish time V has passed is raised
-    to V and linked into slot V.
+    follows them. A returning transfer whose finish time V has passed is linked
+    into slot V. The flow keeps up to LAG_SLOTS slots of that lag, and a finish
+    time further behind is raised to the start of slot V - LAG_SLOTS.
     """
 
     def __init__(self, index):
@@ -240,8 +250,8 @@ class Slice:
             if ready > self.frame:
                 keep.append(entry)
                 continue
-            if serial_ahead(self.vtime, finish):
-                finish = self.vtime
+            if slot_distance(finish, self.vtime) < -LAG_SLOTS:
+                finish = (self.vtime - LAG_SLOTS * SLOT_UNITS) & TIME_MASK
 
             # a flow that went idle and was picked again since has written a newer finish time
             if self.latest[local] == order:
@@ -275,7 +285,8 @@ class Slice:
             return "placement"
         transfer = self.transfers[local][0]
         charge = min(transfer.remaining, MAX_GET)
-        if self.lagging(local) or serial_ahead(base_time, finish):
+        # the charge counts from F while F lags the pick's slot by no more than LAG_SLOTS
+        if self.lagging(local) or slot_distance(finish, base_time) < -LAG_SLOTS:
             finish = base_time
         finish = (finish + charge * self.weight[local]) & TIME_MASK
         self.finish[local] = finish
@@ -710,8 +721,8 @@ def selftest(wrong):
     check.true("far flows share the other frames", sum(far_picks) == frames - 31
                and all(abs(p - (frames - 31) / 4) <= CAPPED_SLACK for p in far_picks), str(far_picks))
 
-    # lagging flow raised to V: flow 0 returns in frame 6 with its finish time in slot 2, after
-    # the flows of weight 8 moved V to slot 8, so it is linked into slot 8 and counts from there
+    # lag kept up to one slot: flow 0 returns in frame 6 with its finish time in slot 2, after the
+    # flows of weight 8 moved V to slot 8, so it is linked into slot 8 and counts from slot 7
     s = Slice(0)
     s.weight[1] = 8
     s.weight[2] = 8
@@ -722,11 +733,19 @@ def selftest(wrong):
         result = s.step()
         trace.append((result.local, s.vslot()))
     s.land()
-    check.equal("lagging finish time raised to V", (s.finish[0], list(s.calendar[8])), (8 * SLOT_UNITS, [0]))
+    check.equal("lagging finish time raised to slot V - 1", (s.finish[0], list(s.calendar[8])), (7 * SLOT_UNITS, [0]))
     result = s.step()
     trace.append((result.local, s.vslot()))
     check.equal("V at the slot of each pick", trace, [(0, 0), (2, 0), (1, 0), (0, 1), (2, 8), (1, 8), (0, 8)])
-    check.equal("raised flow counts from slot 8", s.finish[0], 9 * SLOT_UNITS)
+    check.equal("raised flow counts from slot 7", s.finish[0], 8 * SLOT_UNITS)
+
+    # a flow below the limit keeps its lag: inverse weight 1 beside seven flows of 3 takes 0.3 of
+    # the frames, and beside five flows of 3 it is held to one frame in three
+    for weights, expected in [([1] + [3] * 7, [180] + [60] * 7), ([1] + [3] * 5, [200] + [80] * 5)]:
+        served, frames, excess = run_share_case(weights, 600, warmup_gets=48)
+        check.true(f"weight 1 beside {len(weights) - 1} flows of 3", all(abs(served[i] - g * MAX_GET) <= CAPPED_SLACK * MAX_GET
+                                                                        for i, g in enumerate(expected)), str(served))
+        check.true(f"weight 1 beside {len(weights) - 1} flows of 3: within tolerance", excess <= 0, f"{excess}")
 
     # weights 1, 2, 4, 8 and 1, 1, 16, 16 over 600 gets: the first two flows are at the limit
     # (200 gets each) and the others share the remaining 200 as 2:1 and 1:1

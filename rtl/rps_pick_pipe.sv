@@ -185,6 +185,7 @@ module rps_pick_pipe
   logic        next_waiting3;
   logic [11:0] slot_distance3;
   logic        use_finish3;
+  logic        keep_lag3;
   logic        ahead3;
   logic        get3;
   logic        placement3;
@@ -208,6 +209,8 @@ module rps_pick_pipe
 
   // P5 slot
   logic        behind5;
+  logic [11:0] distance5;
+  logic        far5;
   logic [7:0]  target_slot5;
   logic [23:0] finish5;
 
@@ -242,11 +245,6 @@ module rps_pick_pipe
   logic link_clk;
   logic last_link_clk;
   logic get_clk;
-
-  // slot times (lap and slot) compared over the 24-bit range
-  function automatic logic behind(input logic [11:0] time_slot, input logic [11:0] reference);
-    return 12'(time_slot - reference) > 12'd2047;
-  endfunction
 
   // an increment whose carries look at all lower bits at once
   function automatic logic [9:0] increment(input logic [9:0] count);
@@ -440,6 +438,8 @@ module rps_pick_pipe
   // P3 placement or get, against the time of the pick's own slot
   assign slot_distance3 = flow_rdata.finish[23:12] - {p3_lap, p3_slot};
   assign use_finish3 = !pick_stale && !slot_distance3[11];
+  // a finish time at most one slot behind the pick's slot is a lag that the flow keeps
+  assign keep_lag3 = !pick_stale && (!slot_distance3[11] || slot_distance3 == 12'hFFF);
   assign ahead3 = use_finish3 && slot_distance3 != '0;
   assign get3 = p3_real && !ahead3;
   assign placement3 = p3_real && ahead3;
@@ -451,7 +451,7 @@ module rps_pick_pipe
   assign idle3 = final3 && !next_filled && !fill_next3;
   assign length3 = p3_small ? p3_word.remaining[12:0] : 13'(MAX_GET_BYTES);
   assign charge3 = length3;
-  assign base3 = use_finish3 ? flow_rdata.finish : {p3_lap, p3_slot, 12'd0};
+  assign base3 = keep_lag3 ? flow_rdata.finish : {p3_lap, p3_slot, 12'd0};
 
   assign pick_flow = p3_word.flow;
   assign next_lookup = p3_word.flow_link;
@@ -615,9 +615,13 @@ module rps_pick_pipe
   end
 
   // P5 flow write-back and new slot, parked at V + 255 when further. V may have passed
-  // the pick's own slot, so a finish time behind V is raised to V and linked there.
-  assign behind5 = behind(p5_finish[23:12], virtual_time);
-  assign finish5 = behind5 ? {virtual_time, 12'd0} : p5_finish;
+  // the pick's own slot, so a finish time behind V is linked into slot V. The flow keeps
+  // a lag of up to one slot, so that its next charge counts from its own finish time;
+  // a finish time further behind is raised to the start of slot V - 1.
+  assign distance5 = p5_finish[23:12] - virtual_time;
+  assign behind5 = distance5 > 12'd2047;
+  assign far5 = behind5 && distance5 != 12'hFFF;
+  assign finish5 = far5 ? {virtual_time - 12'd1, 12'd0} : p5_finish;
 
   always_comb begin
     if (behind5) begin
