@@ -36,6 +36,8 @@ Clocks and resets
 
 Each reset is released inside the block through a two-stage synchronizer, so the
 logic behind it leaves reset two or three cycles of its clock after the port rises.
+The packet domain does not use ``fab_clk``, so ``fab_clk`` may stop while no
+AHB-Lite access is in progress.
 
 Descriptor port
 ---------------
@@ -183,27 +185,33 @@ of the current virtual time V. Its get of c bytes advances the flow's finish tim
 
 .. code-block:: text
 
-   F(f) := max(F(f), T(s)) + c * w(f)
+   F(f) := B + c * w(f),   B = F(f) if F(f) >= T(s) - 4096, else T(s)
 
 where T(s) is the time of the slot s that the transfer was taken from. The
-transfer then waits in the slot of the new F(f). V moves to the slot of each pick
-as the pick starts, so it can pass the new F(f) while the transfer is away from
-the calendar. When V has passed it by the time the transfer is linked again,
-F(f) is raised to V and the transfer waits in slot V. A flow that falls behind V
-thus loses that lag and is not served ahead of the other flows to make it up.
+charge counts from the flow's own finish time while that lies at most one slot
+behind T(s). The transfer then waits in the slot of the new F(f). V moves to the
+slot of each pick as the pick starts, so it can pass the new F(f) while the
+transfer is away from the calendar. When V has passed it by the time the
+transfer is linked again, the transfer waits in slot V, and F(f) keeps its value
+unless it lies more than one slot behind V, in which case it is raised to the
+start of slot V - 1. A flow that V passed while its transfer was in flight
+therefore keeps up to one slot of lag and is served from slot V until it has
+caught up. Every finish time is written no earlier than the start of slot V - 1.
 Finish times are compared with wrap-around (serial) arithmetic over 2^24. Two
 rules keep old finish times from reading as ahead:
 
 * A flow whose finish time has not been written while virtual time crossed two
   or more boundaries of a quarter of the range (2^22 units) restarts at the
-  current slot, as if F(f) were behind it.
+  current slot, as if F(f) lay more than one slot behind it.
 * A transfer further ahead than 255 slots from V waits in slot V + 255 and is
   placed again from there.
 
 When a flow's first transfer arrives while the flow's finish time is still ahead
 of the current slot (the flow was served recently), the slice moves the transfer
-to the flow's finish slot without a get (a placement pick). A flow therefore
-cannot gain service by ending a transfer and starting another.
+to the flow's finish slot without a get (a placement pick). A finish time at most
+one slot behind the pick's slot is kept as a lag, and an older one restarts at
+T(s), so a flow gains at most one slot (4096 units) by ending a transfer and
+starting another.
 
 A pick takes the earliest slot that is occupied when the pick starts. A picked
 transfer is linked again three frames later, so a flow is picked at most once in
@@ -216,9 +224,14 @@ one slice stays backlogged with gets of 4 KB, the frames are shared in proportio
 to 1/w(f), except that no flow takes more than one frame in three. A flow whose
 proportional share would exceed that takes one frame in three, and the frames it
 leaves are shared by the other flows in the same way (water-filling). Among the
-flows below the limit, the bytes served to each are proportional to 1/w(f),
-within one slot (4096 units) plus one get's advance (c * w(f)) of finish time
-per flow. The order of gets within one slot is free.
+flows below the limit, the bytes served to each are proportional to 1/w(f), so
+their gets are proportional to 1/(c w(f)). Over any interval in which two flows
+f and g below the limit stay backlogged, the finish-time units of their gets
+counted at the get port (c * w summed over the gets taken) differ by at most
+2 x 4096 + 3 (c w(f) + c w(g)), where c w is the largest advance of one get of
+that flow. A flow at the limit keeps at most one slot (4096 units) of lag,
+which it can spend as at most 4096/(c w(f)) gets beyond its share. The order of
+gets within one slot is free.
 
 Slices schedule independently. The get port serves the slices round-robin among
 those whose oldest get has credit.
@@ -245,15 +258,19 @@ both, and ``ID`` reads the same value in both.
      - 64, 64, 64, 128, 4096, 4096
 
 In the engineering-change revision the finish-time update reads
-F(f) := max(F(f), T(s)) + 64 * ceil(c / 64) * w(f). The get still carries its
+F(f) := B + 64 * ceil(c / 64) * w(f). The get still carries its
 exact length c, and the peer's balance is still debited by c. The two
 revisions therefore differ only in the shares, and only through gets whose
 length is not a multiple of 64 bytes. In the revision the charged bytes, rather
 than the bytes served, are shared in proportion to 1/w(f), within the bound
-above with c taken as the charge. For example, two backlogged flows of equal
-weight whose gets are 65 and 128 bytes long are served equal bytes by the base,
-the first with about twice as many gets, while the revision charges both 128
-and serves them equal numbers of gets, so their bytes stand as 65 to 128.
+above with c taken as the charge. For example, take two flows at inverse weight
+32 whose gets are 65 and 128 bytes long, backlogged in one slice beside four
+flows of 4 KB gets at inverse weight 1. The base advances them by 2,080 and
+4,096 units per get, so they take 28.3% and 14.3% of the slice's gets and are
+served equal bytes, and the 4 KB flows take 14.3% each. The revision charges
+both 128 bytes (4,096 units), so each of the six flows takes 16.7% of the gets,
+and the bytes of the two stand as 65 to 128. Neither flow reaches the limit of
+one get in three in either revision.
 
 Rates
 -----
@@ -269,9 +286,9 @@ Rates
      - one get per cycle (1,000 per 1,000 cycles) at the get port
    * - a lone transfer, nothing else in its slice
      - one get every 6 cycles (repick interval, at most 9)
-   * - two slices streaming different peers of one credit bank, each get missing the peer cache
+   * - two slices streaming different peers of one credit bank (peer p is held in bank p[1:0]), each get missing the peer cache
      - one get every 2 cycles in all (structural limit of single-port banks)
-   * - descriptors for busy flows or of length 0, for one slice, its queue draining and ``desc_valid`` high
+   * - descriptors for busy flows or of length 0, for one slice with free contexts, once no descriptor for an idle flow is ahead of them, ``desc_valid`` high
      - one per cycle at ``desc_ready``
    * - descriptors for idle flows of one slice
      - one every 2 cycles (one per frame)
@@ -384,7 +401,7 @@ so bursts are served as single accesses.
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0: packet domain ready (out of reset and sweep); other bits 0
+     - bit 0: packet domain ready (out of reset and sweep), which follows the packet domain's ready state through a two-stage synchronizer, within three ``fab_clk`` cycles; other bits 0
    * - 0x0010 + 4 i
      - ``DROPPED[i]``, i = 0 to 3
      - RO
@@ -392,7 +409,7 @@ so bursts are served as single accesses.
    * - 0x1000 + 4 f
      - ``FLOW_WEIGHT[f]``, f = 0 to 1023
      - RW
-     - bits 7:0 inverse weight of flow f; a write of 0 stores 1; bits 31:8 read 0
+     - bits 7:0 inverse weight of flow f; a write whose bits 7:0 are 0 stores 1; bits 31:8 are ignored and read 0
    * - 0x2000 + 4 p
      - ``PEER_CREDIT[p]``, p = 0 to 1023
      - RW

@@ -214,13 +214,13 @@ even cycles. Each pick passes through seven stages:
      - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link; filled bit of h's next context looked up for the join at P1 of the next pick
    * - P3 flow
      - odd
-     - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
+     - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
-     - F' = max(F, T(s)) + c x w for a get, F' = F for a placement pick
+     - F' = B + c x w for a get, with B = F when F lies at most one slot behind T(s) and the flow's age is below 2, else B = T(s); F' = F for a placement pick
    * - P5 slot
      - odd
-     - F' raised to V when it lies behind V; new slot t = F'[19:12], parked at V + 255 if further; flow write of F' with the age cleared; slot-head read of word t/2
+     - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F', or of the start of slot V - 1 when F' lies more than one slot behind V, with the age cleared; slot-head read of word t/2
    * - P6 link
      - even
      - context write of the calendar context (h, the activated word in the lower of h and N or in the lowest macro, or the context a fresh transfer moves to) with the head of t as calendar link and the address and remaining bytes advanced; slot-head write of t; occupancy of t set; a finished transfer's context freed
@@ -275,21 +275,28 @@ passes no occupied slot, and equals the slot of each pick as it leaves P0.
 
 Transfers in flight do not hold V, so a pick two frames younger can move V past
 the slot that an older pick came from, and that pick's F' can then lie behind V.
-At P5 such an F' is raised to V, and the transfer is linked into slot V. The
-link is bypassed into the search of the same cycle and V moves only after it,
-so no transfer is linked behind the search. A flow that falls behind V keeps
-no credit for it. This gives the water-filling shares of the interface
-specification, because a flow at the limit of one frame in three cannot hold V
-back, and the flows below the limit advance V at their own pace instead of
-running ahead of it and being parked at V + 255.
+At P5 such a transfer is linked into slot V. The link is bypassed into the
+search of the same cycle and V moves only after it, so no transfer is linked
+behind the search. The flow write keeps F' while it lies at most one slot behind
+V and writes the start of slot V - 1 otherwise. A flow below the limit that V
+passed thus keeps its lag, is linked into slot V at each pick and counts its
+next charge from its own F until it has caught up. This gives the water-filling
+shares of the interface specification for every get length and weight, because
+a flow at the limit of one frame in three cannot hold V back, and the flows
+below the limit advance V at their own pace instead of running ahead of it and
+being parked at V + 255. A flow at the limit lags V by at most one slot, which
+bounds what it can take beyond its share to 4096/(c w) gets.
 
-F' counts from the pick's own slot, and F is compared with T(s) alone. Every
-finish time is written at V or later, and a flow whose age is 0 or 1 has seen V
-move by less than half the range since, so the comparison cannot read a lagging
-finish time as ahead. A finish time more than 255 slots ahead of V is parked at
-V + 255 and placed again when that slot is picked. When V crosses a boundary of
-a quarter of the 24-bit range, every flow's age increments, saturating at 3. An
-age of 2 or more makes the flow's finish time read as behind T(s).
+At P3 the charge counts from F when F lies at most one slot behind the pick's
+own slot, and from T(s) when it lies further behind or the flow's age is 2 or
+more, so a flow that restarts after being idle keeps at most one slot of lag. A
+finish time ahead of the pick's slot makes a placement pick. Every finish time
+is written no earlier than the start of slot V - 1, and a flow whose age is 0 or
+1 has seen V move by less than half the range since, so the comparison cannot
+read a lagging finish time as ahead. A finish time more
+than 255 slots ahead of V is parked at V + 255 and placed again when that slot
+is picked. When V crosses a boundary of a quarter of the 24-bit range, every
+flow's age increments, saturating at 3.
 
 Descriptor join and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,10 +673,11 @@ cycles for weights 1, 2, 4, 8 and 1, 1, 16, 16 (D1) and 373.3 for single-get
 transfers joining beside long ones (D2), against 500. The RTL was changed in
 three places:
 
-- V follows each pick, and a finish time that falls behind V is raised to V
-  and its transfer linked into slot V (sections Virtual time and Pick
-  pipeline). The calendar no longer keeps the slots of picks in flight, and P3
-  compares F with T(s) alone.
+- V follows each pick, and a transfer whose finish time falls behind V is
+  linked into slot V (sections Virtual time and Pick pipeline). The calendar
+  no longer keeps the slots of picks in flight. This change raised such a
+  finish time to V and counted every charge from T(s) or later, which the third
+  change below replaced with a lag of up to one slot.
 - An activation whose two contexts both lie above the lowest macro writes the
   activated word into the lowest macro and frees both (section One transfer per
   flow).
@@ -862,3 +870,57 @@ before. Two other rules missed: keeping the macro clear only for a held read
 at P5 (case 6 at 499.5, ``directed`` at 490 gets per 1,000 cycles at both
 levels), and taking a busy flow's reserve from the lowest macro (424.5, with
 84 held starts for activation reads there, the cause of D3).
+
+The share rule of the interface specification (section Scheduling) gave the
+reason for a third change. At P5 a finish time behind V was raised to V, and at
+P3 the next charge started from T(s) whenever F lay behind it, so a flow could
+not advance more slowly than V. The flows below the limit then took at most
+about twice the gets of the flows that move V, and flows whose gets advance
+them by much less than a slot took equal gets whatever their charge. The table
+gives the gets per flow over 6,000 frames of one slice, under the previous rule
+and in a frame-level model of the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flows
+     - Water-filling share
+     - Previous rule
+     - Model of the new rule
+   * - flow A at inverse weight 1 beside seven flows at 3, 4 KB gets
+     - A 1,800, others 600
+     - A 1,334, others 666 to 668
+     - A 1,800, others 600
+   * - flow A at inverse weight 1 beside five flows at 3, 4 KB gets
+     - A 2,000, others 800
+     - A 1,714, others 857
+     - A 2,000, others 800
+   * - one flow of 64-byte gets beside five of 128-byte gets, inverse weight 1
+     - 1,714 and 857
+     - about 1,000 each
+     - 1,744 and 832 to 884
+
+The RTL was changed in two places (sections Virtual time and Pick pipeline):
+
+- At P5 a transfer whose F' lies behind V is still linked into slot V, but the
+  flow write keeps F' unless it lies more than one slot behind V, in which case
+  it writes the start of slot V - 1.
+- At P3 the charge counts from F when F lies at most one slot behind the pick's
+  slot, and from T(s) when it lies further behind or the flow's age marks it
+  stale. A finish time ahead of the pick's slot still makes a placement pick.
+
+A flow below the limit that V passed while its transfer was in flight now keeps
+its lag and is served from slot V until it has caught up, so the shares follow
+1/(c w) for every get length and weight. A flow at the limit keeps at most one
+slot of lag, worth at most 4096/(c w) gets beyond its share, and a flow that
+restarts after being idle keeps at most one slot as well. Every finish time is
+written no earlier than the start of slot V - 1, so the age rule still keeps old
+finish times from reading as ahead. The repick interval, the rates, the link
+into slot V and the absence of parking for flows below the limit are unchanged.
+
+Read from the RTL, the change adds a 12-bit all-ones test of the slot distance
+that P3 already forms, beside its sign bit in the select of the base
+multiplexer ahead of the P4 register, and the same test of the distance to V at
+P5, whose flow write data takes V - 1, a decrement of the V register, in place
+of V. Neither reaches the multiply. The change awaits the rate check's figures
+and a layout.
