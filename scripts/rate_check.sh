@@ -16,8 +16,8 @@ run_limit=${RATE_RUN_SECONDS:-120}
 
 # gets per 1,000 cycles that each case must reach, from the rate table: one slice
 # with four or more backlogged flows sends one get every 2 cycles
-declare -A expected=([1]=500 [2]=500 [3]=500 [4]=500 [5]=500 [6]=500)
-cases=(1 2 3 4 5 6)
+declare -A expected=([1]=500 [2]=500 [3]=500 [4]=500 [5]=500 [6]=500 [7]=500 [8]=500 [9]=500)
+cases=(1 2 3 4 5 6 7 8 9)
 
 fail() {
   echo "FAIL rate-check: $*"

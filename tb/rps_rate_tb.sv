@@ -22,6 +22,10 @@ module rps_rate_tb;
   localparam int FIRST_NEW_FLOW = 16;
   localparam int CHAIN_WARMUP_CYCLES = 1000;
   localparam int CHAIN_WINDOW_CYCLES = 2000;
+  localparam int SHARE_FLOWS = 8;
+  localparam int SHARE_WARMUP_CYCLES = 600;
+  localparam int SHARE_WINDOW_CYCLES = 12000;
+  localparam int SLOT_UNITS = 4096;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -108,20 +112,50 @@ module rps_rate_tb;
   int     window_gets = 0;
   int     window_flow [256];
   int     owed [256];
+  int     get_bytes [256];
+  int     inverse_weight [256];
   int     bad_gets = 0;
+  longint first_get = -1;
+  int     run_gets = 0;
+  longint last_get [256];
+  int     gets_through [256];
+
+  // finish-time units of the share flows in the window, and for each pair the
+  // range of their difference, which bounds it over every interval
+  longint units [SHARE_FLOWS];
+  longint lowest [SHARE_FLOWS][SHARE_FLOWS];
+  longint highest [SHARE_FLOWS][SHARE_FLOWS];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && get_valid) begin
       automatic int peer = get_data[78:69];
-      if (get_data[68:56] != GET_BYTES || peer > 255 || owed[peer] == 0) begin
+      automatic bit counted = cycle >= window_start && cycle < window_end;
+      if (peer > 255 || get_data[68:56] != get_bytes[peer] || owed[peer] == 0) begin
         bad_gets++;
         $display("rate: unexpected get at cycle %0d: peer %0d, length %0d", cycle, peer, get_data[68:56]);
       end else begin
         owed[peer]--;
       end
-      if (peer <= 255 && cycle >= window_start && cycle < window_end) window_flow[peer]++;
-      if (cycle >= window_start && cycle < window_end) window_gets++;
+      if (first_get < 0) first_get = cycle;
+      run_gets++;
+      if (peer <= 255) begin
+        last_get[peer] = cycle;
+        gets_through[peer] = run_gets;
+      end
+      if (peer <= 255 && counted) window_flow[peer]++;
+      if (counted) window_gets++;
+
+      if (peer < SHARE_FLOWS && counted) begin
+        units[peer] += longint'(get_bytes[peer]) * inverse_weight[peer];
+        for (int other = 0; other < SHARE_FLOWS; other++) begin
+          automatic int a = peer < other ? peer : other;
+          automatic int b = peer < other ? other : peer;
+          automatic longint difference = units[a] - units[b];
+          if (difference < lowest[a][b]) lowest[a][b] = difference;
+          if (difference > highest[a][b]) highest[a][b] = difference;
+        end
+      end
     end
   end
 
@@ -144,9 +178,15 @@ module rps_rate_tb;
     window_end = -1;
     window_gets = 0;
     bad_gets = 0;
+    first_get = -1;
+    run_gets = 0;
     for (int flow = 0; flow < 256; flow++) begin
       window_flow[flow] = 0;
       owed[flow] = 0;
+      get_bytes[flow] = GET_BYTES;
+      inverse_weight[flow] = 1;
+      last_get[flow] = -1;
+      gets_through[flow] = 0;
     end
     rst_n = 1'b1;
     after_edge();
@@ -155,12 +195,16 @@ module rps_rate_tb;
   endtask
 
   // peer equals local flow, so gets are counted by peer
-  task automatic post(input int flow, input longint gets, input int number);
+  task automatic post_bytes(input int flow, input longint bytes, input int number);
     logic [55:0] address;
     address = {24'(number), 32'h0};
-    offered.push_back({8'(flow), 10'(flow), 32'(gets * GET_BYTES), address});
+    offered.push_back({8'(flow), 10'(flow), 32'(bytes), address});
     posted++;
-    owed[flow] += int'(gets);
+    owed[flow] += int'((bytes + GET_BYTES - 1) / GET_BYTES);
+  endtask
+
+  task automatic post(input int flow, input longint gets, input int number);
+    post_bytes(flow, gets * GET_BYTES, number);
   endtask
 
   task automatic set_weight(input int flow, input int weight);
@@ -173,6 +217,7 @@ module rps_rate_tb;
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     while (!cfg_ack) after_edge();
+    inverse_weight[flow] = weight;
   endtask
 
   task automatic check_weight(input int flow, input int weight, inout int errors);
@@ -191,6 +236,13 @@ module rps_rate_tb;
   task automatic measure(input int cycles);
     window_gets = 0;
     for (int flow = 0; flow < 256; flow++) window_flow[flow] = 0;
+    for (int a = 0; a < SHARE_FLOWS; a++) begin
+      units[a] = 0;
+      for (int b = 0; b < SHARE_FLOWS; b++) begin
+        lowest[a][b] = 0;
+        highest[a][b] = 0;
+      end
+    end
     window_start = cycle + 4;
     window_end = window_start + cycles;
     while (cycle <= window_end) @(posedge clk);
@@ -204,27 +256,28 @@ module rps_rate_tb;
     return rate >= RATE_GOAL * (1.0 - RATE_MARGIN) && rate <= RATE_GOAL * (1.0 + RATE_MARGIN);
   endfunction
 
-  // frames in proportion to 1/w, at most one in three per flow, the rest shared again
-  function automatic void water_fill(input int weights [4], output real share [4]);
-    bit  limited [4];
+  // frames in proportion to 1/(c w), at most one in three per flow, the rest shared again
+  function automatic void water_fill(input int count, input real cost [SHARE_FLOWS],
+                                     output real share [SHARE_FLOWS], output bit limited [SHARE_FLOWS]);
     real left;
     real sum;
     bit  changed;
     limited = '{default: 1'b0};
+    share = '{default: 0.0};
     left = 1.0;
     do begin
       changed = 1'b0;
       sum = 0.0;
-      for (int f = 0; f < 4; f++) if (!limited[f]) sum += 1.0 / weights[f];
-      for (int f = 0; f < 4; f++) begin
-        share[f] = limited[f] ? 1.0 / 3.0 : left * (1.0 / weights[f]) / sum;
+      for (int f = 0; f < count; f++) if (!limited[f]) sum += 1.0 / cost[f];
+      for (int f = 0; f < count; f++) begin
+        share[f] = limited[f] ? 1.0 / 3.0 : left * (1.0 / cost[f]) / sum;
         if (!limited[f] && share[f] > 1.0 / 3.0 + 1e-9) begin
           limited[f] = 1'b1;
           changed = 1'b1;
         end
       end
       left = 1.0;
-      for (int f = 0; f < 4; f++) if (limited[f]) left -= 1.0 / 3.0;
+      for (int f = 0; f < count; f++) if (limited[f]) left -= 1.0 / 3.0;
     end while (changed);
   endfunction
 
@@ -237,7 +290,9 @@ module rps_rate_tb;
 
   // four flows backlogged with 4 KB gets, each with a second transfer waiting
   task automatic backlogged(input int number, input string name, input int weights [4]);
-    real   share [4];
+    real   cost [SHARE_FLOWS];
+    real   share [SHARE_FLOWS];
+    bit    limited [SHARE_FLOWS];
     real   rate;
     real   expected;
     real   tolerance;
@@ -263,7 +318,9 @@ module rps_rate_tb;
                         RATE_GOAL * (1.0 + RATE_MARGIN));
 
     // each flow within one slot plus one get's advance of finish time of its share
-    water_fill(weights, share);
+    cost = '{default: 1.0};
+    for (int f = 0; f < 4; f++) cost[f] = weights[f];
+    water_fill(4, cost, share, limited);
     for (int f = 0; f < 4; f++) begin
       expected = share[f] * WINDOW_CYCLES / FRAME_CYCLES;
       tolerance = (4096.0 + GET_BYTES * weights[f]) / (GET_BYTES * weights[f]);
@@ -348,10 +405,13 @@ module rps_rate_tb;
 
   // single-get transfers of many flows, all taken while no pick can start
   task automatic held_backlog(input int number, input string name);
-    real   rate;
-    bit    pass;
-    string figures;
-    int    dry;
+    real    rate;
+    real    whole;
+    bit     pass;
+    string  figures;
+    int     dry;
+    int     left;
+    longint last;
 
     reset_slice();
     credit_hold = 1'b1;
@@ -360,6 +420,10 @@ module rps_rate_tb;
     end
     while (taken < posted) @(posedge clk);
     credit_hold = 1'b0;
+
+    // six gets leave before the skid credit runs out, long before the release
+    first_get = -1;
+    run_gets = 0;
     repeat (HELD_WARMUP_CYCLES) @(posedge clk);
     measure(HELD_WINDOW_CYCLES);
 
@@ -367,9 +431,21 @@ module rps_rate_tb;
     dry = 0;
     for (int f = 0; f < HELD_FLOWS; f++) if (owed[f] < 2) dry++;
     pass = rate_ok(rate) && bad_gets == 0 && dry == 0;
-    figures = $sformatf("%0.1f gets per 1,000 cycles (%0d in %0d cycles after %0d), limit %0.0f to %0.0f, %0d flows of %0d transfers",
+
+    // the whole backlog, from the first get after the release to the frame after the last one
+    do begin
+      @(posedge clk);
+      left = 0;
+      for (int f = 0; f < HELD_FLOWS; f++) left += owed[f];
+    end while (left > 0);
+    last = 0;
+    for (int f = 0; f < HELD_FLOWS; f++) if (last_get[f] > last) last = last_get[f];
+    whole = per_kcycle(run_gets, int'(last - first_get + FRAME_CYCLES));
+
+    figures = $sformatf("%0.1f gets per 1,000 cycles (%0d in %0d cycles after %0d), limit %0.0f to %0.0f; whole backlog %0.1f gets per 1,000 cycles (%0d in %0d cycles from the first get after the release to the frame after the last); %0d flows of %0d single-get 4 KB transfers, queued one of each flow in turn (flow 0 to %0d, %0d rounds) while no pick can start, no new flows",
                         rate, window_gets, HELD_WINDOW_CYCLES, HELD_WARMUP_CYCLES, RATE_GOAL * (1.0 - RATE_MARGIN),
-                        RATE_GOAL * (1.0 + RATE_MARGIN), HELD_FLOWS, HELD_TRANSFERS);
+                        RATE_GOAL * (1.0 + RATE_MARGIN), whole, run_gets, last - first_get + FRAME_CYCLES,
+                        HELD_FLOWS, HELD_TRANSFERS, HELD_FLOWS - 1, HELD_TRANSFERS);
     if (dry != 0) figures = {figures, $sformatf(", %0d flows ran dry", dry)};
     if (bad_gets != 0) figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
     verdict(number, name, pass, figures);
@@ -389,9 +465,15 @@ module rps_rate_tb;
     int     new_flows;
     int     deepest;
     longint stop;
+    real    whole;
+    real    whole_worst;
+    string  whole_worst_run;
+    int     left;
+    int     last_chain;
 
     pass = 1'b1;
     worst = 1.0e9;
+    whole_worst = 1.0e9;
     figures = "";
     foreach (CHAIN_COUNTS[c]) begin
       foreach (NEW_FLOW_INTERVALS[i]) begin
@@ -430,6 +512,20 @@ module rps_rate_tb;
           end
         join
 
+        // the chains run dry once the top-ups and new flows stop
+        do begin
+          @(posedge clk);
+          left = 0;
+          for (int f = 0; f < chains; f++) left += owed[f];
+        end while (left > 0);
+        last_chain = 0;
+        for (int f = 1; f < chains; f++) if (last_get[f] > last_get[last_chain]) last_chain = f;
+        whole = per_kcycle(gets_through[last_chain], int'(last_get[last_chain] - first_get + FRAME_CYCLES));
+        if (whole < whole_worst) begin
+          whole_worst = whole;
+          whole_worst_run = $sformatf("%0d chains, a new flow every %0d cycles", chains, interval);
+        end
+
         rate = per_kcycle(window_gets, CHAIN_WINDOW_CYCLES);
         if (!rate_ok(rate) || bad_gets != 0) pass = 1'b0;
         if (rate < worst) begin
@@ -437,19 +533,145 @@ module rps_rate_tb;
           worst_run = $sformatf("%0d chains, a new flow every %0d cycles", chains, interval);
         end
         if (figures != "") figures = {figures, "; "};
-        figures = {figures, $sformatf("%0d chains, new flow every %0d cycles: %0.1f, %0d new flows, up to %0d descriptors waiting at the port",
-                                      chains, interval, rate, new_flows, deepest)};
+        figures = {figures, $sformatf("%0d chains, new flow every %0d cycles: %0.1f, whole backlog %0.1f (%0d gets in %0d cycles), %0d new flows, up to %0d descriptors waiting at the port",
+                                      chains, interval, rate, whole, gets_through[last_chain],
+                                      last_get[last_chain] - first_get + FRAME_CYCLES, new_flows, deepest)};
         if (bad_gets != 0) figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
       end
     end
-    verdict(number, name, pass, $sformatf("lowest %0.1f gets per 1,000 cycles (%s), limit %0.0f to %0.0f, chains of %0d, %0d cycles after %0d; %s",
-                                          worst, worst_run, RATE_GOAL * (1.0 - RATE_MARGIN), RATE_GOAL * (1.0 + RATE_MARGIN),
-                                          CHAIN_LENGTH, CHAIN_WINDOW_CYCLES, CHAIN_WARMUP_CYCLES, figures));
+    verdict(number, name, pass,
+            {$sformatf("lowest %0.1f gets per 1,000 cycles (%s), limit %0.0f to %0.0f, %0d cycles after %0d; ",
+                       worst, worst_run, RATE_GOAL * (1.0 - RATE_MARGIN), RATE_GOAL * (1.0 + RATE_MARGIN),
+                       CHAIN_WINDOW_CYCLES, CHAIN_WARMUP_CYCLES),
+             $sformatf("whole backlog lowest %0.1f gets per 1,000 cycles (%s), from the first get to the frame after the chains' last get; ",
+                       whole_worst, whole_worst_run),
+             $sformatf("chains of %0d single-get 4 KB transfers queued one of each chain in turn, then topped up at the tail of the port's queue as their gets leave, ",
+                       CHAIN_LENGTH),
+             "each new flow's single-get 4 KB transfer queued behind that cycle's top-ups, top-ups and new flows stopped at the end of the window; ",
+             figures});
+  endtask
+
+  // the share chains are topped up by their own process, because a fork in the
+  // share task fails the Verilator 5.046 build (the C++ loses the fork's sync variable)
+  int chain_bytes [SHARE_FLOWS] = '{default: 0};
+
+  always @(posedge clk) begin
+    for (int f = 0; f < SHARE_FLOWS; f++) begin
+      if (chain_bytes[f] != 0) while (owed[f] < CHAIN_LENGTH) post_bytes(f, chain_bytes[f], 0);
+    end
+  end
+
+  // flows backlogged with long transfers of 4 KB gets, or with chains of
+  // single-get transfers topped up as their gets leave. The loading order sets
+  // the flows' starting slots, and a wrong share can show in one order only,
+  // so the first flow of the lists is loaded first in one run and last in the
+  // other.
+  task automatic shares(input int number, input string name, input int count,
+                        input int weight_list [SHARE_FLOWS], input int byte_list [SHARE_FLOWS]);
+    int     weights [SHARE_FLOWS];
+    int     bytes [SHARE_FLOWS];
+    real    cost [SHARE_FLOWS];
+    real    share [SHARE_FLOWS];
+    bit     limited [SHARE_FLOWS];
+    real    rate;
+    real    lowest_rate;
+    real    expected;
+    real    frames;
+    longint bound;
+    longint excess;
+    longint worst;
+    int     pairs;
+    bit     pass;
+    string  figures;
+    int     errors;
+
+    pass = 1'b1;
+    lowest_rate = 1.0e9;
+    figures = "";
+    for (int turn = 0; turn < 2; turn++) begin
+      weights = '{default: 1};
+      bytes = '{default: GET_BYTES};
+      for (int f = 0; f < count; f++) begin
+        weights[f] = weight_list[turn == 0 ? f : (f + 1) % count];
+        bytes[f] = byte_list[turn == 0 ? f : (f + 1) % count];
+      end
+
+      errors = 0;
+      reset_slice();
+      for (int f = 0; f < count; f++) set_weight(f, weights[f]);
+      for (int f = 0; f < count; f++) check_weight(f, weights[f], errors);
+      for (int f = 0; f < count; f++) begin
+        get_bytes[f] = bytes[f];
+        if (bytes[f] == GET_BYTES) begin
+          post(f, 4096, 2 * f);
+          post(f, 4096, 2 * f + 1);
+        end
+      end
+      for (int k = 0; k < CHAIN_LENGTH; k++) begin
+        for (int f = 0; f < count; f++) if (bytes[f] < GET_BYTES) post_bytes(f, bytes[f], k);
+      end
+      while (taken < posted) @(posedge clk);
+      for (int f = 0; f < count; f++) if (bytes[f] < GET_BYTES) chain_bytes[f] = bytes[f];
+      repeat (SHARE_WARMUP_CYCLES) @(posedge clk);
+      measure(SHARE_WINDOW_CYCLES);
+      chain_bytes = '{default: 0};
+
+      rate = per_kcycle(window_gets, SHARE_WINDOW_CYCLES);
+      if (rate < lowest_rate) lowest_rate = rate;
+      if (!rate_ok(rate) || bad_gets != 0 || errors != 0) pass = 1'b0;
+      if (turn == 0) figures = {figures, "; loaded first: "};
+      else figures = {figures, "; loaded last: "};
+      figures = {figures, $sformatf("%0.1f (%0d gets)", rate, window_gets)};
+
+      // a flow at the limit within two gets of one frame in three, and any two
+      // below it within two slots plus three gets' advance of each
+      cost = '{default: 1.0};
+      for (int f = 0; f < count; f++) cost[f] = real'(bytes[f]) * weights[f];
+      water_fill(count, cost, share, limited);
+      frames = real'(SHARE_WINDOW_CYCLES) / FRAME_CYCLES;
+      for (int f = 0; f < count; f++) begin
+        expected = share[f] * frames;
+        figures = {figures, $sformatf(", flow %0d w%0d %0d B %0d (%0.1f", f, weights[f], bytes[f], window_flow[f], expected)};
+        if (limited[f]) begin
+          figures = {figures, " +- 2 at the limit)"};
+          if (window_flow[f] < expected - 2.0 || window_flow[f] > expected + 2.0) pass = 1'b0;
+        end else begin
+          worst = 0;
+          pairs = 0;
+          for (int g = 0; g < count; g++) begin
+            if (g != f && !limited[g]) begin
+              bound = 2 * SLOT_UNITS + 3 * (longint'(bytes[f]) * weights[f] + longint'(bytes[g]) * weights[g]);
+              excess = (f < g ? highest[f][g] - lowest[f][g] : highest[g][f] - lowest[g][f]) - bound;
+              if (pairs == 0 || excess > worst) worst = excess;
+              pairs++;
+            end
+          end
+          if (pairs == 0) begin
+            figures = {figures, ", no pair)"};
+          end else begin
+            figures = {figures, $sformatf(", %0d)", worst)};
+            if (worst > 0) pass = 1'b0;
+          end
+        end
+        if (owed[f] < 2) begin
+          pass = 1'b0;
+          figures = {figures, " ran dry"};
+        end
+      end
+      if (bad_gets != 0) figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
+      if (errors != 0) figures = {figures, $sformatf(", %0d weights not written", errors)};
+    end
+    verdict(number, name, pass,
+            {$sformatf("lowest %0.1f gets per 1,000 cycles, limit %0.0f to %0.0f, %0d cycles after %0d; ",
+                       lowest_rate, RATE_GOAL * (1.0 - RATE_MARGIN), RATE_GOAL * (1.0 + RATE_MARGIN),
+                       SHARE_WINDOW_CYCLES, SHARE_WARMUP_CYCLES),
+             "by flow its gets (water-filling share, largest excess over the pair bound in finish-time units); ",
+             $sformatf("the first flow of the list loaded first, then last%s", figures)});
   endtask
 
   // watchdog
   initial begin
-    #200us;
+    #300us;
     $display("RATE BENCH FAIL: watchdog at %0d cycles", cycle);
     $fatal(1, "watchdog");
   end
@@ -461,9 +683,12 @@ module rps_rate_tb;
     joins(4, "single-get joins after long transfers");
     held_backlog(5, "16 flows of 30 transfers taken while held");
     chains_beside_new_flows(6, "chains of single-get transfers beside new flows");
+    shares(7, "inverse weight 1 beside seven flows at 3", 8, '{1, 3, 3, 3, 3, 3, 3, 3}, '{default: GET_BYTES});
+    shares(8, "inverse weight 1 beside five flows at 3", 6, '{1, 3, 3, 3, 3, 3, 0, 0}, '{default: GET_BYTES});
+    shares(9, "one chain of 64-byte gets beside five of 128 bytes", 6, '{default: 1}, '{64, 128, 128, 128, 128, 128, 0, 0});
 
     if (failures != 0) begin
-      $display("RATE BENCH FAIL: %0d of 6 cases failed", failures);
+      $display("RATE BENCH FAIL: %0d of 9 cases failed", failures);
       $fatal(1, "rate bench failed");
     end
     $display("RATE BENCH PASS");
