@@ -3,6 +3,7 @@ module rps_ahb_slave
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hresetn,
 
   input  logic        hsel,
   input  logic [13:0] haddr,
@@ -41,6 +42,11 @@ module rps_ahb_slave
 
   state_t      state;
   logic        sample;
+  logic        capture;
+  logic        active;
+  logic        held;
+  logic        held_bad;
+  logic        held_local;
   logic        is_id;
   logic        is_status;
   logic        is_dropped;
@@ -53,7 +59,7 @@ module rps_ahb_slave
   logic [9:0]  index;
 
   // address phase decode
-  assign sample = hsel && hready && (htrans == NONSEQ || htrans == SEQ) && hreadyout;
+  assign sample = hsel && hready && (htrans == NONSEQ || htrans == SEQ);
   assign is_id = haddr[13:2] == 12'h000;
   assign is_status = haddr[13:2] == 12'h001;
   assign is_dropped = haddr[13:4] == 10'h001;
@@ -67,8 +73,39 @@ module rps_ahb_slave
   assign index = is_dropped ? {8'd0, haddr[3:2]} : haddr[11:2];
 
   // write data is taken in the first data-phase cycle
-  assign cross_start = state == REQUEST && cross_idle;
+  assign cross_start = state == REQUEST && cross_idle && packet_ready;
   assign cross_wdata = hwdata;
+
+  // an address phase seen while the synchronized reset is low, or in START on a
+  // bus whose ready comes from another slave, is held with hreadyout low and
+  // served when START ends. The pin's reset clears the hold, and so does the
+  // first edge of a synchronized reset, for a pulse that no edge saw.
+  assign capture = sample && !held && (state == START || !rst_n);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hresetn) begin
+      held <= 1'b0;
+    end else if (!rst_n) begin
+      held <= capture || (held && !active);
+    end else begin
+      held <= capture || (held && !cross_idle);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_bad <= bad;
+      held_local <= local_read;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,9 +115,16 @@ module rps_ahb_slave
     end else begin
       unique case (state)
         START: begin
-          if (cross_idle) begin
-            state <= READY;
-            hreadyout <= 1'b1;
+          if (cross_idle && !capture) begin
+            if (held && held_bad) begin
+              state <= ERROR_FIRST;
+              hresp <= 1'b1;
+            end else if (held && !held_local) begin
+              state <= REQUEST;
+            end else begin
+              state <= READY;
+              hreadyout <= 1'b1;
+            end
           end
         end
         READY: begin
@@ -98,8 +142,14 @@ module rps_ahb_slave
           state <= READY;
           hreadyout <= 1'b1;
         end
+        // while the packet domain is not ready the access ends in ERROR. A
+        // request already made is left to the crossing, which completes it
+        // alone and is not idle until then.
         REQUEST: begin
-          if (cross_idle) begin
+          if (!packet_ready) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else if (cross_idle) begin
             state <= WAIT;
           end
         end
@@ -110,6 +160,9 @@ module rps_ahb_slave
           end else if (cross_done) begin
             state <= READY;
             hreadyout <= 1'b1;
+          end else if (!packet_ready) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
           end
         end
         default: begin
@@ -122,7 +175,7 @@ module rps_ahb_slave
   end
 
   always_ff @(posedge clk) begin
-    if (state == READY && sample && !bad && !local_read) begin
+    if ((state == READY && sample && !bad && !local_read) || capture) begin
       cross_write <= hwrite;
       cross_kind <= kind;
       cross_index <= index;
@@ -130,7 +183,7 @@ module rps_ahb_slave
   end
 
   always_ff @(posedge clk) begin
-    if (state == READY && sample && local_read) begin
+    if (local_read && ((state == READY && sample) || capture)) begin
       hrdata <= is_id ? ID_VALUE : {31'd0, packet_ready};
     end else if (state == WAIT && cross_done) begin
       hrdata <= cross_rdata;

@@ -122,6 +122,7 @@ module rps_credit
     logic [2:0]         unissued_next;
     logic               waiting_next;
     logic               wake_hit;
+    logic               wake_failed;
     debit_t             incoming;
     debit_t             after;
     debit_t             oldest;
@@ -154,8 +155,12 @@ module rps_credit
     assign request_word[s] = bank_word_of(request.peer);
     assign request_length[s] = request.length;
 
+    // a balance write is ordered after a debit of its line in the same cycle,
+    // so its wake comes with that debit's failure and is matched against the
+    // failed get, which is the oldest entry
     assign wake_hit = |(wake & request_bank[s]) && wake_word == request_word[s];
-    assign waiting_next = debit_fail[s] || (waiting && !wake_hit);
+    assign wake_failed = wake[bank_of(oldest.peer)] && wake_word == bank_word_of(oldest.peer);
+    assign waiting_next = debit_fail[s] ? !wake_failed : waiting && !wake_hit;
     assign unissued_next = debit_fail[s] ? unissued + 3'(flying) + 3'(get_valid[s])
                                          : unissued + 3'(get_valid[s]) - 3'(grant[s]);
 

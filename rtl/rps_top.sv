@@ -4,7 +4,11 @@ module rps_top
   input  logic                pkt_clk,
   input  logic                pkt_rst_n,
   input  logic                fab_clk,
+  // the slave's held address phase is cleared by the pin synchronously, beside
+  // the synchronizer that releases everything else
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                fab_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic                desc_valid,
   output logic                desc_ready,
@@ -136,7 +140,7 @@ module rps_top
 
   // AHB-Lite requires HREADYOUT high while HRESETn is low, so the port forces it
   // high. From the port's release until the synchronizer lets go it stays low, so
-  // that an access started at the release waits for the slave.
+  // that an access whose address phase the slave holds meanwhile waits for it.
   assign hreadyout = !fab_rst_n || (hreadyout_q && fab_reset_n);
 
   // descriptors
@@ -311,6 +315,7 @@ module rps_top
   rps_ahb_slave u_ahb_slave (
     .clk          (fab_clk),
     .rst_n        (fab_reset_n),
+    .hresetn      (fab_rst_n),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),
