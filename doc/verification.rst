@@ -46,7 +46,9 @@ The bench is built and run as sign-off does it, from the repository root:
 A run ends with ``BENCH PASS`` only when every check passed. Each failed check
 prints a line that starts with ``BENCH FAIL`` and gives the time, the packet
 cycle and the transaction. A watchdog ends the run with ``BENCH FAIL`` after
-25 us of simulated time (``+watchdog_ns`` changes it).
+25 us of simulated time, 35 us in ``flows`` and 60 us in ``credit``,
+``pktreset`` and ``fabreset`` (``+watchdog_ns`` changes it). An AHB-Lite
+access whose ``hready`` stays low for 2,000 ``fab_clk`` cycles also fails the run.
 
 Checks
 ~~~~~~
@@ -95,6 +97,12 @@ Checks
      - While eight flows of slice 3 pick in every frame from the lower context macro, whose port their head reads and relinks use in both phases, 24 descriptors of those flows whose reserves lie in that macro are taken within 480 cycles (20 per descriptor). A descriptor that has waited seven cycles holds the next pick start.
    * - freed context
      - Eight flows of slice 0 with long transfers in the lower context macro keep one get every 2 cycles (at least 500 per kcycle over 400 cycles) while two descriptors of one of them arrive. Before the window a new flow took the last free context of the upper macro, and its transfer there has just ended and activated its next one, which lies in the lower macro. The activated transfer is kept in the lower macro and the upper context is freed, so the second descriptor is written into the upper macro, which no pick uses, and holds no pick start.
+   * - credit write at a debit
+     - A get of 4,096 bytes for an idle flow of slice 3 waits on a peer whose balance is 0, and a write of 0x10000 to that peer's ``PEER_CREDIT`` follows. The descriptor is offered at 13 delays, one packet cycle apart, before the write's address phase, at each of four phases of ``pkt_clk`` against ``fab_clk``. The lead is counted in ``pkt_clk`` edges from the edge that takes the descriptor to the address phase, and every lead from 0 to 10 must be seen. The get must be taken within 300 cycles of the write's answer, because a get without credit is tried again after every write of its peer's balance. A get that stays is released by a second write so that the run goes on.
+   * - access in a packet reset
+     - With ``fab_rst_n`` released and ``pkt_rst_n`` held low, a read and a write of ``FLOW_WEIGHT``, ``PEER_CREDIT`` and ``DROPPED`` must each end with ERROR after at most 2 wait states and before ``pkt_rst_n`` rises. An access that is still waiting after 100 ``fab_clk`` cycles releases the reset, which is applied again before the next one. Then each of these accesses, except the ``DROPPED`` write, is made with the packet domain up, and ``pkt_rst_n`` falls 0 or 3 ``fab_clk`` cycles after its address phase and is held for 40 cycles. An access still waiting at the fall must end with OKAY or ERROR after at most 17 wait states and before the rise, and at least 8 of the 10 must have been waiting. After each sweep the register must read its reset value, unless a write to it ended with OKAY after the sweep.
+   * - access at the fabric release
+     - ``hready`` comes from a default slave, which is always ready, while no slave owns the data phase, and from ``hreadyout`` otherwise. ``fab_rst_n`` is held low for 1 to 4 cycles and rises between edges, and an access starts in cycle 0, 1, 2 or 3 after the rise (cycle 0 has its address phase at the first edge after the rise). It is either a write of the inverse of ``PEER_CREDIT[720]`` followed back to back by a read of it, or a read, and each combination is run at three phases of ``pkt_clk``. Every access must end with OKAY and the read must return the register's value, so an address phase that the slave did not see fails. An ``ID`` read before each reset leaves ``hrdata`` at another value.
    * - fabric reset ready
      - In ``fabreset``, ``hreadyout`` is high at every ``fab_clk`` edge at which ``fab_rst_n`` is low, as AMBA AHB-Lite requires of a slave during reset. The run fails if fewer than 12 such edges were seen.
    * - fabric reset release
@@ -138,15 +146,15 @@ Runs
    * - ``directed``
      - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots. Then the descriptor rates of slice 1 (idle flows, busy flows, length 0, and idle flows beside activations), printed as four figures. Last, in slice 3, sixteen chains of eight single-get transfers while 32 new flows join (chains beside new flows), and eight flows with transfers of 16 gets while 16 new flows arrive among two or three descriptors of those flows each (busy and new flows).
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join).
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then 52 single gets, each on a new peer of balance 0 and a new flow of slice 3, meet a credit write of their peer at leads swept over 13 packet cycles (credit write at a debit). In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join).
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
      - Each slice in turn: six single-byte gets on a peer without credit take the slice's skid credit, so no pick starts while one 4 KB transfer arrives on each of the 256 local flows, all in slot 0. A second transfer follows on every flow, of four gets on local flows 64 to 95 and of one get elsewhere, and the descriptors taken before the port stops are counted. The credit is then returned. Once every short flow has ended, local flows 64 to 95 are each given a third transfer, which must wait behind the long one that the flow still holds. After the drain the fill is repeated on another peer with 32 second transfers and must stop at the same count. Last, after a packet reset, slice 0 takes six single-byte gets and one 8 KB transfer on each of its 256 local flows for a peer without credit, all in slot 0. Credit for the six single-byte gets and 250 more lets exactly 256 picks start, each of which moves a transfer into slot 1, so that slot 1 holds all 256 flows before any pick takes it. All transfers must then end once the rest of the credit is returned, with 64 gets to spare so that no extra get can wait unseen, and a transfer of three gets on local flow 7 that follows must end too. During each slice's drain of the full slot, while every flow still holds a waiting transfer, the slice's rate is printed. Last, after another packet reset, slice 0 takes six single-byte gets and one transfer on each local flow for a peer without credit, of one get on local flows 0 to 200 and of two gets above. Credit for the six gets and 50 more lets 56 picks start, which take the latest transfers first, so the last of them ends the single-get transfer of context 200 and frees that context with its reserve. Descriptors of three flows that hold transfers then take the reserve and context 200, and a fourth, of the third flow, must wait until the credit is returned and every transfer ends. After a third packet reset, with the picks of slice 0 stopped, eight flows take transfers of 64 gets and 247 more of 4 KB, which leave one context of the upper macro free. Once the picks run, local flow 120 at inverse weight 16 takes that context with a transfer of two gets, followed by one of a single get, and once the first has ended two descriptors of one of the eight flows arrive (freed context).
    * - ``pktreset``
-     - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value. As the reset falls, 40 descriptors of length 0 and 40 single-byte completions of peer 520 are offered in every cycle and gets stream on all slices (reset edge); those that the reset finds still offered are withdrawn.
+     - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value. As the reset falls, 40 descriptors of length 0 and 40 single-byte completions of peer 520 are offered in every cycle and gets stream on all slices (reset edge); those that the reset finds still offered are withdrawn. Then both resets with ``pkt_rst_n`` held after ``fab_rst_n`` rises, and 10 more packet resets that fall while an access waits on the packet domain (access in a packet reset).
    * - ``fabreset``
-     - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release). ``hreadyout`` is watched at every edge of these resets (fabric reset ready).
+     - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release). ``hreadyout`` is watched at every edge of these resets (fabric reset ready). Last, 96 fabric resets on a bus with a default slave, each followed by an access in one of the first four cycles (access at the fabric release).
    * - ``random``
      - The model's 400 random descriptors (5% of length 0, lengths up to 20,000 bytes, wrapping and unaligned addresses) over 48 flows of all slices, random weights, 8 KB of credit per peer returned every three gets or after 16 cycles without a get, ``get_ready`` high 85% of cycles, and weight reads and writes during the traffic. Gets, bytes and ``DROPPED`` per slice are compared with the model.
 
@@ -337,7 +345,8 @@ Rate bench
 credit in the cycle after each get and measures the get rate over long windows.
 ``scripts/rate_check.sh`` builds it, runs it, and requires one summary line per
 case with its verdict and a rate within 2% of 500 gets per kcycle, the rate
-table's figure for one slice with four or more backlogged flows.
+table's figure for one slice with four or more backlogged flows. Where a case
+has several runs, its figure is the lowest of them.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +359,38 @@ table's figure for one slice with four or more backlogged flows.
    * - 4
      - Three long transfers, with single-get transfers of four flows joining at six offsets, measured over 300 cycles after the long transfers end.
    * - 5
-     - 16 flows of 30 single-get transfers each, all taken while the skid credit is held, then released and measured over 760 cycles after 60. Every flow must still hold two transfers at the end of the window.
+     - 16 flows of 30 single-get transfers each, queued one of each flow in turn and all taken while the skid credit is held, then released and measured over 760 cycles after 60. Every flow must still hold two transfers at the end of the window.
    * - 6
-     - Four, six and eight flows each hold 24 single-get transfers, topped up as their gets leave, while a flow with one single-get transfer arrives every 8 or 16 cycles. Each of the six runs is measured over 2,000 cycles after 1,000, and the case's figure is the lowest of them. New flows rotate through local flows 16 to 255 and skip any that still holds a transfer.
+     - Four, six and eight flows each hold a chain of 24 single-get transfers, queued one of each chain in turn and topped up at the tail of the port's queue as their gets leave. A flow with one single-get transfer is queued behind the top-ups every 8 or 16 cycles. New flows rotate through local flows 16 to 255 and skip any that still holds a transfer. Each of the six runs is measured over 2,000 cycles after 1,000, and top-ups and new flows stop at the end of the window.
+   * - 7
+     - One flow at inverse weight 1 and seven at 3, each with two transfers of 4,096 gets. The expected shares are 0.3 and 0.1.
+   * - 8
+     - As case 7 with five flows at 3, so the flow at inverse weight 1 is held to one frame in three and the others take 0.133 each.
+   * - 9
+     - Six chains of 24 single-get transfers at inverse weight 1, topped up as their gets leave, one with 64-byte gets and five with 128-byte gets. The charges are the same in both revisions, and the expected shares are 0.286 and 0.143.
+
+Cases 5 and 6 also print the rate over the whole backlog, which is not
+checked. In case 5 it runs from the first get after the credit is released to
+the frame after the last get. The six gets that leave before the held credit
+runs out are not counted. In case 6 it runs from the first get of the run to
+the frame after the chains' last get, and counts the new flows' gets too.
+
+Cases 7 to 9 run twice, with the odd flow loaded first (local flow 0) and
+loaded last, because the order in which the flows start can hide a wrong
+share. Gets are counted over 12,000 cycles (6,000 frames) that start 600 cycles
+after the last descriptor is taken, and every flow must still hold transfers
+at the end. The expected gets are the water-filling shares of the interface
+specification (section Scheduling), with frames in proportion to 1/(c w) for a
+charge of c per get. A flow at the limit must take one frame in three to
+within two gets. For every pair of flows below the limit, the bench follows the
+difference of their finish-time units (c w summed over the gets taken at the
+port) and the lowest and highest values that it has taken in the window, so
+the pair bound of the same section is checked over every interval of the
+window. The summary line gives each flow's gets, its expected gets and the
+largest excess over the bound among the pairs that contain it, which is
+negative while the bound holds. The gets of a flow below the limit are not
+checked against their expected value on their own, since the pair bound and
+the rate decide them.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -544,8 +582,9 @@ write, the register map and its responses, ``DROPPED``, and the outcome of a
 packet reset. Each slice is modelled at frame granularity: a pick takes the head
 of the earliest occupied slot counted from V, its transfer is off the calendar
 for three frames (the 6-cycle repick), so the two picks that start meanwhile can
-take later slots, and V moves to the slot of each pick. A finish time that V has
-passed when its transfer is linked again is raised to V. Finish times follow the
+take later slots, and V moves to the slot of each pick. A transfer whose finish
+time V has passed when it is linked again is linked into slot V, and its flow
+keeps up to one slot of lag. Finish times follow the
 specification, with serial comparison, parking at V + 255, placement picks and
 the two-crossing rule for idle flows. The expected share of each backlogged flow is found by water-filling:
 frames in proportion to 1/w, at most one in three for any flow, and the frames

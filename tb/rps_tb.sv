@@ -1005,6 +1005,13 @@ module rps_tb;
     end
   end
 
+  // phase of pkt_clk at the fabric clock edges
+  realtime pkt_edge_time;
+
+  always @(posedge pkt_clk) begin
+    pkt_edge_time = $realtime;
+  end
+
   // AHB-Lite master
   bit b_write [MAX_BEATS];
   bit b_sel [MAX_BEATS];
@@ -1020,7 +1027,19 @@ module rps_tb;
   logic phantom_data;
   int phantom_left;
 
-  assign hready = phantom_data ? (phantom_left == 0) : hreadyout;
+  // with default_ready set, a default slave answers while no slave owns the data phase
+  bit default_ready;
+  logic bus_owned;
+
+  always @(posedge fab_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      bus_owned <= 1'b0;
+    end else if (hready) begin
+      bus_owned <= hsel && htrans[1];
+    end
+  end
+
+  assign hready = phantom_data ? (phantom_left == 0) : (default_ready && !bus_owned) ? 1'b1 : hreadyout;
 
   function automatic void beat(input int i, input bit write, input logic [13:0] addr, input logic [31:0] wdata);
     b_write[i] = write;
@@ -1035,6 +1054,7 @@ module rps_tb;
   // the master drives between edges: a drive made by a task woken at an edge is
   // taken by the design's flops at that same edge in this simulator
   localparam real AHB_DRIVE_DELAY = 0.2;
+  localparam int AHB_HANG_LIMIT = 2000;
 
   task automatic ahb_idle_bus();
     hsel = 1'b0;
@@ -1057,6 +1077,7 @@ module rps_tb;
     int issue;
     int addr_beat;
     int data_beat;
+    int stalled;
     if (ahb_busy) begin
       fail("bench: AHB master entered twice");
     end
@@ -1074,6 +1095,7 @@ module rps_tb;
     addr_beat = 0;
     data_beat = -1;
     issue = 1;
+    stalled = 0;
     while (addr_beat >= 0 || data_beat >= 0) begin
       @(posedge fab_clk);
       if (!fab_rst_n) begin
@@ -1088,12 +1110,23 @@ module rps_tb;
         if (data_beat >= 0) begin
           b_waits[data_beat]++;
         end
+        stalled++;
+        if (stalled >= AHB_HANG_LIMIT) begin
+          fail($sformatf("AHB-Lite: hready low for %0d fab_clk cycles, access to %h abandoned", stalled, haddr));
+          #(AHB_DRIVE_DELAY);
+          ahb_idle_bus();
+          phantom_data = 1'b0;
+          phantom_left = 0;
+          ahb_busy = 1'b0;
+          return;
+        end
         #(AHB_DRIVE_DELAY);
         if (phantom_data && phantom_left > 0) begin
           phantom_left = phantom_left - 1;
         end
         continue;
       end
+      stalled = 0;
       if (data_beat >= 0 && b_phantom[data_beat] < 0) begin
         b_resp[data_beat] = hresp;
         b_rdata[data_beat] = hrdata;
@@ -1241,6 +1274,20 @@ module rps_tb;
   // common tasks
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge pkt_clk);
+  endtask
+
+  // the clocks' periods stand almost exactly as 9 to 5, so the fab_clk edges take five
+  // phases of pkt_clk, and every third or quarter of its period holds one of them
+  task automatic fab_edge_at_phase(input int part, input int parts);
+    real phase;
+    for (int n = 0; n < 12; n++) begin
+      @(posedge fab_clk);
+      phase = ($realtime - pkt_edge_time) / pkt_period;
+      if (int'($floor(phase * parts)) == part) begin
+        return;
+      end
+    end
+    fail($sformatf("bench: no fab_clk edge in part %0d of %0d of the pkt_clk period", part, parts));
   endtask
 
   function automatic void give_credit(input int peer, input longint bytes);
@@ -1452,6 +1499,7 @@ module rps_tb;
     phantom_data = 1'b0;
     phantom_left = 0;
     ahb_busy = 1'b0;
+    default_ready = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -2359,6 +2407,95 @@ module rps_tb;
     end
   endtask
 
+  // A get waits for credit while a write of its peer's balance lands. Each trial takes a
+  // new peer at balance 0 and an idle flow of slice 3, and the write's address phase
+  // comes a swept number of packet cycles after the descriptor, at four phases of the
+  // clocks. The get must leave after the write, whichever of the two the bank saw first.
+  task automatic test_write_meets_debit();
+    localparam int WRITE_EDGES = 6;
+    localparam int DELAYS = 13;
+    localparam int LEAD_LOW = 0;
+    localparam int LEAD_HIGH = 10;
+    localparam int GET_LIMIT = 300;
+    int trial;
+    int tid;
+    int peer;
+    int lead;
+    int missed;
+    int lead_low;
+    int lead_high;
+    bit lead_seen [int];
+    longint address_cycle;
+    longint start;
+
+    trial = 0;
+    missed = 0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int delay = 0; delay < DELAYS; delay++) begin
+        peer = 800 + trial;
+        tid = -1;
+        address_cycle = -1;
+        fab_edge_at_phase(quarter, 4);
+        fork
+          begin
+            repeat (delay) @(posedge pkt_clk);
+            #(pkt_period * 0.2);
+            tid = add_transfer(flow_in(3, 64 + trial), peer, 4096);
+          end
+          begin
+            repeat (WRITE_EDGES) @(posedge fab_clk);
+            #(AHB_DRIVE_DELAY);
+            fork
+              begin
+                @(posedge fab_clk);
+                address_cycle = cycle;
+              end
+            join_none
+            beat(0, 1'b1, credit_reg(peer), 32'h1_0000);
+            credit_write_begin(credit_reg(peer));
+            ahb_run(1, 1'b1);
+            if (b_resp[0]) begin
+              credit_write_end(credit_reg(peer));
+              fail($sformatf("credit write of peer %0d answered ERROR", peer));
+            end else begin
+              apply_write(credit_reg(peer), 32'h1_0000);
+            end
+          end
+        join
+
+        start = cycle;
+        while (t_state[tid] != ST_DONE && cycle - start < GET_LIMIT) begin
+          @(posedge pkt_clk);
+        end
+        if (t_state[tid] == ST_QUEUED) begin
+          fail($sformatf("descriptor of peer %0d not taken", peer));
+        end
+        lead = int'(address_cycle - t_taken_cycle[tid]);
+        lead_seen[lead] = 1'b1;
+        lead_low = (trial == 0 || lead < lead_low) ? lead : lead_low;
+        lead_high = (trial == 0 || lead > lead_high) ? lead : lead_high;
+        if (t_state[tid] != ST_DONE) begin
+          missed++;
+          fail($sformatf("get of peer %0d not offered %0d cycles after a credit write whose address phase came %0d packet cycles after the descriptor (quarter %0d)",
+                         peer, GET_LIMIT, lead, quarter));
+
+          // a second write lets the slice go on
+          reg_write(credit_reg(peer), 32'h1_0000);
+          wait_done(tid, GET_LIMIT, "get after a second credit write");
+        end
+        trial++;
+      end
+    end
+
+    for (int lead_index = LEAD_LOW; lead_index <= LEAD_HIGH; lead_index++) begin
+      if (!lead_seen.exists(lead_index)) begin
+        fail($sformatf("credit write against a waiting get: no trial with the address phase %0d packet cycles after the descriptor", lead_index));
+      end
+    end
+    $display("note: credit write against a waiting get: %0d trials, leads %0d to %0d packet cycles, %0d gets not offered",
+             trial, lead_low, lead_high, missed);
+  endtask
+
   // busy flows beside a flow that ends
   task automatic test_held_flows();
     int ended [4];
@@ -3149,6 +3286,197 @@ module rps_tb;
     reg_check(REG_DROPPED + 14'd8, 32'd1, "DROPPED after reset");
   endtask
 
+  task automatic pkt_reset_fall();
+    pkt_rst_n = 1'b0;
+    pkt_quiet = 1'b1;
+    reset_phase = 1'b1;
+    sweep_desc_seen = 1'b0;
+    sweep_cpl_seen = 1'b0;
+    sweep_reported = 1'b0;
+    fall_cycle = cycle;
+    pkt_resets++;
+    sb_pkt_reset();
+  endtask
+
+  task automatic pkt_reset_rise();
+    pkt_rst_n = 1'b1;
+    pkt_quiet = 1'b0;
+    rise_cycle = cycle;
+  endtask
+
+  task automatic wait_packet_ready(input string what);
+    logic [31:0] data;
+    wait_sweep(what);
+    do begin
+      reg_read(REG_STATUS, data);
+    end while (data != 32'h1 && cycle < rise_cycle + 2 * SWEEP_LIMIT);
+    if (data != 32'h1) begin
+      fail($sformatf("%s: STATUS reads %h %0d cycles after pkt_rst_n rose", what, data, cycle - rise_cycle));
+    end
+  endtask
+
+  // Accesses to the packet-domain registers while pkt_rst_n is low. One started in the
+  // reset ends with ERROR after at most RESET_ERROR_WAITS wait states, and one in progress
+  // as pkt_rst_n falls after at most RESET_CUT_WAITS, both before pkt_rst_n rises. A
+  // register read after the sweep holds its reset value, unless a write to it ended with
+  // OKAY after the sweep.
+  localparam int RESET_ERROR_WAITS = 2;
+  localparam int RESET_CUT_WAITS = 17;
+
+  task automatic test_reset_access();
+    localparam int LONG_HOLD = 100;
+    localparam int SHORT_HOLD = 40;
+    localparam int FALL_OFFSETS = 2;
+    logic [13:0] regs [3];
+    logic [31:0] reset_value [3];
+    logic [31:0] write_value [3];
+    logic [31:0] expected [3];
+    string names [3];
+    int r;
+    bit write;
+    bit resp;
+    int waits;
+    logic [31:0] data;
+    bit fell;
+    bit waiting_at_fall;
+    bit ended_low;
+    bit ended_after_sweep;
+    int waited_at_fall;
+    int max_waits;
+    string access;
+
+    max_waits = 0;
+    regs[0] = weight_reg(flow_in(1, 90));
+    regs[1] = credit_reg(530);
+    regs[2] = REG_DROPPED + 14'd8;
+    names = '{"FLOW_WEIGHT", "PEER_CREDIT", "DROPPED"};
+    reset_value = '{32'h1, 32'h0, 32'h0};
+    write_value = '{32'h37, 32'h1234_5678, 32'h9};
+
+    // both resets, then fab_rst_n alone released
+    @(posedge fab_clk);
+    #0.5;
+    fab_rst_n = 1'b0;
+    pkt_reset_fall();
+    repeat (3) @(posedge fab_clk);
+    #0.7;
+    fab_rst_n = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      expected[i] = reset_value[i];
+    end
+    repeat (8) @(posedge fab_clk);
+    for (int k = 0; k < 6; k++) begin
+      bit done;
+      r = k / 2;
+      write = k % 2;
+      access = write ? "write" : "read";
+
+      // an access that outlasted the hold has released the reset, so it is applied again
+      if (pkt_rst_n) begin
+        wait_packet_ready("access after a packet reset");
+        @(posedge fab_clk);
+        #0.5;
+        pkt_reset_fall();
+        repeat (8) @(posedge fab_clk);
+      end
+      done = 1'b0;
+      fork
+        begin
+          ahb_single(write, regs[r], 3'd2, write_value[r], resp, data, waits);
+          ended_low = !pkt_rst_n;
+          done = 1'b1;
+        end
+        begin
+          for (int n = 0; n < LONG_HOLD && !done; n++) begin
+            @(posedge fab_clk);
+          end
+          if (!done) begin
+            #0.3;
+            pkt_reset_rise();
+          end
+        end
+      join
+      if (!ended_low || waits > RESET_ERROR_WAITS) begin
+        fail($sformatf("%s of %s started with pkt_rst_n low: %0d wait states, ended with pkt_rst_n %0d",
+                       access, names[r], waits, pkt_rst_n));
+      end else if (!resp) begin
+        fail($sformatf("%s of %s with pkt_rst_n low answered OKAY", access, names[r]));
+      end
+      max_waits = (waits > max_waits) ? waits : max_waits;
+      if (write && !resp && !reset_phase) begin
+        expected[r] = write_value[r];
+      end
+      repeat (3) @(posedge fab_clk);
+    end
+    if (!pkt_rst_n) begin
+      #0.3;
+      pkt_reset_rise();
+    end
+    wait_packet_ready("accesses in a packet reset");
+    for (int i = 0; i < 3; i++) begin
+      reg_check(regs[i], expected[i], $sformatf("%s after accesses in a packet reset", names[i]));
+    end
+
+    // an access already crossing when pkt_rst_n falls
+    waited_at_fall = 0;
+    for (int k = 0; k < 5; k++) begin
+      for (int offset = 0; offset < FALL_OFFSETS; offset++) begin
+        r = k / 2;
+        write = (k % 2 == 0) && r != 2;
+        access = write ? "write" : "read";
+
+        // the register away from its reset value
+        if (r == 0) begin
+          reg_write(regs[0], 32'h5);
+        end else if (r == 1) begin
+          reg_write(regs[1], 32'h0BAD_0001);
+        end else begin
+          void'(add_transfer(flow_in(2, 90), 530, 0));
+          wait_taken(100, "dropped descriptor before a packet reset");
+        end
+        expected[r] = reset_value[r];
+        fell = 1'b0;
+        waiting_at_fall = 1'b0;
+        fork
+          begin
+            ahb_single(write, regs[r], 3'd2, write_value[r], resp, data, waits);
+            ended_low = !pkt_rst_n;
+            ended_after_sweep = fell && !reset_phase;
+          end
+          begin
+            repeat (2 + 3 * offset) @(posedge fab_clk);
+            #0.5;
+            waiting_at_fall = ahb_busy;
+            fell = 1'b1;
+            pkt_reset_fall();
+            repeat (SHORT_HOLD) @(posedge fab_clk);
+            #0.3;
+            pkt_reset_rise();
+          end
+        join
+        if (waiting_at_fall) begin
+          waited_at_fall++;
+          max_waits = (waits > max_waits) ? waits : max_waits;
+          if (!ended_low || waits > RESET_CUT_WAITS) begin
+            fail($sformatf("%s of %s waiting as pkt_rst_n fell %0d fab_clk cycles after its address phase: %0d wait states, ended with pkt_rst_n %0d",
+                           access, names[r], 3 * offset, waits, !ended_low));
+          end
+        end
+        if (write && !resp && ended_after_sweep) begin
+          expected[r] = write_value[r];
+        end
+        wait_packet_ready("access across a packet reset");
+        reg_check(regs[r], expected[r], $sformatf("%s after a %s answered %0d across a packet reset, waiting at the fall %0d",
+                  names[r], access, resp, waiting_at_fall));
+      end
+    end
+    $display("note: %0d of %0d accesses were waiting when pkt_rst_n fell, at most %0d wait states in a packet reset",
+             waited_at_fall, 5 * FALL_OFFSETS, max_waits);
+    if (waited_at_fall < 4 * FALL_OFFSETS) begin
+      fail($sformatf("only %0d of %0d accesses were waiting when pkt_rst_n fell", waited_at_fall, 5 * FALL_OFFSETS));
+    end
+  endtask
+
   task automatic test_fab_reset();
     int flow_a;
     int flow_b;
@@ -3280,6 +3608,77 @@ module rps_tb;
     drain(8000, "traffic across fabric resets");
   endtask
 
+  // Accesses at the release of a fabric reset on a bus whose hready comes from a default
+  // slave while no slave owns the data phase, so the address phase of cycle 0 is taken by
+  // the bus whatever hreadyout shows. fab_rst_n is low for 1 to 4 cycles and rises between
+  // edges; a write of ~v read back, or a read of v, starts in cycle 0 to 3 after the rise,
+  // at three phases of pkt_clk.
+  task automatic test_release_access();
+    logic [13:0] addr;
+    logic [31:0] value;
+    logic [31:0] data;
+    int lost;
+    int trials;
+    string where;
+
+    addr = credit_reg(720);
+    value = 32'h1357_9BDF;
+    reg_write(addr, value);
+    default_ready = 1'b1;
+    lost = 0;
+    trials = 0;
+    for (int third = 0; third < 3; third++) begin
+      for (int low = 1; low <= 4; low++) begin
+        for (int start = 0; start < 4; start++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            fab_edge_at_phase(third, 3);
+            #0.5;
+            fab_rst_n = 1'b0;
+            repeat (low) @(posedge fab_clk);
+            #0.7;
+            fab_rst_n = 1'b1;
+            if (start > 0) begin
+              repeat (start) @(posedge fab_clk);
+              #(AHB_DRIVE_DELAY);
+            end
+            where = $sformatf("in cycle %0d after a fabric reset of %0d cycles (phase %0d of 3)", start, low, third);
+            trials++;
+            if (kind == 0) begin
+              beat(0, 1'b1, addr, ~value);
+              beat(1, 1'b0, addr, 0);
+              ahb_run(2, 1'b1);
+              if (b_resp[0] || b_resp[1] || b_rdata[1] != ~value) begin
+                lost++;
+                fail($sformatf("write of %h %s: resp %0d, read back %h with resp %0d",
+                               ~value, where, b_resp[0], b_rdata[1], b_resp[1]));
+              end
+            end else begin
+              beat(0, 1'b0, addr, 0);
+              ahb_run(1, 1'b1);
+              if (b_resp[0] || b_rdata[0] != value) begin
+                lost++;
+                fail($sformatf("read %s: resp %0d data %h, expected %h", where, b_resp[0], b_rdata[0], value));
+              end
+            end
+
+            // a read that the slave misses returns the last read data, so that is left
+            // at another value; after a loss the register is followed as it reads
+            repeat (2) @(posedge fab_clk);
+            if (kind == 0 && !b_resp[0] && b_rdata[1] == ~value) begin
+              value = ~value;
+            end else begin
+              reg_read(addr, value);
+            end
+            bal[720] = longint'(value);
+            reg_check(REG_ID, ID_VALUE, "ID between fabric resets");
+          end
+        end
+      end
+    end
+    default_ready = 1'b0;
+    $display("note: %0d of %0d accesses at the release of a fabric reset lost", lost, trials);
+  endtask
+
   task automatic test_random();
     int n;
     int flows [$];
@@ -3379,6 +3778,9 @@ module rps_tb;
     if ($test$plusargs("test=flows")) begin
       limit_ns = 35000;
     end
+    if ($test$plusargs("test=credit") || $test$plusargs("test=pktreset") || $test$plusargs("test=fabreset")) begin
+      limit_ns = 60000;
+    end
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     $display("BENCH FAIL watchdog expired at %0t in test %s", $time, test_name);
@@ -3417,6 +3819,7 @@ module rps_tb;
       end
       "credit": begin
         test_credit();
+        test_write_meets_debit();
         test_held_flows();
         test_context_reuse();
         test_contexts();
@@ -3429,8 +3832,14 @@ module rps_tb;
       end
       "flows": test_flow_fill();
       "backlog": test_backlog();
-      "pktreset": test_pkt_reset();
-      "fabreset": test_fab_reset();
+      "pktreset": begin
+        test_pkt_reset();
+        test_reset_access();
+      end
+      "fabreset": begin
+        test_fab_reset();
+        test_release_access();
+      end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
