@@ -63,7 +63,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - R9
      - V moves past a transfer in flight, which then relinks behind the search and waits a lap.
      - high
-     - V advances only to the earliest occupied slot or slot of a pick in flight (S2). Since D1, V follows each pick and a finish time behind V is raised to V, so no transfer is linked behind the search.
+     - V advances only to the earliest occupied slot or slot of a pick in flight (S2). Since D1, V follows each pick and a transfer whose finish time lies behind V is linked into slot V, so no transfer is linked behind the search.
      - ``directed``
    * - R10
      - Slice port budgets of 45% of the period per side exceed the period once both levels are timed flat.
@@ -103,7 +103,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - S2
      - A lone transfer relinks into slot 11 while V has moved to 12 behind the oldest pick in flight; it waits a whole revolution.
      - high
-     - F' counts from the pick's own slot, and V advances only to the earliest occupied slot or slot of a pick in flight; since D1, a finish time behind V is raised to V and linked into slot V.
+     - F' counts from the pick's own slot, and V advances only to the earliest occupied slot or slot of a pick in flight; since D1, a transfer whose finish time lies behind V is linked into slot V.
      - ``directed``
    * - S3
      - Flows with several transfers spend most frames on placement picks: 8 frames per get with 16 flows of 8 transfers.
@@ -138,7 +138,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D1
      - One slice, four flows backlogged with 4 KB gets, inverse weights 1, 2, 4 and 8, credit and ``get_ready`` high. Flow A (weight 1) is away from the calendar two frames in three, and V cannot pass its slot in flight, so B, C and D run ahead of V, are parked at V + 255, and spend their picks placing without a get. The slice serves 311 to 314 gets per 1,000 cycles (167, 83, 42 and 21 per flow) against 500 and the water-filling shares 166.7, 166.7, 111.1 and 55.6; weights 1, 2, 3 and 5 give 339. The RTL has the fault.
      - high
-     - Fixed in the RTL after the freeze, not yet laid out: V follows the slot of each pick, and a finish time behind V is raised to V and its transfer linked into slot V. The reference model follows the same rule. The rate check gives 500 gets per 1,000 cycles with the water-filling shares to within one get.
+     - Fixed in the RTL after the freeze: V follows the slot of each pick, and a transfer whose finish time lies behind V is linked into slot V, its flow keeping a lag of up to one slot (D14). The reference model follows the same rule. The rate check gives 500 gets per 1,000 cycles with the water-filling shares to within one get.
      - ``tb/rps_rate_tb.sv`` cases 2 and 3 (``make rate-check``); ``shares`` missed it because its window ends before the flows are parked
    * - D2
      - Single-get transfers that join in context macro 1 beside long transfers in macro 0 are never moved, and activation keeps their successors in macro 1. Once the long transfers end, every pick puts a P1 read, a P6 write and an activation read on macro 1 and holds pick starts: three such flows got 265 gets per 1,000 cycles where 500 is due. The RTL has the fault.
@@ -201,3 +201,28 @@ that the plan and the specification now carry, and the bench run that covers it
      - Open, with a cause other than D3's. The scratch figures come from a window that outlasts the work. A copy of ``directed`` with four, six and eight chains of 24 gave the same 340, 380 and 410 from 34, 38 and 41 gets, and a window of 200 cycles held the same 34 and 41 gets for four and eight chains. In the 100-cycle window a probe counted no activation and no held start, and the calendar was empty in 21, 17 and 14 of 51 frames, so the chains had ended and the 32 new flows of one get each were nearly all that was left. Rate case 6 keeps the chains backlogged and gives 500.0 with a new flow every 8 cycles, but 474.0, 474.0 and 476.0 with one every 16. There the descriptor port falls behind. In a probe run of four chains with a new flow every 16 cycles (478.5), the port took 956 descriptors in 2,001 cycles with ``desc_valid`` high throughout, where the rate table's one per cycle for busy flows and one per frame for idle flows would take them in 1,126. A busy flow's descriptor write into the upper macro was refused in 525 cycles, 413 times by an activation read at P4, which outranks it, and 110 times by the P1 read of a joined transfer there. Chain flows then run out of waiting transfers while their descriptors are still queued, and each restart one slot ahead of V costs a placement pick (43 in the 2,000 cycles, all of chain flows). Every one of the 786 activations had its next context in the upper macro, and no start was held. Neither of the placement rules tried for D3 changed case 6. Traced further, the port falls behind because a waiting join stops every descriptor behind it: 103 P1 cycles refused the join in both macros, 101 of them because the upper macro was kept clear for an activation read at P4, which a waiting join leaves free, since with no descriptor writing the read is made at P3. Three rules were tried. Keeping the upper macro clear only for a held read at P5 gave 499.5 but ``directed`` read 490 at both levels. Keeping it clear only when the P1 read of the picked head takes the P3 cycle gave 500.0 in every run of case 6, and the bench passes at both levels; it adds a path from the slot-head regfile into the join's choice of macro. Taking a busy flow's reserve from the lowest macro gave 424.5. The second rule is not yet laid out or in ``rtl/``.
      - ``tb/rps_rate_tb.sv`` case 6, failing. ``directed`` (chains beside new flows) checks a chain length of eight only
 
+   * - D14
+     - One slice, 4 KB gets, flow A at inverse weight 1 beside seven flows at 3: A took 1,334 of 6,000 frames and each other flow 666 to 668, against 1,800 and 600. Beside five flows at 3, A took 1,714 against 2,000. One flow of 64-byte gets beside five of 128-byte gets took equal gets, against 1,714 and 857. A finish time behind V was raised to V at P5, and P3 counted the next charge from T(s), so a flow below the limit could not advance more slowly than V.
+     - high
+     - A transfer whose finish time lies behind V is linked into slot V, and its flow keeps up to one slot of lag (interface specification, section Scheduling). The first two cases pass. The third still fails: with the chains topped up through the descriptor port, the port's queue stays about 105 descriptors long, the flows run dry about once in 14 gets and restart in the port's order. A lag of four slots gives the same figures, and the frame-level model, whose port takes every descriptor at once, gives 1,744 for the 64-byte flow, so the limit is the slice's intake of busy flows' descriptors (D13), which is open.
+     - ``tb/rps_rate_tb.sv`` cases 7 and 8; case 9, failing; the model's self-test
+   * - D15
+     - A ``PEER_CREDIT`` write that reaches the credit bank in the cycle in which the first debit of a waiting get's peer is evaluated: the debit fails on the old balance, its failure and the write's wake are registered together while the get is not yet waiting, and the get is never tried again.
+     - high
+     - The wake is also matched against the oldest entry of the slice's queue, the get whose debit failed.
+     - ``credit`` (write meets debit), which failed on the earlier RTL at leads of 3 to 5 packet cycles
+   * - D16
+     - An access to a packet-domain register while ``pkt_rst_n`` is held low kept ``hreadyout`` low until about 19 packet cycles after the release, because the slave waited for the crossing, whose packet side is held in reset.
+     - high
+     - The slave answers ERROR while the synchronized packet-ready level is low, and an access already handed to the crossing when the reset falls ends in ERROR; the crossing completes that request on its own and takes no new one until it is idle.
+     - ``pktreset`` (access during a packet reset), which failed on the earlier RTL with up to 108 wait states
+   * - D17
+     - On a bus whose ``hready`` comes from a default slave, an access whose address phase came in the first four fabric cycles after the release of ``fab_rst_n`` was lost: the slave sampled only with its own ``hreadyout`` high and was held by the reset synchronizer.
+     - high
+     - The slave samples with the bus's ``hready`` from the first edge after the release, holds such an access in a flop cleared by ``fab_rst_n`` itself, and serves it once the synchronizer lets go. ``fab_rst_n`` is released synchronously to ``fab_clk``, as AMBA AHB-Lite requires of HRESETn.
+     - ``fabreset`` (access at the release), which lost accesses at cycles 0 to 3 on the earlier RTL
+   * - D18
+     - Found by reading the credit bank while the credit timing was derived, not simulated: a completion or ``PEER_CREDIT`` write whose peer misses the cache waits for a clean line, and a debit that hits the line it would take holds the fill back by one cycle, so debits that hit that line in consecutive cycles can hold the update beyond the credit timing.
+     - medium
+     - Open. The interface specification states it as the exception to the credit timing.
+     - none

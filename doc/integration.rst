@@ -265,7 +265,10 @@ Resets
 
 Both resets are asserted low and asynchronously, and each is released inside
 the block through a two-stage synchronizer, so the logic behind it leaves reset
-two or three cycles of its clock after the pin rises. The handshakes close as
+two or three cycles of its clock after the pin rises. ``fab_rst_n`` must also be
+released synchronously to ``fab_clk``, as AMBA AHB-Lite requires of HRESETn,
+because the AHB-Lite slave takes the pin directly to keep an address phase that
+comes at the first edge after the release. The handshakes close as
 soon as a reset is asserted: ``desc_ready``, ``cpl_ready``, ``get_valid`` and
 ``hreadyout`` are gated by the synchronizers' asynchronously asserted outputs,
 so no transfer completes at the next edge. Each reset can be applied alone. In
@@ -277,20 +280,20 @@ drops every transfer and every get not yet taken, clears ``DROPPED``, sets
 every inverse weight to 1 and every finish time to 0, and sweeps the credit
 banks to zero. ``desc_ready``, ``cpl_ready`` and ``get_valid`` stay low, and
 ``STATUS`` bit 0 reads 0, until the sweep ends at most 300 cycles of
-``pkt_clk`` after ``pkt_rst_n`` rises. Packet-domain registers answer ERROR
-meanwhile and change nothing. Completions offered during the reset and sweep
-wait at the port, and the descriptors of dropped transfers must be offered
-again.
+``pkt_clk`` after ``pkt_rst_n`` rises. An access to a packet-domain register
+meanwhile ends with ERROR and changes nothing.
+Completions offered during the reset and sweep wait at the port, and the
+descriptors of dropped transfers must be offered again.
 
 A fabric reset alone (``fab_rst_n`` low while ``pkt_rst_n`` stays high) resets
-the AHB-Lite slave and nothing else. An access that had crossed into the packet
-domain before the reset is completed there, and its response is discarded.
-After the reset the slave holds ``hreadyout`` low until that access has
-finished, so the first access sees wait states and then completes normally with
-its own data. While ``fab_rst_n`` is low the slave drives ``hreadyout`` high,
-as AHB-Lite requires. The layouts of runs r14 and r15 held it low during the
-fabric reset (design review, D11), and the delivered layouts of run r18 carry
-the fix.
+the AHB-Lite slave and nothing else. While ``fab_rst_n`` is low the slave
+drives ``hreadyout`` high, as AHB-Lite requires. It takes an access whose
+address phase comes at the first ``fab_clk`` edge after the release, whichever
+slave drives ``hready``, and holds ``hreadyout`` low in its data phase. An
+access that had crossed into the packet domain before the reset is completed
+there, and its response is discarded. The first access after the reset waits
+for it, and then completes with its own data and response after the wait
+states that the interface specification gives (section Configuration).
 
 Credit after a packet reset
 ---------------------------

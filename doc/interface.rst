@@ -32,7 +32,7 @@ Clocks and resets
      - fabric clock, 500 MHz (2.000 ns), asynchronous to ``pkt_clk``; AHB-Lite is sampled on its rising edge
    * - ``fab_rst_n``
      - in
-     - fabric-domain reset (HRESETn), asserted low, asynchronous assertion
+     - fabric-domain reset (HRESETn), asserted low, asynchronous assertion, released synchronously to ``fab_clk``
 
 Each reset is released inside the block through a two-stage synchronizer, so the
 logic behind it leaves reset two or three cycles of its clock after the port rises.
@@ -314,13 +314,16 @@ packet reset.
   debited: the debit happens when B(p) >= c and sets B(p) := B(p) - c.
 * A get whose peer lacks credit waits at the head of its slice's skid buffer and
   holds back the later gets of that slice. It is tried again after every change
-  of B(p) by a completion or by a configuration write.
+  of B(p) by a completion or by a configuration write, and a get so released is
+  offered within the bounds of the credit timing below.
 * A completion for peer p with credit r sets B(p) := min(B(p) + r, 2^32 - 1).
 * Gets of one slice are debited and offered in the order in which the slice
   picked them. Between slices the order of debits for one peer is free.
 * A configuration write of ``PEER_CREDIT[p]`` sets B(p); a read returns it. When
   such an access meets debits or completions of peer p that are in flight, their
-  order is free, and each is applied exactly once.
+  order is free, and each is applied exactly once. A get is in flight from its
+  debit until ``get_valid`` rises with it, and a completion from the edge that
+  takes it until its credit is added to B(p).
 
 .. list-table:: Completion port
    :header-rows: 1
@@ -342,6 +345,32 @@ A completion is taken in every cycle in which ``cpl_valid`` and ``cpl_ready`` ar
 both high. ``cpl_ready`` is low while the packet domain is in reset or sweeping,
 and while the four-entry completion queue is full. A completion waits in the
 queue for at most 8 cycles while gets use the credit banks.
+
+The credit timing is counted in ``pkt_clk`` cycles with ``get_ready`` high.
+In it, n (0 to 4) is the number of completions ahead of the one counted, in the
+completion queue and the credit pipeline.
+
+.. list-table:: Credit timing
+   :header-rows: 1
+
+   * - Interval
+     - Cycles, at most
+   * - from the edge that takes a completion to the edge at which its credit is added to B(p)
+     - 10 + 8 n
+   * - from the edge that takes a completion to the edge that takes a get that it releases
+     - 32 + 8 n
+   * - from the last edge of a ``PEER_CREDIT`` write's data phase to the edge that takes a get that it releases (the get can also be taken before the write ends)
+     - 16
+   * - from the edge at which a get is debited to the edge at which ``get_valid`` rises with it
+     - 24
+
+Each access to ``PEER_CREDIT`` that reaches the credit banks during an interval
+adds up to 5 cycles to it. The bounds allow for the debits of the other three
+slices on the same bank, whether they hit or miss the peer cache, with one
+exception. A completion or write whose peer misses the cache waits for a clean
+line to fill, and a debit that hits the line it would take holds the fill back
+by one cycle. Debits that hit the bank's cache in consecutive cycles can
+therefore hold it back beyond the bounds, by as many cycles.
 
 Configuration (AHB-Lite)
 ------------------------
@@ -416,9 +445,34 @@ so bursts are served as single accesses.
      - credit balance of peer p in bytes
 
 ``ID`` and ``STATUS`` are answered in the fabric domain with no wait state.
-Every other register lives in the packet domain. An access to one inserts wait
-states (``hreadyout`` low) while it crosses, and completes with OKAY, or with
-ERROR while the packet domain is in reset or sweeping. These also complete with
+Every other register lives in the packet domain, and an access to one inserts
+wait states (``hreadyout`` low) while it crosses. At 900 MHz on ``pkt_clk`` and
+500 MHz on ``fab_clk`` such an access completes as follows, at any phase of the
+two clocks:
+
+.. list-table:: Packet-domain register access
+   :header-rows: 1
+
+   * - Case
+     - Wait states, at most
+     - Response
+   * - packet domain ready (``STATUS`` bit 0 reads 1)
+     - 16
+     - OKAY
+   * - packet domain in reset or sweeping (``STATUS`` bit 0 reads 0)
+     - 2
+     - ERROR
+   * - in progress when ``pkt_rst_n`` falls
+     - 17
+     - OKAY or ERROR
+   * - first access after a fabric reset
+     - 28
+     - as in the rows above
+
+The first row includes an access that follows the previous one back to back,
+with picks in flight in the slice (``FLOW_WEIGHT``) or a completion ahead of it
+at the credit banks (``PEER_CREDIT``). For ``PEER_CREDIT`` it holds under the
+conditions of the credit timing (section Peer credit). These also complete with
 the two-cycle ERROR response: an address outside the map, a write to a read-only
 register, and an access whose ``hsize`` is not 2 or whose ``haddr[1:0]`` is not 0.
 An access that ends in ERROR changes nothing.
@@ -436,17 +490,22 @@ credit pipeline, drops every transfer and every get not yet taken, clears the
 ``DROPPED`` counters, sets every inverse weight to 1 and every finish time to 0,
 and sweeps the credit banks to zero. ``desc_ready`` and ``cpl_ready`` stay low,
 ``get_valid`` stays low and ``STATUS`` bit 0 reads 0 until the sweep ends, at most
-300 cycles of ``pkt_clk`` after ``pkt_rst_n`` rises. Packet-domain registers
-answer ERROR meanwhile. Software then writes each peer's credit. Completions for
-gets issued before the reset add to the new balance.
+300 cycles of ``pkt_clk`` after ``pkt_rst_n`` rises. An access to a
+packet-domain register meanwhile ends with ERROR. An access that is in progress
+when ``pkt_rst_n`` falls completes with OKAY or ERROR, and after the sweep the
+register holds its reset value unless a write to it completed with OKAY after
+the sweep ended. The wait states of both are given in section Configuration.
+Software then writes each peer's credit. Completions for gets issued before the
+reset add to the new balance.
 
 A fabric reset alone (``fab_rst_n`` low while ``pkt_rst_n`` stays high) resets the
 AHB-Lite slave and nothing else. While ``fab_rst_n`` is low, ``hreadyout`` is
-high, as AMBA AHB-Lite requires of a slave during reset. An access that had
-crossed into the packet domain before the reset is completed there, and its
-response is discarded. After the reset the slave holds ``hreadyout`` low until
-that access has finished, so the first access after the reset sees wait states
-and then completes normally with its own data.
+high, as AMBA AHB-Lite requires of a slave during reset. The slave takes an
+access whose address phase comes at the first ``fab_clk`` edge after the
+release. An access that had crossed into the packet domain
+before the reset is completed there, and its response is discarded. The first
+access after the reset waits for it with ``hreadyout`` low, and then completes
+with its own data and response (wait states in section Configuration).
 
 Test ports
 ----------

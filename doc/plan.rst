@@ -341,10 +341,20 @@ The packet handshakes close as soon as ``pkt_rst_n`` is asserted. ``desc_ready``
 asynchronously asserted output, so no transfer completes at the next edge while
 the domain is in reset. AHB-Lite requires a slave to drive HREADYOUT high during
 reset (AMBA 3 AHB-Lite Protocol Specification, section Clock and reset), so
-``hreadyout`` is forced high while ``fab_rst_n`` is low. From the release of
-``fab_rst_n`` until the fabric synchronizer lets go, ``hreadyout`` is low, so an
-access started at the release waits for the slave instead of passing unseen.
-The slave then holds it low until busy is low.
+``hreadyout`` is forced high while ``fab_rst_n`` is low. The slave samples an
+address phase with the bus's ``hready`` from the first edge after the pin rises.
+While the fabric synchronizer still holds the rest of the slave, a hold flop
+keeps that address phase with ``hreadyout`` low, and the slave serves it once
+the crossing is idle. The flop is cleared synchronously by the ``fab_rst_n``
+pin, so the pin must be released synchronously to ``fab_clk``, as AHB-Lite
+requires of HRESETn.
+
+An access to a packet-domain register ends with the two-cycle ERROR at once
+while the synchronized packet ready is low, in the packet reset and its sweep.
+A request already handed to the crossing when ``pkt_rst_n`` falls is answered
+ERROR as soon as packet ready is seen low. The crossing completes that request
+alone, after the packet release, and it is answered ERROR during the sweep and
+changes nothing. No later access starts on the crossing until it is idle.
 
 A configuration access to the flow table holds pick starts until no pick is in
 flight, then reads the flow word and, for a write, writes it back with the new

@@ -174,6 +174,13 @@ modes = ["func"]
 reason = "asserted asynchronously and released through two stages in the packet domain"
 
 [[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb_slave.held"]
+modes = ["func"]
+reason = "the slave's hold of an address phase is cleared by the pin synchronously, since HRESETn is released on a fabric edge as AMBA AHB-Lite requires, and only the pin is high at the first edge after the release; the bench's fabric reset test starts accesses in the first four cycles"
+
+[[crossing]]
 scheme = "reset"
 from = ["fab_rst_n"]
 to = ["u_fab_reset_sync.stages"]
