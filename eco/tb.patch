@@ -1,7 +1,7 @@
 diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
---- a/tb/rps_tb.sv	2026-12-23 08:20:21.989127362 +0000
-+++ b/tb/rps_tb.sv	2026-12-23 08:20:22.315533892 +0000
-@@ -18,6 +18,11 @@
+--- a/tb/rps_tb.sv	2026-12-24 23:23:41.623114626 +0000
++++ b/tb/rps_tb.sv	2026-12-24 23:23:41.630383058 +0000
+@@ -22,6 +22,11 @@
    localparam int HOLD_GAP_LIMIT = 20;
    localparam int RATE_SKIP = 16;
  
@@ -13,7 +13,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    // a flow at the one-in-three limit takes a third of the frames within this many gets
    localparam int CAPPED_SLACK = 2;
    localparam logic [31:0] ID_VALUE = 32'h5250_5301;
-@@ -118,6 +123,7 @@
+@@ -122,6 +127,7 @@
    longint cycle;
    int errors;
    bit checks_on;
@@ -21,7 +21,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
  
    // clocks
    initial begin
-@@ -178,6 +184,11 @@
+@@ -182,6 +188,11 @@
      return int'({l, low});
    endfunction
  
@@ -33,7 +33,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    // each backlogged flow keeps within one slot plus one 4 KB get's advance of a common service
    function automatic longint share_tolerance(input int weight_a, input int weight_b);
      return 2 * 4096 + 4096 * longint'(weight_a + weight_b);
-@@ -650,7 +661,7 @@
+@@ -654,7 +665,7 @@
        return;
      end
      i = share_index[f];
@@ -42,7 +42,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      share_bytes[i] += len;
      share_gets++;
      share_count[i]++;
-@@ -1470,14 +1481,22 @@
+@@ -1522,14 +1533,22 @@
    endtask
  
    function automatic void load_cases();
@@ -73,7 +73,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      for (int f = 0; f < 1024; f++) begin
        if (int'(hash_table[f][9:8]) != hash_slice(f) || int'(hash_table[f][7:0]) != (f >> 2)
            || int'(slice_of(f[9:0])) != hash_slice(f) || flow_in(hash_slice(f), f >> 2) != f) begin
-@@ -1662,6 +1681,7 @@
+@@ -1714,6 +1733,7 @@
      real inverse_sum;
      longint expected [16];
      longint tolerance [16];
@@ -81,7 +81,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      row = 0;
      for (int k = 0; k < index; k++) begin
        row += 1 + int'(share_words[row][95:64]);
-@@ -1676,6 +1696,7 @@
+@@ -1728,6 +1748,7 @@
        share_protect[i] = 1'b1;
        share_capped[i] = share_words[row + 1 + i][96];
        expected[i] = longint'(share_words[row + 1 + i][63:32]);
@@ -89,7 +89,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        tolerance[i] = longint'(share_words[row + 1 + i][31:0]);
        inverse_sum += 1.0 / share_weight[i];
        set_weight(share_flow[i], share_weight[i]);
-@@ -1686,7 +1707,18 @@
+@@ -1738,7 +1759,18 @@
      for (int i = 0; i < n; i++) begin
        int gets;
        gets = int'((window + warmup) * 1.3 / (share_weight[i] * inverse_sum)) + 12;
@@ -109,7 +109,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      end
      wait_share(20 * (window + warmup), what);
      for (int i = 0; i < n; i++) begin
-@@ -1723,6 +1755,7 @@
+@@ -1775,6 +1807,7 @@
      run_share_case(0, 0, 0, "weights 1, 2, 3 and 5");
      run_share_case(1, 1, 0, "weights 1 and 255");
      run_share_case(3, 2, 0, "four flows, weights 1, 2, 3 and 5");
@@ -117,7 +117,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
  
      // a burst of one flow's descriptors against a long transfer
      give_credit(220, 64'h3F_FFFF);
-@@ -1927,6 +1960,67 @@
+@@ -1979,6 +2012,67 @@
      end
    endtask
  
@@ -185,7 +185,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    task automatic test_idle();
      int heavy;
      int tid;
-@@ -3339,6 +3433,7 @@
+@@ -3795,6 +3889,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -193,7 +193,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
      void'(rnd());
      load_cases();
-@@ -3354,6 +3449,7 @@
+@@ -3813,6 +3908,7 @@
          test_merge();
          test_lone();
          test_idle();
@@ -202,8 +202,8 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
          test_joins_beside_chains();
          test_mixed_joins();
 diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
---- a/tests/cases/shares.hex
-+++ b/tests/cases/shares.hex
+--- a/tests/cases/shares.hex	2026-12-24 23:23:41.626642987 +0000
++++ b/tests/cases/shares.hex	2026-12-24 23:23:41.639027299 +0000
 @@ -30,3 +30,10 @@
  00000000000000020006100000004a53
  00000000000000030004100000003c38
@@ -211,13 +211,13 @@ diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
 +00000000000000060000012c00000020
 +004100000000002000001595000001d0
 +0080000000000020000016000000027a
-+00000000000000010002b000000040af
-+00000000000000010002b000000040af
-+00000000000000010002b000000040af
++00000000000000010002c00000004f33
 +00000000000000010002a000000050af
++00000000000000010002a000000050af
++00000000000000010002b000000040af
 diff -Nru a/tests/cases/shares_flit.hex b/tests/cases/shares_flit.hex
 --- a/tests/cases/shares_flit.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/shares_flit.hex	2026-12-22 15:35:21.035141245 +0000
++++ b/tests/cases/shares_flit.hex	2026-12-24 23:23:41.639169391 +0000
 @@ -0,0 +1,39 @@
 +00000000000000080000012c00000030
 +00000000000000010004a00000005326
