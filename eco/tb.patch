@@ -1,6 +1,6 @@
 diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
---- a/tb/rps_tb.sv	2026-12-24 23:23:41.623114626 +0000
-+++ b/tb/rps_tb.sv	2026-12-24 23:23:41.630383058 +0000
+--- a/tb/rps_tb.sv	2026-12-24 23:51:26.355503221 +0000
++++ b/tb/rps_tb.sv	2026-12-24 23:51:26.363817483 +0000
 @@ -22,6 +22,11 @@
    localparam int HOLD_GAP_LIMIT = 20;
    localparam int RATE_SKIP = 16;
@@ -185,7 +185,41 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    task automatic test_idle();
      int heavy;
      int tid;
-@@ -3795,6 +3889,7 @@
+@@ -3879,7 +3973,7 @@
+     wait (tests_started);
+     if (test_name == "directed") begin
+       wait (test_step == 3);
+-      test_descriptor_rates();
++      test_flit_charge();
+       test_step = 4;
+     end
+   end
+@@ -3888,7 +3982,7 @@
+     wait (tests_started);
+     if (test_name == "directed") begin
+       wait (test_step == 4);
+-      test_joins_beside_chains();
++      test_descriptor_rates();
+       test_step = 5;
+     end
+   end
+@@ -3897,6 +3991,15 @@
+     wait (tests_started);
+     if (test_name == "directed") begin
+       wait (test_step == 5);
++      test_joins_beside_chains();
++      test_step = 6;
++    end
++  end
++
++  initial begin
++    wait (tests_started);
++    if (test_name == "directed") begin
++      wait (test_step == 6);
+       test_mixed_joins();
+       tests_done = 1'b1;
+     end
+@@ -4054,6 +4157,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -193,17 +227,9 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      rng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
      void'(rnd());
      load_cases();
-@@ -3813,6 +3908,7 @@
-         test_merge();
-         test_lone();
-         test_idle();
-+        test_flit_charge();
-         test_descriptor_rates();
-         test_joins_beside_chains();
-         test_mixed_joins();
 diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
---- a/tests/cases/shares.hex	2026-12-24 23:23:41.626642987 +0000
-+++ b/tests/cases/shares.hex	2026-12-24 23:23:41.639027299 +0000
+--- a/tests/cases/shares.hex	2026-12-24 23:51:26.359941870 +0000
++++ b/tests/cases/shares.hex	2026-12-24 23:51:26.367318436 +0000
 @@ -30,3 +30,10 @@
  00000000000000020006100000004a53
  00000000000000030004100000003c38
@@ -217,7 +243,7 @@ diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
 +00000000000000010002b000000040af
 diff -Nru a/tests/cases/shares_flit.hex b/tests/cases/shares_flit.hex
 --- a/tests/cases/shares_flit.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/shares_flit.hex	2026-12-24 23:23:41.639169391 +0000
++++ b/tests/cases/shares_flit.hex	2026-12-24 23:51:26.367715631 +0000
 @@ -0,0 +1,39 @@
 +00000000000000080000012c00000030
 +00000000000000010004a00000005326

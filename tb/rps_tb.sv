@@ -3787,6 +3787,265 @@ module rps_tb;
     $finish;
   end
 
+  // Each test of a run has an initial block of its own, and the blocks of one
+  // run take turns through test_step. The main block starts them and ends the
+  // run. One block that held every test grew too large for the C++ compiler.
+  bit tests_started = 1'b0;
+  bit tests_done = 1'b0;
+  int test_step = 0;
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "workload") begin
+      wait (test_step == 0);
+      test_workload();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "hotpeer") begin
+      wait (test_step == 0);
+      test_hotpeer();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "bankpeers") begin
+      wait (test_step == 0);
+      test_bankpeers();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "multi") begin
+      wait (test_step == 0);
+      test_slice_rate();
+      test_step = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "multi") begin
+      wait (test_step == 1);
+      test_backlog();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "shares") begin
+      wait (test_step == 0);
+      test_shares();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "directed") begin
+      wait (test_step == 0);
+      test_merge();
+      test_step = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "directed") begin
+      wait (test_step == 1);
+      test_lone();
+      test_step = 2;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "directed") begin
+      wait (test_step == 2);
+      test_idle();
+      test_step = 3;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "directed") begin
+      wait (test_step == 3);
+      test_descriptor_rates();
+      test_step = 4;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "directed") begin
+      wait (test_step == 4);
+      test_joins_beside_chains();
+      test_step = 5;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "directed") begin
+      wait (test_step == 5);
+      test_mixed_joins();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 0);
+      test_credit();
+      test_step = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 1);
+      test_write_meets_debit();
+      test_step = 2;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 2);
+      test_held_flows();
+      test_step = 3;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 3);
+      test_context_reuse();
+      test_step = 4;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 4);
+      test_contexts();
+      test_step = 5;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 5);
+      test_descriptor_wait();
+      test_step = 6;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 6);
+      test_reserve_and_hold();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "ahb") begin
+      wait (test_step == 0);
+      test_ahb();
+      test_step = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "ahb") begin
+      wait (test_step == 1);
+      test_weight_write();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "flows") begin
+      wait (test_step == 0);
+      test_flow_fill();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "backlog") begin
+      wait (test_step == 0);
+      test_backlog();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "pktreset") begin
+      wait (test_step == 0);
+      test_pkt_reset();
+      test_step = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "pktreset") begin
+      wait (test_step == 1);
+      test_reset_access();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "fabreset") begin
+      wait (test_step == 0);
+      test_fab_reset();
+      test_step = 1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "fabreset") begin
+      wait (test_step == 1);
+      test_release_access();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "random") begin
+      wait (test_step == 0);
+      test_random();
+      tests_done = 1'b1;
+    end
+  end
+
   initial begin
     sb_init();
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3800,49 +4059,12 @@ module rps_tb;
     load_cases();
     start_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "hotpeer": test_hotpeer();
-      "bankpeers": test_bankpeers();
-      "multi": begin
-        test_slice_rate();
-        test_backlog();
-      end
-      "shares": test_shares();
-      "directed": begin
-        test_merge();
-        test_lone();
-        test_idle();
-        test_descriptor_rates();
-        test_joins_beside_chains();
-        test_mixed_joins();
-      end
-      "credit": begin
-        test_credit();
-        test_write_meets_debit();
-        test_held_flows();
-        test_context_reuse();
-        test_contexts();
-        test_descriptor_wait();
-        test_reserve_and_hold();
-      end
-      "ahb": begin
-        test_ahb();
-        test_weight_write();
-      end
-      "flows": test_flow_fill();
-      "backlog": test_backlog();
-      "pktreset": begin
-        test_pkt_reset();
-        test_reset_access();
-      end
-      "fabreset": begin
-        test_fab_reset();
-        test_release_access();
-      end
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "hotpeer", "bankpeers", "multi", "shares", "directed", "credit", "ahb", "flows", "backlog", "pktreset", "fabreset", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      tests_started = 1'b1;
+      wait (tests_done);
+    end
 
     // end of run
     drain(3000, "end of run");
