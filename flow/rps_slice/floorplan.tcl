@@ -45,9 +45,11 @@ foreach inst [$block getInsts] {
 # The core is w x 2w at 52% utilization, with w a multiple of 0.54 um (ten
 # sites, four rows). The die adds 1.08 um at the sides and 2.16 um at the ends,
 # so it stays 2:1 and the core corner lies on the common grid of rows and M4
-# tracks.
+# tracks. w is rounded down, because one step up adds about 195 um2 of die and
+# can pass the outline's limit of 16,300 um2. The utilization then lies up to
+# 1.2 points above 52%, and the floorplan check holds it to 0.5.
 set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set width [expr {round(sqrt($core_area / 2) / 0.54) * 0.54}]
+set width [expr {floor(sqrt($core_area / 2) / 0.54) * 0.54}]
 set core_lx 1.08
 set core_ly 2.16
 set core_ux [format %.3f [expr {$core_lx + $width}]]
