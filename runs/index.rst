@@ -199,3 +199,14 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - top 0 after detailed route (4,434 s) and in the ECO; its second ECO round left one short
      - revision's starting utilization 52.11%
      - :doc:`r19_revision_checks`
+   * - r20
+     - both
+     - the repaired RTL: slice to its final stage, with a die over the outline's limit (the floorplan rule is mended); the top to detailed routing
+     - slice +6.9 (final stage, flow's reading); top -48.5 at global route
+     - top -2,171.7 at global route
+     - slice +4.2 (FF, final stage)
+     - 0 at both levels
+     - slice 0 after 13 passes (10,013 s)
+     - slice die 16,460 um2
+     - :doc:`r20_rtl_repairs`
+

@@ -17,32 +17,22 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-Release 1.0 is not signed off, because two of the project's own checks fail.
-Every sign-off configuration ends `SIGNOFF PASS` with `--release` on the
-layouts of r18 (`runs/r18_clean_build.rst`), built from an empty `build/` by
-`make signoff` at 85cd7da, with the top's final stage made again at d937427,
-and again with the bench of r19 (`runs/r19_revision_checks.rst`; there the
-top's revision passed the 26 checks that had ended by the record's writing):
+Release 1.0 is not signed off. The RTL was changed after the layouts of r18
+for four defects (design review D14 to D17): the shares among flows below the
+one-in-three limit, a credit write that met the failing debit of its peer's
+get, packet-domain accesses during a packet reset, and the first access after
+a fabric reset. r18's layouts therefore no longer match `rtl/`, and r20 lays
+out both levels of both revisions again from an empty `build/`
+(`runs/r20_rtl_repairs.rst`, which gives how far it came).
 
-- the slice (29 checks, setup +9.5 ps at SS, hold +10.0 ps at FF) and its
-  flit revision;
-- the top (30 checks, setup +5.2 ps at SS, hold +10.9 ps at FF) and its flit
-  revision (31 checks).
+The bench passes all twelve runs at the top on the changed RTL (r20). The rate
+check passes cases 1 to 4, 7 and 8 and fails cases 5, 6 and 9 (below). The
+last full `make checks` ran on r18's layouts and failed the flat slew at SS (44
+cells behind the descriptor pins of slices 1 and 3, up to 386 ps, which neither
+level's sign-off judges) besides the rate check.
 
-`make checks` passes scan shift, reset simulation and the target checks, and
-fails two checks. Flat timing meets setup and hold but finds 44 cells behind
-the descriptor pins of slices 1 and 3 over the 320 ps slew limit at SS (up to
-386 ps), which neither level's sign-off judges. The rate check gives 500 gets
-per 1,000 cycles in cases 1 to 4, 435.5 in case 5 (design review D3) and 474.0
-in case 6 (D13). Rules that give 498.7 and 500.0 (`runs/r19_rate_rules.patch`)
-pass the bench at both levels but miss setup by 1.1 ps in a scratch layout of
-the slice, so they are not yet in `rtl/`. A placement step that buffered the
-slices' slow pins routed clean in r19, but the top's ECO then left two other
-pins over the limit, so the flow stays r18's. `make checks-flits` fails on the
-same flat slew and passes the rest, with the revision's starting utilization
-at 52.11% (the base's synthesized netlist and the patch's +3.3 um2).
-
-Every open item stands in `signoff/pending` with its figure. Figures that
+Every open item stands in `signoff/pending` with its figure. The table's
+figures from r18 were measured on the RTL before these changes. Figures that
 rest on the macros' typical-only views are estimates, and so are power and
 IR drop.
 
@@ -62,7 +52,7 @@ IR drop.
 | data slew | the cells' limit, 320 ps at SS | sign-off passes at both levels; flat timing finds 44 cells behind the descriptor pins of slices 1 and 3 at up to 386.2 ps (open) | r18, `make checks` in r19 |
 | skew at port registers | within the port budgets | slice 24.7 ps at SS; top 51.2 ps (within 55.6) | r18 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
-| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles | 500.0 with equal weights, with inverse weights 1, 2, 4, 8 and 1, 1, 16, 16, and with single-get transfers joining beside long ones; 435.5 with 16 flows of 30 single-get transfers queued while no pick runs (D3, open); 474.0 with chains of 24 single-get transfers beside a new flow every 16 cycles (D13, open) | `make rate-check`, r18 |
+| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60, and 411.5 over the whole backlog, with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000, and 471.9 over the whole backlog, with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets against 1,714 because the chains run dry behind the port's queue (D14, open) | `make rate-check`, r20 |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
 | coverage | 90% of lines and branches | slice 99.29% of lines and 98.72% of branches; top 99.06% and 98.18% | r18 |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (one survivor argued equivalent); top 27 and 20 (three survivors argued) | r18 |
