@@ -71,6 +71,8 @@ Checks on the RTL
      - cases 1 to 4, 7 and 8 pass at 500.0; case 5 435.5 (411.5 over the whole backlog), case 6 473.0 (471.9), case 9 the 64-byte flow 1,005 and 988 gets against 1,714.3
    * - model self-test
      - 71 checks pass; the revision's model 88
+   * - ``bash .ci/run`` in a clean clone at a98224f, with an empty ``HOME``
+     - 10 steps pass in 24 minutes; the mutants catch slice 30 of 30 and 19 of 20 (survivor #94, argued equivalent in the verification document) and top 27 of 30 and 20 of 20 (survivors #1, #7 and #18, argued there); bench 603 s (slice) and 299 s (top) with their builds
 
 The bench's main block held every test of every run, and Verilator turned it
 into one coroutine of 610,000 lines, which one core had not compiled after 17

@@ -55,7 +55,7 @@ IR drop.
 | one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60, and 411.5 over the whole backlog, with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000, and 471.9 over the whole backlog, with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets against 1,714 because the chains run dry behind the port's queue (D14, open) | `make rate-check`, r20 |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
 | coverage | 90% of lines and branches | slice 99.29% of lines and 98.72% of branches; top 99.06% and 98.18% | r18 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (one survivor argued equivalent); top 27 and 20 (three survivors argued) | r18 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (one survivor argued equivalent); top 27 and 20 (three survivors argued); the same survivors on the changed RTL | r18; r20, `make ci` in a clean clone |
 | gate-level bench | every run from random starts | slice 24 of 24; top 24 of 24 | r18 |
 | scan shift through every chain | 4 chains per slice, 20 at the top | slice: 4 chains, 5,612 flops; top: all 20 chains pass on the final netlists of both levels | r18, `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes on the current RTL (Icarus, and on Yosys's elaboration) | r18, `make reset-sim` |
