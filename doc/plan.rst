@@ -932,5 +932,14 @@ Read from the RTL, the change adds a 12-bit all-ones test of the slot distance
 that P3 already forms, beside its sign bit in the select of the base
 multiplexer ahead of the P4 register, and the same test of the distance to V at
 P5, whose flow write data takes V - 1, a decrement of the V register, in place
-of V. Neither reaches the multiply. The change awaits the rate check's figures
-and a layout.
+of V. Neither reaches the multiply.
+
+The rate check's cases 7 and 8, which are the first two rows, give 1,800 and
+600, and 2,000 and 800, in both loading orders. Case 9, the third row, still
+fails. There the chains are topped up through the descriptor port, whose queue
+stays about 105 descriptors long, so the flows run dry about once in 14 gets
+and restart in the port's order. A lag of four slots gave the same figures, so
+the limit lies in the intake of busy flows' descriptors (section Descriptor
+join and credit), not in the share rule. In the slice's synthesis the change
+came with 46.8 um2 more of cells than r18's, and the floorplan now rounds the
+core's width down to keep the outline within its limit.
