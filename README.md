@@ -21,9 +21,12 @@ Release 1.0 is not signed off. The RTL was changed after the layouts of r18
 for four defects (design review D14 to D17): the shares among flows below the
 one-in-three limit, a credit write that met the failing debit of its peer's
 get, packet-domain accesses during a packet reset, and the first access after
-a fabric reset. r18's layouts therefore no longer match `rtl/`, and r20 lays
-out both levels of both revisions again from an empty `build/`
-(`runs/r20_rtl_repairs.rst`, which gives how far it came).
+a fabric reset. r18's layouts therefore no longer match `rtl/`. r20 laid the
+slice out again to its final stage, but its floorplan rounded the die up to
+16,460 um2, over the outline's limit of 16,300, and the top was stopped in
+detailed routing around that outline (`runs/r20_rtl_repairs.rst`). The
+floorplan now rounds down and gives r18's outline. The layout of both levels
+and both revisions with it, their sign-off and `make checks` have not yet run.
 
 The bench passes all twelve runs at the top on the changed RTL (r20). The rate
 check passes cases 1 to 4, 7 and 8 and fails cases 5, 6 and 9 (below). The
