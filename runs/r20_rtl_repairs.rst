@@ -52,8 +52,12 @@ Top
 Synthesis to global route took about 30 minutes. At global route the top read
 setup -48.5 ps at SS (TNS -2,171.7 ps), worst on a path from the credit
 queue's ``held`` register of slice 1 through the bank 2 grant into its macro,
-and hold -0.9 ps at FF, with overflow 0. Detailed routing was still running
-when this record was written.
+and hold -0.9 ps at FF, with overflow 0. The path starts at the register that
+offers the slice's oldest get to the banks, whose input the credit repair
+changed, but its own logic into the bank is unchanged. Detailed routing read
+14,361 violations after its first pass and was stopped late in its second (4,880
+at 80%), after 103 minutes, once the slice's outline was found over its limit.
+The slice's revision and the sign-off of both slices were stopped with it.
 
 Checks on the RTL
 -----------------
