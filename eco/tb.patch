@@ -1,6 +1,6 @@
 diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
---- a/tb/rps_tb.sv	2026-12-24 23:51:26.355503221 +0000
-+++ b/tb/rps_tb.sv	2026-12-24 23:51:26.363817483 +0000
+--- a/tb/rps_tb.sv	2026-12-25 00:48:31.340044204 +0000
++++ b/tb/rps_tb.sv	2026-12-25 00:48:31.347738486 +0000
 @@ -22,6 +22,11 @@
    localparam int HOLD_GAP_LIMIT = 20;
    localparam int RATE_SKIP = 16;
@@ -117,7 +117,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
  
      // a burst of one flow's descriptors against a long transfer
      give_credit(220, 64'h3F_FFFF);
-@@ -1979,6 +2012,67 @@
+@@ -1979,6 +2012,76 @@
      end
    endtask
  
@@ -131,6 +131,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
 +    int lengths [6] = '{1, 63, 64, 65, 4095, 4096};
 +    int weights [6] = '{64, 64, 63, 63, 1, 1};
 +    int x;
++    int filler;
 +    int y [4];
 +    int first;
 +    int second;
@@ -141,6 +142,14 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
 +    give_credit(971, 64'h3F_FFFF);
 +    wait_completions(200, "charge case credit");
 +    for (int c = 0; c < 6; c++) begin
++      // A flow keeps up to one slot of lag, so a new flow whose finish time lies
++      // within a slot behind V would start early. Two gets of a filler flow at
++      // inverse weight 255 first move V 255 slots on.
++      filler = flow_in(0, 240 + c);
++      set_weight(filler, 255);
++      wait_done(add_transfer(filler, 971, 8192), 500, "filler of a charge case");
++      drain(1000, "filler of a charge case");
++      set_weight(filler, 1);
 +      x = flow_in(0, 200 + 5 * c);
 +      for (int j = 0; j < 4; j++) begin
 +        y[j] = flow_in(0, 201 + 5 * c + j);
@@ -185,7 +194,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
    task automatic test_idle();
      int heavy;
      int tid;
-@@ -3879,7 +3973,7 @@
+@@ -3879,7 +3982,7 @@
      wait (tests_started);
      if (test_name == "directed") begin
        wait (test_step == 3);
@@ -194,7 +203,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        test_step = 4;
      end
    end
-@@ -3888,7 +3982,7 @@
+@@ -3888,7 +3991,7 @@
      wait (tests_started);
      if (test_name == "directed") begin
        wait (test_step == 4);
@@ -203,7 +212,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        test_step = 5;
      end
    end
-@@ -3897,6 +3991,15 @@
+@@ -3897,6 +4000,15 @@
      wait (tests_started);
      if (test_name == "directed") begin
        wait (test_step == 5);
@@ -219,7 +228,7 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
        test_mixed_joins();
        tests_done = 1'b1;
      end
-@@ -4054,6 +4157,7 @@
+@@ -4054,6 +4166,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -228,8 +237,8 @@ diff -Nru a/tb/rps_tb.sv b/tb/rps_tb.sv
      void'(rnd());
      load_cases();
 diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
---- a/tests/cases/shares.hex	2026-12-24 23:51:26.359941870 +0000
-+++ b/tests/cases/shares.hex	2026-12-24 23:51:26.367318436 +0000
+--- a/tests/cases/shares.hex	2026-12-25 00:48:31.344140640 +0000
++++ b/tests/cases/shares.hex	2026-12-25 00:48:31.351266267 +0000
 @@ -30,3 +30,10 @@
  00000000000000020006100000004a53
  00000000000000030004100000003c38
@@ -243,7 +252,7 @@ diff -Nru a/tests/cases/shares.hex b/tests/cases/shares.hex
 +00000000000000010002b000000040af
 diff -Nru a/tests/cases/shares_flit.hex b/tests/cases/shares_flit.hex
 --- a/tests/cases/shares_flit.hex	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/cases/shares_flit.hex	2026-12-24 23:51:26.367715631 +0000
++++ b/tests/cases/shares_flit.hex	2026-12-25 00:48:31.351732639 +0000
 @@ -0,0 +1,39 @@
 +00000000000000080000012c00000030
 +00000000000000010004a00000005326
