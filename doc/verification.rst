@@ -540,7 +540,7 @@ also run in the base with the base's expectations:
    * - Case
      - Rule
    * - charge, in ``directed``
-     - A flow of the case's inverse weight takes one get of 1, 63, 64, 65, 4,095 or 4,096 bytes from a slot that four reference flows of weight 1 keep occupied for all 96 of their 128-byte gets, with its next transfer already waiting, which is then linked in the slot of the new finish time. Where the charge times the weight reaches 4,096 units (the next slot), at least 40 reference gets come before the flow's next get, and otherwise at most 8. The weights 64, 64, 63, 63, 1 and 1 make the outcome differ between the revisions at 1, 63, 65 and 4,095 bytes and agree at 64 and 4,096.
+     - A filler flow at inverse weight 255 first moves V 255 slots on, so that no flow of the case starts with lag. A flow of the case's inverse weight then takes one get of 1, 63, 64, 65, 4,095 or 4,096 bytes from a slot that four reference flows of weight 1 keep occupied for all 96 of their 128-byte gets, with its next transfer already waiting, which is then linked in the slot of the new finish time. Where the charge times the weight reaches 4,096 units (the next slot), at least 40 reference gets come before the flow's next get, and otherwise at most 8. The weights 64, 64, 63, 63, 1 and 1 make the outcome differ between the revisions at 1, 63, 65 and 4,095 bytes and agree at 64 and 4,096.
    * - 65 and 128 bytes, in ``shares``
      - Two flows of 65-byte and 128-byte transfers at inverse weight 32 beside four flows of 4 KB gets at weight 1. The base serves the 65-byte flow about twice as many gets as the 128-byte one, and the revision about as many. Bytes per flow are held to the model's figure of the same revision.
 
@@ -571,7 +571,12 @@ On a copy of the repository with ``eco/rtl.patch``, ``eco/model.patch`` and
 ``eco/tb.patch`` applied, ``directed`` and ``shares`` pass with ``+flits`` and fail
 without it, with the same figures as the revision's rows above. That run came
 before the chains beside new flows and the busy and new flows were added to
-``directed``, and the revision has not been run with them.
+``directed``. In r20, on the RTL with the lag of up to one slot, the
+revision's bench (``signoff run signoff/rps_top_flits.toml --only bench``)
+passes all twelve runs, with 92 reference gets in the charge cases where the
+charge reaches a slot and 1 at 64 bytes. Without the filler flow, the charge
+cases after the first read 1 reference get, because their new flows started
+within a slot behind V.
 
 Reference model
 ~~~~~~~~~~~~~~~
