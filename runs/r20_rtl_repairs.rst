@@ -71,6 +71,8 @@ Checks on the RTL
      - 12 of 12 runs pass (445 s with the build, cores 12 to 14)
    * - bench, ``signoff run signoff/rps_slice.toml --only lock,design,bench``, at 64ac54f
      - 12 of 12 runs pass
+   * - the revision's bench, ``signoff run signoff/rps_top_flits.toml --only lock,design,bench``
+     - at 3f9a0ce ``directed`` failed: the charge cases after the first read 1 reference get where at least 40 are due, because their new flows started within a slot behind V and kept that lag; with a filler flow that first moves V 255 slots on (3008fb6), 12 of 12 runs pass
    * - ``make rate-check`` (cores 14)
      - cases 1 to 4, 7 and 8 pass at 500.0; case 5 435.5 (411.5 over the whole backlog), case 6 473.0 (471.9), case 9 the 64-byte flow 1,005 and 988 gets against 1,714.3
    * - model self-test
