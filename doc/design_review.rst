@@ -222,7 +222,7 @@ that the plan and the specification now carry, and the bench run that covers it
      - The slave samples with the bus's ``hready`` from the first edge after the release, holds such an access in a flop cleared by ``fab_rst_n`` itself, and serves it once the synchronizer lets go. ``fab_rst_n`` is released synchronously to ``fab_clk``, as AMBA AHB-Lite requires of HRESETn.
      - ``fabreset`` (access at the release), which lost accesses at cycles 0 to 3 on the earlier RTL
    * - D18
-     - Found by reading the credit bank while the credit timing was derived, not simulated: a completion or ``PEER_CREDIT`` write whose peer misses the cache waits for a clean line, and a debit that hits the line it would take holds the fill back by one cycle, so debits that hit that line in consecutive cycles can hold the update beyond the credit timing.
-     - medium
-     - Open. The interface specification states it as the exception to the credit timing.
-     - none
+     - A completion or ``PEER_CREDIT`` access whose peer misses the cache waits for a clean line, and a debit that hits the line it would take holds the fill back by one cycle. Found by reading the credit bank, then shown by a probe bench at the ports: four slices stream gets to four cached peers of bank 0 (32 flows), the write-back pointer cleans each of lines 0 to 3 one cycle before it is hit again, so the only clean line is always the victim and a hit on it is granted in every cycle. A completion for an uncached peer of bank 0 was held 2,391 cycles and applied 2,394 cycles after it was taken, against 10, and a read of its ``PEER_CREDIT`` took 1,334 wait states. The hold ended only when the slices stopped requesting the bank. Urgency stops only debits that miss (``debit_may_allocate``), and the allocation is blocked by any request that hits the victim. Every later completion and ``PEER_CREDIT`` access waits behind the held one.
+     - high
+     - Open. The interface specification states the case as the exception to the credit timing, without a bound.
+     - none; the probe bench is not part of the project's bench

@@ -94,6 +94,40 @@ of 48 the queue grew to 277. The limit is the slice's intake of busy flows'
 descriptors while every pick activates a transfer (design review D13), not the
 share rule.
 
+Credit bank hold
+----------------
+
+While the credit timing of the interface specification was derived, reading
+the credit bank suggested that debits hitting a completion's victim line could
+hold it without bound. A probe bench at the ports (not kept in the project)
+showed it. Four slices streamed gets of 32 flows to four cached peers of bank 0,
+whose write-back pointer then cleaned each of lines 0 to 3 one cycle before it
+was hit again, so the only clean line was always the victim and a hit on it was
+granted in every cycle. Most other stream sizes settled with line 4 as the
+victim and no hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Completion held (cycles)
+     - Taken to applied (cycles, specification 10)
+   * - 24 flows, four slices
+     - 1
+     - 4
+   * - 12 flows, two slices
+     - 9
+     - 12
+   * - 60 arrival times, two slices
+     - up to 10
+     - up to 14
+   * - 32 flows, four slices
+     - 2,391
+     - 2,394, with a ``PEER_CREDIT`` read behind it at 1,334 wait states
+
+The hold ended only when the slices stopped requesting the bank. It is design
+review D18, open.
+
 Not run
 -------
 

@@ -34,6 +34,11 @@ last full `make checks` ran on r18's layouts and failed the flat slew at SS (44
 cells behind the descriptor pins of slices 1 and 3, up to 386 ps, which neither
 level's sign-off judges) besides the rate check.
 
+A probe in r20 showed one more defect, open (design review D18): with four
+cached peers of one credit bank hit in every cycle, a completion for an
+uncached peer of that bank was held 2,391 cycles, and a `PEER_CREDIT` read
+behind it took 1,334 wait states.
+
 Every open item stands in `signoff/pending` with its figure. The table's
 figures from r18 were measured on the RTL before these changes. Figures that
 rest on the macros' typical-only views are estimates, and so are power and
