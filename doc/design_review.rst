@@ -204,7 +204,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D14
      - One slice, 4 KB gets, flow A at inverse weight 1 beside seven flows at 3: A took 1,334 of 6,000 frames and each other flow 666 to 668, against 1,800 and 600. Beside five flows at 3, A took 1,714 against 2,000. One flow of 64-byte gets beside five of 128-byte gets took equal gets, against 1,714 and 857. A finish time behind V was raised to V at P5, and P3 counted the next charge from T(s), so a flow below the limit could not advance more slowly than V.
      - high
-     - A transfer whose finish time lies behind V is linked into slot V, and its flow keeps up to one slot of lag (interface specification, section Scheduling). The first two cases pass. The third still fails: with the chains topped up through the descriptor port, the port's queue stays about 105 descriptors long, the flows run dry about once in 14 gets and restart in the port's order. A lag of four slots gives the same figures, and the frame-level model, whose port takes every descriptor at once, gives 1,744 for the 64-byte flow, so the limit is the slice's intake of busy flows' descriptors (D13), which is open.
+     - A transfer whose finish time lies behind V is linked into slot V, and its flow keeps up to one slot of lag (interface specification, section Scheduling). The first two cases pass. The third still fails, for two causes that are open. First, every get there ends a single-get transfer, so each busy flow's descriptor costs the upper context macro its write and a later activation read, and at one get per frame the macro has no cycle to spare. A probe copy counted the descriptor write refused by the P4 activation read in 4,842 of 6,000 even cycles, 5,504 busy flows' descriptors taken in 12,000 cycles, and the port's queue at 128 on average, so the flows run dry about once in 14 gets, restart in the queue's order and take equal gets. A lag of four slots gives the same figures. Keeping a copy of a descriptor word that fills the next context at P3, in place of its read at P4, gave 1,016 and 999; D13's join rule gave 1,100 and 1,084. Second, a simulation copy whose descriptor writes used a second macro port emptied the queue and gave the 64-byte flow 1,744 gets in both orders (the frame-level model's figure), but in one order two flows then lay 10,304 units of finish time apart against a bound of 8,768, while transfers relinked at the heads of two slots took every pick for about 590 cycles. That order of service within a slot was not traced further. The probe found that 93% of P1 reads read the context that P6 wrote in the cycle before, so a copy of that word could free most odd cycles of the lower macro for busy flows' reserves, which was not tried.
      - ``tb/rps_rate_tb.sv`` cases 7 and 8; case 9, failing; the model's self-test
    * - D15
      - A ``PEER_CREDIT`` write that reaches the credit bank in the cycle in which the first debit of a waiting get's peer is evaluated: the debit fails on the old balance, its failure and the write's wake are registered together while the get is not yet waiting, and the get is never tried again.

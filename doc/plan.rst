@@ -936,10 +936,17 @@ of V. Neither reaches the multiply.
 
 The rate check's cases 7 and 8, which are the first two rows, give 1,800 and
 600, and 2,000 and 800, in both loading orders. Case 9, the third row, still
-fails. There the chains are topped up through the descriptor port, whose queue
-stays about 105 descriptors long, so the flows run dry about once in 14 gets
-and restart in the port's order. A lag of four slots gave the same figures, so
-the limit lies in the intake of busy flows' descriptors (section Descriptor
-join and credit), not in the share rule. In the slice's synthesis the change
-came with 46.8 um2 more of cells than r18's, and the floorplan now rounds the
-core's width down to keep the outline within its limit.
+fails. Every get there ends a single-get transfer, so every pick activates the
+flow's next transfer, and each busy flow's descriptor costs the upper context
+macro two accesses, its write and the later activation read. At one get per
+frame that is every cycle the macro offers (section Descriptor join and
+credit), so the slice takes these descriptors at one per frame, the rate at
+which the chains are topped up, and the port's queue never drains. The flows
+then run dry in the queue's order and take equal gets. A simulation copy whose
+descriptor writes used a second macro port gave the 64-byte flow 1,744 gets in
+both orders, but in one order two flows then lay 10,304 units of finish time
+apart against a bound of 8,768, so the order of service within a slot is at
+fault as well. Both causes are open (design review D14), and neither lies in
+the share rule. In the slice's synthesis the change came with 46.8 um2 more of
+cells than r18's, and the floorplan now rounds the core's width down to keep
+the outline within its limit.
