@@ -186,21 +186,25 @@ images:
 # project's own checks; it takes hours and runs outside CI. The top runs to
 # detailed routing on the slice's provisional views while the slice routes;
 # on the slice's cores the revision's ECO and both slices' sign-off follow the
-# slice's final stage while the top still routes and finishes.
+# slice's final stage while the top still routes and finishes. The top's ECO
+# starts only once the slice's views stand, since its make would otherwise
+# build the slice's stages a second time beside the running ones.
 SIGNOFF_OUT ?= build/signoff
 signoff_run = taskset -c $(2) signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(1)
 .PHONY: signoff
 signoff:
 	$(MAKE) slice-early-views
 	status=0; \
-	( $(MAKE) slice-final slice-abstract; \
-	  $(MAKE) eco-tree eco-synth eco-patch eco-route eco-final; \
+	$(MAKE) top-route & top=$$!; \
+	$(MAKE) slice-final slice-abstract || { wait $$top; exit 1; }; \
+	( $(MAKE) eco-tree eco-synth eco-patch eco-route eco-final; \
 	  result=0; \
 	  $(call signoff_run,rps_slice,$(SLICE_CPUS)) || result=1; \
 	  $(call signoff_run,rps_slice_flits,$(SLICE_CPUS)) || result=1; \
 	  exit $$result ) & slice=$$!; \
-	( $(MAKE) top-route; $(MAKE) top-final top-views ) & top=$$!; \
-	wait $$slice || status=1; wait $$top || status=1; \
+	wait $$top || status=1; \
+	$(MAKE) top-final top-views || status=1; \
+	wait $$slice || status=1; \
 	$(MAKE) top-flits || status=1; \
 	$(call signoff_run,rps_top,$(TOP_CPUS)) & base=$$!; \
 	$(call signoff_run,rps_top_flits,$(SLICE_CPUS)) & revision=$$!; \

@@ -122,7 +122,9 @@ flavours' layouts differ only in the threshold implants, so no wire moves.
 `make signoff` runs the top to detailed routing on the slice's provisional
 views (`make slice-early-views`, from the slice's clock-tree database) while
 the slice routes. On the slice's cores the revision's ECO and both slices'
-sign-off follow the slice's final stage while the top finishes. It then runs
+sign-off follow the slice's final stage while the top finishes. The top's ECO
+waits for the slice's final views, whatever the order in which the two routes
+end. It then runs
 the top's two sign-off configurations and both sets of checks.
 
 | Command | Does |
