@@ -21,7 +21,6 @@ read_corner_libraries
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 set_placement_padding -global -left 1 -right 1
 source $platform/setRC.tcl
-read_tree_constraints
 set reports $build/reports
 set block [ord::get_db_block]
 
@@ -35,6 +34,12 @@ exec env EXTRACT_DB=$build/$eco_from.odb EXTRACT_SPEF=$build/eco_routed.spef \
 foreach corner {slow typical fast} {
   read_spef -corner $corner $build/eco_routed.spef
 }
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, chosen when the constraints are read, so they are read on the
+# extracted wires as in the final stage and in sign-off. Read on the placement
+# estimate, they let the repair add a hold buffer on desc_data[56] that left
+# its setup at -31.2 ps at SS in sign-off (r21).
+read_tree_constraints
 report_stage eco_before_repair
 
 # repair
