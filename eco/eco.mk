@@ -60,7 +60,11 @@ $(ECO_SLICE_BUILD)/eco.odb: $(ECO_SLICE_BUILD)/patch.odb eco/route.tcl flow/eco_
 	/usr/bin/time -f 'eco route: %e s elapsed, %M KB peak' taskset -c $(ECO_CPUS) \
 		openroad -threads $(NUM_CORES) -no_init -exit eco/route.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/logs/eco.log
 
+# The sub-make takes eco.odb as old so that it never builds it by the slice's
+# rules, and so would keep a final stage made from an earlier eco.odb: such a
+# final stage is removed first.
 eco-final: $(ECO_SLICE_BUILD)/eco.odb
+	if [ $(ECO_SLICE_BUILD)/final.odb -ot $(ECO_SLICE_BUILD)/eco.odb ]; then rm -f $(ECO_SLICE_BUILD)/final.odb; fi
 	$(MAKE) -o $(ECO_SLICE_BUILD)/eco.odb slice-final slice-abstract SLICE_BUILD=$(ECO_SLICE_BUILD) SLICE_CPUS=$(ECO_CPUS)
 
 clean-eco:
