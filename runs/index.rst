@@ -209,4 +209,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after 13 passes (10,013 s)
      - slice die 16,460 um2
      - :doc:`r20_rtl_repairs`
-
+   * - r21
+     - both
+     - r20's RTL on r18's outline: both slices to sign-off; the top to detailed routing (0 violations, 9,833 s) after a first attempt was killed for memory
+     - slice +7.9, revision +7.8 (sign-off); top -57.4 at global route
+     - top -3,649.6 at global route
+     - slice +10.0 (FF, sign-off)
+     - 0 at both levels
+     - slice 0 after seven passes (10,485 s); top 0 after seven passes (9,833 s)
+     - slice die 16,265 um2, 44,066 cells
+     - :doc:`r21_layout`

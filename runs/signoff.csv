@@ -27,7 +27,7 @@ rps_slice,wire_length_um,342267
 rps_slice_flits,bench_bank_miss_gets_per_kcycle,500
 rps_slice_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_slice_flits,bench_busy_descriptors_per_kcycle,1000
-rps_slice_flits,bench_cycles,3066
+rps_slice_flits,bench_cycles,3064
 rps_slice_flits,bench_empty_descriptors_per_kcycle,1000
 rps_slice_flits,bench_gets_per_kcycle,1000
 rps_slice_flits,bench_hot_peer_gets_per_kcycle,1000
@@ -37,18 +37,18 @@ rps_slice_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_slice_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice_flits,bench_repick_cycles,6
 rps_slice_flits,bench_slice_gets_per_kcycle,500
-rps_slice_flits,cell_area_um2,6259.12
+rps_slice_flits,cell_area_um2,6334.16
 rps_slice_flits,core_area_um2,15495
 rps_slice_flits,die_area_um2,16264.9
 rps_slice_flits,excepted_endpoints,0
 rps_slice_flits,exceptions,3
-rps_slice_flits,hold_slack_ns,0.010025
+rps_slice_flits,hold_slack_ns,0.01001
 rps_slice_flits,period_ns,1.111
-rps_slice_flits,power_mw,36.363
-rps_slice_flits,setup_slack_ns,0.008875
-rps_slice_flits,synth_cells,33656
+rps_slice_flits,power_mw,36.4664
+rps_slice_flits,setup_slack_ns,0.007844
+rps_slice_flits,synth_cells,34616
 rps_slice_flits,timed_endpoints,24087
-rps_slice_flits,wire_length_um,343653
+rps_slice_flits,wire_length_um,341895
 rps_top,bench_bank_miss_gets_per_kcycle,500
 rps_top,bench_bank_pair_gets_per_kcycle,1000
 rps_top,bench_busy_descriptors_per_kcycle,1000

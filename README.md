@@ -21,12 +21,12 @@ Release 1.0 is not signed off. The RTL was changed after the layouts of r18
 for four defects (design review D14 to D17): the shares among flows below the
 one-in-three limit, a credit write that met the failing debit of its peer's
 get, packet-domain accesses during a packet reset, and the first access after
-a fabric reset. r18's layouts therefore no longer match `rtl/`. r20 laid the
-slice out again to its final stage, but its floorplan rounded the die up to
-16,460 um2, over the outline's limit of 16,300, and the top was stopped in
-detailed routing around that outline (`runs/r20_rtl_repairs.rst`). The
-floorplan now rounds down and gives r18's outline. The layout of both levels
-and both revisions with it, their sign-off and `make checks` have not yet run.
+a fabric reset. r18's layouts therefore no longer match `rtl/`. r21 lays both
+levels out again on r18's outline (`runs/r21_layout.rst`). The slice and its
+flit revision pass sign-off on the changed RTL. The top is routed with
+0 violations, but its ECO, final stage and views, the sign-off of both tops,
+`make checks` and `make checks-flits` have not run on the changed RTL. The top's rows of the table below are r18's, on the RTL
+before the changes.
 
 The bench passes all twelve runs at the top on the changed RTL (r20). The rate
 check passes cases 1 to 4, 7 and 8 and fails cases 5, 6 and 9 (below). The
@@ -46,29 +46,29 @@ IR drop.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| packet clock, slice | 1.111 ns, setup and hold met at every corner | sign-off: setup +9.5 ps (SS), hold +10.0 ps (FF); flit revision +8.9 ps and +10.0 ps | r18 |
+| packet clock, slice | 1.111 ns, setup and hold met at every corner | sign-off: setup +7.9 ps (SS), hold +10.0 ps (FF); flit revision +7.8 ps and +10.0 ps | r21 |
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +5.2 ps (SS), hold +27.2 ps (SS) and +10.9 ps (FF), shift passes; flat timing: setup +5.2 ps (SS), hold +12.3 ps (SS) and +4.4 ps (FF), shift passes; the flit revision the same | r18 |
-| global route | zero overflow, every macro pin reached | overflow 0 at both levels | r18 |
-| detailed route | no violation | slice 0 after seven passes (4,098 s for global and detailed route); top 0 (4,989 s) and 0 in the ECO; sign-off routing, drc and lvs pass at both levels of both revisions | r18 |
-| slice starting utilization | 52% | 52.09%; flit revision 52.11% | r18 and r19, `make checks` and `make checks-flits` |
-| slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r18 |
-| slice cells | about 22,000 (corrected in the design plan) | 33,249 synthesized, 43,559 placed (sign-off) | r18 |
+| global route | zero overflow, every macro pin reached | overflow 0 at both levels, 793 of 793 macro pins reached in the slice | r21 |
+| detailed route | no violation | slice 0 after seven passes (10,485 s for global and detailed route, 26 minutes of it beside a sign-off run) and 0 in the ECO, sign-off routing, drc and lvs pass on both slices; top 0 after seven passes (9,833 s), its ECO not yet run (r21); on r18's RTL the top's ECO routed clean and sign-off routing, drc and lvs passed on both tops (r18) | r21, r18 |
+| slice starting utilization | 52% | 52.4% (the floorplan's reading); flit revision 52.11% on r18's netlist | r21; r19, `make checks-flits` |
+| slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r21 |
+| slice cells | about 22,000 (corrected in the design plan) | 33,693 synthesized (sign-off), 44,066 placed (final stage); flit revision 34,616 synthesized | r21 |
 | top's own cells | about 14,000 (corrected in the design plan) | 32,699 synthesized, 49,216 placed (sign-off) | r18 |
 | top outline | 2:1 upright, edge margins at most 12 um | 220.37 x 440.75 um, widest margin 4.03 um | r06 |
-| SLVT share | at most 28% | slice 1.0% (416 of 43,559 cells); top 0.8% (378 of 49,216) | r18, `make checks` |
-| clock slew at registers, typical | at most 60 ps | slice 50.5 ps; top 51.9 ps (sign-off) | r18 |
+| SLVT share | at most 28% | slice 0.8% (334 of 44,066 cells, final stage, r21); top 0.8% (378 of 49,216, `make checks`, r18) | r21, r18 |
+| clock slew at registers, typical | at most 60 ps | slice 53.9 ps (r21); top 51.9 ps (r18), sign-off | r21, r18 |
 | data slew | the cells' limit, 320 ps at SS | sign-off passes at both levels; flat timing finds 44 cells behind the descriptor pins of slices 1 and 3 at up to 386.2 ps (open) | r18, `make checks` in r19 |
-| skew at port registers | within the port budgets | slice 24.7 ps at SS; top 51.2 ps (within 55.6) | r18 |
+| skew at port registers | within the port budgets | slice 35.8 ps at SS (within 55.6, r21); top 51.2 ps (r18) | r21, r18 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
-| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60, and 411.5 over the whole backlog, with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000, and 471.9 over the whole backlog, with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets against 1,714 because the chains run dry behind the port's queue (D14, open) | `make rate-check`, r20 |
+| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60, and 411.5 over the whole backlog, with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000, and 471.9 over the whole backlog, with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets against 1,714, because each busy flow's descriptor costs the upper context macro a write and an activation read, so the port's queue never drains (D14, open) | `make rate-check`, r20 |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
-| coverage | 90% of lines and branches | slice 99.29% of lines and 98.72% of branches; top 99.06% and 98.18% | r18 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (one survivor argued equivalent); top 27 and 20 (three survivors argued); the same survivors on the changed RTL | r18; r20, `make ci` in a clean clone |
-| gate-level bench | every run from random starts | slice 24 of 24; top 24 of 24 | r18 |
+| coverage | 90% of lines and branches | slice 99.29% of lines and 98.72% of branches (r21); top 99.06% and 98.18% (r18) | r21, r18 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (survivor 94, argued equivalent), both revisions' sign-off (r21); top 27 and 20 (survivors 1, 7 and 18, argued) | r21; r20, `make ci` in a clean clone |
+| gate-level bench | every run from random starts | slice 24 of 24 (r21); top 24 of 24 (r18) | r21, r18 |
 | scan shift through every chain | 4 chains per slice, 20 at the top | slice: 4 chains, 5,612 flops; top: all 20 chains pass on the final netlists of both levels | r18, `make scan-sim` |
 | four-state reset simulation | no control output unknown after reset | passes on the current RTL (Icarus, and on Yosys's elaboration) | r18, `make reset-sim` |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.56% (3.9 mV); top 1.27% on VDD and 1.39% on VSS; estimates | r18 |
-| flit revision | an ECO of at most 300 cells added or moved, none farther than 15 um | 39 added, 0 moved, 0 removed (`eco/check_patch.tcl`); both levels signed off | r18 |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.56% on VDD and VSS (3.9 mV, r21); top 1.27% on VDD and 1.39% on VSS (r18); estimates | r21, r18 |
+| flit revision | an ECO of at most 300 cells added or moved, none farther than 15 um | 38 added, 0 moved, 0 removed (`eco/check_patch.tcl`); the slice passes sign-off (r21); the top is not yet built on it | r21 |
 
 The top's sign-off reads the slice through its timing views, which carry one
 delay per arc; flat timing (`make checks`) reads both netlists and their
