@@ -123,8 +123,12 @@ route ran again from the global route's database and ended with 0 violations
 after seven passes (15,162, 2,301, 1,504, 31, 5, 5, 0) in 9,833 s, 21.8 GB at
 its peak. Its first pass read the same count as the first attempt's.
 
-The top's ECO started on the slice's final views when the route ended, and
-was stopped with this record. The top's ECO, final stage and views, the flit
+The top's ECO started on the slice's final views when the route ended. On
+the extracted wires it read setup -68.3 ps at SS (TNS -4,056.4 ps) and hold
++10.8 ps at FF. Its slew step buffered 103 nets (108 buffers, 66 drivers
+resized), and its repair reached setup 0.0 ps and hold +10.1 ps at FF on its
+own estimate with 503 nets to route again. It was stopped there, before the
+reroute, to close this run. The top's ECO, final stage and views, the flit
 revision's top, the sign-off of both tops, ``make checks`` and ``make
 checks-flits`` have not run on this RTL. The top's route database is the
 starting point of the next run.
