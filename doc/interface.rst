@@ -185,18 +185,22 @@ of the current virtual time V. Its get of c bytes advances the flow's finish tim
 
 .. code-block:: text
 
-   F(f) := B + c * w(f),   B = F(f) if F(f) >= T(s) - 4096, else T(s)
+   F(f) := B + c * w(f)
 
+B is F(f) while the flow stays backlogged. For the first get of a transfer that
+arrived while its flow was idle, B = F(f) if F(f) >= T(s) - 4096, else T(s),
 where T(s) is the time of the slot s that the transfer was taken from. The
-charge counts from the flow's own finish time while that lies at most one slot
-behind T(s). The transfer then waits in the slot of the new F(f). V moves to the
-slot of each pick as the pick starts, so it can pass the new F(f) while the
-transfer is away from the calendar. When V has passed it by the time the
-transfer is linked again, the transfer waits in slot V, and F(f) keeps its value
-unless it lies more than one slot behind V, in which case it is raised to the
-start of slot V - 1. A flow that V passed while its transfer was in flight
-therefore keeps up to one slot of lag and is served from slot V until it has
-caught up. Every finish time is written no earlier than the start of slot V - 1.
+transfer then waits in the slot of the new F(f). V moves to the slot of each pick
+as the pick starts, so it can pass the new F(f) while the transfer is away from
+the calendar. When V has passed it by the time the transfer is linked again, the
+transfer waits in slot V, and F(f) keeps its value unless it lies more than
+2 c w(f) + 4096 units behind V (two advances of that get and one slot), in which
+case it is raised to that distance behind V. A flow whose get leaves it idle
+keeps at most one slot, and a finish time further behind is raised to the start
+of slot V - 1. A flow that V passed while its transfer was in flight therefore
+keeps its lag and is served from slot V until it has caught up. Every finish
+time is written no earlier than 511 slots behind V.
+
 Finish times are compared with wrap-around (serial) arithmetic over 2^24. Two
 rules keep old finish times from reading as ahead:
 
@@ -229,9 +233,11 @@ their gets are proportional to 1/(c w(f)). Over any interval in which two flows
 f and g below the limit stay backlogged, the finish-time units of their gets
 counted at the get port (c * w summed over the gets taken) differ by at most
 2 x 4096 + 3 (c w(f) + c w(g)), where c w is the largest advance of one get of
-that flow. A flow at the limit keeps at most one slot (4096 units) of lag,
-which it can spend as at most 4096/(c w(f)) gets beyond its share. The order of
-gets within one slot is free.
+that flow. A flow at the limit keeps at most 2 c w(f) + 4096 units of lag, which
+it can spend as at most 2 + 4096/(c w(f)) gets beyond its share. A flow just below
+the limit needs that much lag to take its share, because its lag grows by up to
+two advances while its transfer is away, and the slice cannot tell the two kinds
+of flow apart. The order of gets within one slot is free.
 
 Slices schedule independently. The get port serves the slices round-robin among
 those whose oldest get has credit.

@@ -44,7 +44,7 @@ Memories
      - fakeram_256x128 (1RW)
      - 2
      -
-     - address 56, remaining 32, peer 10, local flow 8, calendar link 10, flow link 10, fresh 1, spare 1
+     - address 56, remaining 32, peer 10, local flow 8, calendar link 10, flow link 10, fresh 1, joined 1
    * - slot heads
      - fakeregfile_128x64 (1R1W, bit mask)
      - 1
@@ -90,7 +90,7 @@ Context word
    * - 126
      - fresh: written by a descriptor, cleared by the first P6 write of a pick
    * - 127
-     - spare
+     - joined: written by a descriptor for an idle flow, cleared by the first P6 write of a pick
 
 Slice
 -----
@@ -217,10 +217,10 @@ even cycles. Each pick passes through seven stages:
      - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
-     - F' = B + c x w for a get, with B = F when F lies at most one slot behind T(s) and the flow's age is below 2, else B = T(s); F' = F for a placement pick
+     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 4096
    * - P5 slot
      - odd
-     - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F', or of the start of slot V - 1 when F' lies more than one slot behind V, with the age cleared; slot-head read of word t/2
+     - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F' with the age cleared, raised to the lag limit behind V for a linked transfer, or to the start of slot V - 1 for a flow that goes idle; slot-head read of word t/2
    * - P6 link
      - even
      - context write of the calendar context (h, the activated word in the lower of h and N or in the lowest macro, or the context a fresh transfer moves to) with the head of t as calendar link and the address and remaining bytes advanced; slot-head write of t; occupancy of t set; a finished transfer's context freed
@@ -277,23 +277,34 @@ Transfers in flight do not hold V, so a pick two frames younger can move V past
 the slot that an older pick came from, and that pick's F' can then lie behind V.
 At P5 such a transfer is linked into slot V. The link is bypassed into the
 search of the same cycle and V moves only after it, so no transfer is linked
-behind the search. The flow write keeps F' while it lies at most one slot behind
-V and writes the start of slot V - 1 otherwise. A flow below the limit that V
-passed thus keeps its lag, is linked into slot V at each pick and counts its
-next charge from its own F until it has caught up. This gives the water-filling
-shares of the interface specification for every get length and weight, because
-a flow at the limit of one frame in three cannot hold V back, and the flows
-below the limit advance V at their own pace instead of running ahead of it and
-being parked at V + 255. A flow at the limit lags V by at most one slot, which
-bounds what it can take beyond its share to 4096/(c w) gets.
+behind the search. For a linked transfer the flow write keeps F' while it lies at
+most 2 c w + 4096 units behind V, two advances of the get and one slot, and
+writes that distance behind V otherwise. A flow below the limit that V passed
+thus keeps its lag, is linked into slot V at each pick and counts its next charge
+from its own F until it has caught up. This gives the water-filling shares of the
+interface specification for every get length and weight, because a flow at the
+limit of one frame in three cannot hold V back, and the flows below the limit
+advance V at their own pace instead of running ahead of it and being parked at
+V + 255. While its transfer is away, a flow just below the limit falls behind V
+by up to two of its own advances, and the frame-level model misses case (a) of
+the rate check with a limit of one and a half. A flow at the limit keeps the
+same lag, which bounds what it can take beyond its share to 2 + 4096/(c w) gets.
+When the final get leaves the flow idle, the flow write keeps at most one slot
+and writes the start of slot V - 1 for a finish time further behind.
 
-At P3 the charge counts from F when F lies at most one slot behind the pick's
-own slot, and from T(s) when it lies further behind or the flow's age is 2 or
-more, so a flow that restarts after being idle keeps at most one slot of lag. A
-finish time ahead of the pick's slot makes a placement pick. Every finish time
-is written no earlier than the start of slot V - 1, and a flow whose age is 0 or
-1 has seen V move by less than half the range since, so the comparison cannot
-read a lagging finish time as ahead. A finish time more
+At P3 a transfer that joined while its flow was idle carries the joined bit of
+its context word until its first pick. That pick's charge counts from F when F
+lies at most one slot behind the pick's own slot and from T(s) when it lies
+further behind, so a flow that restarts after being idle keeps at most one slot
+of lag. Every later charge counts from F. A flow whose age is 2 or more counts
+from T(s). A finish time ahead of the pick's slot makes a placement pick.
+
+The serial comparison at P3 cannot read a lagging finish time as ahead. A linked
+transfer's F is written no earlier than 511 slots behind V and is read by its
+next pick, before V passes the slot it was linked to, so V moves by at most 255
+slots in between. A flow that went idle wrote F no earlier than the start of slot
+V - 1, and while its age is 0 or 1 V has moved by less than half the range.
+A finish time more
 than 255 slots ahead of V is parked at V + 255 and placed again when that slot
 is picked. When V crosses a boundary of a quarter of the 24-bit range, every
 flow's age increments, saturating at 3.
@@ -847,7 +858,8 @@ the word up and freed the lower context. The busy flow's next descriptor then
 took that context as its reserve, and the following write into it found no
 free cycle in the lowest macro for seven cycles and held a pick start. The word
 that caused the loss had joined up there and was never lifted. The third rule
-therefore marks a lifted word in the spare bit 127 of the context word, and
+therefore marks a lifted word in bit 127 of the context word, which the
+RTL now uses as the joined bit, and
 only a marked word stays in its upper context while the flow's next context
 lies in the lowest macro. Words that joined in the upper macro keep the rule
 of this RTL. The lift itself is the first rule's, made only while the upper

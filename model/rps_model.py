@@ -29,8 +29,10 @@ REPICK_FRAMES = 3
 # gets by which a flow at the one-in-three limit may differ from its share of a window
 CAPPED_SLACK = 2
 
-# slots of lag behind virtual time that a flow keeps
+# lag behind virtual time that a flow keeps: one slot when it goes idle, and two gets'
+# advance more while it stays backlogged
 LAG_SLOTS = 1
+LAG_ADVANCES = 2
 
 OKAY = 0
 ERROR = 1
@@ -102,10 +104,11 @@ def frame_shares(weights):
 def share_tolerance(weight_a, weight_b):
     """Largest lead in finish-time service of one backlogged flow over another.
 
-    Each flow keeps within one slot and one get's advance of a common service, so
-    two flows differ by at most the sum of their two allowances.
+    Each flow keeps within one slot and three gets' advance of a common service
+    (the lag it may keep and the get in flight), so two flows differ by at most
+    the sum of their two allowances.
     """
-    return 2 * SLOT_UNITS + MAX_GET * (weight_a + weight_b)
+    return 2 * SLOT_UNITS + (LAG_ADVANCES + 1) * MAX_GET * (weight_a + weight_b)
 
 
 def pack_descriptor(address, length, peer, flow):
@@ -129,6 +132,7 @@ class Transfer:
         self.remaining = length
         self.peer = peer
         self.context = context
+        self.joined = False
 
 
 class Get:
@@ -154,8 +158,9 @@ class Slice:
     A picked transfer leaves the calendar for REPICK_FRAMES frames, as in the
     pick pipeline, so the picks that start meanwhile may take later slots, and V
     follows them. A returning transfer whose finish time V has passed is linked
-    into slot V. The flow keeps up to LAG_SLOTS slots of that lag, and a finish
-    time further behind is raised to the start of slot V - LAG_SLOTS.
+    into slot V. A flow that stays backlogged keeps up to LAG_ADVANCES of its
+    last get's advance and LAG_SLOTS slots of that lag, and a flow that goes idle
+    keeps LAG_SLOTS slots. A finish time further behind is raised to that limit.
     """
 
     def __init__(self, index):
@@ -228,6 +233,7 @@ class Slice:
         transfer = Transfer(tid, local, address, length, peer, context)
         self.transfers[local].append(transfer)
         if idle:
+            transfer.joined = True
             self.calendar[self.search_start()].appendleft(local)
         return context
 
@@ -246,11 +252,15 @@ class Slice:
         """Flow write and link of the picks that reach P5, against V as it stands then."""
         keep = []
         for entry in self.in_flight:
-            ready, local, order, finish, linked = entry
+            ready, local, order, finish, linked, advance = entry
             if ready > self.frame:
                 keep.append(entry)
                 continue
-            if slot_distance(finish, self.vtime) < -LAG_SLOTS:
+            if linked:
+                limit = LAG_SLOTS * SLOT_UNITS + LAG_ADVANCES * advance
+                if (self.vtime - finish) & TIME_MASK in range(limit + 1, HALF_RANGE):
+                    finish = (self.vtime - limit) & TIME_MASK
+            elif slot_distance(finish, self.vtime) < -LAG_SLOTS:
                 finish = (self.vtime - LAG_SLOTS * SLOT_UNITS) & TIME_MASK
 
             # a flow that went idle and was picked again since has written a newer finish time
@@ -279,16 +289,20 @@ class Slice:
         self.latest[local] = self.picks
         base_time = self.slot_time(slot)
         finish = self.finish[local]
+        transfer = self.transfers[local][0]
+        joined = transfer.joined
+        transfer.joined = False
         if not self.lagging(local) and serial_ahead(finish, base_time + SLOT_UNITS - 1):
             self.placements += 1
-            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True))
+            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0))
             return "placement"
-        transfer = self.transfers[local][0]
         charge = min(transfer.remaining, MAX_GET)
-        # the charge counts from F while F lags the pick's slot by no more than LAG_SLOTS
-        if self.lagging(local) or slot_distance(finish, base_time) < -LAG_SLOTS:
+        advance = charge * self.weight[local]
+        # a joined transfer's first charge counts from F while F lags the pick's slot by no
+        # more than LAG_SLOTS, and every later charge of a backlogged flow counts from F
+        if self.lagging(local) or (joined and slot_distance(finish, base_time) < -LAG_SLOTS):
             finish = base_time
-        finish = (finish + charge * self.weight[local]) & TIME_MASK
+        finish = (finish + advance) & TIME_MASK
         self.finish[local] = finish
         self.age[local] = 0
         last = charge == transfer.remaining
@@ -302,7 +316,7 @@ class Slice:
             if not self.transfers[local]:
                 self.free_contexts.append(self.reserve[local])
                 self.reserve[local] = None
-        self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, bool(self.transfers[local])))
+        self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, bool(self.transfers[local]), advance))
         self.gets.append(get)
         return get
 
@@ -721,8 +735,9 @@ def selftest(wrong):
     check.true("far flows share the other frames", sum(far_picks) == frames - 31
                and all(abs(p - (frames - 31) / 4) <= CAPPED_SLACK for p in far_picks), str(far_picks))
 
-    # lag kept up to one slot: flow 0 returns in frame 6 with its finish time in slot 2, after the
-    # flows of weight 8 moved V to slot 8, so it is linked into slot 8 and counts from slot 7
+    # lag kept up to two gets' advance and one slot: flow 0 returns in frame 6 with its finish
+    # time in slot 2, after the flows of weight 8 moved V to slot 8, so it is linked into slot 8
+    # and counts from slot 5
     s = Slice(0)
     s.weight[1] = 8
     s.weight[2] = 8
@@ -733,11 +748,11 @@ def selftest(wrong):
         result = s.step()
         trace.append((result.local, s.vslot()))
     s.land()
-    check.equal("lagging finish time raised to slot V - 1", (s.finish[0], list(s.calendar[8])), (7 * SLOT_UNITS, [0]))
+    check.equal("lagging finish time raised to slot V - 3", (s.finish[0], list(s.calendar[8])), (5 * SLOT_UNITS, [0]))
     result = s.step()
     trace.append((result.local, s.vslot()))
     check.equal("V at the slot of each pick", trace, [(0, 0), (2, 0), (1, 0), (0, 1), (2, 8), (1, 8), (0, 8)])
-    check.equal("raised flow counts from slot 7", s.finish[0], 8 * SLOT_UNITS)
+    check.equal("raised flow counts from slot 5", s.finish[0], 6 * SLOT_UNITS)
 
     # a flow below the limit keeps its lag: inverse weight 1 beside seven flows of 3 takes 0.3 of
     # the frames, and beside five flows of 3 it is held to one frame in three
@@ -746,6 +761,16 @@ def selftest(wrong):
         check.true(f"weight 1 beside {len(weights) - 1} flows of 3", all(abs(served[i] - g * MAX_GET) <= CAPPED_SLACK * MAX_GET
                                                                         for i, g in enumerate(expected)), str(served))
         check.true(f"weight 1 beside {len(weights) - 1} flows of 3: within tolerance", excess <= 0, f"{excess}")
+
+    # gets that advance a flow by more than one slot: the flow keeps the lag that it builds
+    # while its transfer is away, so the shares are met below and at the limit
+    for weights in ([4] + [13] * 8, [4] + [13] * 6, [8] + [26] * 6, [2, 2, 4, 8, 16, 8], [27, 2, 151, 120, 86, 120]):
+        served, frames, excess = run_share_case(weights, 1200, warmup_gets=64)
+        shares, _ = frame_shares(weights)
+        name = ", ".join(str(w) for w in weights)
+        check.true(f"weights {name}: water-filling shares", all(abs(served[i] - share * frames * MAX_GET) <= CAPPED_SLACK * MAX_GET
+                                                              for i, share in enumerate(shares)), str(served))
+        check.true(f"weights {name}: within tolerance below the limit", excess <= 0, f"{excess}")
 
     # weights 1, 2, 4, 8 and 1, 1, 16, 16 over 600 gets: the first two flows are at the limit
     # (200 gets each) and the others share the remaining 200 as 2:1 and 1:1

@@ -136,6 +136,7 @@ module rps_pick_pipe
   logic [9:0]  p5_next;
   logic [7:0]  p5_flow;
   logic [23:0] p5_finish;
+  logic [20:0] p5_lag_limit;
   logic [7:0]  p5_weight;
 
   logic        p6_link;
@@ -205,12 +206,15 @@ module rps_pick_pipe
 
   // P4 multiply
   logic [23:0] finish4;
+  logic [20:0] advance4;
   logic        load4;
 
   // P5 slot
   logic        behind5;
   logic [11:0] distance5;
   logic        far5;
+  logic [23:0] lag5;
+  logic        lag_over5;
   logic [7:0]  target_slot5;
   logic [23:0] finish5;
 
@@ -438,8 +442,10 @@ module rps_pick_pipe
   // P3 placement or get, against the time of the pick's own slot
   assign slot_distance3 = flow_rdata.finish[23:12] - {p3_lap, p3_slot};
   assign use_finish3 = !pick_stale && !slot_distance3[11];
-  // a finish time at most one slot behind the pick's slot is a lag that the flow keeps
-  assign keep_lag3 = !pick_stale && (!slot_distance3[11] || slot_distance3 == 12'hFFF);
+  // A joined transfer keeps at most one slot of the lag that its flow had when it went
+  // idle. A flow that stays backlogged counts every charge from its own finish time, and
+  // its lag is bounded at P5 instead.
+  assign keep_lag3 = !pick_stale && (!slot_distance3[11] || slot_distance3 == 12'hFFF || !p3_word.joined);
   assign ahead3 = use_finish3 && slot_distance3 != '0;
   assign get3 = p3_real && !ahead3;
   assign placement3 = p3_real && ahead3;
@@ -558,6 +564,9 @@ module rps_pick_pipe
   // halves, so that only the addition is left for this cycle.
   assign finish4 = p4_base + 24'({17{p4_get}} & p4_product_low) + 24'({21{p4_get}} & {p4_product_high, 4'd0});
 
+  // a linked flow may lag V by two of these advances and one slot
+  assign advance4 = 21'({17{p4_get}} & p4_product_low) + 21'({21{p4_get}} & {p4_product_high, 4'd0});
+
   assign load4 = p4_link && (!p4_activate || p4_next_in_word || p4_next_read);
 
   rps_clock_gate u_link_gate (
@@ -595,6 +604,7 @@ module rps_pick_pipe
     p5_next <= p4_next;
     p5_flow <= p4_flow;
     p5_finish <= finish4;
+    p5_lag_limit <= {advance4[19:0], 1'b0} + 21'd4096;
     p5_weight <= p4_weight;
   end
 
@@ -615,13 +625,23 @@ module rps_pick_pipe
   end
 
   // P5 flow write-back and new slot, parked at V + 255 when further. V may have passed
-  // the pick's own slot, so a finish time behind V is linked into slot V. The flow keeps
-  // a lag of up to one slot, so that its next charge counts from its own finish time;
-  // a finish time further behind is raised to the start of slot V - 1.
+  // the pick's own slot, so a finish time behind V is linked into slot V. A linked flow
+  // keeps a lag of up to two gets' advance and one slot, which a flow below the limit of
+  // one pick in three needs while its transfer is away. A flow that goes idle keeps at
+  // most one slot, raised to the start of slot V - 1.
   assign distance5 = p5_finish[23:12] - virtual_time;
   assign behind5 = distance5 > 12'd2047;
   assign far5 = behind5 && distance5 != 12'hFFF;
-  assign finish5 = far5 ? {virtual_time - 12'd1, 12'd0} : p5_finish;
+  assign lag5 = {virtual_time, 12'd0} - p5_finish;
+  assign lag_over5 = behind5 && lag5 > 24'(p5_lag_limit);
+
+  always_comb begin
+    if (p5_link) begin
+      finish5 = lag_over5 ? {virtual_time, 12'd0} - 24'(p5_lag_limit) : p5_finish;
+    end else begin
+      finish5 = far5 ? {virtual_time - 12'd1, 12'd0} : p5_finish;
+    end
+  end
 
   always_comb begin
     if (behind5) begin
@@ -688,7 +708,7 @@ module rps_pick_pipe
 
     word6 = p6_direct ? ctx_rdata[p6_next_macro] : link_word;
     word6.link = link6;
-    word6.spare = 1'b0;
+    word6.joined = 1'b0;
     word6.fresh = word6.fresh && p6_activate;
   end
 
@@ -779,6 +799,7 @@ module rps_pick_pipe
   always_comb begin
     desc_word = '0;
     desc_word.fresh = 1'b1;
+    desc_word.joined = |write1 || |write2;
     desc_word.flow = staged.flow;
     desc_word.peer = staged.peer;
     desc_word.remaining = staged.length;

@@ -69,7 +69,7 @@ package rps_pkg;
 
   // transfer context word
   typedef struct packed {
-    logic        spare;
+    logic        joined;
     logic        fresh;
     logic [9:0]  flow_link;
     logic [9:0]  link;
