@@ -246,7 +246,7 @@ outputs load 10 fF.
    * - ``get_valid``, ``get_data``, ``get_ready``
      - ``pkt_clk``
      - 550 ps each way
-   * - AHB-Lite (``h*``)
+   * - AHB-Lite (``h*``), and the release of ``fab_rst_n``
      - ``fab_clk``
      - 1.0 ns each way
    * - ``test_mode``, ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
@@ -256,9 +256,16 @@ outputs load 10 fF.
      - ``fab_clk``
      - 500 ps each way
 
-In ``shift`` every port has 2 ns each way. The resets are asynchronous inputs,
-and every path from a reset pin is bounded by one period of its own clock, with
-no hold check.
+In ``shift`` every port has 2 ns each way. ``pkt_rst_n`` is an asynchronous
+input, and every path from it is bounded by one period of ``pkt_clk``, with no
+hold check. ``fab_rst_n`` is asserted asynchronously but released on a
+``fab_clk`` edge, and its path into the AHB-Lite slave is timed like ``hsel``,
+for setup and for hold. Only its paths into the fabric reset synchronizer and
+through the force of ``hreadyout`` are asynchronous, with no hold check. The
+first is bounded by one period of ``fab_clk``, the pin's 1.0 ns included. The
+second, which also carries the output budget of ``hreadyout``, is bounded by one
+period plus 1.0 ns. No slave owns the data phase at the first edge after the
+release, so ``hreadyout`` is next sampled at the second.
 
 Resets
 ------

@@ -12,11 +12,11 @@ CHECKS_MODES ?= func shift
 CHECKS_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 CHECKS_SLICE_CHAINS ?= $(CHECKS_SLICE)/scan_chains.txt
 CHECKS_RTL ?= rtl
-CHECKS_LIST ?= scan-sim reset-sim flat-timing check-targets rate-check
+CHECKS_LIST ?= scan-sim reset-sim reset-pin flat-timing check-targets rate-check
 
 checks_env = CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_CPUS=$(CHECKS_CPUS) CHECKS_THREADS=$(CHECKS_THREADS)
 
-.PHONY: checks scan-sim scan-sim-slice scan-sim-top reset-sim flat-timing check-targets rate-check
+.PHONY: checks scan-sim scan-sim-slice scan-sim-top reset-sim reset-pin flat-timing check-targets rate-check
 
 # every check runs, and any failure fails the target
 checks:
@@ -129,6 +129,11 @@ check-targets:
 		> $(CHECKS_BUILD)/targets/top.log 2>&1 || status=1; \
 	grep -v '^\[INFO' $(CHECKS_BUILD)/targets/top.log || true; \
 	exit $$status
+
+# the release of fab_rst_n into the AHB-Lite slave, timed as a bus input
+reset-pin:
+	CHECKS_CPUS=$(CHECKS_CPUS) scripts/reset_pin_check.sh $(CHECKS_TOP)/synth.v $(CHECKS_TOP)/liberty.txt \
+		flow/sdc/rps_top.sdc $(CHECKS_BUILD)/reset_pin
 
 # one slice's rate and shares against the specification's figures
 rate-check:

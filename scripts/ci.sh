@@ -57,6 +57,7 @@ step slice_early verdict "$out/slice_early.run" signoff/rps_slice.toml -j 4 --ea
 step slice_scan make scan-sim-slice CHECKS_SLICE_ODB=build/rps_slice/place.odb CHECKS_CPUS=12-14
 step slice_views make slice-abstract SLICE_VIEW_STAGE=place NUM_CORES=6
 step top_synth make top-synth TOP_CORES=4 TOP_EARLY_DIR="$PWD/build/rps_slice"
+step reset_pin make reset-pin CHECKS_CPUS=12-14
 step top_early verdict "$out/top_early.run" signoff/rps_top.toml -j 4 --early build/rps_top/synth.v --out "$out/signoff/rps_top.early"
 
 echo "=== function: signoff --only lock,design,bench,mutants on both levels"

@@ -178,7 +178,7 @@ scheme = "other"
 from = ["fab_rst_n"]
 to = ["u_ahb_slave.held"]
 modes = ["func"]
-reason = "the slave's hold of an address phase is cleared by the pin synchronously, since HRESETn is released on a fabric edge as AMBA AHB-Lite requires, and only the pin is high at the first edge after the release; the bench's fabric reset test starts accesses in the first four cycles"
+reason = "not a crossing: fab_rst_n is released on a fab_clk edge, as AMBA AHB-Lite requires of HRESETn, and the slave's hold flop takes it as a synchronous reset, because only the pin is high at the first edge after the release; the path is timed on fab_clk with the AHB-Lite input budget of 1.0 ns for setup and for hold, and the bench's fabric reset test starts accesses in the first four cycles"
 
 [[crossing]]
 scheme = "reset"

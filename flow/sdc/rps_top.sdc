@@ -105,8 +105,10 @@ if {$mode eq "func"} {
   # get port, east edge
   budget $pkt 550 get_* get_*
 
-  # AHB-Lite, south edge
-  budget $fab 1000 h* h*
+  # AHB-Lite, south edge. fab_rst_n is released on a fab_clk edge, as AMBA
+  # AHB-Lite requires of HRESETn, and the slave's hold flop samples it like
+  # the bus's other inputs.
+  budget $fab 1000 [concat h* fab_rst_n] h*
 
   # test controls and scan ports, at the descriptor budget so that the
   # slices' 711 ps port budget still holds behind the top's buffers
@@ -114,7 +116,7 @@ if {$mode eq "func"} {
   budget $fab 500 $fab_scan_in $fab_scan_out
 } else {
   budget $pkt 2000 [concat desc_* cpl_* get_* test_mode scan_en $pkt_scan_in] [concat desc_* cpl_* get_* $pkt_scan_out]
-  budget $fab 2000 [concat h* $fab_scan_in] [concat h* $fab_scan_out]
+  budget $fab 2000 [concat h* fab_rst_n $fab_scan_in] [concat h* $fab_scan_out]
 }
 
 # resets
@@ -122,10 +124,17 @@ if {$mode eq "func"} {
 set_max_delay -ignore_clock_latency -from [get_ports pkt_rst_n] $pkt_period
 # the synchronizer, not the hold check, orders pkt_rst_n's release
 set_false_path -hold -from [get_ports pkt_rst_n]
-# fab_rst_n is asserted asynchronously and released through a synchronizer
-set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] $fab_period
-# the synchronizer, not the hold check, orders fab_rst_n's release
-set_false_path -hold -from [get_ports fab_rst_n]
+# fab_rst_n is asserted asynchronously into the synchronizer's reset pins, so one
+# period bounds those paths and they take no hold check. Its path into the slave
+# is timed by the AHB-Lite budget above.
+set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] -to [all_registers -async_pins] $fab_period
+set_false_path -hold -from [get_ports fab_rst_n] -to [all_registers -async_pins]
+# The hreadyout force is asynchronous too. After the release no slave owns the
+# data phase at the first edge, so hreadyout is next sampled at the second, and
+# the path keeps the 1.0 ns inside the block that it had before the pin's own
+# input budget counted in it.
+set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports hreadyout] [expr {$fab_period + 1000}]
+set_false_path -hold -from [get_ports fab_rst_n] -to [get_ports hreadyout]
 
 # crossings between pkt_clk and fab_clk
 # the handshake synchronizes each crossing, so one period of the receiving clock bounds it
