@@ -371,12 +371,11 @@ completion queue and the credit pipeline.
      - 24
 
 Each access to ``PEER_CREDIT`` that reaches the credit banks during an interval
-adds up to 5 cycles to it. The bounds allow for the debits of the other three
-slices on the same bank, whether they hit or miss the peer cache, with one
-exception. A completion or write whose peer misses the cache waits for a clean
-line to fill, and a debit that hits the line it would take holds the fill back
-by one cycle. Debits that hit the bank's cache in consecutive cycles can
-therefore hold it back beyond the bounds, by as many cycles.
+adds up to 5 cycles to it. The bounds hold for any pattern of debits on the same
+bank, whether they hit or miss the peer cache. A completion whose peer misses the
+cache gives way to debits for up to 4 cycles, and a ``PEER_CREDIT`` access does
+not give way. After that the access holds back debits to its bank until it has
+a line of the cache, which takes at most 3 cycles.
 
 Configuration (AHB-Lite)
 ------------------------

@@ -56,6 +56,8 @@ module rps_credit_bank
   logic                    access_miss;
   logic                    access_first;
   logic                    access_allocate;
+  logic                    access_claim;
+  logic [3:0]              hit_held;
 
   logic [LINES-1:0]        busy;
   logic [LINES-1:0]        eligible;
@@ -165,17 +167,24 @@ module rps_credit_bank
   end
 
   // one fill per cycle, for the debit unless the access is urgent, and never of
-  // a victim that the other request hits
+  // a victim that the other request hits. An urgent miss holds back a hit on
+  // its victim, and every hit while no line is clean, because hits that follow
+  // the write-back round the lines can keep it from a victim for as long as
+  // the slices stream.
   always_comb begin
     allocation_open = victim_any && !sweep;
     debit_may_allocate = allocation_open && !(access_valid && (access_urgent || |(access_match & victim)));
     debit_allocate = request_any && !hit && debit_may_allocate;
     access_miss = access_valid && !access_hit;
+    access_claim = access_miss && access_urgent;
+    for (int s = 0; s < 4; s++) begin
+      hit_held[s] = access_claim && (!victim_any || |(request_match[s] & victim));
+    end
     access_first = access_miss && (access_urgent || !(request_any && !hit));
-    access_allocate = access_first && allocation_open && !(request_any && |(match & victim));
+    access_allocate = access_first && allocation_open && (access_urgent || !(request_any && |(match & victim)));
     allocate = access_allocate || debit_allocate;
     allocate_word = access_allocate ? access_word : word;
-    grant = winner_onehot & request & (request_hit | {4{debit_may_allocate}});
+    grant = winner_onehot & request & ((request_hit & ~hit_held) | {4{debit_may_allocate}});
     granted = |grant;
     access_done = access_valid && (access_hit || access_allocate);
     access_select = access_hit ? access_match : victim;
@@ -382,5 +391,9 @@ module rps_credit_bank
     debit_live |-> ok == reference_ok && debit_new == reference_new);
   a_debit_one_line: assert property (@(posedge clk) disable iff (!rst_n)
     debit_live |-> $onehot(debit_select) && (debit_select & ~line_valid) == '0);
+  a_claim_fills: assert property (@(posedge clk) disable iff (!rst_n)
+    access_claim && allocation_open |-> access_allocate && !(granted && (!hit || |(match & victim))));
+  a_claim_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    !(access_claim && !access_done && $past(access_claim && !access_done) && $past(access_claim && !access_done, 2)));
 
 endmodule
