@@ -14,10 +14,16 @@ cpus=${CHECKS_CPUS:-12-14}
 build_limit=${RATE_BUILD_SECONDS:-600}
 run_limit=${RATE_RUN_SECONDS:-120}
 
-# gets per 1,000 cycles that each case must reach, from the rate table: one slice
-# with four or more backlogged flows sends one get every 2 cycles
-declare -A expected=([1]=500 [2]=500 [3]=500 [4]=500 [5]=500 [6]=500 [7]=500 [8]=500 [9]=500)
-cases=(1 2 3 4 5 6 7 8 9)
+# figure per 1,000 cycles that each case must reach, from the rate table: one slice
+# with four or more backlogged flows sends one get every 2 cycles, and takes
+# busy flows' descriptors at one per cycle
+declare -A expected=([1]=500 [2]=500 [3]=500 [4]=500 [5]=500 [6]=500 [7]=500 [8]=500 [9]=500
+  [10]=500 [11]=500 [12]=500 [13]=500 [14]=500 [15]=1000)
+declare -A unit=([15]=descriptors)
+cases=(1 2 3 4 5 6 7 8 9 10 11 12 13 14 15)
+
+# case 15 times a batch of 100 descriptors, which may take 110 cycles
+declare -A lowest=([15]=909.0)
 
 fail() {
   echo "FAIL rate-check: $*"
@@ -65,13 +71,18 @@ for number in "${cases[@]}"; do
   echo "$line"
   [[ $line == "RATE CASE $number PASS: "* ]] || failed=1
 
-  # the first rate on the line is the case's figure, and must lie within 2% of the table's
-  rate=$(grep -oE '[0-9]+\.[0-9] gets per 1,000 cycles' <<< "$line" | head -1 | cut -d' ' -f1)
+  # the first rate in the case's unit on the line is its figure, and must lie
+  # within 2% of the table's, or between its own lowest and the table's + 2%
+  what=${unit[$number]:-gets}
+  goal=${expected[$number]}
+  low=${lowest[$number]:-$(awk -v goal="$goal" 'BEGIN { print 0.98 * goal }')}
+  high=$(awk -v goal="$goal" 'BEGIN { print 1.02 * goal }')
+  rate=$(grep -oE "[0-9]+\.[0-9] $what per 1,000 cycles" <<< "$line" | head -1 | cut -d' ' -f1)
   if [ -z "$rate" ]; then
-    echo "FAIL rate case $number: no rate in its summary line"
+    echo "FAIL rate case $number: no $what rate in its summary line"
     failed=1
-  elif ! awk -v rate="$rate" -v goal="${expected[$number]}" 'BEGIN { exit !(rate >= 0.98 * goal && rate <= 1.02 * goal) }'; then
-    echo "FAIL rate case $number: $rate gets per 1,000 cycles, expected ${expected[$number]} within 2%"
+  elif ! awk -v rate="$rate" -v low="$low" -v high="$high" 'BEGIN { exit !(rate >= low && rate <= high) }'; then
+    echo "FAIL rate case $number: $rate $what per 1,000 cycles, expected $low to $high"
     failed=1
   fi
 done

@@ -22,10 +22,19 @@ module rps_rate_tb;
   localparam int FIRST_NEW_FLOW = 16;
   localparam int CHAIN_WARMUP_CYCLES = 1000;
   localparam int CHAIN_WINDOW_CYCLES = 2000;
-  localparam int SHARE_FLOWS = 8;
+  localparam int SHARE_FLOWS = 9;
   localparam int SHARE_WARMUP_CYCLES = 600;
   localparam int SHARE_WINDOW_CYCLES = 12000;
   localparam int SLOT_UNITS = 4096;
+  localparam int SKID_CREDITS = 6;
+  localparam int INTAKE_FLOWS = 6;
+  localparam int INTAKE_HELD = 40;
+  localparam int INTAKE_FILL_LIMIT = 2000;
+  localparam int INTAKE_DELAY = 40;
+  localparam int INTAKE_BATCH = 100;
+  localparam int INTAKE_LIMIT = 110;
+  localparam int INTAKE_WAIT = 1000;
+  localparam int CASES = 15;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -71,13 +80,24 @@ module rps_rate_tb;
   longint       posted = 0;
   longint       taken = 0;
 
+  // intake of one batch, from the edge of its first offer to the edge that
+  // takes its last descriptor, with the gets that leave meanwhile
+  bit     intake_on = 1'b0;
+  longint intake_first = -1;
+  longint intake_last = -1;
+  int     intake_gets = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
     end else begin
+      if (intake_on && desc_valid && intake_first < 0) intake_first = cycle;
+      if (intake_on && intake_first >= 0 && get_valid) intake_gets++;
       if (desc_valid && desc_ready) begin
         void'(offered.pop_front());
         taken++;
+        if (intake_on) intake_last = cycle;
+        if (intake_on && taken == posted) intake_on = 1'b0;
       end
       desc_valid <= offered.size() > 0;
       desc_data <= offered.size() > 0 ? offered[0] : '0;
@@ -669,9 +689,74 @@ module rps_rate_tb;
              $sformatf("the first flow of the list loaded first, then last%s", figures)});
   endtask
 
+  // Six flows of single-get transfers, so that every pick ends a transfer and
+  // activates the flow's next one. Their first transfers are taken while the
+  // skid credit is withheld, and a batch for the same flows is offered once
+  // the picks run at one per frame.
+  task automatic busy_intake(input int number, input string name);
+    longint start;
+    int     held_gets;
+    int     cycles;
+    real    rate;
+    bit     pass;
+    string  figures;
+
+    reset_slice();
+    credit_hold = 1'b1;
+    for (int k = 0; k < INTAKE_HELD; k++) begin
+      for (int f = 0; f < INTAKE_FLOWS; f++) post(f, 1, k * INTAKE_FLOWS + f);
+    end
+    start = cycle;
+    while (taken < posted && cycle - start < INTAKE_FILL_LIMIT) after_edge();
+    repeat (20) after_edge();
+    held_gets = run_gets;
+    pass = taken == posted && held_gets == SKID_CREDITS;
+    figures = $sformatf("%0d of %0d descriptors taken and %0d gets sent while the skid credit was withheld",
+                        taken, posted, held_gets);
+
+    // the credit comes back one entry per cycle, and one per get after that
+    credit_hold = 1'b0;
+    repeat (INTAKE_DELAY) after_edge();
+    intake_first = -1;
+    intake_last = -1;
+    intake_gets = 0;
+    intake_on = 1'b1;
+    for (int k = 0; k < INTAKE_BATCH; k++) post(k % INTAKE_FLOWS, 1, 1000 + k);
+    start = cycle;
+    while (intake_on && cycle - start < INTAKE_WAIT) after_edge();
+
+    if (intake_on) begin
+      intake_on = 1'b0;
+      pass = 1'b0;
+      cycles = 0;
+      rate = 0.0;
+      figures = {$sformatf("no descriptor rate: %0d of %0d descriptors taken in %0d cycles; ",
+                           INTAKE_BATCH - (posted - taken), INTAKE_BATCH, INTAKE_WAIT), figures};
+    end else begin
+      cycles = int'(intake_last - intake_first + 1);
+      rate = 1000.0 * INTAKE_BATCH / cycles;
+      if (cycles > INTAKE_LIMIT) pass = 1'b0;
+      figures = {$sformatf("%0.1f descriptors per 1,000 cycles (%0d in %0d cycles from the first offer, limit %0d cycles), %0d gets left meanwhile; ",
+                           rate, INTAKE_BATCH, cycles, INTAKE_LIMIT, intake_gets), figures};
+    end
+    figures = {figures, $sformatf(", %0d flows of %0d single-get 4 KB transfers queued one of each flow in turn, batch of %0d for the same flows offered %0d cycles after the release",
+                                  INTAKE_FLOWS, INTAKE_HELD, INTAKE_BATCH, INTAKE_DELAY)};
+    for (int f = 0; f < INTAKE_FLOWS; f++) begin
+      if (owed[f] < 2) begin
+        pass = 1'b0;
+        figures = {figures, $sformatf(", flow %0d ran dry", f)};
+      end
+    end
+    if (bad_gets != 0) begin
+      pass = 1'b0;
+      figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
+    end
+    verdict(number, name, pass, figures);
+  endtask
+
   // watchdog
   initial begin
-    #300us;
+    #600us;
     $display("RATE BENCH FAIL: watchdog at %0d cycles", cycle);
     $fatal(1, "watchdog");
   end
@@ -683,12 +768,18 @@ module rps_rate_tb;
     joins(4, "single-get joins after long transfers");
     held_backlog(5, "16 flows of 30 transfers taken while held");
     chains_beside_new_flows(6, "chains of single-get transfers beside new flows");
-    shares(7, "inverse weight 1 beside seven flows at 3", 8, '{1, 3, 3, 3, 3, 3, 3, 3}, '{default: GET_BYTES});
-    shares(8, "inverse weight 1 beside five flows at 3", 6, '{1, 3, 3, 3, 3, 3, 0, 0}, '{default: GET_BYTES});
-    shares(9, "one chain of 64-byte gets beside five of 128 bytes", 6, '{default: 1}, '{64, 128, 128, 128, 128, 128, 0, 0});
+    shares(7, "inverse weight 1 beside seven flows at 3", 8, '{1, 3, 3, 3, 3, 3, 3, 3, 0}, '{default: GET_BYTES});
+    shares(8, "inverse weight 1 beside five flows at 3", 6, '{1, 3, 3, 3, 3, 3, 0, 0, 0}, '{default: GET_BYTES});
+    shares(9, "one chain of 64-byte gets beside five of 128 bytes", 6, '{default: 1}, '{64, 128, 128, 128, 128, 128, 0, 0, 0});
+    shares(10, "inverse weight 4 beside eight flows at 13", 9, '{4, 13, 13, 13, 13, 13, 13, 13, 13}, '{default: GET_BYTES});
+    shares(11, "inverse weight 4 beside six flows at 13", 7, '{4, 13, 13, 13, 13, 13, 13, 0, 0}, '{default: GET_BYTES});
+    shares(12, "inverse weights 4 8 2 16 8 2", 6, '{4, 8, 2, 16, 8, 2, 0, 0, 0}, '{default: GET_BYTES});
+    shares(13, "inverse weight 27 beside 2 151 120 86 120", 6, '{27, 2, 151, 120, 86, 120, 0, 0, 0}, '{default: GET_BYTES});
+    shares(14, "inverse weight 8 beside six flows at 26", 7, '{8, 26, 26, 26, 26, 26, 26, 0, 0}, '{default: GET_BYTES});
+    busy_intake(15, "busy flows' descriptors while every pick activates");
 
     if (failures != 0) begin
-      $display("RATE BENCH FAIL: %0d of 9 cases failed", failures);
+      $display("RATE BENCH FAIL: %0d of %0d cases failed", failures, CASES);
       $fatal(1, "rate bench failed");
     end
     $display("RATE BENCH PASS");

@@ -12,6 +12,7 @@ module rps_tb;
   localparam int SWEEP_LIMIT = 300;
   localparam int REPICK_LIMIT = 9;
   localparam int CPL_WAIT_LIMIT = 9;
+  localparam int PACKET_WAIT_LIMIT = 16;
   localparam logic [23:0] ADDR_SCRAMBLE = 24'h9E_3779;
   localparam int CONTEXT_FILL_FLOWS = 8;
   localparam int DESC_WAIT_LIMIT = 480;
@@ -3679,6 +3680,142 @@ module rps_tb;
     $display("note: %0d of %0d accesses at the release of a fabric reset lost", lost, trials);
   endtask
 
+  // Four cached peers of credit bank 0 are debited in every cycle while a
+  // completion and a PEER_CREDIT read reach peer 32, which shares the bank and
+  // is not cached. Then three slices stream and a get of slice 3 waits for
+  // peer 36, the same way, until a completion releases it.
+  task automatic test_cache_miss();
+    localparam int STREAM_FLOWS = 8;
+    localparam longint STREAM_LEN = 32 * 4096;
+    localparam int STREAM_WARMUP = 600;
+    localparam int READ_PEER = 32;
+    localparam int HELD_PEER = 36;
+    localparam int READ_DELAY = 12;
+    localparam int READ_LIMIT = 100;
+    localparam int RELEASE_LIMIT = 32;
+    localparam int RELEASE_WAIT = 400;
+    longint start;
+    longint taken;
+    int rate;
+    int tid;
+    int fab_cycles;
+    bit answered;
+    bit resp;
+    logic [31:0] data;
+    int waits;
+
+    // streams of cached peers 0, 4, 8 and 12
+    for (int s = 0; s < 4; s++) begin
+      reg_write(credit_reg(4 * s), 32'h4000_0000);
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < STREAM_FLOWS; i++) begin
+          void'(add_transfer(flow_in(s, 160 + i), 4 * s, STREAM_LEN));
+        end
+      end
+    end
+    start = cycle;
+    wait_taken(500, "streams of bank 0");
+    wait_cycles(STREAM_WARMUP - 200 - int'(cycle - start));
+    measure(4'b1111, 200, rate);
+    if (rate < 1000) begin
+      fail($sformatf("four slices streaming cached peers of bank 0: %0d gets per kcycle, expected 1000", rate));
+    end
+
+    // completion for peer 32, then its read
+    cpl_peer_watch = READ_PEER;
+    cpl_take_cycle.delete();
+    cpl_take_word.delete();
+    give_credit(READ_PEER, 4096);
+    wait_completions(50, "completion for an uncached peer");
+    if (cpl_take_cycle.size() != 1) begin
+      fail($sformatf("completion for peer %0d: %0d takes seen", READ_PEER, cpl_take_cycle.size()));
+      taken = cycle;
+    end else begin
+      taken = cpl_take_cycle[0];
+    end
+    cpl_peer_watch = -1;
+    while (cycle < taken + READ_DELAY) begin
+      @(posedge pkt_clk);
+    end
+
+    // the read is left to finish once the streams end, so that the bus stays legal
+    answered = 1'b0;
+    fork
+      begin
+        ahb_single(1'b0, credit_reg(READ_PEER), 3'd2, '0, resp, data, waits);
+        answered = 1'b1;
+      end
+      begin
+        fab_cycles = 0;
+        while (!answered && fab_cycles < READ_LIMIT) begin
+          @(posedge fab_clk);
+          fab_cycles++;
+        end
+        if (!answered) begin
+          fail($sformatf("read of PEER_CREDIT[%0d] made %0d cycles after a completion for it: not answered within %0d fab_clk cycles",
+                         READ_PEER, READ_DELAY, READ_LIMIT));
+        end
+      end
+    join
+    $display("note: read of PEER_CREDIT[%0d] %0d cycles after its completion: %0d wait states, resp %0d, data %0d",
+             READ_PEER, READ_DELAY, waits, resp, data);
+    if (resp || waits > PACKET_WAIT_LIMIT) begin
+      fail($sformatf("read of PEER_CREDIT[%0d] beside a completion for it: %0d wait states and resp %0d, expected at most %0d and OKAY",
+                     READ_PEER, waits, resp, PACKET_WAIT_LIMIT));
+    end
+    if (longint'(data) != bal[READ_PEER]) begin
+      fail($sformatf("read of PEER_CREDIT[%0d] %0d cycles after a completion of 4096 bytes: %0d, expected %0d",
+                     READ_PEER, READ_DELAY, data, bal[READ_PEER]));
+    end
+    drain(6000, "streams of bank 0");
+
+    // a get of slice 3 held on peer 36 beside three streaming slices
+    tid = add_transfer(flow_in(3, 170), HELD_PEER, 4096);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < 3; s++) begin
+        for (int i = 0; i < STREAM_FLOWS; i++) begin
+          void'(add_transfer(flow_in(s, 160 + i), 4 * s, STREAM_LEN));
+        end
+      end
+    end
+    start = cycle;
+    wait_taken(500, "streams beside a held get");
+    wait_cycles(STREAM_WARMUP - 200 - int'(cycle - start));
+    measure(4'b0111, 200, rate);
+    if (rate < 1000) begin
+      fail($sformatf("three slices streaming cached peers of bank 0: %0d gets per kcycle, expected 1000", rate));
+    end
+    if (t_state[tid] != ST_PENDING || t_gets[tid] != 0) begin
+      fail($sformatf("get of peer %0d left before its peer had credit", HELD_PEER));
+    end
+
+    cpl_peer_watch = HELD_PEER;
+    get_peer_watch = HELD_PEER;
+    cpl_take_cycle.delete();
+    get_take_cycle.delete();
+    give_credit(HELD_PEER, 4096);
+    start = cycle;
+    while (get_take_cycle.size() == 0 && cycle - start < RELEASE_WAIT) begin
+      @(posedge pkt_clk);
+    end
+    if (cpl_take_cycle.size() != 1 || get_take_cycle.size() != 1) begin
+      fail($sformatf("get held on peer %0d: %0d completions and %0d gets taken in %0d cycles after the completion was offered",
+                     HELD_PEER, cpl_take_cycle.size(), get_take_cycle.size(), RELEASE_WAIT));
+    end else begin
+      $display("note: get held on peer %0d taken %0d cycles after the completion that released it",
+               HELD_PEER, get_take_cycle[0] - cpl_take_cycle[0]);
+      if (get_take_cycle[0] - cpl_take_cycle[0] > RELEASE_LIMIT) begin
+        fail($sformatf("get held on peer %0d taken %0d cycles after the completion that released it, expected at most %0d",
+                       HELD_PEER, get_take_cycle[0] - cpl_take_cycle[0], RELEASE_LIMIT));
+      end
+    end
+    cpl_peer_watch = -1;
+    get_peer_watch = -1;
+    drain(6000, "streams beside a held get");
+  endtask
+
   task automatic test_random();
     int n;
     int flows [$];
@@ -4039,6 +4176,15 @@ module rps_tb;
 
   initial begin
     wait (tests_started);
+    if (test_name == "cachemiss") begin
+      wait (test_step == 0);
+      test_cache_miss();
+      tests_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
     if (test_name == "random") begin
       wait (test_step == 0);
       test_random();
@@ -4059,7 +4205,7 @@ module rps_tb;
     load_cases();
     start_up();
 
-    if (!(test_name inside {"workload", "hotpeer", "bankpeers", "multi", "shares", "directed", "credit", "ahb", "flows", "backlog", "pktreset", "fabreset", "random"})) begin
+    if (!(test_name inside {"workload", "hotpeer", "bankpeers", "multi", "shares", "directed", "credit", "ahb", "flows", "backlog", "pktreset", "fabreset", "random", "cachemiss"})) begin
       fail($sformatf("unknown test %s", test_name));
     end else begin
       tests_started = 1'b1;
