@@ -82,7 +82,7 @@ Checks
    * - get port
      - While ``get_valid`` is high and ``get_ready`` low, ``get_valid`` stays high and ``get_data`` holds.
    * - weighted share
-     - For two flows f and g of one slice that stay backlogged through a window, both below the one-in-three limit, the finish-time service (bytes x inverse weight) of f never exceeds that of g by more than 2 x 4096 + 4096 (w(f) + w(g)) units, because each flow keeps within one slot plus one 4 KB get's advance of a common service. The window closes when a flow that the others are held against runs out of transfers, so the burst and restart cases stay open while their short transfers come and go. Bytes per flow are also held to the reference model's figure for the same case, within the spread that this bound allows around the water-filling share plus the model's own distance from it.
+     - For two flows f and g of one slice that stay backlogged through a window, both below the one-in-three limit, the finish-time service (bytes x inverse weight) of f never exceeds that of g by more than 2 x 4096 + 4096 (w(f) + w(g)) units. This is tighter than the interface specification's pair bound, which allows three advances of each flow, and the windows of the bench meet it. The window closes when a flow that the others are held against runs out of transfers, so the burst and restart cases stay open while their short transfers come and go. Bytes per flow are also held to the reference model's figure for the same case, within the spread that this bound allows around the water-filling share plus the model's own distance from it.
    * - one-in-three limit
      - A flow that the water-filling share puts at the limit has, after its first get in the window, within 2 gets of one get per 6 cycles up to the window's last get. The flows of these windows keep the slice picking in every frame, so 6 cycles are three frames.
    * - packet reset
@@ -345,8 +345,10 @@ Rate bench
 credit in the cycle after each get and measures the get rate over long windows.
 ``scripts/rate_check.sh`` builds it, runs it, and requires one summary line per
 case with its verdict and a rate within 2% of 500 gets per kcycle, the rate
-table's figure for one slice with four or more backlogged flows. Where a case
-has several runs, its figure is the lowest of them.
+table's figure for one slice with four or more backlogged flows. Case 15 is
+checked in descriptors per kcycle instead, from 909 to 1,020, and a line that
+gives its figure in another unit fails. Where a case has several runs, its
+figure is the lowest of them.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +370,10 @@ has several runs, its figure is the lowest of them.
      - As case 7 with five flows at 3, so the flow at inverse weight 1 is held to one frame in three and the others take 0.133 each.
    * - 9
      - Six chains of 24 single-get transfers at inverse weight 1, topped up as their gets leave, one with 64-byte gets and five with 128-byte gets. The charges are the same in both revisions, and the expected shares are 0.286 and 0.143.
+   * - 10 to 14
+     - Gets that advance a flow by more than one slot, all of 4 KB: inverse weight 4 beside eight flows at 13 (shares 0.289 and 0.089), 4 beside six at 13 (the first flow at the limit), weights 4, 8, 2, 16, 8, 2 (both flows at 2 at the limit), 27 beside 2, 151, 120, 86 and 120 (the flows at 27 and 2 at the limit), and 8 beside six at 26. Among the orders of case 12's weights, 88 of 180 failed on the RTL with a lag of one slot, and this one fails in both loading orders.
+   * - 15
+     - Six flows each take 40 single-get 4 KB transfers, queued one of each flow in turn while the skid credit is withheld, so six gets wait and no pick starts. The credit is then returned, every pick ends a transfer and activates the flow's next one, and a batch of 100 descriptors for the same six flows is offered back to back. The figure is descriptors per 1,000 cycles from the first offer to the last take, and the case passes when the batch is taken within 110 cycles (at least 909).
 
 Cases 5 and 6 also print the rate over the whole backlog, which is not
 checked. In case 5 it runs from the first get after the credit is released to
@@ -375,7 +381,7 @@ the frame after the last get. The six gets that leave before the held credit
 runs out are not counted. In case 6 it runs from the first get of the run to
 the frame after the chains' last get, and counts the new flows' gets too.
 
-Cases 7 to 9 run twice, with the odd flow loaded first (local flow 0) and
+Cases 7 to 14 run twice, with the odd flow loaded first (local flow 0) and
 loaded last, because the order in which the flows start can hide a wrong
 share. Gets are counted over 12,000 cycles (6,000 frames) that start 600 cycles
 after the last descriptor is taken, and every flow must still hold transfers
