@@ -3681,28 +3681,44 @@ module rps_tb;
   endtask
 
   // Four cached peers of credit bank 0 are debited in every cycle while a
-  // completion and a PEER_CREDIT read reach peer 32, which shares the bank and
-  // is not cached. Then three slices stream and a get of slice 3 waits for
-  // peer 36, the same way, until a completion releases it.
+  // completion and a PEER_CREDIT read reach an uncached peer of the same bank.
+  // Then three slices stream and a get of slice 3 waits for peer 36, the same
+  // way, until a completion releases it.
   task automatic test_cache_miss();
     localparam int STREAM_FLOWS = 8;
     localparam longint STREAM_LEN = 32 * 4096;
+    localparam longint READ_STREAM_LEN = 40 * 4096;
     localparam int STREAM_WARMUP = 600;
+    localparam int FILL_PEER = 400;
+    localparam int FILL_PEERS = 8;
     localparam int READ_PEER = 32;
+    localparam int READ_ROUNDS = 7;
     localparam int HELD_PEER = 36;
     localparam int READ_DELAY = 12;
     localparam int READ_LIMIT = 100;
+    localparam int TAKE_LIMIT = 50;
+    localparam int SHIFT_GAP = 20;
     localparam int RELEASE_LIMIT = 32;
     localparam int RELEASE_WAIT = 400;
+    int shifts [READ_ROUNDS] = '{0, 0, 0, 0, 1, 1, 1};
     longint start;
     longint taken;
     int rate;
     int tid;
+    int peer;
     int fab_cycles;
     bit answered;
+    bit late;
     bit resp;
     logic [31:0] data;
     int waits;
+
+    // Peers 400 to 428 are written first, so that the streamed peers take
+    // lines 0 to 3 and no line of bank 0 stays empty. An empty line is always
+    // the victim and would hide the hold below.
+    for (int i = 0; i < FILL_PEERS; i++) begin
+      reg_write(credit_reg(FILL_PEER + 4 * i), 32'h0000_1000);
+    end
 
     // streams of cached peers 0, 4, 8 and 12
     for (int s = 0; s < 4; s++) begin
@@ -3711,7 +3727,7 @@ module rps_tb;
     for (int k = 0; k < 2; k++) begin
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < STREAM_FLOWS; i++) begin
-          void'(add_transfer(flow_in(s, 160 + i), 4 * s, STREAM_LEN));
+          void'(add_transfer(flow_in(s, 160 + i), 4 * s, READ_STREAM_LEN));
         end
       end
     end
@@ -3723,51 +3739,75 @@ module rps_tb;
       fail($sformatf("four slices streaming cached peers of bank 0: %0d gets per kcycle, expected 1000", rate));
     end
 
-    // completion for peer 32, then its read
-    cpl_peer_watch = READ_PEER;
-    cpl_take_cycle.delete();
-    cpl_take_word.delete();
-    give_credit(READ_PEER, 4096);
-    wait_completions(50, "completion for an uncached peer");
-    if (cpl_take_cycle.size() != 1) begin
-      fail($sformatf("completion for peer %0d: %0d takes seen", READ_PEER, cpl_take_cycle.size()));
-      taken = cycle;
-    end else begin
-      taken = cpl_take_cycle[0];
-    end
-    cpl_peer_watch = -1;
-    while (cycle < taken + READ_DELAY) begin
-      @(posedge pkt_clk);
-    end
+    // The miss is held only while the one clean streamed line is also the one
+    // hit, which depends on the phase of the write-back pointer against the
+    // round robin. Every completion moves that phase, and the shift counts of
+    // the seven rounds reach every phase of a cycle of 2, 3 or 4 steps,
+    // whatever step a round adds by itself.
+    late = 1'b0;
+    for (int r = 0; r < READ_ROUNDS && !late; r++) begin
+      peer = READ_PEER + 8 * r;
 
-    // the read is left to finish once the streams end, so that the bus stays legal
-    answered = 1'b0;
-    fork
-      begin
-        ahb_single(1'b0, credit_reg(READ_PEER), 3'd2, '0, resp, data, waits);
-        answered = 1'b1;
+      // phase shift
+      for (int i = 0; i < shifts[r]; i++) begin
+        give_credit(0, 1);
+        wait_completions(TAKE_LIMIT, "completion for a streamed peer");
+        wait_cycles(SHIFT_GAP);
       end
-      begin
-        fab_cycles = 0;
-        while (!answered && fab_cycles < READ_LIMIT) begin
-          @(posedge fab_clk);
-          fab_cycles++;
-        end
-        if (!answered) begin
-          fail($sformatf("read of PEER_CREDIT[%0d] made %0d cycles after a completion for it: not answered within %0d fab_clk cycles",
-                         READ_PEER, READ_DELAY, READ_LIMIT));
-        end
+
+      // completion, then its read
+      cpl_peer_watch = peer;
+      cpl_take_cycle.delete();
+      cpl_take_word.delete();
+      give_credit(peer, 4096);
+      start = cycle;
+      while (cpl_take_cycle.size() == 0 && cycle - start < TAKE_LIMIT) begin
+        @(posedge pkt_clk);
       end
-    join
-    $display("note: read of PEER_CREDIT[%0d] %0d cycles after its completion: %0d wait states, resp %0d, data %0d",
-             READ_PEER, READ_DELAY, waits, resp, data);
-    if (resp || waits > PACKET_WAIT_LIMIT) begin
-      fail($sformatf("read of PEER_CREDIT[%0d] beside a completion for it: %0d wait states and resp %0d, expected at most %0d and OKAY",
-                     READ_PEER, waits, resp, PACKET_WAIT_LIMIT));
+      if (cpl_take_cycle.size() != 1) begin
+        fail($sformatf("completion for peer %0d: %0d takes seen in %0d cycles", peer, cpl_take_cycle.size(), TAKE_LIMIT));
+        taken = cycle;
+      end else begin
+        taken = cpl_take_cycle[0];
+      end
+      cpl_peer_watch = -1;
+      while (cycle < taken + READ_DELAY) begin
+        @(posedge pkt_clk);
+      end
+
+      // the read is left to finish once the streams end, so that the bus stays legal
+      answered = 1'b0;
+      fork
+        begin
+          ahb_single(1'b0, credit_reg(peer), 3'd2, '0, resp, data, waits);
+          answered = 1'b1;
+        end
+        begin
+          fab_cycles = 0;
+          while (!answered && fab_cycles < READ_LIMIT) begin
+            @(posedge fab_clk);
+            fab_cycles++;
+          end
+          if (!answered) begin
+            late = 1'b1;
+            fail($sformatf("round %0d: read of PEER_CREDIT[%0d] made %0d cycles after a completion for it: not answered within %0d fab_clk cycles",
+                           r, peer, READ_DELAY, READ_LIMIT));
+          end
+        end
+      join
+      $display("note: round %0d, %0d completions of peer 0 before it: read of PEER_CREDIT[%0d] %0d cycles after its completion: %0d wait states, resp %0d, data %0d",
+               r, shifts[r], peer, READ_DELAY, waits, resp, data);
+      if (resp || waits > PACKET_WAIT_LIMIT) begin
+        fail($sformatf("round %0d: read of PEER_CREDIT[%0d] beside a completion for it: %0d wait states and resp %0d, expected at most %0d and OKAY",
+                       r, peer, waits, resp, PACKET_WAIT_LIMIT));
+      end
+      if (longint'(data) != bal[peer] || bal[peer] != 4096) begin
+        fail($sformatf("round %0d: read of PEER_CREDIT[%0d] %0d cycles after a completion of 4096 bytes: %0d, expected %0d (model %0d)",
+                       r, peer, READ_DELAY, data, 4096, bal[peer]));
+      end
     end
-    if (longint'(data) != bal[READ_PEER]) begin
-      fail($sformatf("read of PEER_CREDIT[%0d] %0d cycles after a completion of 4096 bytes: %0d, expected %0d",
-                     READ_PEER, READ_DELAY, data, bal[READ_PEER]));
+    if (late) begin
+      $display("note: rounds after the first late read were not run, because the streams had ended");
     end
     drain(6000, "streams of bank 0");
 
