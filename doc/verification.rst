@@ -119,6 +119,8 @@ Checks
      - While eight flows of slice 3 with transfers of 16 gets pick in every frame from the lower context macro, descriptors arrive in every cycle, two or three for those flows before each one for a flow that the run has not served. Every transfer must end whole and in order. Two flows given the same reserve would have a later descriptor of one written over a waiting transfer of the other.
    * - held backlog
      - Sixteen flows of slice 1 are given 30 single-get transfers each while ``get_ready`` is low, so the slice holds 480 transfers and 16 reserves, which is below ``CONTEXTS``, and every descriptor must be taken within 2,000 cycles. The waiting transfers fill the upper context macro and the later ones lie in the lower macro. Once 192 gets have left, each flow is given 12 more transfers while the drain runs, and all 192 descriptors must be taken within 2,000 cycles. Every transfer must then end whole and in order. A context given to two transfers or reserves at once shows as a get that repeats bytes or overtakes an earlier transfer of its flow.
+   * - cache miss under hits
+     - In every round of ``cachemiss`` the read must end with OKAY after at most 16 wait states and return 4096, and a read not answered within 100 ``fab_clk`` cycles fails the run at once. On the RTL before the credit bank held back hits on the victim, the read of round 5 was not answered (948 wait states).
    * - AHB-Lite
      - ``rps_ahb_check`` requires every ERROR response to take two cycles (HREADYOUT low, then high, with HRESP high in both) and no ERROR without a transfer in its data phase. The master issues back-to-back accesses, SEQ beats, and accesses held in their address phase by another slave's wait states.
 
@@ -155,6 +157,8 @@ Runs
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value. As the reset falls, 40 descriptors of length 0 and 40 single-byte completions of peer 520 are offered in every cycle and gets stream on all slices (reset edge); those that the reset finds still offered are withdrawn. Then both resets with ``pkt_rst_n`` held after ``fab_rst_n`` rises, and 10 more packet resets that fall while an access waits on the packet domain (access in a packet reset).
    * - ``fabreset``
      - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release). ``hreadyout`` is watched at every edge of these resets (fabric reset ready). Last, 96 fabric resets on a bus with a default slave, each followed by an access in one of the first four cycles (access at the fabric release).
+   * - ``cachemiss``
+     - Every line of bank 0's peer cache is filled by writes of peers 400 to 428, then four slices stream eight flows each to peers 0, 4, 8 and 12 of bank 0, so that the get port takes one get per cycle and every debit hits the cache. Seven rounds follow, each a 4 KB completion for a new uncached peer of bank 0 and a read of that peer's ``PEER_CREDIT`` 12 cycles later; rounds 4 to 6 each start with a single-byte completion of peer 0, which moves the write-back pointer against the slices' round robin (cache miss under hits). Then a get of slice 3 waits on peer 36 while three slices stream, and a completion for peer 36 must release it within 32 cycles.
    * - ``random``
      - The model's 400 random descriptors (5% of length 0, lengths up to 20,000 bytes, wrapping and unaligned addresses) over 48 flows of all slices, random weights, 8 KB of credit per peer returned every three gets or after 16 cycles without a get, ``get_ready`` high 85% of cycles, and weight reads and writes during the traffic. Gets, bytes and ``DROPPED`` per slice are compared with the model.
 
