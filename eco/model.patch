@@ -7,10 +7,10 @@
 +# the revision charges each get in whole flits of the link
 +FLIT_BYTES = 64
 +
- # slots of lag behind virtual time that a flow keeps
+ # lag behind virtual time that a flow keeps: one slot when it goes idle, and two gets'
+ # advance more while it stays backlogged
  LAG_SLOTS = 1
- 
-@@ -59,6 +62,10 @@
+@@ -61,6 +64,10 @@
      return gets
  
  
@@ -21,7 +21,7 @@
  def slot_distance(a, b):
      """signed distance in slots from the slot of b to the slot of a, over the 12-bit lap and slot"""
      distance = ((a >> 12) - (b >> 12)) & 0xFFF
-@@ -71,13 +78,25 @@
+@@ -73,13 +80,25 @@
      return 0 < distance < HALF_RANGE
  
  
@@ -51,8 +51,8 @@
      limit = 1 / REPICK_FRAMES
      shares = [0.0] * len(weights)
      capped = [False] * len(weights)
-@@ -158,8 +177,9 @@
-     time further behind is raised to the start of slot V - LAG_SLOTS.
+@@ -163,8 +182,9 @@
+     keeps LAG_SLOTS slots. A finish time further behind is raised to that limit.
      """
  
 -    def __init__(self, index):
@@ -62,17 +62,18 @@
          self.reset()
  
      def reset(self):
-@@ -284,18 +304,19 @@
-             self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True))
+@@ -296,7 +316,8 @@
+             self.placements += 1
+             self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0))
              return "placement"
-         transfer = self.transfers[local][0]
 -        charge = min(transfer.remaining, MAX_GET)
 +        size = min(transfer.remaining, MAX_GET)
 +        charge = flit_charge(size) if self.flits else size
-         # the charge counts from F while F lags the pick's slot by no more than LAG_SLOTS
-         if self.lagging(local) or slot_distance(finish, base_time) < -LAG_SLOTS:
-             finish = base_time
-         finish = (finish + charge * self.weight[local]) & TIME_MASK
+         advance = charge * self.weight[local]
+         # a joined transfer's first charge counts from F while F lags the pick's slot by no
+         # more than LAG_SLOTS, and every later charge of a backlogged flow counts from F
+@@ -305,11 +326,11 @@
+         finish = (finish + advance) & TIME_MASK
          self.finish[local] = finish
          self.age[local] = 0
 -        last = charge == transfer.remaining
@@ -87,7 +88,7 @@
          if last:
              self.transfers[local].popleft()
              self.free_contexts.append(transfer.context)
-@@ -335,8 +356,8 @@
+@@ -349,8 +370,8 @@
  class Top:
      """Ports and registers of rps_top at transaction level."""
  
@@ -98,7 +99,7 @@
          self.credit = Credit()
          self.packet_ready = True
          self.next_tid = 0
-@@ -422,18 +443,29 @@
+@@ -436,18 +457,29 @@
  
  # scenarios shared by the self-test and the case generator
  
@@ -135,7 +136,7 @@
      served = [0] * len(weights)
      service = [0] * len(weights)
      excess = float("-inf")
-@@ -450,8 +482,11 @@
+@@ -464,8 +496,11 @@
          if first_frame is None:
              first_frame = result.frame
          last_frame = result.frame
@@ -148,7 +149,7 @@
          for a, weight_a in enumerate(weights):
              for b, weight_b in enumerate(weights):
                  if capped[a] or capped[b]:
-@@ -532,6 +567,40 @@
+@@ -546,6 +581,40 @@
      return gap, far_gets, last - first + 1, far_picks
  
  
@@ -189,7 +190,7 @@
  def run_rate_case(flows, transfers, lengths, first, last):
      """Gets per 1,000 cycles of one busy slice between two of its gets, at one frame per two cycles."""
      s = Slice(0)
-@@ -546,6 +615,27 @@
+@@ -560,6 +629,27 @@
      return (last - first) * 500 // (frames[last] - frames[first])
  
  
@@ -217,7 +218,7 @@
  # self-test
  
  class Check:
-@@ -775,6 +865,31 @@
+@@ -800,6 +890,31 @@
      gets = [sum(1 for g in top.port if g.slice == i) - start[i] for i in range(4)]
      check.equal("two slices of weights 1, 2, 4, 8: gets per slice in 1,000 frames", gets, [1000, 0, 1000, 0])
  
@@ -249,7 +250,7 @@
      print(f"{check.count} checks, {check.failures} failed")
      return check.failures == 0
  
-@@ -788,8 +903,49 @@
+@@ -813,8 +928,49 @@
              handle.write(f"{word:0{digits}x}\n")
  
  
@@ -300,7 +301,7 @@
  
      # hash table: {slice, local flow} for every flow
      write_hex(os.path.join(directory, "hash.hex"), [(slice_of(f) << 8) | local_flow(f) for f in range(1024)], 12)
-@@ -817,42 +973,6 @@
+@@ -842,42 +998,6 @@
          words.append((len(gets) << 96) | (gets[-1][1] << 64) | gets[-1][0])
      write_hex(os.path.join(directory, "split.hex"), words, 128)
  
@@ -343,7 +344,7 @@
  
      # idle case: heavy weight, gets per idle burst, then arrivals as heavy gets and expected waits
      arrivals = [4, 9, 13, 21]
-@@ -925,6 +1045,7 @@
+@@ -950,6 +1070,7 @@
      parser.add_argument("--selftest", action="store_true")
      parser.add_argument("--wrong", action="store_true", help="falsify one self-test expectation")
      parser.add_argument("--generate", action="store_true")
@@ -351,7 +352,7 @@
      parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
      args = parser.parse_args()
      if args.selftest:
-@@ -933,7 +1054,7 @@
+@@ -958,7 +1079,7 @@
              return 1
          print("MODEL SELFTEST PASS")
      if args.generate:
