@@ -138,7 +138,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D1
      - One slice, four flows backlogged with 4 KB gets, inverse weights 1, 2, 4 and 8, credit and ``get_ready`` high. Flow A (weight 1) is away from the calendar two frames in three, and V cannot pass its slot in flight, so B, C and D run ahead of V, are parked at V + 255, and spend their picks placing without a get. The slice serves 311 to 314 gets per 1,000 cycles (167, 83, 42 and 21 per flow) against 500 and the water-filling shares 166.7, 166.7, 111.1 and 55.6; weights 1, 2, 3 and 5 give 339. The RTL has the fault.
      - high
-     - Fixed in the RTL after the freeze: V follows the slot of each pick, and a transfer whose finish time lies behind V is linked into slot V, its flow keeping a lag of up to one slot (D14). The reference model follows the same rule. The rate check gives 500 gets per 1,000 cycles with the water-filling shares to within one get.
+     - Fixed in the RTL after the freeze: V follows the slot of each pick, and a transfer whose finish time lies behind V is linked into slot V, and its flow keeps its lag (D14, D19). The reference model follows the same rule. The rate check gives 500 gets per 1,000 cycles with the water-filling shares to within one get.
      - ``tb/rps_rate_tb.sv`` cases 2 and 3 (``make rate-check``); ``shares`` missed it because its window ends before the flows are parked
    * - D2
      - Single-get transfers that join in context macro 1 beside long transfers in macro 0 are never moved, and activation keeps their successors in macro 1. Once the long transfers end, every pick puts a P1 read, a P6 write and an activation read on macro 1 and holds pick starts: three such flows got 265 gets per 1,000 cycles where 500 is due. The RTL has the fault.
@@ -204,7 +204,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D14
      - One slice, 4 KB gets, flow A at inverse weight 1 beside seven flows at 3: A took 1,334 of 6,000 frames and each other flow 666 to 668, against 1,800 and 600. Beside five flows at 3, A took 1,714 against 2,000. One flow of 64-byte gets beside five of 128-byte gets took equal gets, against 1,714 and 857. A finish time behind V was raised to V at P5, and P3 counted the next charge from T(s), so a flow below the limit could not advance more slowly than V.
      - high
-     - A transfer whose finish time lies behind V is linked into slot V, and its flow keeps up to one slot of lag (interface specification, section Scheduling). The first two cases pass. The third still fails, for two causes that are open. First, every get there ends a single-get transfer, so each busy flow's descriptor costs the upper context macro its write and a later activation read, and at one get per frame the macro has no cycle to spare. A probe copy counted the descriptor write refused by the P4 activation read in 4,842 of 6,000 even cycles, 5,504 busy flows' descriptors taken in 12,000 cycles, and the port's queue at 128 on average, so the flows run dry about once in 14 gets, restart in the queue's order and take equal gets. A lag of four slots gives the same figures. Keeping a copy of a descriptor word that fills the next context at P3, in place of its read at P4, gave 1,016 and 999; D13's join rule gave 1,100 and 1,084. Second, a simulation copy whose descriptor writes used a second macro port emptied the queue and gave the 64-byte flow 1,744 gets in both orders (the frame-level model's figure), but in one order two flows then lay 10,304 units of finish time apart against a bound of 8,768, while transfers relinked at the heads of two slots took every pick for about 590 cycles. That order of service within a slot was not traced further. The probe found that 93% of P1 reads read the context that P6 wrote in the cycle before, so a copy of that word could free most odd cycles of the lower macro for busy flows' reserves, which was not tried.
+     - A transfer whose finish time lies behind V is linked into slot V, and its flow keeps its lag (D19, interface specification, section Scheduling). The first two cases pass. The third still fails, because each busy flow's descriptor there costs the context macros two accesses beside the two of its transfer's pick, so the port's queue never drains (D20). In a probe copy whose descriptor writes used a second macro port the 64-byte flow took 1,744 gets in both orders (the frame-level model's figure), and in a probe copy of D20's kept links 1,744 in both orders too, but the pair bound was then missed by 384 units loaded first and 1,536 loaded last. The loaded-last miss comes from the order of service within a slot, while transfers relinked at the heads of two slots took every pick for about 590 cycles, and was not traced further.
      - ``tb/rps_rate_tb.sv`` cases 7 and 8; case 9, failing; the model's self-test
    * - D15
      - A ``PEER_CREDIT`` write that reaches the credit bank in the cycle in which the first debit of a waiting get's peer is evaluated: the debit fails on the old balance, its failure and the write's wake are registered together while the get is not yet waiting, and the get is never tried again.
@@ -226,3 +226,18 @@ that the plan and the specification now carry, and the bench run that covers it
      - high
      - Fixed in the RTL after the freeze, not yet laid out. An urgent access that misses also holds back a debit that hits its victim, and every debit while the bank has no clean line (``hit_held``). A completion turns urgent after 4 cycles and a ``PEER_CREDIT`` access at once, and either then takes a line within 3 cycles, because with debits held the write-back pointer cleans a line that stays clean. A completion's credit is added at most 10 cycles after it is taken with none ahead, and each access holds the register for at most 8 cycles, so the credit timing and the 16 wait states of section Configuration hold without the exception, which the interface specification no longer states. The two rows for a released get (32 + 8 n and 16) were not derived again. An urgent access that comes after the counted one can now hold the released get's debit for up to 3 cycles, and no run covers that case.
      - ``cachemiss`` (cache miss under hits), whose read in round 5 was not answered on the earlier RTL. A scratch bench at the ports ran the case above with eight other peers of bank 0 cached first and 8 flows a slice. Before the change the completion was still held when the run ended, 5,448 cycles after it was taken. After it the completion was held 4 cycles, its credit was added 8 cycles after it was taken, and the read returned 4096 after 8 wait states. A scratch bench of one bank whose debits follow the write-back pointer left an urgent access unserved for 500 cycles, and after the change served it in 2 cycles and a completion in 6. The bank's assertions ``a_claim_fills`` and ``a_claim_bounded`` check the two rules.
+   * - D19
+     - One slice, 4 KB gets, flow A at inverse weight 4 beside eight flows at 13: A took 1,200 of 6,000 frames and each other flow 600, against 1,733 and 533. Beside six flows at 13, A took 1,500 against 2,000. Weights 4, 8, 2, 16, 8, 2 gave the flows at 2 1,714 gets each against 1,920, and a flow at 27 beside 2, 151, 120, 86 and 120 took 1,736 against 2,000. A flow away from the calendar for three frames falls behind V by about its own advance per get, and the lag it kept was capped at one slot at P3 and at P5, so a flow whose get advances it by more than a slot again advanced no more slowly than V.
+     - high
+     - A flow that stays backlogged counts every charge from its own finish time, and P5 raises a linked transfer's finish time only when it lies more than 2 c w + 4096 units behind V. A transfer that joined an idle flow keeps the one-slot rule at its first pick, marked by bit 127 of its context word, and so does a flow that goes idle. In the frame-level model a limit of one advance, or one and a half, still missed the first case (1,636 gets), and two met it and 60 random sets of 2 to 8 flows in both loading orders. A flow at the limit keeps the same lag, so it can take up to 2 + 4096/(c w) gets beyond its share, as the interface specification now states.
+     - ``tb/rps_rate_tb.sv`` cases 10 to 14, which failed on the earlier RTL; the model's self-test
+   * - D20
+     - One slice, a peer without credit, six idle flows each given 40 single-get 4 KB transfers. Once the credit is written every pick ends a transfer and activates the flow's next one, and 100 descriptors for the same six flows take 195 cycles, against one per cycle in the rate table, while 98 gets leave. Each activated single-get transfer costs four context-macro accesses, the descriptor write and the activation read in the upper macro and the link write at P6 and the P1 read in the lower one, and the two single-port macros offer four accesses per frame.
+     - medium
+     - Open. No change of priority helps, because every access cycle is used, so an access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2 at the required starting utilization of 52%, leaves 27 um2 of cell area on this RTL. The probe's slice would need a die of 17,053 um2 at 52%, or 54.9% in the present outline, so the defect stays open until the outline or the rate table is changed.
+     - ``tb/rps_rate_tb.sv`` case 15, failing
+   * - D21
+     - The AHB-Lite slave's hold flop takes ``fab_rst_n`` as a synchronous reset, because only the pin is high at the first edge after the release, but the top's constraints gave the pin a maximum delay of one fabric period with no input delay and no hold check. A layout could meet them and still lose the first access after a fabric reset.
+     - high
+     - The pin takes the AHB-Lite budget on ``fab_clk``, 1.0 ns late and 0 early, for setup and hold. Only its paths into the reset synchronizer (one period) and through the force of ``hreadyout`` (one period plus 1.0 ns) keep a maximum delay with no hold check (integration notes, section Port timing).
+     - ``make reset-pin``, which failed on the earlier constraints
