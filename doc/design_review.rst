@@ -225,7 +225,7 @@ that the plan and the specification now carry, and the bench run that covers it
      - A completion or ``PEER_CREDIT`` access whose peer misses the cache waits for a clean line, and a debit that hit the line it would take held the fill back by one cycle. Found by reading the credit bank, then shown by a probe bench at the ports: four slices stream gets to four cached peers of bank 0 (32 flows), the write-back pointer cleans each of lines 0 to 3 one cycle before it is hit again, so the only clean line is always the victim and a hit on it is granted in every cycle. A completion for an uncached peer of bank 0 was held 2,391 cycles and applied 2,394 cycles after it was taken, against 10, and a read of its ``PEER_CREDIT`` took 1,334 wait states. The hold ended only when the slices stopped requesting the bank. Urgency stopped only debits that miss (``debit_may_allocate``), and the allocation was blocked by any request that hits the victim. Debits that land on each line as the write-back pointer reaches it can also keep all eight lines dirty, and then no victim exists at all. Every later completion and ``PEER_CREDIT`` access waits behind the held one.
      - high
      - Fixed in the RTL after the freeze, not yet laid out. An urgent access that misses also holds back a debit that hits its victim, and every debit while the bank has no clean line (``hit_held``). A completion turns urgent after 4 cycles and a ``PEER_CREDIT`` access at once, and either then takes a line within 3 cycles, because with debits held the write-back pointer cleans a line that stays clean. A completion's credit is added at most 10 cycles after it is taken with none ahead, and each access holds the register for at most 8 cycles, so the credit timing and the 16 wait states of section Configuration hold without the exception, which the interface specification no longer states. The two rows for a released get (32 + 8 n and 16) were not derived again. An urgent access that comes after the counted one can now hold the released get's debit for up to 3 cycles, and no run covers that case.
-     - ``cachemiss`` (cache miss under hits), whose read in round 5 was not answered on the earlier RTL. A scratch bench at the ports ran the case above with eight other peers of bank 0 cached first and 8 flows a slice. Before the change the completion was still held when the run ended, 5,448 cycles after it was taken. After it the completion was held 4 cycles, its credit was added 8 cycles after it was taken, and the read returned 4096 after 8 wait states. A scratch bench of one bank whose debits follow the write-back pointer left an urgent access unserved for 500 cycles, and after the change served it in 2 cycles and a completion in 6. The bank's assertions ``a_claim_fills`` and ``a_claim_bounded`` check the two rules.
+     - ``credit`` (cache miss under hits), whose read in round 5 was not answered on the earlier RTL. A scratch bench at the ports ran the case above with eight other peers of bank 0 cached first and 8 flows a slice. Before the change the completion was still held when the run ended, 5,448 cycles after it was taken. After it the completion was held 4 cycles, its credit was added 8 cycles after it was taken, and the read returned 4096 after 8 wait states. A scratch bench of one bank whose debits follow the write-back pointer left an urgent access unserved for 500 cycles, and after the change served it in 2 cycles and a completion in 6. The bank's assertions ``a_claim_fills`` and ``a_claim_bounded`` check the two rules.
    * - D19
      - One slice, 4 KB gets, flow A at inverse weight 4 beside eight flows at 13: A took 1,200 of 6,000 frames and each other flow 600, against 1,733 and 533. Beside six flows at 13, A took 1,500 against 2,000. Weights 4, 8, 2, 16, 8, 2 gave the flows at 2 1,714 gets each against 1,920, and a flow at 27 beside 2, 151, 120, 86 and 120 took 1,736 against 2,000. A flow away from the calendar for three frames falls behind V by about its own advance per get, and the lag it kept was capped at one slot at P3 and at P5, so a flow whose get advances it by more than a slot again advanced no more slowly than V.
      - high

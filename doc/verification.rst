@@ -120,7 +120,7 @@ Checks
    * - held backlog
      - Sixteen flows of slice 1 are given 30 single-get transfers each while ``get_ready`` is low, so the slice holds 480 transfers and 16 reserves, which is below ``CONTEXTS``, and every descriptor must be taken within 2,000 cycles. The waiting transfers fill the upper context macro and the later ones lie in the lower macro. Once 192 gets have left, each flow is given 12 more transfers while the drain runs, and all 192 descriptors must be taken within 2,000 cycles. Every transfer must then end whole and in order. A context given to two transfers or reserves at once shows as a get that repeats bytes or overtakes an earlier transfer of its flow.
    * - cache miss under hits
-     - In every round of ``cachemiss`` the read must end with OKAY after at most 16 wait states and return 4096, and a read not answered within 100 ``fab_clk`` cycles fails the run at once. On the RTL before the credit bank held back hits on the victim, the read of round 5 was not answered (948 wait states).
+     - In every round of the cache miss step of ``credit`` the read must end with OKAY after at most 16 wait states and return 4096, and a read not answered within 100 ``fab_clk`` cycles fails the run at once. On the RTL before the credit bank held back hits on the victim, the read of round 5 was not answered (948 wait states).
    * - AHB-Lite
      - ``rps_ahb_check`` requires every ERROR response to take two cycles (HREADYOUT low, then high, with HRESP high in both) and no ERROR without a transfer in its data phase. The master issues back-to-back accesses, SEQ beats, and accesses held in their address phase by another slave's wait states.
 
@@ -148,7 +148,7 @@ Runs
    * - ``directed``
      - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots. Then the descriptor rates of slice 1 (idle flows, busy flows, length 0, and idle flows beside activations), printed as four figures. Last, in slice 3, sixteen chains of eight single-get transfers while 32 new flows join (chains beside new flows), and eight flows with transfers of 16 gets while 16 new flows arrive among two or three descriptors of those flows each (busy and new flows).
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then 52 single gets, each on a new peer of balance 0 and a new flow of slice 3, meet a credit write of their peer at leads swept over 13 packet cycles (credit write at a debit). In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join).
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then 52 single gets, each on a new peer of balance 0 and a new flow of slice 3, meet a credit write of their peer at leads swept over 13 packet cycles (credit write at a debit). In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join). Last, the cache miss under hits: every line of bank 0's peer cache is filled by writes of peers 400 to 428, then four slices stream eight flows each to peers 0, 4, 8 and 12 of bank 0, so that the get port takes one get per cycle and every debit hits the cache. Seven rounds follow, each a 4 KB completion for a new uncached peer of bank 0 and a read of that peer's ``PEER_CREDIT`` 12 cycles later; rounds 4 to 6 each start with a single-byte completion of peer 0, which moves the write-back pointer against the slices' round robin. Then a get of slice 3 waits on peer 36 while three slices stream, and a completion for peer 36 must release it within 32 cycles. The step also runs alone with ``+test=cachemiss``.
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``
@@ -157,8 +157,6 @@ Runs
      - ``pkt_rst_n`` pulsed for 90 cycles between edges in mid-traffic on all slices, with a weight read crossing as it falls. ERROR for packet-domain accesses during the reset, a descriptor held valid through the reset and taken in the cycle ``desc_ready`` rises, its peer's credit then written over AHB-Lite, a late completion added to a rewritten balance, and every balance, weight and ``DROPPED`` count back at its reset value. As the reset falls, 40 descriptors of length 0 and 40 single-byte completions of peer 520 are offered in every cycle and gets stream on all slices (reset edge); those that the reset finds still offered are withdrawn. Then both resets with ``pkt_rst_n`` held after ``fab_rst_n`` rises, and 10 more packet resets that fall while an access waits on the packet domain (access in a packet reset).
    * - ``fabreset``
      - Twelve ``fab_rst_n`` pulses during weight reads, weight writes and credit reads, one to four cycles into the access, while all slices carry traffic. The access in the first ``fab_clk`` cycle after each reset is a read of a different weight (checked data) or a write that is read back. A write cut by the reset leaves either the old or the new weight. The run ends with an ID read driven as ``fab_rst_n`` rises, once after a reset of three cycles and once after a 0.6 ns pulse between two edges (fabric reset release). ``hreadyout`` is watched at every edge of these resets (fabric reset ready). Last, 96 fabric resets on a bus with a default slave, each followed by an access in one of the first four cycles (access at the fabric release).
-   * - ``cachemiss``
-     - Every line of bank 0's peer cache is filled by writes of peers 400 to 428, then four slices stream eight flows each to peers 0, 4, 8 and 12 of bank 0, so that the get port takes one get per cycle and every debit hits the cache. Seven rounds follow, each a 4 KB completion for a new uncached peer of bank 0 and a read of that peer's ``PEER_CREDIT`` 12 cycles later; rounds 4 to 6 each start with a single-byte completion of peer 0, which moves the write-back pointer against the slices' round robin (cache miss under hits). Then a get of slice 3 waits on peer 36 while three slices stream, and a completion for peer 36 must release it within 32 cycles.
    * - ``random``
      - The model's 400 random descriptors (5% of length 0, lengths up to 20,000 bytes, wrapping and unaligned addresses) over 48 flows of all slices, random weights, 8 KB of credit per peer returned every three gets or after 16 cycles without a get, ``get_ready`` high 85% of cycles, and weight reads and writes during the traffic. Gets, bytes and ``DROPPED`` per slice are compared with the model.
 

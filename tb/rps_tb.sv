@@ -4138,6 +4138,15 @@ module rps_tb;
     if (test_name == "credit") begin
       wait (test_step == 6);
       test_reserve_and_hold();
+      test_step = 7;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "credit") begin
+      wait (test_step == 7);
+      test_cache_miss();
       tests_done = 1'b1;
     end
   end
