@@ -932,10 +932,9 @@ The RTL was changed in two places (sections Virtual time and Pick pipeline):
   stale. A finish time ahead of the pick's slot still makes a placement pick.
 
 A flow below the limit that V passed while its transfer was in flight now keeps
-its lag and is served from slot V until it has caught up, so the shares follow
-1/(c w) for every get length and weight. A flow at the limit keeps at most one
-slot of lag, worth at most 4096/(c w) gets beyond its share, and a flow that
-restarts after being idle keeps at most one slot as well. Every finish time is
+its lag and is served from slot V until it has caught up. A flow at the limit
+kept at most one slot of lag, and a flow that restarts after being idle keeps at
+most one slot as well. Every finish time is
 written no earlier than the start of slot V - 1, so the age rule still keeps old
 finish times from reading as ahead. The repick interval, the rates, the link
 into slot V and the absence of parking for flows below the limit are unchanged.
@@ -962,3 +961,21 @@ fault as well. Both causes are open (design review D14), and neither lies in
 the share rule. In the slice's synthesis the change came with 46.8 um2 more of
 cells than r18's, and the floorplan now rounds the core's width down to keep
 the outline within its limit.
+
+Rate cases 10 to 14 then showed the same fault for gets that advance a flow by
+more than one slot (design review D19), because the lag was still cut to one
+slot at P3 and at P5. With weight 4 beside eight flows at 13 the first flow took
+1,200 gets against 1,733. The RTL was changed again (sections Virtual time and
+Pick pipeline). A flow that stays backlogged counts every charge from its own
+F, and P5 keeps a linked transfer's F' unless it lies more than 2 c w + 4096
+units behind V. Only the first pick of a transfer that joined an idle flow,
+marked by the joined bit of its context word, and a flow that goes idle keep the
+one-slot rule. A flow at the limit now keeps up to 2 c w + 4096 units of lag.
+The cases pass in both loading orders, and cases 1 to 9 give the same lines as
+before. The change adds the sum of the two product halves at P4 beside F', a
+24-bit subtraction from V and a comparison at P5, and a 21-bit register. The
+slice's synthesis in r22 counts 4,688.5 um2 of cells by the floorplan's reading,
+11.5 um2 more than r21, which leaves 27 um2 below the next step of the outline.
+In the same RTL the credit bank holds back the debits that keep an urgent access
+from a line of its cache (D18), 150 cells more in the top's own logic by a plain
+Yosys count.
