@@ -95,8 +95,25 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco
 		[ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
 	done
 
+# While the final stage reads negative setup or hold at any corner, a further
+# ECO round starts from a copy of the last round's database, up to
+# SLICE_ECO_ROUNDS rounds in all. A round judges the nets that it changes on
+# estimates, and their routed wires can still cost a few picoseconds (r22:
+# -6.4 ps at SS after the first round).
+SLICE_ECO_ROUNDS ?= 3
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	$(call slice_stage,final)
+	round=1; \
+	while awk '$$2 == "setup" && ($$4 < 0 || $$9 < 0) { late = 1 } END { exit !late }' $(SLICE_BUILD)/reports/final_summary.rpt; do \
+		[ $$round -lt $(SLICE_ECO_ROUNDS) ] || { echo "final: timing still fails after $$round ECO rounds"; rm -f $@; exit 1; }; \
+		cp $(SLICE_BUILD)/logs/eco.log $(SLICE_BUILD)/logs/eco_round$$round.log; \
+		cp $(SLICE_BUILD)/logs/final.log $(SLICE_BUILD)/logs/final_round$$round.log; \
+		round=$$((round + 1)); \
+		cp $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco_round.odb; \
+		export ECO_FROM=eco_round ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN); \
+		$(call slice_stage,eco); \
+		$(call slice_stage,final); \
+	done
 
 # GDS: the flow's merge script and layer setup, with a run-time .lyt whose LEF
 # paths count from the DEF's folder. The macros have no layout, and only

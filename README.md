@@ -106,7 +106,7 @@ left, or its 64th pass); `ROUTE_END_ITER` stops it earlier. The ECO stage
 repairs setup by sizing and hold with buffers, with a hold margin of 10 ps
 (`ECO_HOLD_MARGIN` in the slice): the slice keeps it between its own
 registers and macros and repairs paths from and to its ports to 0 ps, the top
-keeps it everywhere (`flow/rps_top/eco.tcl`). It then routes only the nets whose pins
+keeps it everywhere (`flow/rps_top/eco.tcl`). While the slice's final stage reads negative setup or hold at any corner, a further ECO round starts from a copy of the last round's database, up to three rounds in all (`SLICE_ECO_ROUNDS`). It then routes only the nets whose pins
 changed, in a scratch session that holds every other net as fixed metal
 (`flow/eco_route.tcl`, `flow/eco_def.py`), splices their wiring back and
 checks that no held shape moved; a rerouted pin without an access point
