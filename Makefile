@@ -101,7 +101,8 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco
 # estimates, and their routed wires can still cost a few picoseconds (r22:
 # -6.4 ps at SS after the first round).
 SLICE_ECO_ROUNDS ?= 3
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/vt_swap.tcl flow/eco_extract.tcl \
+		flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	$(call slice_stage,final)
 	round=1; \
 	while awk '$$2 == "setup" && ($$4 < 0 || $$9 < 0) { late = 1 } END { exit !late }' $(SLICE_BUILD)/reports/final_summary.rpt; do \

@@ -3,6 +3,24 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_db $build/eco.odb
 read_corner_libraries
+source [file join [file dirname [info script]] .. vt_swap.tcl]
+
+# threshold swaps on the extracted wires
+# In r22 the ECO met setup on its own timing, and the routed wires of the nets
+# that it changed left one endpoint at -6.4 ps at SS. The swaps mend such a
+# miss without moving a wire.
+exec env EXTRACT_DB=$build/eco.odb EXTRACT_SPEF=$build/final_eco.spef \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] .. eco_extract.tcl] >@ stdout 2>@ stderr
+set corners {slow typical fast}
+foreach corner $corners {
+  read_spef -corner $corner $build/final_eco.spef
+}
+read_tree_constraints
+report_worst_slack -max -digits 1
+set swapped [vt_swap_setup slow 5.0 20.0 3 $build/final_eco.spef $corners read_tree_constraints]
+puts "threshold swaps: $swapped"
+report_worst_slack -max -digits 1
+file delete $build/final_eco.spef
 
 # filler
 # Plain fillers only, in both Vt flavours so that each gap takes its

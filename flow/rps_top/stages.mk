@@ -141,7 +141,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/sle
 	cat $(TOP_BUILD)/logs/eco.time
 
 # final.odb stands for the netlist, DEF and SPEF written beside it
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_ROOT)/flow/eco_extract.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/vt_swap.tcl
 	$(call top_stage,final)
 
 # GDS: the DEF streamed by the flow's own merge script with a run-time layer
