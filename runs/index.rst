@@ -219,3 +219,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after seven passes (10,485 s); top 0 after seven passes (9,833 s)
      - slice die 16,265 um2, 44,066 cells
      - :doc:`r21_layout`
+   * - r22
+     - both
+     - the RTL of D18, D19 and D21: the slice to its views after three ECO rounds, the top to detailed routing
+     - slice +6.4 (final stage, flow's reading); top -56.2 at global route
+     - top -2,528.8 at global route
+     - slice +10.0 (FF, final stage)
+     - 0 at both levels
+     - slice 0 after five passes (8,388 s); top 0 after eight passes (9,584 s)
+     - slice die 16,265 um2, 44,125 cells
+     - :doc:`r22_layout`

@@ -26,8 +26,12 @@ after a fabric reset (D17), and a completion or `PEER_CREDIT` access held
 without bound by debits that hit its credit bank's cache (D18). The top's
 constraints now time the release of `fab_rst_n` as an AHB-Lite input (D21).
 r21's layouts predate D18, D19 and D21. r22 lays out both levels again on this
-RTL and these constraints. Its stages so far and their figures are in
-`runs/r22_layout.rst`, and neither level has reached sign-off on it.
+RTL and these constraints (`runs/r22_layout.rst`). The slice reached its final
+stage and views after three ECO rounds, with setup +6.4 ps at SS and hold
++10.0 ps at FF by the flow's reading, and the top is routed with 0 violations.
+The top's ECO, final stage and views, both flit revisions, the sign-off of all
+four configurations, `make checks` and `make checks-flits` have not run on
+this RTL, so neither level is signed off on it.
 
 The bench passes all twelve runs at the top on this RTL, with assertions on.
 The rate check passes cases 1 to 4, 7, 8 and 10 to 14 and fails cases 5, 6, 9
