@@ -101,8 +101,16 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
-name = "*_rst_n"
+name = "pkt_rst_n"
 modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# fab_rst_n is HRESETn of AMBA AHB-Lite, released on a fab_clk edge, and takes
+# the bus's input budget
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
