@@ -450,6 +450,28 @@ def compare(args):
         raise DefError(f"{len(misses)} differences between the spliced wiring and its sources")
 
 
+# nets whose wiring enters a box: a path's rectangle that overlaps it, or a
+# via whose point lies in it
+def enter(args):
+    tech = Tech(args.tech)
+    _text, _sections, nets, _special = read_def(args.def_file, tech)
+    x1, y1, x2, y2 = args.box
+    if x1 >= x2 or y1 >= y2:
+        raise DefError(f"empty box {args.box}")
+    names = []
+    for name, net in nets.items():
+        for shape in shapes(net, tech, args.def_file):
+            if shape[0] == "V":
+                inside = x1 <= shape[2] < x2 and y1 <= shape[3] < y2
+            else:
+                inside = shape[2] < x2 and shape[4] > x1 and shape[3] < y2 and shape[5] > y1
+            if inside:
+                names.append(name)
+                break
+    for name in names:
+        print(name)
+
+
 def main():
     parser = argparse.ArgumentParser(description="DEF steps of flow/eco_route.tcl")
     steps = parser.add_subparsers(dest="step", required=True)
@@ -476,6 +498,12 @@ def main():
     step.add_argument("--final", required=True)
     step.add_argument("--route", required=True)
     step.set_defaults(run=compare)
+
+    step = steps.add_parser("enter", help="nets whose wiring enters a box (DEF units)")
+    step.add_argument("--tech", required=True)
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--box", required=True, nargs=4, type=int, metavar=("X1", "Y1", "X2", "Y2"))
+    step.set_defaults(run=enter)
 
     args = parser.parse_args()
     try:

@@ -303,7 +303,7 @@ proc eco_splice_wires {block path} {
 # wiring into this database and compares both against their sources. The
 # stage fails on router violations, an unrouted net or any difference.
 # Returns the router's violation count.
-proc eco_route_changed {build reports end_iter lefs signal_layers clock_layers adjustments} {
+proc eco_route_changed {build reports end_iter lefs signal_layers clock_layers adjustments {keepout {}}} {
   global eco_flow_dir
   set block [ord::get_db_block]
   set work $build/eco_route
@@ -323,7 +323,7 @@ proc eco_route_changed {build reports end_iter lefs signal_layers clock_layers a
   set failed [catch {
     exec env ECO_ROUTE_BUILD=$build ECO_ROUTE_REPORTS=$reports ECO_ROUTE_LEFS=$lefs \
       ECO_ROUTE_SIGNAL=$signal_layers ECO_ROUTE_CLOCK=$clock_layers ECO_ROUTE_ADJUST=$adjustments \
-      ECO_ROUTE_END_ITER=$end_iter \
+      ECO_ROUTE_END_ITER=$end_iter ECO_ROUTE_KEEPOUT=$keepout \
       openroad -threads [ord::thread_count] -no_init -no_splash -exit $eco_flow_dir/eco_route.tcl \
       >@ stdout 2>@ stderr
   } message]

@@ -1,5 +1,6 @@
 # usage: ECO_ROUTE_BUILD=build ECO_ROUTE_REPORTS=reports ECO_ROUTE_LEFS="tech.lef cells.lef"
 #   ECO_ROUTE_SIGNAL=M2-M6 ECO_ROUTE_CLOCK=M4-M6 ECO_ROUTE_ADJUST="M2 0.5 M3 0.35" ECO_ROUTE_END_ITER=64
+#   [ECO_ROUTE_KEEPOUT="0 0 1.08 180.36"]
 #   openroad -exit flow/eco_route.tcl
 
 source [file join [file dirname [info script]] eco_nets.tcl]
@@ -26,6 +27,26 @@ set found [read $channel]
 close $channel
 if {$expected ne $found} {
   error "eco route: the LEFs give other layers, vias or rules than the stage's database"
+}
+
+# ECO_ROUTE_KEEPOUT (um, "x1 y1 x2 y2 ...", optional) lists areas that no
+# rerouted wire may enter, as routing obstructions on every routing layer
+if {[info exists ::env(ECO_ROUTE_KEEPOUT)] && [string trim $::env(ECO_ROUTE_KEEPOUT)] ne ""} {
+  set keepout $::env(ECO_ROUTE_KEEPOUT)
+  if {[llength $keepout] % 4 != 0} {
+    error "eco route: ECO_ROUTE_KEEPOUT needs four numbers a box, not '$keepout'"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set obstructions 0
+  foreach {x1 y1 x2 y2} $keepout {
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+      incr obstructions
+    }
+  }
+  puts "eco route: $obstructions routing obstructions over [expr {[llength $keepout] / 4}] keep-out boxes"
 }
 
 set boxes [eco_read_counts $work/boxes.txt]

@@ -91,6 +91,39 @@ if {[file exists $build/eco_noaccess.txt]} {
   puts "eco: wires of $cleared nets on [llength $names] pins without access in an earlier attempt cleared"
   incr touched $cleared
 }
+# The strip between the die's west edge and the core holds no pin, so the
+# slice's abstract, written from the clock-tree database for the top's
+# placement and routing, leaves it open and the top may route there. No wire
+# may enter it: in r22 the route stage ran two nets on M3 at x = 1.017 and
+# 1.053 um, and the final abstract's obstructions began at 1.003 um against
+# the provisional abstract's 1.08 um, on which the top had been routed. The
+# ECO (rerouting the changed nets, the default) clears the wires of nets that
+# enter the strip, and the scratch route keeps every rerouted wire out of it.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set strip [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+set keepout {}
+foreach coordinate $strip {
+  lappend keepout [expr {double($coordinate) / $dbu}]
+}
+if {$reroute eq "changed"} {
+  eco_write_tech $block $build/eco_route/tech_base.txt
+  set entering [exec python3 $eco_flow_dir/eco_def.py enter --tech $build/eco_route/tech_base.txt \
+    --def $build/eco_route/base.def --box {*}$strip 2>@ stderr]
+  set cleared 0
+  foreach name $entering {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets that enter the west strip cleared: [lrange $entering 0 9]"
+  incr touched $cleared
+}
 global_route -end_incremental
 if {$reroute eq "all"} {
   puts "eco: wires of [eco_clear_all_wires $block] nets cleared"
@@ -117,7 +150,7 @@ if {$reroute eq "changed"} {
   foreach macro $macro_masters {
     lappend lefs $platform/lef/$macro.lef
   }
-  set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2}]
+  set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout]
 } else {
   set violations [eco_detailed_route $build $reports $end_iter]
 }
