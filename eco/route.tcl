@@ -40,13 +40,15 @@ foreach macro $macro_masters {
   lappend lefs $platform/lef/$macro.lef
 }
 set end_iter [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 64}]
-# rerouted wires stay out of the strip between the die's west edge and the
-# core, as in the base's ECO (flow/rps_slice/eco.tcl)
+# rerouted wires stay out of the margins west and north of the core, as in
+# the base's ECO (flow/rps_slice/eco.tcl)
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set keepout [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-  [expr {double([$core xMin]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set keepout {}
+foreach coordinate [list [$die xMin] [$die yMin] [$core xMin] [$die yMax] [$die xMin] [$core yMax] [$die xMax] [$die yMax]] {
+  lappend keepout [expr {double($coordinate) / $dbu}]
+}
 set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set summary [open $reports/eco_summary.rpt a]

@@ -450,22 +450,24 @@ def compare(args):
         raise DefError(f"{len(misses)} differences between the spliced wiring and its sources")
 
 
-# nets whose wiring enters a box: a path's rectangle that overlaps it, or a
-# via whose point lies in it
+# nets whose wiring enters one of the boxes: a path's rectangle that overlaps
+# it, or a via whose point lies within the via's reach of it (the largest distance from
+# a via's point to the edge of its metal, which the caller gives)
 def enter(args):
     tech = Tech(args.tech)
     _text, _sections, nets, _special = read_def(args.def_file, tech)
-    x1, y1, x2, y2 = args.box
-    if x1 >= x2 or y1 >= y2:
-        raise DefError(f"empty box {args.box}")
+    for x1, y1, x2, y2 in args.box:
+        if x1 >= x2 or y1 >= y2:
+            raise DefError(f"empty box {x1} {y1} {x2} {y2}")
+    reach = args.via_reach
     names = []
     for name, net in nets.items():
         for shape in shapes(net, tech, args.def_file):
             if shape[0] == "V":
-                inside = x1 <= shape[2] < x2 and y1 <= shape[3] < y2
+                xl, yl, xh, yh = shape[2] - reach, shape[3] - reach, shape[2] + reach, shape[3] + reach
             else:
-                inside = shape[2] < x2 and shape[4] > x1 and shape[3] < y2 and shape[5] > y1
-            if inside:
+                xl, yl, xh, yh = shape[2:6]
+            if any(xl < x2 and xh > x1 and yl < y2 and yh > y1 for x1, y1, x2, y2 in args.box):
                 names.append(name)
                 break
     for name in names:
@@ -499,10 +501,11 @@ def main():
     step.add_argument("--route", required=True)
     step.set_defaults(run=compare)
 
-    step = steps.add_parser("enter", help="nets whose wiring enters a box (DEF units)")
+    step = steps.add_parser("enter", help="nets whose wiring enters one of the boxes (DEF units)")
     step.add_argument("--tech", required=True)
     step.add_argument("--def", dest="def_file", required=True)
-    step.add_argument("--box", required=True, nargs=4, type=int, metavar=("X1", "Y1", "X2", "Y2"))
+    step.add_argument("--box", required=True, nargs=4, type=int, action="append", metavar=("X1", "Y1", "X2", "Y2"))
+    step.add_argument("--via-reach", required=True, type=int, help="DEF units from a via's point to its metal's edge")
     step.set_defaults(run=enter)
 
     args = parser.parse_args()

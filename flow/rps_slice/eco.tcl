@@ -91,26 +91,41 @@ if {[file exists $build/eco_noaccess.txt]} {
   puts "eco: wires of $cleared nets on [llength $names] pins without access in an earlier attempt cleared"
   incr touched $cleared
 }
-# The strip between the die's west edge and the core holds no pin, so the
-# slice's abstract, written from the clock-tree database for the top's
-# placement and routing, leaves it open and the top may route there. No wire
-# may enter it: in r22 the route stage ran two nets on M3 at x = 1.017 and
-# 1.053 um, and the final abstract's obstructions began at 1.003 um against
-# the provisional abstract's 1.08 um, on which the top had been routed. The
-# ECO (rerouting the changed nets, the default) clears the wires of nets that
-# enter the strip, and the scratch route keeps every rerouted wire out of it.
+# The margins between the die and the core on the west and north hold no pin,
+# so the slice's abstract, written from the clock-tree database for the top's
+# placement and routing, leaves them open and the top may route there. No
+# wire may enter them: in r22 the route stage ran three nets on M2 and M3 at
+# x = 1.017 to 1.089 um, and the final abstract's obstructions began at 1.003
+# um against the provisional abstract's 1.08 um, on which the top had been
+# routed. The ECO (rerouting the changed nets, the default) clears the wires
+# of nets that enter them, and the scratch route keeps every rerouted wire
+# out of them.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set strip [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+set margins [list [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]] \
+  [list [$die xMin] [$core yMax] [$die xMax] [$die yMax]]]
 set keepout {}
-foreach coordinate $strip {
-  lappend keepout [expr {double($coordinate) / $dbu}]
+foreach box $margins {
+  foreach coordinate $box {
+    lappend keepout [expr {double($coordinate) / $dbu}]
+  }
 }
 if {$reroute eq "changed"} {
+  # a via's metal reaches past the wire's edge: r22's route stage left a
+  # VIA23 at x = 1.089 um whose M2 began at 1.075 um
+  set reach 0
+  foreach via [[[ord::get_db] getTech] getVias] {
+    foreach box [$via getBoxes] {
+      foreach extent [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {
+        set reach [expr {max($reach, abs($extent))}]
+      }
+    }
+  }
   eco_write_tech $block $build/eco_route/tech_base.txt
   set entering [exec python3 $eco_flow_dir/eco_def.py enter --tech $build/eco_route/tech_base.txt \
-    --def $build/eco_route/base.def --box {*}$strip 2>@ stderr]
+    --def $build/eco_route/base.def --box {*}[lindex $margins 0] --box {*}[lindex $margins 1] \
+    --via-reach $reach 2>@ stderr]
   set cleared 0
   foreach name $entering {
     set net [$block findNet $name]
@@ -121,7 +136,7 @@ if {$reroute eq "changed"} {
       incr cleared
     }
   }
-  puts "eco: wires of $cleared nets that enter the west strip cleared: [lrange $entering 0 9]"
+  puts "eco: wires of $cleared nets that enter the west or north margin cleared: [lrange $entering 0 9]"
   incr touched $cleared
 }
 global_route -end_incremental
