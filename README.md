@@ -113,7 +113,10 @@ registers and macros and repairs paths from and to its ports to 0 ps, the top
 keeps it everywhere (`flow/rps_top/eco.tcl`). While the slice's final stage reads negative setup or hold at any corner, a further ECO round starts from a copy of the last round's database, up to three rounds in all (`SLICE_ECO_ROUNDS`). It then routes only the nets whose pins
 changed, in a scratch session that holds every other net as fixed metal
 (`flow/eco_route.tcl`, `flow/eco_def.py`), splices their wiring back and
-checks that no held shape moved; a rerouted pin without an access point
+checks that no held shape moved. In the slice it first clears the wires of
+nets that enter the margins west and north of the core, which hold no pin,
+and keeps every rerouted wire out of them, so that the final abstract equals
+the provisional one on which the top was routed. A rerouted pin without an access point
 (`DRT-1231`) stops the stage with the pins listed. At the top the router's
 checker then reads the spliced and held wiring together, and a short on a
 rerouted net sends both nets of the marker to the next attempt, as the
