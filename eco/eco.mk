@@ -55,10 +55,23 @@ $(ECO_SLICE_BUILD)/patch.odb: $(ECO_BASE) eco/patch.tcl eco/check_patch.tcl flow
 	ECO_BASE=$(ECO_BASE) ECO_PATCHED=$@ taskset -c $(ECO_CPUS) \
 		openroad -no_init -exit eco/check_patch.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/logs/check_patch.log
 
+# Where the scratch route ends with markers, the next attempt also routes the
+# markers' nets again, up to three attempts more. A marker against held metal
+# stays to the router's last pass, so the router stops after pass 16 (r22's
+# one short on M2 took all 64 passes, 1,162 s).
+ECO_FLITS_END_ITER ?= 16
 $(ECO_SLICE_BUILD)/eco.odb: $(ECO_SLICE_BUILD)/patch.odb eco/route.tcl flow/eco_nets.tcl flow/eco_route.tcl flow/eco_def.py
-	BUILD_DIR=$(ECO_SLICE_BUILD) ECO_BASE=$(ECO_BASE) ECO_PATCHED=$< \
-	/usr/bin/time -f 'eco route: %e s elapsed, %M KB peak' taskset -c $(ECO_CPUS) \
-		openroad -threads $(NUM_CORES) -no_init -exit eco/route.tcl 2>&1 | tee $(ECO_SLICE_BUILD)/logs/eco.log
+	rm -f $(ECO_SLICE_BUILD)/eco_conflicts.txt
+	attempt=0; \
+	until BUILD_DIR=$(ECO_SLICE_BUILD) ECO_BASE=$(ECO_BASE) ECO_PATCHED=$< ECO_END_ITER=$(ECO_FLITS_END_ITER) \
+			/usr/bin/time -f 'eco route: %e s elapsed, %M KB peak' taskset -c $(ECO_CPUS) \
+			openroad -threads $(NUM_CORES) -no_init -exit eco/route.tcl > $(ECO_SLICE_BUILD)/logs/eco_$$attempt.log 2>&1; do \
+		tail -n 5 $(ECO_SLICE_BUILD)/logs/eco_$$attempt.log; \
+		attempt=$$((attempt + 1)); \
+		[ -f $(ECO_SLICE_BUILD)/eco_conflicts.txt ] && [ $$attempt -le 3 ] || exit 1; \
+	done; \
+	cp $(ECO_SLICE_BUILD)/logs/eco_$$attempt.log $(ECO_SLICE_BUILD)/logs/eco.log; \
+	tail -n 8 $(ECO_SLICE_BUILD)/logs/eco.log
 
 # The sub-make takes eco.odb as old so that it never builds it by the slice's
 # rules, and so would keep a final stage made from an earlier eco.odb: such a

@@ -29,8 +29,34 @@ puts "eco route: $touched nets with changed pins"
 if {$touched == 0} {
   error "eco route: the patch changed no net"
 }
+# The scratch router may not move held metal, so a short between a rerouted
+# net and a held one stays to its last pass (r22: one on M2 through all 64
+# passes). An earlier attempt lists both nets of each remaining marker, and
+# their wires are cleared here so that both are routed again.
+if {[file exists $build/eco_conflicts.txt]} {
+  set channel [open $build/eco_conflicts.txt]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco route: no net $name from $build/eco_conflicts.txt"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco route: wires of $cleared nets in markers of an earlier attempt cleared"
+  incr touched $cleared
+}
 set summary [open $reports/eco_summary.rpt w]
-puts $summary "revision patch, nets with changed pins $touched"
+puts $summary "revision patch, nets with changed pins or in earlier markers $touched"
 close $summary
 
 # route as in the slice's own ECO
@@ -49,7 +75,20 @@ set keepout {}
 foreach coordinate [list [$die xMin] [$die yMin] [$core xMin] [$die yMax] [$die xMin] [$core yMax] [$die xMax] [$die yMax]] {
   lappend keepout [expr {double($coordinate) / $dbu}]
 }
-set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout]
+if {[catch {eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout} violations]} {
+  # markers left in the scratch route: their nets go to the next attempt
+  if {[string match "eco route: * router violations *" $violations] && [file exists $reports/eco_drc.rpt]} {
+    set channel [open $reports/eco_drc.rpt]
+    set nets [regexp -all -inline {net:(\S+)} [read $channel]]
+    close $channel
+    set channel [open $build/eco_conflicts.txt a]
+    foreach {match name} $nets {
+      puts $channel $name
+    }
+    close $channel
+  }
+  error $violations
+}
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "router violations $violations after pass $end_iter (from 0), antenna violations $antennas"
