@@ -79,11 +79,34 @@ if {[catch {eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.
   # markers left in the scratch route: their nets go to the next attempt
   if {[string match "eco route: * router violations *" $violations] && [file exists $reports/eco_drc.rpt]} {
     set channel [open $reports/eco_drc.rpt]
-    set nets [regexp -all -inline {net:(\S+)} [read $channel]]
+    set text [read $channel]
     close $channel
     set channel [open $build/eco_conflicts.txt a]
-    foreach {match name} $nets {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
       puts $channel $name
+    }
+    # The router is deterministic, so an attempt that clears only the
+    # marker's nets can meet the same short again (r22: a short on M2 between
+    # a new net and a held one stayed after both were routed again). Each
+    # marker also sends the signal nets of the cells within 1 um of it.
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$dbu * 1}]
+    set number {(-?[0-9.]+)}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+      set x1 [expr {round($x1 * $dbu) - $reach}]
+      set y1 [expr {round($y1 * $dbu) - $reach}]
+      set x2 [expr {round($x2 * $dbu) + $reach}]
+      set y2 [expr {round($y2 * $dbu) + $reach}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            puts $channel [$net getName]
+          }
+        }
+      }
     }
     close $channel
   }
