@@ -221,11 +221,11 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - :doc:`r21_layout`
    * - r22
      - both
-     - the RTL of D18, D19 and D21: the slice to its views after three ECO rounds, the top to detailed routing
-     - slice +6.4 (final stage, flow's reading); top -56.2 at global route
-     - top -2,528.8 at global route
-     - slice +10.0 (FF, final stage)
+     - the RTL of D18, D19 and D21: both levels of both revisions to sign-off (four SIGNOFF PASS); make checks fails the flat slew, one plain-channel bin and rate cases 5, 6, 9 and 15
+     - slice +8.6, revision +8.8, top +6.9 (sign-off)
+     - 0 at both levels (sign-off)
+     - slice +8.9, top +3.6 (FF, sign-off)
      - 0 at both levels
-     - slice 0 after five passes (8,388 s); top 0 after eight passes (9,584 s)
-     - slice die 16,265 um2, 44,125 cells
+     - slice 0 after five passes (8,388 s); top 0 after eight passes (9,584 s); 0 in every ECO
+     - slice die 16,265 um2, 44,125 cells; top 49,330 cells
      - :doc:`r22_layout`

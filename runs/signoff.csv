@@ -12,18 +12,18 @@ rps_slice,bench_multi_transfer_gets_per_kcycle,500
 rps_slice,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice,bench_repick_cycles,6
 rps_slice,bench_slice_gets_per_kcycle,500
-rps_slice,cell_area_um2,6255.33
+rps_slice,cell_area_um2,6299.93
 rps_slice,core_area_um2,15495
 rps_slice,die_area_um2,16264.9
 rps_slice,excepted_endpoints,0
 rps_slice,exceptions,3
-rps_slice,hold_slack_ns,0.010015
+rps_slice,hold_slack_ns,0.008899
 rps_slice,period_ns,1.111
-rps_slice,power_mw,36.3646
-rps_slice,setup_slack_ns,0.009473
-rps_slice,synth_cells,33249
-rps_slice,timed_endpoints,24111
-rps_slice,wire_length_um,342267
+rps_slice,power_mw,36.3913
+rps_slice,setup_slack_ns,0.008638
+rps_slice,synth_cells,33804
+rps_slice,timed_endpoints,24199
+rps_slice,wire_length_um,341839
 rps_slice_flits,bench_bank_miss_gets_per_kcycle,500
 rps_slice_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_slice_flits,bench_busy_descriptors_per_kcycle,1000
@@ -37,18 +37,18 @@ rps_slice_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_slice_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice_flits,bench_repick_cycles,6
 rps_slice_flits,bench_slice_gets_per_kcycle,500
-rps_slice_flits,cell_area_um2,6334.16
+rps_slice_flits,cell_area_um2,6303.42
 rps_slice_flits,core_area_um2,15495
 rps_slice_flits,die_area_um2,16264.9
 rps_slice_flits,excepted_endpoints,0
 rps_slice_flits,exceptions,3
-rps_slice_flits,hold_slack_ns,0.01001
+rps_slice_flits,hold_slack_ns,0.00904
 rps_slice_flits,period_ns,1.111
-rps_slice_flits,power_mw,36.4664
-rps_slice_flits,setup_slack_ns,0.007844
-rps_slice_flits,synth_cells,34616
-rps_slice_flits,timed_endpoints,24087
-rps_slice_flits,wire_length_um,341895
+rps_slice_flits,power_mw,36.3752
+rps_slice_flits,setup_slack_ns,0.00882
+rps_slice_flits,synth_cells,34310
+rps_slice_flits,timed_endpoints,24175
+rps_slice_flits,wire_length_um,343176
 rps_top,bench_bank_miss_gets_per_kcycle,500
 rps_top,bench_bank_pair_gets_per_kcycle,1000
 rps_top,bench_busy_descriptors_per_kcycle,1000
@@ -62,23 +62,23 @@ rps_top,bench_multi_transfer_gets_per_kcycle,500
 rps_top,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top,bench_repick_cycles,6
 rps_top,bench_slice_gets_per_kcycle,500
-rps_top,cell_area_um2,7294.01
+rps_top,cell_area_um2,7298.91
 rps_top,core_area_um2,96986.6
 rps_top,die_area_um2,97129.4
-rps_top,excepted_endpoints,1280
-rps_top,exceptions,11
-rps_top,hold_slack_ns,0.010913
-rps_top,max_delays_ns,13.111
+rps_top,excepted_endpoints,1256
+rps_top,exceptions,13
+rps_top,hold_slack_ns,0.003579
+rps_top,max_delays_ns,27.111
 rps_top,period_ns,1.111
-rps_top,power_mw,170.969
-rps_top,setup_slack_ns,0.000459
-rps_top,synth_cells,32699
-rps_top,timed_endpoints,30085
-rps_top,wire_length_um,612404
+rps_top,power_mw,171
+rps_top,setup_slack_ns,0.006875
+rps_top,synth_cells,33093
+rps_top,timed_endpoints,30100
+rps_top,wire_length_um,607066
 rps_top_flits,bench_bank_miss_gets_per_kcycle,500
 rps_top_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_top_flits,bench_busy_descriptors_per_kcycle,1000
-rps_top_flits,bench_cycles,3066
+rps_top_flits,bench_cycles,3064
 rps_top_flits,bench_empty_descriptors_per_kcycle,1000
 rps_top_flits,bench_gets_per_kcycle,1000
 rps_top_flits,bench_hot_peer_gets_per_kcycle,1000
@@ -88,16 +88,16 @@ rps_top_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_top_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top_flits,bench_repick_cycles,6
 rps_top_flits,bench_slice_gets_per_kcycle,500
-rps_top_flits,cell_area_um2,7294.01
+rps_top_flits,cell_area_um2,7298.91
 rps_top_flits,core_area_um2,96986.6
 rps_top_flits,die_area_um2,97129.4
-rps_top_flits,excepted_endpoints,1280
-rps_top_flits,exceptions,11
-rps_top_flits,hold_slack_ns,0.010913
-rps_top_flits,max_delays_ns,13.111
+rps_top_flits,excepted_endpoints,1256
+rps_top_flits,exceptions,13
+rps_top_flits,hold_slack_ns,0.003579
+rps_top_flits,max_delays_ns,27.111
 rps_top_flits,period_ns,1.111
-rps_top_flits,power_mw,170.978
-rps_top_flits,setup_slack_ns,0.000459
-rps_top_flits,synth_cells,32699
-rps_top_flits,timed_endpoints,30085
-rps_top_flits,wire_length_um,612404
+rps_top_flits,power_mw,170.942
+rps_top_flits,setup_slack_ns,0.006875
+rps_top_flits,synth_cells,33093
+rps_top_flits,timed_endpoints,30100
+rps_top_flits,wire_length_um,607066
