@@ -38,7 +38,7 @@ Slice
      - 0 violations after five passes (10,519, 1,276, 871, 5, 0), 17.6 GB peak
    * - ECO
      - 785
-     - from the routed database: read setup -7.4 ps at SS (TNS -28.7 ps) and hold +7.4 ps at FF, 18 hold buffers; 68 nets routed again with 0 violations, 5 of them because their wires entered the margin west of the core
+     - from the routed database: read setup -7.4 ps at SS (TNS -28.7 ps) and hold +7.4 ps at FF, 18 hold buffers; 68 nets routed again with 0 violations, 5 of them because their wiring lay in or within a via's reach (50 nm) of the margin west of the core
    * - final
      - 388
      - 88 threshold swaps (L to SL) on paths within 5 ps of failing setup; setup +8.6 ps at SS, hold +10.0 ps at FF by the flow's reading; 44,125 cells, 1.3% SLVT; the abstract equals the provisional one

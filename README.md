@@ -141,7 +141,7 @@ the top's two sign-off configurations and both sets of checks.
 | `make rate-check` | one slice's rate and shares against the specification (`tb/rps_rate_tb.sv`); part of `make checks` |
 | `make reset-pin` | times the release of `fab_rst_n` into the AHB-Lite slave on the top's synthesized netlist with `sta`, and fails unless setup and hold are checked on `fab_clk` from the AHB-Lite budget and met; part of `make checks` and of `make ci` |
 | `make eco-tree`, `eco-synth` | the flit-rounding revision's sources (the patches in `eco/` applied to a copy) and its slice synthesis |
-| `make eco-patch`, `eco-route`, `eco-final` | the revision as an ECO on the base slice's routed database: the patch and its check of cells added and moved (`eco/check_patch.tcl`), the changed nets routed against the base's held wiring (`eco/route.tcl`), then the slice's final stage and views in `build/eco/rps_slice`; `signoff/rps_slice_flits.toml` signs it off |
+| `make eco-patch`, `eco-route`, `eco-final` | the revision as an ECO on the base slice's routed database: the patch and its check of cells added and moved (`eco/check_patch.tcl`), the changed nets routed against the base's held wiring (`eco/route.tcl`; markers that the route leaves send their nets and those of the cells within 1 um of them to up to three further attempts), then the slice's final stage and views in `build/eco/rps_slice`; `signoff/rps_slice_flits.toml` signs it off |
 | `make top-flits` | the top's flit revision: the frozen top streamed with the revised slice's GDS, and its views written with the revised slice's views; `signoff/rps_top_flits.toml` signs it off |
 | `make handoff` | copies the views of both levels of both revisions into `build/handoff` (see `doc/integration.rst`); it builds nothing and copies nothing while any input is missing |
 | `make checks-flits` | scan shift, reset simulation, flat timing and target checks on the flit revision; its starting utilization counts the base's synthesized netlist and the cells that the patch added and removed |
