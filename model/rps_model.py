@@ -34,6 +34,11 @@ CAPPED_SLACK = 2
 LAG_SLOTS = 1
 LAG_ADVANCES = 2
 
+# slots of lag that a linked flow keeps beside its two advances: one slot and the largest
+# advance of one get (255 slots), by which the picks of other flows can move V while its
+# transfer is away
+LINK_LAG_SLOTS = 256
+
 OKAY = 0
 ERROR = 1
 
@@ -159,8 +164,9 @@ class Slice:
     pick pipeline, so the picks that start meanwhile may take later slots, and V
     follows them. A returning transfer whose finish time V has passed is linked
     into slot V. A flow that stays backlogged keeps up to LAG_ADVANCES of its
-    last get's advance and LAG_SLOTS slots of that lag, and a flow that goes idle
-    keeps LAG_SLOTS slots. A finish time further behind is raised to that limit.
+    last get's advance and LINK_LAG_SLOTS slots of that lag, and a flow that goes
+    idle keeps LAG_SLOTS slots. A finish time further behind is raised to that
+    limit.
     """
 
     def __init__(self, index):
@@ -257,7 +263,7 @@ class Slice:
                 keep.append(entry)
                 continue
             if linked:
-                limit = LAG_SLOTS * SLOT_UNITS + LAG_ADVANCES * advance
+                limit = LINK_LAG_SLOTS * SLOT_UNITS + LAG_ADVANCES * advance
                 if (self.vtime - finish) & TIME_MASK in range(limit + 1, HALF_RANGE):
                     finish = (self.vtime - limit) & TIME_MASK
             elif slot_distance(finish, self.vtime) < -LAG_SLOTS:
@@ -735,9 +741,8 @@ def selftest(wrong):
     check.true("far flows share the other frames", sum(far_picks) == frames - 31
                and all(abs(p - (frames - 31) / 4) <= CAPPED_SLACK for p in far_picks), str(far_picks))
 
-    # lag kept up to two gets' advance and one slot: flow 0 returns in frame 6 with its finish
-    # time in slot 2, after the flows of weight 8 moved V to slot 8, so it is linked into slot 8
-    # and counts from slot 5
+    # flow 0 returns in frame 6 with its finish time in slot 2, after the flows of weight 8
+    # moved V to slot 8, so it is linked into slot 8 and keeps its lag of six slots
     s = Slice(0)
     s.weight[1] = 8
     s.weight[2] = 8
@@ -748,11 +753,23 @@ def selftest(wrong):
         result = s.step()
         trace.append((result.local, s.vslot()))
     s.land()
-    check.equal("lagging finish time raised to slot V - 3", (s.finish[0], list(s.calendar[8])), (5 * SLOT_UNITS, [0]))
+    check.equal("lagging finish time kept in slot V", (s.finish[0], list(s.calendar[8])), (2 * SLOT_UNITS, [0]))
     result = s.step()
     trace.append((result.local, s.vslot()))
     check.equal("V at the slot of each pick", trace, [(0, 0), (2, 0), (1, 0), (0, 1), (2, 8), (1, 8), (0, 8)])
-    check.equal("raised flow counts from slot 5", s.finish[0], 6 * SLOT_UNITS)
+    check.equal("lagging flow counts from its own finish time", s.finish[0], 3 * SLOT_UNITS)
+
+    # a linked flow keeps two advances and 256 slots of lag, and a finish time further
+    # behind is raised to that distance behind V
+    for lag_slots, kept in [(258, True), (259, False)]:
+        s = Slice(0)
+        s.vtime = 600 * SLOT_UNITS
+        s.transfers[0].append(Transfer(None, 0, 0, 2 * MAX_GET, 0, 0))
+        finish = (600 - lag_slots) * SLOT_UNITS
+        s.in_flight.append((0, 0, 0, finish, True, MAX_GET))
+        s.land()
+        expected = finish if kept else (600 - 258) * SLOT_UNITS
+        check.equal(f"linked flow {lag_slots} slots behind V", (s.finish[0], list(s.calendar[600 % SLOTS])), (expected, [0]))
 
     # a flow below the limit keeps its lag: inverse weight 1 beside seven flows of 3 takes 0.3 of
     # the frames, and beside five flows of 3 it is held to one frame in three
@@ -764,8 +781,12 @@ def selftest(wrong):
 
     # gets that advance a flow by more than one slot: the flow keeps the lag that it builds
     # while its transfer is away, so the shares are met below and at the limit
-    for weights in ([4] + [13] * 8, [4] + [13] * 6, [8] + [26] * 6, [2, 2, 4, 8, 16, 8], [27, 2, 151, 120, 86, 120]):
-        served, frames, excess = run_share_case(weights, 1200, warmup_gets=64)
+    # (the last four over 6,000 gets, since a round of their picks spans up to 56 frames)
+    for weights, window in [([4] + [13] * 8, 1200), ([4] + [13] * 6, 1200), ([8] + [26] * 6, 1200),
+                            ([2, 2, 4, 8, 16, 8], 1200), ([27, 2, 151, 120, 86, 120], 1200),
+                            ([1] + [8] * 20, 6000), ([1] + [8] * 15, 6000), ([2] + [16] * 17, 6000),
+                            ([1] + [16] * 40, 6000)]:
+        served, frames, excess = run_share_case(weights, window, warmup_gets=300)
         shares, _ = frame_shares(weights)
         name = ", ".join(str(w) for w in weights)
         check.true(f"weights {name}: water-filling shares", all(abs(served[i] - share * frames * MAX_GET) <= CAPPED_SLACK * MAX_GET

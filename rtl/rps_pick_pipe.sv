@@ -136,7 +136,7 @@ module rps_pick_pipe
   logic [9:0]  p5_next;
   logic [7:0]  p5_flow;
   logic [23:0] p5_finish;
-  logic [20:0] p5_lag_limit;
+  logic [21:0] p5_lag_limit;
   logic [7:0]  p5_weight;
 
   logic        p6_link;
@@ -564,7 +564,7 @@ module rps_pick_pipe
   // halves, so that only the addition is left for this cycle.
   assign finish4 = p4_base + 24'({17{p4_get}} & p4_product_low) + 24'({21{p4_get}} & {p4_product_high, 4'd0});
 
-  // a linked flow may lag V by two of these advances and one slot
+  // a linked flow may lag V by two of these advances and 256 slots
   assign advance4 = 21'({17{p4_get}} & p4_product_low) + 21'({21{p4_get}} & {p4_product_high, 4'd0});
 
   assign load4 = p4_link && (!p4_activate || p4_next_in_word || p4_next_read);
@@ -604,7 +604,7 @@ module rps_pick_pipe
     p5_next <= p4_next;
     p5_flow <= p4_flow;
     p5_finish <= finish4;
-    p5_lag_limit <= {advance4[19:0], 1'b0} + 21'd4096;
+    p5_lag_limit <= {1'b0, advance4[19:0], 1'b0} + 22'h100000;
     p5_weight <= p4_weight;
   end
 
@@ -626,9 +626,9 @@ module rps_pick_pipe
 
   // P5 flow write-back and new slot, parked at V + 255 when further. V may have passed
   // the pick's own slot, so a finish time behind V is linked into slot V. A linked flow
-  // keeps a lag of up to two gets' advance and one slot, which a flow below the limit of
-  // one pick in three needs while its transfer is away. A flow that goes idle keeps at
-  // most one slot, raised to the start of slot V - 1.
+  // keeps a lag of up to two of its advances and 256 slots, because the picks of other
+  // flows move V by up to their own advance while its transfer is away. A flow that goes
+  // idle keeps at most one slot, raised to the start of slot V - 1.
   assign distance5 = p5_finish[23:12] - virtual_time;
   assign behind5 = distance5 > 12'd2047;
   assign far5 = behind5 && distance5 != 12'hFFF;

@@ -22,7 +22,7 @@ module rps_rate_tb;
   localparam int FIRST_NEW_FLOW = 16;
   localparam int CHAIN_WARMUP_CYCLES = 1000;
   localparam int CHAIN_WINDOW_CYCLES = 2000;
-  localparam int SHARE_FLOWS = 9;
+  localparam int SHARE_FLOWS = 41;
   localparam int SHARE_WARMUP_CYCLES = 600;
   localparam int SHARE_WINDOW_CYCLES = 12000;
   localparam int SLOT_UNITS = 4096;
@@ -34,7 +34,7 @@ module rps_rate_tb;
   localparam int INTAKE_BATCH = 100;
   localparam int INTAKE_LIMIT = 110;
   localparam int INTAKE_WAIT = 1000;
-  localparam int CASES = 15;
+  localparam int CASES = 19;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -756,7 +756,7 @@ module rps_rate_tb;
 
   // watchdog
   initial begin
-    #600us;
+    #900us;
     $display("RATE BENCH FAIL: watchdog at %0d cycles", cycle);
     $fatal(1, "watchdog");
   end
@@ -768,15 +768,19 @@ module rps_rate_tb;
     joins(4, "single-get joins after long transfers");
     held_backlog(5, "16 flows of 30 transfers taken while held");
     chains_beside_new_flows(6, "chains of single-get transfers beside new flows");
-    shares(7, "inverse weight 1 beside seven flows at 3", 8, '{1, 3, 3, 3, 3, 3, 3, 3, 0}, '{default: GET_BYTES});
-    shares(8, "inverse weight 1 beside five flows at 3", 6, '{1, 3, 3, 3, 3, 3, 0, 0, 0}, '{default: GET_BYTES});
-    shares(9, "one chain of 64-byte gets beside five of 128 bytes", 6, '{default: 1}, '{64, 128, 128, 128, 128, 128, 0, 0, 0});
-    shares(10, "inverse weight 4 beside eight flows at 13", 9, '{4, 13, 13, 13, 13, 13, 13, 13, 13}, '{default: GET_BYTES});
-    shares(11, "inverse weight 4 beside six flows at 13", 7, '{4, 13, 13, 13, 13, 13, 13, 0, 0}, '{default: GET_BYTES});
-    shares(12, "inverse weights 4 8 2 16 8 2", 6, '{4, 8, 2, 16, 8, 2, 0, 0, 0}, '{default: GET_BYTES});
-    shares(13, "inverse weight 27 beside 2 151 120 86 120", 6, '{27, 2, 151, 120, 86, 120, 0, 0, 0}, '{default: GET_BYTES});
-    shares(14, "inverse weight 8 beside six flows at 26", 7, '{8, 26, 26, 26, 26, 26, 26, 0, 0}, '{default: GET_BYTES});
+    shares(7, "inverse weight 1 beside seven flows at 3", 8, '{0: 1, default: 3}, '{default: GET_BYTES});
+    shares(8, "inverse weight 1 beside five flows at 3", 6, '{0: 1, default: 3}, '{default: GET_BYTES});
+    shares(9, "one chain of 64-byte gets beside five of 128 bytes", 6, '{default: 1}, '{0: 64, default: 128});
+    shares(10, "inverse weight 4 beside eight flows at 13", 9, '{0: 4, default: 13}, '{default: GET_BYTES});
+    shares(11, "inverse weight 4 beside six flows at 13", 7, '{0: 4, default: 13}, '{default: GET_BYTES});
+    shares(12, "inverse weights 4 8 2 16 8 2", 6, '{0: 4, 1: 8, 2: 2, 3: 16, 4: 8, 5: 2, default: 0}, '{default: GET_BYTES});
+    shares(13, "inverse weight 27 beside 2 151 120 86 120", 6, '{0: 27, 1: 2, 2: 151, 3: 120, 4: 86, 5: 120, default: 0}, '{default: GET_BYTES});
+    shares(14, "inverse weight 8 beside six flows at 26", 7, '{0: 8, default: 26}, '{default: GET_BYTES});
     busy_intake(15, "busy flows' descriptors while every pick activates");
+    shares(16, "inverse weight 1 beside twenty flows at 8", 21, '{0: 1, default: 8}, '{default: GET_BYTES});
+    shares(17, "inverse weight 1 beside fifteen flows at 8", 16, '{0: 1, default: 8}, '{default: GET_BYTES});
+    shares(18, "inverse weight 2 beside seventeen flows at 16", 18, '{0: 2, default: 16}, '{default: GET_BYTES});
+    shares(19, "inverse weight 1 beside forty flows at 16", 41, '{0: 1, default: 16}, '{default: GET_BYTES});
 
     if (failures != 0) begin
       $display("RATE BENCH FAIL: %0d of %0d cases failed", failures, CASES);
