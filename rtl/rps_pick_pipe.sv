@@ -604,7 +604,9 @@ module rps_pick_pipe
     p5_next <= p4_next;
     p5_flow <= p4_flow;
     p5_finish <= finish4;
-    p5_lag_limit <= {1'b0, advance4[19:0], 1'b0} + 22'h100000;
+    // 2 x advance + 2^20 with the carry written out: the adder form of the same sum
+    // synthesized to 77 um2 more of cells, which the slice's outline has no room for
+    p5_lag_limit <= {advance4[19], !advance4[19], advance4[18:0], 1'b0};
     p5_weight <= p4_weight;
   end
 
