@@ -227,14 +227,14 @@ that the plan and the specification now carry, and the bench run that covers it
      - Fixed in the RTL after the freeze, not yet laid out. An urgent access that misses also holds back a debit that hits its victim, and every debit while the bank has no clean line (``hit_held``). A completion turns urgent after 4 cycles and a ``PEER_CREDIT`` access at once, and either then takes a line within 3 cycles, because with debits held the write-back pointer cleans a line that stays clean. A completion's credit is added at most 10 cycles after it is taken with none ahead, and each access holds the register for at most 8 cycles, so the credit timing and the 16 wait states of section Configuration hold without the exception, which the interface specification no longer states. The two rows for a released get (32 + 8 n and 16) were not derived again. An urgent access that comes after the counted one can now hold the released get's debit for up to 3 cycles, and no run covers that case.
      - ``credit`` (cache miss under hits), whose read in round 5 was not answered on the earlier RTL. A scratch bench at the ports ran the case above with eight other peers of bank 0 cached first and 8 flows a slice. Before the change the completion was still held when the run ended, 5,448 cycles after it was taken. After it the completion was held 4 cycles, its credit was added 8 cycles after it was taken, and the read returned 4096 after 8 wait states. A scratch bench of one bank whose debits follow the write-back pointer left an urgent access unserved for 500 cycles, and after the change served it in 2 cycles and a completion in 6. The bank's assertions ``a_claim_fills`` and ``a_claim_bounded`` check the two rules.
    * - D19
-     - One slice, 4 KB gets, flow A at inverse weight 4 beside eight flows at 13: A took 1,200 of 6,000 frames and each other flow 600, against 1,733 and 533. Beside six flows at 13, A took 1,500 against 2,000. Weights 4, 8, 2, 16, 8, 2 gave the flows at 2 1,714 gets each against 1,920, and a flow at 27 beside 2, 151, 120, 86 and 120 took 1,736 against 2,000. A flow away from the calendar for three frames falls behind V by about its own advance per get, and the lag it kept was capped at one slot at P3 and at P5, so a flow whose get advances it by more than a slot again advanced no more slowly than V.
+     - One slice, 4 KB gets, flow A at inverse weight 4 beside eight flows at 13: A took 1,200 of 6,000 frames and each other flow 600, against 1,733 and 533. Beside six flows at 13, A took 1,500 against 2,000. Weights 4, 8, 2, 16, 8, 2 gave the flows at 2 1,714 gets each against 1,920, and a flow at 27 beside 2, 151, 120, 86 and 120 took 1,736 against 2,000. A flow away from the calendar for three frames falls behind V by about its own advance per get, and the lag it kept was capped at one slot at P3 and at P5, so a flow whose get advances it by more than a slot again advanced no more slowly than V. With the limit of 2 c w + 4096 units at P5, inverse weight 1 beside twenty flows at 8 took 1,200 gets against 1,714: the twenty wait in one slot, and once they are picked V moves 8 slots past A's transfer in flight, so A's lag was cut by 3 of every 8 slots.
      - high
-     - A flow that stays backlogged counts every charge from its own finish time, and P5 raises a linked transfer's finish time only when it lies more than 2 c w + 4096 units behind V. A transfer that joined an idle flow keeps the one-slot rule at its first pick, marked by bit 127 of its context word, and so does a flow that goes idle. In the frame-level model a limit of one advance, or one and a half, still missed the first case (1,636 gets), and two met it and 60 random sets of 2 to 8 flows in both loading orders. A flow at the limit keeps the same lag, so it can take up to 2 + 4096/(c w) gets beyond its share, as the interface specification now states.
-     - ``tb/rps_rate_tb.sv`` cases 10 to 14, which failed on the earlier RTL; the model's self-test
+     - A flow that stays backlogged counts every charge from its own finish time, and P5 raises a linked transfer's finish time only when it lies more than 2 c w + 2^20 units behind V, two advances and 256 slots, which covers the move of V by one advance of any other flow. A transfer that joined an idle flow keeps the one-slot rule at its first pick, marked by bit 127 of its context word, and so does a flow that goes idle. A flow at the limit keeps the same lag, so it can take up to 2 + 2^20/(c w) gets beyond its share, as the interface specification states.
+     - ``tb/rps_rate_tb.sv`` cases 10 to 14 and 16 to 19, which failed on the earlier RTL; the model's self-test
    * - D20
      - One slice, a peer without credit, six idle flows each given 40 single-get 4 KB transfers. Once the credit is written every pick ends a transfer and activates the flow's next one, and 100 descriptors for the same six flows take 195 cycles, against one per cycle in the rate table, while 98 gets leave. Each activated single-get transfer costs four context-macro accesses, the descriptor write and the activation read in the upper macro and the link write at P6 and the P1 read in the lower one, and the two single-port macros offer four accesses per frame.
      - medium
-     - Open. No change of priority helps, because every access cycle is used, so an access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2 at the required starting utilization of 52%, leaves 27 um2 of cell area on this RTL. The probe's slice would need a die of 17,053 um2 at 52%, or 54.9% in the present outline, so the defect stays open until the outline or the rate table is changed.
+     - Open. No change of priority helps, because every access cycle is used: a probe copy in which busy flows' descriptor writes take precedence over the activation read at P4 took the 100 descriptors in 171 cycles and lowered rate case 6 to 437.0. An access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2, and its starting utilization of 52% (held to 52.5% by the floorplan check) leave 11 um2 of cell area on this RTL (4,682.5 um2 of cells against 4,693.8 um2). The mend has to fit there, with area taken from the slice's present logic or with a mechanism that needs less, and no such mend has been found. The slice's synthesized cell area also moves with the form of the RTL: two equivalent forms of the lag limit at P5 gave 4,682.5 and 4,759.6 um2, and a third 4,780.5 um2.
      - ``tb/rps_rate_tb.sv`` case 15, failing
    * - D21
      - The AHB-Lite slave's hold flop takes ``fab_rst_n`` as a synchronous reset, because only the pin is high at the first edge after the release, but the top's constraints gave the pin a maximum delay of one fabric period with no input delay and no hold check. A layout could meet them and still lose the first access after a fabric reset.

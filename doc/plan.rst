@@ -217,7 +217,7 @@ even cycles. Each pick passes through seven stages:
      - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
-     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 4096
+     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 2^20
    * - P5 slot
      - odd
      - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F' with the age cleared, raised to the lag limit behind V for a linked transfer, or to the start of slot V - 1 for a flow that goes idle; slot-head read of word t/2
@@ -278,17 +278,24 @@ the slot that an older pick came from, and that pick's F' can then lie behind V.
 At P5 such a transfer is linked into slot V. The link is bypassed into the
 search of the same cycle and V moves only after it, so no transfer is linked
 behind the search. For a linked transfer the flow write keeps F' while it lies at
-most 2 c w + 4096 units behind V, two advances of the get and one slot, and
+most 2 c w + 2^20 units behind V, two advances of the get and 256 slots, and
 writes that distance behind V otherwise. A flow below the limit that V passed
 thus keeps its lag, is linked into slot V at each pick and counts its next charge
 from its own F until it has caught up. This gives the water-filling shares of the
 interface specification for every get length and weight, because a flow at the
 limit of one frame in three cannot hold V back, and the flows below the limit
 advance V at their own pace instead of running ahead of it and being parked at
-V + 255. While its transfer is away, a flow just below the limit falls behind V
-by up to two of its own advances, and the frame-level model misses case (a) of
-the rate check with a limit of one and a half. A flow at the limit keeps the
-same lag, which bounds what it can take beyond its share to 2 + 4096/(c w) gets.
+V + 255.
+
+The 256 slots cover the picks of other flows while the transfer is away. When
+the flow's transfer is the only one in the slots below a group of flows, the
+search passes to that group, and V moves by up to the group's own advance, at
+most 255 slots. With inverse weight 1 beside twenty flows at 8, V moves 8 slots
+past the transfer in flight, and a limit of two advances and one slot cut 3 of
+every 8 slots of its lag (1,200 gets of 6,000 frames against 1,714). A flow at
+the limit keeps the same lag, which bounds what it can take beyond its share to
+2 + 2^20/(c w) gets.
+
 When the final get leaves the flow idle, the flow write keeps at most one slot
 and writes the start of slot V - 1 for a finish time further behind.
 
@@ -300,7 +307,7 @@ of lag. Every later charge counts from F. A flow whose age is 2 or more counts
 from T(s). A finish time ahead of the pick's slot makes a placement pick.
 
 The serial comparison at P3 cannot read a lagging finish time as ahead. A linked
-transfer's F is written no earlier than 511 slots behind V and is read by its
+transfer's F is written no earlier than 766 slots behind V and is read by its
 next pick, before V passes the slot it was linked to, so V moves by at most 255
 slots in between. A flow that went idle wrote F no earlier than the start of slot
 V - 1, and while its age is 0 or 1 V has moved by less than half the range.
@@ -688,294 +695,6 @@ RTL:
 A later change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit message and in the run that follows it.
 
-The design review's rows D1, D2 and D11 and the failing rate check gave such a
-reason. On the frozen RTL ``make rate-check`` gave 312.5 and 354.0 gets per 1,000
-cycles for weights 1, 2, 4, 8 and 1, 1, 16, 16 (D1) and 373.3 for single-get
-transfers joining beside long ones (D2), against 500. The RTL was changed in
-three places:
-
-- V follows each pick, and a transfer whose finish time falls behind V is
-  linked into slot V (sections Virtual time and Pick pipeline). The calendar
-  no longer keeps the slots of picks in flight. This change raised such a
-  finish time to V and counted every charge from T(s) or later, which the third
-  change below replaced with a lag of up to one slot.
-- An activation whose two contexts both lie above the lowest macro writes the
-  activated word into the lowest macro and frees both (section One transfer per
-  flow).
-- ``hreadyout`` is high while ``fab_rst_n`` is low (section Configuration and
-  reset).
-
-The added logic is shallow and stays off the multiply. At P0 the new V is the
-search's result with a lap increment selected by whether the search wrapped, one
-multiplexer beside the slot that P1 already registers, and the quarter crossing
-is decoded from the same group-level signals and reaches the flow ages in that
-cycle. At P3 the activation's choice of context adds one AND-OR level in front
-of the free-context bitmap, and its target is registered for P5. At P5 slot V is
-a third input of the slot multiplexer and of the flow write data. P3 loses the
-comparison of F with V.
-
-After the change the rate check gives 500.0 gets per 1,000 cycles in all four
-cases, with the water-filling shares to within one get. The bench at both levels
-passes 10 of its 12 runs. ``directed`` fails on the idle-flow restart, whose
-bound on the heavy flow's gets comes from a reference model that holds V at the
-picks in flight. With the new rule the heavy flow takes the frames that the
-restarted flow leaves while its transfer is in flight, up to 7 gets against the
-model's 1, which are the water-filling shares of the interface specification.
-``workload`` reads 996 gets per 1,000 cycles from two slices against 1,000. A
-count of the pick starts in that run, by a probe bound into the pick pipeline,
-found fewer placement picks than on the frozen RTL (one against three), no
-activation hold, and three frames without a skid credit where the frozen RTL has
-none, so the gets are lost in the top's credit path for the changed order of
-gets. The full-slot drain in ``flows`` still gives 417 gets per 1,000 cycles in
-each slice, because every context is in use there and no activation can move.
-The engineering-change revision's bench, on the sources of ``make eco-tree``,
-fails only ``directed``, in the same way. On the changed RTL the sign-off mutant
-check stops before its first mutant, because ``workload`` fails with none
-applied, and coverage was not run, so the mutant and coverage figures above are
-those of the frozen RTL. The synthesis report of ``make slice-synth`` counts
-33,426 cells, against 32,798 for the frozen RTL in r11. The changed slice's
-placement (``make slice-place``) read a worst setup slack of -130.6 ps before
-repair, at the free-context bitmap behind the activation decision, against -53.7
-ps for the frozen RTL in r14, and the repair closed it to +3.7 ps with 0.6% of
-the cells in SLVT (r14 -0.011 ps and 0.9%).
-
-The bench's later cases, written from the interface specification, gave the
-reason for a second change. On the RTL above, ``workload`` read 996 gets per
-1,000 cycles from two slices, ``directed`` took descriptors for idle flows at 489
-per 1,000 cycles against 500 within 2%, and the rate check's fifth case (16 flows
-of 30 single-get transfers, taken while the skid credit is held) gave 436.8 gets
-per 1,000 cycles against 500. The RTL was changed in two places:
-
-- A skid credit in the slice's return register may start a pick in the same
-  cycle (section Descriptor join and credit). The two slices' frames are
-  aligned, so their gets reach the merge together, and the slice that lost the
-  merge had one cycle of slack in the credit loop (section Top). In
-  ``workload`` an urgent completion and then a bank without a clean line held
-  both slices' debits to one bank for two cycles, which cost three frames
-  without a skid credit and 4 gets in the window. The change gives each slice
-  one more cycle of slack.
-- A join avoids the macro of a pending activation read only when the next
-  context is filled or a descriptor requests to fill it (section Descriptor
-  join and credit). Before, a final get of a flow without a waiting transfer,
-  whose speculative read was not made at P2, kept the join out of the upper
-  macro while P6 held the lower one, and that frame took no descriptor.
-
-The first change adds one input to the zero test of the credit count at P0,
-which starts from registers. The second adds a read of the filled bitmap at P2
-from the context word's flow link, a 512-to-1 multiplexer (nine levels of 2:1)
-behind the context macro's output, ORed with a 10-bit compare and registered.
-At P1 the registered bit and a second 10-bit compare of registers add about
-three levels to the join's choice of macro, which starts from registers and
-does not pass the filled lookup of P3.
-
-After the change the rate check (``scripts/rate_check.sh``) gives 500.0 gets per
-1,000 cycles in cases 1 to 4 and 435.5 in case 5. The bench passes all of its runs at both levels
-(``signoff run --only lock,design,bench``), with ``workload`` at 1,000 gets per
-1,000 cycles, idle-flow descriptors in ``directed`` at 500 per 1,000 cycles, and
-the idle-flow restart of ``directed`` against the reference model then present.
-The full-slot drain in ``flows`` falls from 417 to 377 gets per 1,000 cycles in
-each slice. A build with only the second change gives 377 there, and one with
-only the first gives 417, so the cost comes from the joins that now enter the
-upper macro while every context is in use. How they cost frames there was not
-traced. Built with Verilator's ``--assert``, the top-level bench passes its 12
-runs with every RTL assertion enabled. A new assertion checks that the waiting
-bit registered at P2 covers the filled lookup at P3.
-
-On this RTL the slice's sign-off mutant check (``signoff run --only
-lock,design,bench,mutants``) catches 30 of 30 mutants, with one more found
-equivalent (a padding bit of the new filled lookup), and 18 of 20 in control
-logic. The bench's runs do not see the two survivors, the enable of the upper
-context macro held high and the flag of the speculative read at P2 held low.
-The top's mutant check and coverage were not run on it.
-
-The synthesis report of ``make slice-synth`` counts 33,253 cells, against 33,426
-after the first change. The slice's
-placement (``make slice-place``) read a worst setup slack of -52.5 ps before
-repair, at the counter of dropped descriptors, and the repair ended at +1.5 ps
-at the free-context bitmap. The stage's final report then reads -2.1 ps, on
-``scan_en`` to the scan enables of the filled-context bitmap, which the flow
-times in ``func`` because its SDC leaves ``scan_en`` free there. With
-``scan_en`` held low, as in sign-off's ``func`` mode, the same database reads
-+6.3 ps, on the path from the next-transfer pointer through the filled lookup
-into the free-context bitmap, with 0.6% of the cells in SLVT. The new lookup at
-P2 reaches its register with 177.8 ps to spare.
-
-Case 5 stays below the rate. Its 480 descriptors are taken while no pick starts,
-so each flow's chain fills the upper macro and continues in the lowest one. Once
-the chains reach the lowest macro, a final get finds both its calendar transfer
-and its next context there. That macro carries a P1 read in every odd cycle and
-a P6 write in every even cycle, so the activation read finds no free cycle from
-P2 to P4, and the next pick start is held for the read at P5. A held frame leaves
-no P6 write two frames later, which lets the next such pick read at P2. In the
-measured window 98 of 331 final gets had both contexts in the lowest macro, 50
-frames were held and 330 of 380 frames started a pick (counted by a probe bound
-into the pick pipeline). The move of section One transfer per flow does not
-apply, because it needs both contexts above the lowest macro. Such a pick needs
-three accesses to one macro in a frame of two cycles, so no choice of cycle
-avoids the hold. In all 50 held starts a P6 write of the lowest macro took the
-cycle at P2 and at P4, and the P3 cycle went to the next pick's P1 read in 25 of
-them and to the P5 read of the previous held pick in the other 25.
-
-Rate case 6 (chains of 24 single-get transfers beside new flows) gives 500.0
-gets per 1,000 cycles with a new flow every 8 cycles and 474.0 with one every 16,
-and its loss has another cause. A busy flow's descriptor is written into the
-upper macro, where an activation read at P4 outranks it, so the descriptor port
-falls behind. A chain flow then runs out of waiting transfers while its
-descriptors are still queued, and each restart one slot ahead of V costs a
-placement pick. The design review (row D13) gives the counts.
-
-Two placement rules were tried on this RTL, and neither was kept. The first
-lifts such an activation into the top free context of the upper macro and frees
-both contexts. Descriptors leave that context alone in the P3 cycle of a pick
-whose head and next context both lie in the lowest macro and whose next context
-is filled or being filled. Rate case 5 then gives 477.6 gets per 1,000 cycles
-(``scripts/rate_check.sh``) with 17 held starts. Eight of them are activations of a lifted flow, whose
-finished transfer lies in the upper macro and next context in the lowest, so the
-word goes back to the lowest macro. The bench passes all of its runs at both
-levels (``signoff run --only lock,design,bench``). The second rule adds that a
-next context in the lowest macro leaves the activated word in the finished
-transfer's context, wherever that lies. Case 5 then gives 498.7 with one held
-start, but ``flows`` reads 497 gets per 1,000 cycles for eight flows beside
-descriptors written into a freed context, against 500, at both levels. Read
-from the step, its activation now keeps the upper context and frees the lower
-one, so the upper macro stays full and the step's two descriptors are written
-into the lowest macro. How the frames are lost there was not traced.
-Case 6 gives 474.0 under both rules, as on this RTL.
-
-Read from the RTL, neither rule adds a level to the path from the next-transfer
-pointer through the filled lookup and the activation decision into the
-free-context bitmap, because the activation meets only terms formed from
-registers (the lift flag registered at P2 beside the small flag, and the upper
-macro's registered free-context flags). The lift adds a 2:1 multiplexer ahead
-of the move candidate's decoder, and two levels (the lift condition and its mask)
-to the upper macro's free-context flags ahead of a descriptor's choice of
-context. Neither rule was synthesized.
-
-A third rule was traced first on the second rule's loss in ``flows``. There the
-weight-16 flow's first transfer had joined in the last free context of the
-upper macro with its next transfer in the lowest one, so the second rule kept
-the word up and freed the lower context. The busy flow's next descriptor then
-took that context as its reserve, and the following write into it found no
-free cycle in the lowest macro for seven cycles and held a pick start. The word
-that caused the loss had joined up there and was never lifted. The third rule
-therefore marks a lifted word in bit 127 of the context word, which the
-RTL now uses as the joined bit, and
-only a marked word stays in its upper context while the flow's next context
-lies in the lowest macro. Words that joined in the upper macro keep the rule
-of this RTL. The lift itself is the first rule's, made only while the upper
-macro has two free contexts and its top one was not allocated in the previous
-cycle. In case 5 a probe counted 16 lifts, 131 activations that kept a marked
-word and one held start. The rate check gives 500.0 in cases 1 to 4, 498.7 in
-case 5 and 474.0 in case 6, and the bench passes at both levels, with ``flows``
-at 500 in its freed-context step (``signoff run --only lock,design,bench``).
-Slice synthesis counts 33,730 cells (4,691.2 um2 of cells, 61.0 um2 over this
-RTL), and ``make slice-place`` ends its setup repair at +3.4 ps, against +1.5 ps
-on this RTL. A marked word also stays up when the upper macro is full, which
-could push a busy flow's reserve into the lowest macro as in ``flows``; no run
-provokes it. The rule awaits a layout and is not yet in ``rtl/``.
-
-Case 6 was traced in a probe bench of one slice with four chains and a new flow
-every 16 cycles (478.5 gets per 1,000 cycles on this RTL). A descriptor for an
-idle flow that waits to join stops every descriptor behind it, and 103 P1
-cycles refused the join in both macros. In 101 of them P6 wrote the lowest
-macro and the upper one was kept clear for the activation read at P4 of the
-pick at P3. While a join waits no descriptor writes, so that read is made at
-P3 and P4 is free for the join's write at P2 of the next pick. The rule of
-section Descriptor join and credit therefore keeps the macro clear only when
-the P1 read of the head being picked takes the P3 cycle there. In the probe
-bench the slice then sent 1,000 gets with no placement pick, and the upper
-macro was busy in all 2,000 cycles, so the case has no margin there. The rate
-check gives 500.0 in every run of case 6, and the bench passes at both levels.
-The new term reads the slot-head regfile's data through the forwarding
-multiplexer into the join's choice of macro, a path that did not exist
-before. Two other rules missed: keeping the macro clear only for a held read
-at P5 (case 6 at 499.5, ``directed`` at 490 gets per 1,000 cycles at both
-levels), and taking a busy flow's reserve from the lowest macro (424.5, with
-84 held starts for activation reads there, the cause of D3).
-
-The share rule of the interface specification (section Scheduling) gave the
-reason for a third change. At P5 a finish time behind V was raised to V, and at
-P3 the next charge started from T(s) whenever F lay behind it, so a flow could
-not advance more slowly than V. The flows below the limit then took at most
-about twice the gets of the flows that move V, and flows whose gets advance
-them by much less than a slot took equal gets whatever their charge. The table
-gives the gets per flow over 6,000 frames of one slice, under the previous rule
-and in a frame-level model of the new one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Flows
-     - Water-filling share
-     - Previous rule
-     - Model of the new rule
-   * - flow A at inverse weight 1 beside seven flows at 3, 4 KB gets
-     - A 1,800, others 600
-     - A 1,334, others 666 to 668
-     - A 1,800, others 600
-   * - flow A at inverse weight 1 beside five flows at 3, 4 KB gets
-     - A 2,000, others 800
-     - A 1,714, others 857
-     - A 2,000, others 800
-   * - one flow of 64-byte gets beside five of 128-byte gets, inverse weight 1
-     - 1,714 and 857
-     - about 1,000 each
-     - 1,744 and 832 to 884
-
-The RTL was changed in two places (sections Virtual time and Pick pipeline):
-
-- At P5 a transfer whose F' lies behind V is still linked into slot V, but the
-  flow write keeps F' unless it lies more than one slot behind V, in which case
-  it writes the start of slot V - 1.
-- At P3 the charge counts from F when F lies at most one slot behind the pick's
-  slot, and from T(s) when it lies further behind or the flow's age marks it
-  stale. A finish time ahead of the pick's slot still makes a placement pick.
-
-A flow below the limit that V passed while its transfer was in flight now keeps
-its lag and is served from slot V until it has caught up. A flow at the limit
-kept at most one slot of lag, and a flow that restarts after being idle keeps at
-most one slot as well. Every finish time is
-written no earlier than the start of slot V - 1, so the age rule still keeps old
-finish times from reading as ahead. The repick interval, the rates, the link
-into slot V and the absence of parking for flows below the limit are unchanged.
-
-Read from the RTL, the change adds a 12-bit all-ones test of the slot distance
-that P3 already forms, beside its sign bit in the select of the base
-multiplexer ahead of the P4 register, and the same test of the distance to V at
-P5, whose flow write data takes V - 1, a decrement of the V register, in place
-of V. Neither reaches the multiply.
-
-The rate check's cases 7 and 8, which are the first two rows, give 1,800 and
-600, and 2,000 and 800, in both loading orders. Case 9, the third row, still
-fails. Every get there ends a single-get transfer, so every pick activates the
-flow's next transfer, and each busy flow's descriptor costs the upper context
-macro two accesses, its write and the later activation read. At one get per
-frame that is every cycle the macro offers (section Descriptor join and
-credit), so the slice takes these descriptors at one per frame, the rate at
-which the chains are topped up, and the port's queue never drains. The flows
-then run dry in the queue's order and take equal gets. A simulation copy whose
-descriptor writes used a second macro port gave the 64-byte flow 1,744 gets in
-both orders, but in one order two flows then lay 10,304 units of finish time
-apart against a bound of 8,768, so the order of service within a slot is at
-fault as well. Both causes are open (design review D14), and neither lies in
-the share rule. In the slice's synthesis the change came with 46.8 um2 more of
-cells than r18's, and the floorplan now rounds the core's width down to keep
-the outline within its limit.
-
-Rate cases 10 to 14 then showed the same fault for gets that advance a flow by
-more than one slot (design review D19), because the lag was still cut to one
-slot at P3 and at P5. With weight 4 beside eight flows at 13 the first flow took
-1,200 gets against 1,733. The RTL was changed again (sections Virtual time and
-Pick pipeline). A flow that stays backlogged counts every charge from its own
-F, and P5 keeps a linked transfer's F' unless it lies more than 2 c w + 4096
-units behind V. Only the first pick of a transfer that joined an idle flow,
-marked by the joined bit of its context word, and a flow that goes idle keep the
-one-slot rule. A flow at the limit now keeps up to 2 c w + 4096 units of lag.
-The cases pass in both loading orders, and cases 1 to 9 give the same lines as
-before. The change adds the sum of the two product halves at P4 beside F', a
-24-bit subtraction from V and a comparison at P5, and a 21-bit register. The
-slice's synthesis in r22 counts 4,688.5 um2 of cells by the floorplan's reading,
-11.5 um2 more than r21, which leaves 27 um2 below the next step of the outline.
-In the same RTL the credit bank holds back the debits that keep an urgent access
-from a line of its cache (D18), 150 cells more in the top's own logic by a plain
-Yosys count.
+Each change since, with its reason, the runs before and after it and what it
+cost in cells and timing, is recorded in ``runs/rtl_changes.rst``. The sections
+above describe the RTL as it stands.

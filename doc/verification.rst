@@ -376,6 +376,8 @@ figure is the lowest of them.
      - Gets that advance a flow by more than one slot, all of 4 KB: inverse weight 4 beside eight flows at 13 (shares 0.289 and 0.089), 4 beside six at 13 (the first flow at the limit), weights 4, 8, 2, 16, 8, 2 (both flows at 2 at the limit), 27 beside 2, 151, 120, 86 and 120 (the flows at 27 and 2 at the limit), and 8 beside six at 26. Among the orders of case 12's weights, 88 of 180 failed on the RTL with a lag of one slot, and this one fails in both loading orders.
    * - 15
      - Six flows each take 40 single-get 4 KB transfers, queued one of each flow in turn while the skid credit is withheld, so six gets wait and no pick starts. The credit is then returned, every pick ends a transfer and activates the flow's next one, and a batch of 100 descriptors for the same six flows is offered back to back. The figure is descriptors per 1,000 cycles from the first offer to the last take, and the case passes when the batch is taken within 110 cycles (at least 909).
+   * - 16 to 19
+     - One flow among many whose gets advance V by more than its own, all of 4 KB: inverse weight 1 beside twenty flows at 8 (shares 0.286 and 0.036), 1 beside fifteen at 8 (the first flow at the limit), 2 beside seventeen at 16 (0.32 and 0.04), and 1 beside forty at 16 (0.286 and 0.018). With a lag limit of two advances and one slot at P5 the first flow took 1,200, 1,500, 1,363 and 784 gets against 1,714, 2,000, 1,920 and 1,714.
 
 Cases 5 and 6 also print the rate over the whole backlog, which is not
 checked. In case 5 it runs from the first get after the credit is released to
@@ -383,8 +385,8 @@ the frame after the last get. The six gets that leave before the held credit
 runs out are not counted. In case 6 it runs from the first get of the run to
 the frame after the chains' last get, and counts the new flows' gets too.
 
-Cases 7 to 14 run twice, with the odd flow loaded first (local flow 0) and
-loaded last, because the order in which the flows start can hide a wrong
+Cases 7 to 14 and 16 to 19 run twice, with the odd flow loaded first (local
+flow 0) and loaded last, because the order in which the flows start can hide a wrong
 share. Gets are counted over 12,000 cycles (6,000 frames) that start 600 cycles
 after the last descriptor is taken, and every flow must still hold transfers
 at the end. The expected gets are the water-filling shares of the interface
