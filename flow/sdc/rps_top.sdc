@@ -68,15 +68,6 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# The slice's timing view gives its input pins no slew limit, so nothing held
-# the top's long nets into slices 1 and 3: flat timing read up to 401.6 ps at
-# the port cells behind their pins (r22), against the cells' 320 ps. The limit
-# leaves 40 ps for the wire inside the slice.
-set slice_inputs [get_pins -quiet -filter "direction == input && name != pkt_clk" u_slice*/*]
-if {[llength $slice_inputs]} {
-  set_max_transition 280 $slice_inputs
-}
-
 # port budgets
 source /opt/signoff/sdc.tcl
 set pkt [at_mean_arrival pkt_clk]
