@@ -599,7 +599,8 @@ of the earliest occupied slot counted from V, its transfer is off the calendar
 for three frames (the 6-cycle repick), so the two picks that start meanwhile can
 take later slots, and V moves to the slot of each pick. A transfer whose finish
 time V has passed when it is linked again is linked into slot V, and its flow
-keeps up to one slot of lag. Finish times follow the
+keeps up to two advances of its get and 256 slots of lag, or one slot when the
+get leaves it idle. Finish times follow the
 specification, with serial comparison, parking at V + 255, placement picks and
 the two-crossing rule for idle flows. The expected share of each backlogged flow is found by water-filling:
 frames in proportion to 1/w, at most one in three for any flow, and the frames

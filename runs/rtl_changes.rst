@@ -352,7 +352,11 @@ orders pass the pair bound. Cases 1 to 4, 7, 8 and 10 to 14 pass as before, and
 cases 5, 6, 9 and 15 fail with the same figures (435.5, 473.0, 1,005 and 195
 cycles). The reference model's self-test holds the four cases and the limit's
 edge (258 slots of lag kept, 259 raised) and fails 12 of its checks with the
-previous limit.
+previous limit. The same bench on the revision's sources (the patches in
+``eco/`` applied to a copy of ``rtl/``, ``tb/`` and ``model/``, then
+``scripts/rate_check.sh`` there) gives the same verdict in every case, cases
+16 to 19 with the same gets, since a 4 KB get is 64 whole flits in both
+revisions.
 
 The first form of the change wrote the limit as 2 x advance + 2^20 with an
 adder. Its synthesis read 4,759.6 um2 of cells at the floorplan, 71.1 um2 more
