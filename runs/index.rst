@@ -229,3 +229,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after five passes (8,388 s); top 0 after eight passes (9,584 s); 0 in every ECO
      - slice die 16,265 um2, 44,125 cells; top 49,330 cells
      - :doc:`r22_layout`
+   * - r23
+     - both
+     - the RTL of the lag limit (44c78f6): the slice to sign-off (SIGNOFF PASS); the revision's slice passes 28 checks and fails the record (33,433 synthesized cells against r22's 34,310); the top through detailed routing, its ECO's first route attempt left 7 violations; the rest not yet run. A first start on 55f6875 was stopped at the slice's floorplan, whose die came to 16,460 um2
+     - slice +10.8 (sign-off)
+     - slice 0 (sign-off)
+     - slice +10.0 (FF, sign-off)
+     - 0 at both levels
+     - slice 0 after seven passes (8,537 s); top 0 after its detailed route
+     - slice die 16,265 um2, 43,815 cells
+     - :doc:`rtl_changes`

@@ -19,15 +19,22 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 The current RTL (commit 44c78f6) keeps a linked flow's lag up to two of its
 advances and 256 slots at P5, where the previous RTL kept two advances and one
-slot (`runs/rtl_changes.rst`, section Lag limit of linked flows). Its layout
-(r23) is under way and not yet signed off. The last complete layout, r22
-(`runs/r22_layout.rst`), is of the previous RTL (commit 1523197): both levels
-of both revisions pass `signoff run` there in all four configurations (SIGNOFF
-PASS for `rps_slice`, `rps_slice_flits`, `rps_top` and `rps_top_flits`). The
-layout figures below are r22's. Release 1.0 is not signed off, because the
-current RTL has no signed-off layout yet, the project's own checks
-(`make checks`, `make checks-flits`) failed on three items in r22, and one
-defect is open:
+slot (`runs/rtl_changes.rst`, section Lag limit of linked flows). Its layout,
+r23 (`make signoff` on 44c78f6), has so far brought the slice to SIGNOFF PASS
+(setup +10.8 ps at SS, hold +10.0 ps at FF) and the top through detailed
+routing with no violation. The revision's slice passes 28 of sign-off's checks
+and fails its record, whose synthesized cell count (33,433) lies more than 2%
+from the figure recorded for r22 (34,310); the record is written again once
+every configuration has run. The top's ECO (its first route attempt left 7
+router violations, and a second was running), final stage and sign-off, and
+both sets of checks have not yet run to their end on it. The last complete
+layout, r22 (`runs/r22_layout.rst`), is of the previous RTL (commit 1523197):
+both levels of both revisions pass `signoff run` there in all four
+configurations (SIGNOFF PASS for `rps_slice`, `rps_slice_flits`, `rps_top` and
+`rps_top_flits`). The layout figures below are r22's. Release 1.0 is not
+signed off, because the current RTL has no signed-off top yet, the project's
+own checks (`make checks`, `make checks-flits`) failed on three items in r22,
+and one defect is open:
 
 - Flat timing, data slew at SS: 41 cell inputs behind the descriptor pins of
   slices 1 and 3 (hold and input buffers on `desc_data`) are over the kit's
