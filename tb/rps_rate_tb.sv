@@ -25,6 +25,7 @@ module rps_rate_tb;
   localparam int SHARE_FLOWS = 41;
   localparam int SHARE_WARMUP_CYCLES = 600;
   localparam int SHARE_WINDOW_CYCLES = 12000;
+  localparam int TOPUP_GETS = 32;
   localparam int SLOT_UNITS = 4096;
   localparam int SKID_CREDITS = 6;
   localparam int INTAKE_FLOWS = 6;
@@ -34,7 +35,7 @@ module rps_rate_tb;
   localparam int INTAKE_BATCH = 100;
   localparam int INTAKE_LIMIT = 110;
   localparam int INTAKE_WAIT = 1000;
-  localparam int CASES = 19;
+  localparam int CASES = 22;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -79,6 +80,7 @@ module rps_rate_tb;
   logic [105:0] offered [$];
   longint       posted = 0;
   longint       taken = 0;
+  int           queued [256];
 
   // intake of one batch, from the edge of its first offer to the edge that
   // takes its last descriptor, with the gets that leave meanwhile
@@ -94,7 +96,8 @@ module rps_rate_tb;
       if (intake_on && desc_valid && intake_first < 0) intake_first = cycle;
       if (intake_on && intake_first >= 0 && get_valid) intake_gets++;
       if (desc_valid && desc_ready) begin
-        void'(offered.pop_front());
+        automatic logic [105:0] head = offered.pop_front();
+        queued[head[105:98]] -= int'((longint'(head[87:56]) + GET_BYTES - 1) / GET_BYTES);
         taken++;
         if (intake_on) intake_last = cycle;
         if (intake_on && taken == posted) intake_on = 1'b0;
@@ -139,6 +142,7 @@ module rps_rate_tb;
   int     run_gets = 0;
   longint last_get [256];
   int     gets_through [256];
+  int     least_held [SHARE_FLOWS];
 
   // finish-time units of the share flows in the window, and for each pair the
   // range of their difference, which bounds it over every interval
@@ -167,6 +171,7 @@ module rps_rate_tb;
       if (counted) window_gets++;
 
       if (peer < SHARE_FLOWS && counted) begin
+        if (owed[peer] - queued[peer] < least_held[peer]) least_held[peer] = owed[peer] - queued[peer];
         units[peer] += longint'(get_bytes[peer]) * inverse_weight[peer];
         for (int other = 0; other < SHARE_FLOWS; other++) begin
           automatic int a = peer < other ? peer : other;
@@ -203,6 +208,7 @@ module rps_rate_tb;
     for (int flow = 0; flow < 256; flow++) begin
       window_flow[flow] = 0;
       owed[flow] = 0;
+      queued[flow] = 0;
       get_bytes[flow] = GET_BYTES;
       inverse_weight[flow] = 1;
       last_get[flow] = -1;
@@ -221,6 +227,7 @@ module rps_rate_tb;
     offered.push_back({8'(flow), 10'(flow), 32'(bytes), address});
     posted++;
     owed[flow] += int'((bytes + GET_BYTES - 1) / GET_BYTES);
+    queued[flow] += int'((bytes + GET_BYTES - 1) / GET_BYTES);
   endtask
 
   task automatic post(input int flow, input longint gets, input int number);
@@ -574,10 +581,15 @@ module rps_rate_tb;
   // the share chains are topped up by their own process, because a fork in the
   // share task fails the Verilator 5.046 build (the C++ loses the fork's sync variable)
   int chain_bytes [SHARE_FLOWS] = '{default: 0};
+  int chain_depth [SHARE_FLOWS] = '{default: CHAIN_LENGTH};
 
+  // next transfer once fewer than chain_depth are left
   always @(posedge clk) begin
     for (int f = 0; f < SHARE_FLOWS; f++) begin
-      if (chain_bytes[f] != 0) while (owed[f] < CHAIN_LENGTH) post_bytes(f, chain_bytes[f], 0);
+      if (chain_bytes[f] != 0) begin
+        automatic int gets = (chain_bytes[f] + GET_BYTES - 1) / GET_BYTES;
+        while (owed[f] <= (chain_depth[f] - 1) * gets) post_bytes(f, chain_bytes[f], 0);
+      end
     end
   end
 
@@ -689,6 +701,131 @@ module rps_rate_tb;
              $sformatf("the first flow of the list loaded first, then last%s", figures)});
   endtask
 
+  // flows started one group after another, each kept with two transfers of 32
+  // gets of 4 KB queued; flows that were at the limit before the last start
+  // must fall back to their share within the pair bound
+  task automatic staggered_shares(input int number, input string name, input int count,
+                                  input int weight_list [SHARE_FLOWS], input int first_flows,
+                                  input int join_cycle, input int join_interval, input int window);
+    int     weights [SHARE_FLOWS];
+    int     start [SHARE_FLOWS];
+    real    cost [SHARE_FLOWS];
+    real    share [SHARE_FLOWS];
+    bit     limited [SHARE_FLOWS];
+    longint origin;
+    longint opened;
+    real    rate;
+    real    expected;
+    longint bound;
+    longint spread;
+    longint excess;
+    longint worst;
+    int     pairs;
+    int     wide [2];
+    longint wide_spread;
+    longint wide_bound;
+    longint wide_excess;
+    int     held;
+    bit     pass;
+    string  figures;
+    string  starts;
+    int     errors;
+
+    errors = 0;
+    reset_slice();
+    weights = '{default: 1};
+    for (int f = 0; f < count; f++) begin
+      weights[f] = weight_list[f];
+      start[f] = f < first_flows ? 0 : join_cycle + (f - first_flows) * join_interval;
+    end
+    for (int f = 0; f < count; f++) set_weight(f, weights[f]);
+    for (int f = 0; f < count; f++) check_weight(f, weights[f], errors);
+
+    // starts, in cycles from the first group's
+    origin = cycle;
+    for (int f = 0; f < count; f++) begin
+      while (cycle < origin + start[f]) @(posedge clk);
+      chain_depth[f] = 2;
+      chain_bytes[f] = TOPUP_GETS * GET_BYTES;
+    end
+    while (cycle < origin + start[count - 1] + SHARE_WARMUP_CYCLES - 4) @(posedge clk);
+    least_held = '{default: 1 << 30};
+    opened = cycle + 4 - origin;
+    measure(window);
+    chain_bytes = '{default: 0};
+    chain_depth = '{default: CHAIN_LENGTH};
+
+    rate = per_kcycle(window_gets, window);
+    pass = rate_ok(rate) && bad_gets == 0 && errors == 0;
+    starts = first_flows == 1 ? "flow 0" : $sformatf("flows 0 to %0d", first_flows - 1);
+    if (join_interval == 0) begin
+      starts = {starts, $sformatf(" started at cycle 0 and flows %0d to %0d at cycle %0d", first_flows, count - 1, join_cycle)};
+    end else begin
+      starts = {starts, $sformatf(" started at cycle 0 and flows %0d to %0d one every %0d cycles from cycle %0d",
+                                  first_flows, count - 1, join_interval, join_cycle)};
+    end
+    figures = $sformatf("%0.1f gets per 1,000 cycles (%0d in %0d cycles from cycle %0d), limit %0.0f to %0.0f; %s, each kept with two transfers of %0d gets of 4 KB queued",
+                        rate, window_gets, window, opened, RATE_GOAL * (1.0 - RATE_MARGIN),
+                        RATE_GOAL * (1.0 + RATE_MARGIN), starts, TOPUP_GETS);
+
+    // shares over the window, and each pair below the limit within two slots
+    // plus three gets' advance of each
+    cost = '{default: 1.0};
+    for (int f = 0; f < count; f++) cost[f] = real'(GET_BYTES) * weights[f];
+    water_fill(count, cost, share, limited);
+    wide = '{-1, -1};
+    wide_spread = 0;
+    wide_bound = 0;
+    wide_excess = 0;
+    held = 1 << 30;
+    figures = {figures, "; by flow its gets (water-filling share, largest excess over the pair bound in finish-time units)"};
+    for (int f = 0; f < count; f++) begin
+      expected = share[f] * window / FRAME_CYCLES;
+      figures = {figures, $sformatf(", flow %0d w%0d %0d (%0.1f", f, weights[f], window_flow[f], expected)};
+      if (limited[f]) begin
+        figures = {figures, " +- 2 at the limit)"};
+        if (window_flow[f] < expected - 2.0 || window_flow[f] > expected + 2.0) pass = 1'b0;
+      end else begin
+        worst = 0;
+        pairs = 0;
+        for (int g = 0; g < count; g++) begin
+          if (g != f && !limited[g]) begin
+            bound = 2 * SLOT_UNITS + 3 * (longint'(GET_BYTES) * weights[f] + longint'(GET_BYTES) * weights[g]);
+            spread = f < g ? highest[f][g] - lowest[f][g] : highest[g][f] - lowest[g][f];
+            excess = spread - bound;
+            if (pairs == 0 || excess > worst) worst = excess;
+            if (wide[0] < 0 || excess > wide_excess) begin
+              wide = '{f < g ? f : g, f < g ? g : f};
+              wide_spread = spread;
+              wide_bound = bound;
+              wide_excess = excess;
+            end
+            pairs++;
+          end
+        end
+        if (pairs == 0) begin
+          figures = {figures, ", no pair)"};
+        end else begin
+          figures = {figures, $sformatf(", %0d)", worst)};
+          if (worst > 0) pass = 1'b0;
+        end
+      end
+      if (least_held[f] < held) held = least_held[f];
+      if (least_held[f] < 1) begin
+        pass = 1'b0;
+        figures = {figures, " ran dry"};
+      end
+    end
+    if (wide[0] >= 0) begin
+      figures = {figures, $sformatf("; widest pair flows %0d and %0d, %0d units apart against %0d",
+                                    wide[0], wide[1], wide_spread, wide_bound)};
+    end
+    figures = {figures, $sformatf("; every flow held at least %0d gets in the slice after each of its gets", held)};
+    if (bad_gets != 0) figures = {figures, $sformatf(", %0d unexpected gets", bad_gets)};
+    if (errors != 0) figures = {figures, $sformatf(", %0d weights not written", errors)};
+    verdict(number, name, pass, figures);
+  endtask
+
   // Six flows of single-get transfers, so that every pick ends a transfer and
   // activates the flow's next one. Their first transfers are taken while the
   // skid credit is withheld, and a batch for the same flows is offered once
@@ -781,6 +918,11 @@ module rps_rate_tb;
     shares(17, "inverse weight 1 beside fifteen flows at 8", 16, '{0: 1, default: 8}, '{default: GET_BYTES});
     shares(18, "inverse weight 2 beside seventeen flows at 16", 18, '{0: 2, default: 16}, '{default: GET_BYTES});
     shares(19, "inverse weight 1 beside forty flows at 16", 41, '{0: 1, default: 16}, '{default: GET_BYTES});
+    staggered_shares(20, "a flow at the limit until five more flows join", 8, '{0: 1, default: 3}, 3, 3000, 0, WINDOW_CYCLES);
+    staggered_shares(21, "inverse weight 1 beside twenty flows at 8, started one by one", 21, '{0: 1, default: 8}, 1, 27, 27,
+                     SHARE_WINDOW_CYCLES);
+    staggered_shares(22, "inverse weight 1 beside forty flows at 16, started one by one", 41, '{0: 1, default: 16}, 1, 27, 27,
+                     SHARE_WINDOW_CYCLES);
 
     if (failures != 0) begin
       $display("RATE BENCH FAIL: %0d of %0d cases failed", failures, CASES);
