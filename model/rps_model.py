@@ -34,10 +34,9 @@ CAPPED_SLACK = 2
 LAG_SLOTS = 1
 LAG_ADVANCES = 2
 
-# slots of lag that a linked flow keeps beside its two advances: one slot and the largest
-# advance of one get (255 slots), by which the picks of other flows can move V while its
-# transfer is away
-LINK_LAG_SLOTS = 256
+# V can move by about the advance of the flows picked while a transfer is away, so a
+# linked flow also keeps the reach: the largest advance of the recent gets in whole slots,
+# lowered by one slot at each get that advances less
 
 OKAY = 0
 ERROR = 1
@@ -164,7 +163,7 @@ class Slice:
     pick pipeline, so the picks that start meanwhile may take later slots, and V
     follows them. A returning transfer whose finish time V has passed is linked
     into slot V. A flow that stays backlogged keeps up to LAG_ADVANCES of its
-    last get's advance and LINK_LAG_SLOTS slots of that lag, and a flow that goes
+    last get's advance and the reach of the gets before it, and a flow that goes
     idle keeps LAG_SLOTS slots. A finish time further behind is raised to that
     limit.
     """
@@ -183,6 +182,7 @@ class Slice:
         self.slots_advanced = 0
         self.frame = 0
         self.in_flight = []
+        self.reach = 0
         self.latest = [0] * FLOWS
         self.dropped = 0
         self.free_contexts = deque(range(CONTEXTS))
@@ -258,12 +258,12 @@ class Slice:
         """Flow write and link of the picks that reach P5, against V as it stands then."""
         keep = []
         for entry in self.in_flight:
-            ready, local, order, finish, linked, advance = entry
+            ready, local, order, finish, linked, advance, reach = entry
             if ready > self.frame:
                 keep.append(entry)
                 continue
             if linked:
-                limit = LINK_LAG_SLOTS * SLOT_UNITS + LAG_ADVANCES * advance
+                limit = LAG_ADVANCES * advance + reach * SLOT_UNITS
                 if (self.vtime - finish) & TIME_MASK in range(limit + 1, HALF_RANGE):
                     finish = (self.vtime - limit) & TIME_MASK
             elif slot_distance(finish, self.vtime) < -LAG_SLOTS:
@@ -300,7 +300,7 @@ class Slice:
         transfer.joined = False
         if not self.lagging(local) and serial_ahead(finish, base_time + SLOT_UNITS - 1):
             self.placements += 1
-            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0))
+            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0, self.reach))
             return "placement"
         charge = min(transfer.remaining, MAX_GET)
         advance = charge * self.weight[local]
@@ -322,7 +322,10 @@ class Slice:
             if not self.transfers[local]:
                 self.free_contexts.append(self.reserve[local])
                 self.reserve[local] = None
-        self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, bool(self.transfers[local]), advance))
+        self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, bool(self.transfers[local]), advance,
+                               self.reach))
+        reach = advance // SLOT_UNITS
+        self.reach = reach if reach >= self.reach else self.reach - 1
         self.gets.append(get)
         return get
 
@@ -478,6 +481,43 @@ def run_share_case(weights, window_gets, warmup_gets=0, length=1 << 26):
                     continue
                 excess = max(excess, service[a] - service[b] - share_tolerance(weight_a, weight_b))
     return served, last_frame - first_frame + 1, excess
+
+
+def run_join_case(weights, starts, warmup_frames, window_frames):
+    """Backlogged flows of one slice that start in the frames given.
+
+    Returns gets per flow over a window of frames after the warm-up and the
+    largest excess of two flows' difference in finish-time service over
+    share_tolerance, taken over every interval of the window, among the flows
+    below the one-in-three limit.
+    """
+    _, capped = frame_shares(weights)
+    s = Slice(0)
+    for local, weight in enumerate(weights):
+        s.weight[local] = weight
+    served = [0] * len(weights)
+    service = [0] * len(weights)
+    lowest = {}
+    highest = {}
+    for frame in range(warmup_frames + window_frames):
+        for local, start in enumerate(starts):
+            if start == frame:
+                s.descriptor(local, local << 32, 1 << 26, local)
+        result = s.step()
+        if not isinstance(result, Get) or frame < warmup_frames:
+            continue
+        served[result.local] += 1
+        service[result.local] += result.length * weights[result.local]
+        for a in range(len(weights)):
+            for b in range(a + 1, len(weights)):
+                difference = service[a] - service[b]
+                lowest[a, b] = min(lowest.get((a, b), 0), difference)
+                highest[a, b] = max(highest.get((a, b), 0), difference)
+    excess = float("-inf")
+    for (a, b), high in highest.items():
+        if not capped[a] and not capped[b]:
+            excess = max(excess, high - lowest[a, b] - share_tolerance(weights[a], weights[b]))
+    return served, excess
 
 
 def run_idle_case(heavy_weight, arrivals, burst_gets, idle_flows):
@@ -759,17 +799,30 @@ def selftest(wrong):
     check.equal("V at the slot of each pick", trace, [(0, 0), (2, 0), (1, 0), (0, 1), (2, 8), (1, 8), (0, 8)])
     check.equal("lagging flow counts from its own finish time", s.finish[0], 3 * SLOT_UNITS)
 
-    # a linked flow keeps two advances and 256 slots of lag, and a finish time further
-    # behind is raised to that distance behind V
-    for lag_slots, kept in [(258, True), (259, False)]:
+    # a linked flow keeps two advances and the reach of the earlier gets, and a finish time
+    # further behind is raised to that distance behind V
+    for lag_slots, kept in [(7, True), (8, False)]:
         s = Slice(0)
         s.vtime = 600 * SLOT_UNITS
         s.transfers[0].append(Transfer(None, 0, 0, 2 * MAX_GET, 0, 0))
         finish = (600 - lag_slots) * SLOT_UNITS
-        s.in_flight.append((0, 0, 0, finish, True, MAX_GET))
+        s.in_flight.append((0, 0, 0, finish, True, MAX_GET, 5))
         s.land()
-        expected = finish if kept else (600 - 258) * SLOT_UNITS
+        expected = finish if kept else (600 - 7) * SLOT_UNITS
         check.equal(f"linked flow {lag_slots} slots behind V", (s.finish[0], list(s.calendar[600 % SLOTS])), (expected, [0]))
+
+    # the reach takes a get's advance in whole slots and falls by one slot at each smaller one
+    s = Slice(0)
+    s.weight[1] = 8
+    s.weight[2] = 2
+    s.descriptor(1, 1 << 32, MAX_GET, 1)
+    s.descriptor(2, 2 << 32, MAX_GET * 8, 2)
+    reaches = []
+    while s.busy():
+        result = s.step()
+        if isinstance(result, Get):
+            reaches.append((result.local, s.reach))
+    check.equal("reach of the gets", reaches, [(2, 2), (1, 8), (2, 7), (2, 6), (2, 5), (2, 4), (2, 3), (2, 2), (2, 2)])
 
     # a flow below the limit keeps its lag: inverse weight 1 beside seven flows of 3 takes 0.3 of
     # the frames, and beside five flows of 3 it is held to one frame in three
@@ -792,6 +845,21 @@ def selftest(wrong):
         check.true(f"weights {name}: water-filling shares", all(abs(served[i] - share * frames * MAX_GET) <= CAPPED_SLACK * MAX_GET
                                                               for i, share in enumerate(shares)), str(served))
         check.true(f"weights {name}: within tolerance below the limit", excess <= 0, f"{excess}")
+
+    # a flow held at the limit keeps no lag beyond its reach once other flows join: 1 with
+    # two flows of 3 (all at one frame in three), five more flows of 3 after 1,500 frames,
+    # then 0.3 of 3,000 frames; and 1 beside twenty of 8 and forty of 16 joining one by one
+    for weights, starts, warmup, expected in [([1] + [3] * 7, [0, 0, 0] + [1500] * 5, 1800, [900] + [300] * 7),
+                                              ([1] + [8] * 20, [0] + [14 * k for k in range(1, 21)], 580, None),
+                                              ([1] + [16] * 40, [0] + [14 * k for k in range(1, 41)], 860, None)]:
+        window = 3000 if expected else 6000
+        served, excess = run_join_case(weights, starts, warmup, window)
+        shares, _ = frame_shares(weights)
+        name = f"{weights[0]} beside {len(weights) - 1} flows of {weights[1]} joining"
+        expected = expected or [share * window for share in shares]
+        check.true(f"{name}: water-filling shares", all(abs(served[i] - g) <= CAPPED_SLACK for i, g in enumerate(expected)),
+                   str(served))
+        check.true(f"{name}: within tolerance", excess <= 0, f"{excess}")
 
     # weights 1, 2, 4, 8 and 1, 1, 16, 16 over 600 gets: the first two flows are at the limit
     # (200 gets each) and the others share the remaining 200 as 2:1 and 1:1

@@ -10,17 +10,11 @@ module rps_ctx_alloc
   input  logic [9:0]                 reserve_index,
   input  logic                       allocate_move,
   input  logic [9:0]                 move_index,
-  input  logic                       fill,
 
   input  logic                       release_head,
   input  logic [9:0]                 head_index,
   input  logic                       release_next,
   input  logic [9:0]                 next_index,
-
-  input  logic [9:0]                 lookup_index,
-  output logic                       lookup_filled,
-  input  logic [9:0]                 early_index,
-  output logic                       early_filled,
 
   output logic [CTX_MACROS-1:0]      has_one,
   output logic [CTX_MACROS-1:0]      has_two,
@@ -33,7 +27,6 @@ module rps_ctx_alloc
 );
 
   logic [CONTEXTS-1:0] free;
-  logic [CONTEXTS-1:0] filled;
 
   logic [CTX_MACROS-1:0]      found_low;
   logic [CTX_MACROS-1:0][7:0] index_low;
@@ -46,7 +39,6 @@ module rps_ctx_alloc
   logic [CTX_MACROS-1:0]      two_usable;
   logic                       upper_free;
 
-  logic [1023:0]              filled_padded;
   logic [CONTEXTS-1:0]        transfer_hot;
   logic [CONTEXTS-1:0]        reserve_hot;
   logic [CONTEXTS-1:0]        move_hot;
@@ -72,21 +64,13 @@ module rps_ctx_alloc
   assign head_hot = decode(head_index);
   assign next_hot = decode(next_index);
 
-  // padded so that every context index selects a bit
-  assign filled_padded = 1024'(filled);
-  assign lookup_filled = filled_padded[lookup_index];
-  assign early_filled = filled_padded[early_index];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
-      filled <= '0;
     end else begin
       free <= (free & ~({CONTEXTS{allocate_transfer}} & transfer_hot) & ~({CONTEXTS{allocate_reserve}} & reserve_hot)
                & ~({CONTEXTS{allocate_move}} & move_hot))
               | ({CONTEXTS{release_head}} & head_hot) | ({CONTEXTS{release_next}} & next_hot);
-      filled <= (filled | ({CONTEXTS{fill}} & transfer_hot)) & ~({CONTEXTS{release_head}} & head_hot)
-                & ~({CONTEXTS{release_next}} & next_hot);
     end
   end
 

@@ -9,6 +9,9 @@ module rps_flow_state
   output logic       lookup_busy,
   output logic [9:0] lookup_reserve,
 
+  input  logic [7:0] early_flow,
+  output logic [9:0] early_reserve,
+
   input  logic [7:0] pick_flow,
   output logic       pick_stale,
 
@@ -52,6 +55,7 @@ module rps_flow_state
 
   assign lookup_busy = busy[lookup_flow];
   assign lookup_reserve = reserve[lookup_flow];
+  assign early_reserve = reserve[early_flow];
 
   // two or more crossings make the finish time read as behind
   assign pick_stale = age_high[pick_flow];

@@ -29,9 +29,8 @@ module rps_pick_pipe
   output logic [7:0]                    age_clear_flow,
 
   output logic [9:0]                    next_lookup,
-  input  logic                          next_filled,
-  output logic [9:0]                    early_lookup,
-  input  logic                          early_filled,
+  output logic [7:0]                    early_flow,
+  input  logic [9:0]                    early_reserve,
   output logic                          release_head,
   output logic [9:0]                    release_head_index,
   output logic                          release_next,
@@ -104,6 +103,7 @@ module rps_pick_pipe
   logic        p3_small;
   logic        p3_next_read;
   logic        p3_next_waiting;
+  logic        p3_next_filled;
   ctx_word_t   p3_word;
 
   logic        p4_valid;
@@ -137,6 +137,7 @@ module rps_pick_pipe
   logic [7:0]  p5_flow;
   logic [23:0] p5_finish;
   logic [21:0] p5_lag_limit;
+  logic [7:0]  reach;
   logic [7:0]  p5_weight;
 
   logic        p6_link;
@@ -180,6 +181,7 @@ module rps_pick_pipe
   logic        small2;
   logic [9:0]  successor2;
   logic        merge2;
+  logic        filled2;
 
   // P3 flow
   logic        p3_write;
@@ -323,8 +325,8 @@ module rps_pick_pipe
 
   // A joining transfer avoids the macro that P6 writes in the next cycle, and the macro of
   // an activation read that P2 could not make when the next context is filled or a
-  // descriptor asks to fill it. The filled bit is looked up at P2 and registered, because
-  // the lookup at P3 comes too late for the join.
+  // descriptor asks to fill it. The next context is looked up at P2 and registered,
+  // because a lookup at P3 comes too late for the join.
   assign next_waiting3 = p3_next_waiting || (desc_write_request && desc_write_transfer == p3_word.flow_link);
 
   always_comb begin
@@ -378,7 +380,10 @@ module rps_pick_pipe
   assign successor2 = p2_join ? p2_transfer : (p2_real ? data2.link : p2_head);
   assign merge2 = p6_link && (p2_real || p2_pseudo) && p6_slot == p2_slot;
   assign small2 = data2.remaining <= 32'(MAX_GET_BYTES);
-  assign early_lookup = data2.flow_link;
+
+  // a flow's next context holds a transfer exactly when it is no longer the flow's reserve
+  assign early_flow = data2.flow;
+  assign filled2 = data2.flow_link != early_reserve;
 
   rps_clock_gate u_p3_gate (
     .clk       (clk),
@@ -394,7 +399,8 @@ module rps_pick_pipe
     p3_count <= p2_count;
     p3_successor <= successor2;
     p3_small <= small2;
-    p3_next_waiting <= early_filled || (desc_write_request && desc_write_transfer == data2.flow_link);
+    p3_next_waiting <= filled2 || (desc_write_request && desc_write_transfer == data2.flow_link);
+    p3_next_filled <= filled2 || (desc_write_grant && desc_write_transfer == data2.flow_link);
   end
 
   // the context word waits here for P4. At the end of P3 a get advances it, or the next
@@ -453,8 +459,8 @@ module rps_pick_pipe
   // a descriptor that fills the next context in this cycle is activated like a waiting one,
   // but its word is read again at P4 because the read at P2 came before the write
   assign fill_next3 = desc_write_grant && desc_write_transfer == p3_word.flow_link;
-  assign activate3 = final3 && (next_filled || fill_next3);
-  assign idle3 = final3 && !next_filled && !fill_next3;
+  assign activate3 = final3 && (p3_next_filled || fill_next3);
+  assign idle3 = final3 && !p3_next_filled && !fill_next3;
   assign length3 = p3_small ? p3_word.remaining[12:0] : 13'(MAX_GET_BYTES);
   assign charge3 = length3;
   assign base3 = keep_lag3 ? flow_rdata.finish : {p3_lap, p3_slot, 12'd0};
@@ -564,7 +570,7 @@ module rps_pick_pipe
   // halves, so that only the addition is left for this cycle.
   assign finish4 = p4_base + 24'({17{p4_get}} & p4_product_low) + 24'({21{p4_get}} & {p4_product_high, 4'd0});
 
-  // a linked flow may lag V by two of these advances and 256 slots
+  // a linked flow may lag V by two of these advances and the reach
   assign advance4 = 21'({17{p4_get}} & p4_product_low) + 21'({21{p4_get}} & {p4_product_high, 4'd0});
 
   assign load4 = p4_link && (!p4_activate || p4_next_in_word || p4_next_read);
@@ -604,10 +610,18 @@ module rps_pick_pipe
     p5_next <= p4_next;
     p5_flow <= p4_flow;
     p5_finish <= finish4;
-    // 2 x advance + 2^20 with the carry written out: the adder form of the same sum
-    // synthesized to 77 um2 more of cells, which the slice's outline has no room for
-    p5_lag_limit <= {advance4[19], !advance4[19], advance4[18:0], 1'b0};
+    p5_lag_limit <= {advance4, 1'b0} + {reach, 12'd0};
     p5_weight <= p4_weight;
+  end
+
+  // reach of V, the largest advance of the recent gets in slots, one slot less at each
+  // get that advances less
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach <= '0;
+    end else if (p4_valid && p4_get) begin
+      reach <= advance4[19:12] >= reach ? advance4[19:12] : reach - 8'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -628,9 +642,10 @@ module rps_pick_pipe
 
   // P5 flow write-back and new slot, parked at V + 255 when further. V may have passed
   // the pick's own slot, so a finish time behind V is linked into slot V. A linked flow
-  // keeps a lag of up to two of its advances and 256 slots, because the picks of other
-  // flows move V by up to their own advance while its transfer is away. A flow that goes
-  // idle keeps at most one slot, raised to the start of slot V - 1.
+  // keeps a lag of up to two of its advances and the reach, because the picks of other
+  // flows move V by about their own advance while its transfer is away. A flow held at
+  // one frame in three thus keeps no more lag than that to spend once it drops below the
+  // limit. A flow that goes idle keeps at most one slot, raised to the start of slot V - 1.
   assign distance5 = p5_finish[23:12] - virtual_time;
   assign behind5 = distance5 > 12'd2047;
   assign far5 = behind5 && distance5 != 12'hFFF;
@@ -875,7 +890,7 @@ module rps_pick_pipe
 
   // the next context's waiting state registered at P2 covers the lookup at P3
   next_waiting_known: assert property (@(posedge clk) disable iff (!rst_n)
-    !(p3_real && p3_small && next_filled) || next_waiting3);
+    !(p3_real && p3_small && p3_next_filled) || next_waiting3);
 
   // V follows each pick, and no link lands behind the search that runs beside it
   pick_at_virtual_time: assert property (@(posedge clk) disable iff (!rst_n)

@@ -63,9 +63,8 @@ module rps_slice
   logic [CTX_MACROS-1:0][9:0] lowest;
   logic [CTX_MACROS-1:0][9:0] highest;
   logic [9:0]                 next_lookup;
-  logic                       next_filled;
-  logic [9:0]                 early_lookup;
-  logic                       early_filled;
+  logic [7:0]                 early_flow;
+  logic [9:0]                 early_reserve;
   logic                       release_head;
   logic [9:0]                 release_head_index;
   logic                       release_next;
@@ -198,6 +197,8 @@ module rps_slice
     .lookup_flow    (lookup_flow),
     .lookup_busy    (lookup_busy),
     .lookup_reserve (lookup_reserve),
+    .early_flow     (early_flow),
+    .early_reserve  (early_reserve),
     .pick_flow      (pick_flow),
     .pick_stale     (pick_stale),
     .commit         (commit),
@@ -220,15 +221,10 @@ module rps_slice
     .reserve_index     (commit_reserve),
     .allocate_move     (move),
     .move_index        (move_index),
-    .fill              (commit),
     .release_head      (release_head),
     .head_index        (release_head_index),
     .release_next      (release_next),
     .next_index        (next_lookup),
-    .lookup_index      (next_lookup),
-    .lookup_filled     (next_filled),
-    .early_index       (early_lookup),
-    .early_filled      (early_filled),
     .has_one           (has_one),
     .has_two           (has_two),
     .has_high          (has_high),
@@ -280,9 +276,8 @@ module rps_slice
     .age_clear           (age_clear),
     .age_clear_flow      (age_clear_flow),
     .next_lookup         (next_lookup),
-    .next_filled         (next_filled),
-    .early_lookup        (early_lookup),
-    .early_filled        (early_filled),
+    .early_flow          (early_flow),
+    .early_reserve       (early_reserve),
     .release_head        (release_head),
     .release_head_index  (release_head_index),
     .release_next        (release_next),
