@@ -194,8 +194,11 @@ transfer then waits in the slot of the new F(f). V moves to the slot of each pic
 as the pick starts, so it can pass the new F(f) while the transfer is away from
 the calendar. When V has passed it by the time the transfer is linked again, the
 transfer waits in slot V, and F(f) keeps its value unless it lies more than
-2 c w(f) + 2^20 units behind V (two advances of that get and 256 slots), in
-which case it is raised to that distance behind V. A flow whose get leaves it
+2 c w(f) + 4096 r units behind V, in which case it is raised to that distance
+behind V. The reach r is the advance of the slice's recent gets in whole slots:
+each get sets it to its own c w / 4096, rounded down, when that is not less,
+and lowers it by one otherwise. The limit of a get counts the reach left by the
+gets before it. A flow whose get leaves it
 idle keeps at most one slot, and a finish time further behind is raised to the
 start of slot V - 1. A flow that V passed while its transfer was in flight
 therefore keeps its lag and is served from slot V until it has caught up. Every
@@ -233,12 +236,13 @@ their gets are proportional to 1/(c w(f)). Over any interval in which two flows
 f and g below the limit stay backlogged, the finish-time units of their gets
 counted at the get port (c * w summed over the gets taken) differ by at most
 2 x 4096 + 3 (c w(f) + c w(g)), where c w is the largest advance of one get of
-that flow. A flow at the limit keeps at most 2 c w(f) + 2^20 units of lag, which
-it can spend as at most 2 + 2^20/(c w(f)) gets beyond its share. A flow below
-the limit needs up to that much lag to take its share, because while its
-transfer is away the picks of other flows move V by up to their own advance (at
-most 255 slots), and the slice cannot tell the two kinds of flow apart. The
-order of gets within one slot is free.
+that flow. The bound holds from the moment both flows are below the limit,
+including after a flow held at the limit drops below it because other flows
+joined. A flow below the limit needs the lag that V makes while its transfer is
+away, which the picks of other flows move by about their own advance, so the
+reach covers it. A flow held at the limit falls further behind V with each pick,
+and the limit leaves it no more lag than two of its advances and the reach.
+The order of gets within one slot is free.
 
 Slices schedule independently. The get port serves the slices round-robin among
 those whose oldest get has credit.

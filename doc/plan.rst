@@ -113,9 +113,6 @@ State
    * - free contexts
      - ``CONTEXTS`` flops
      - the context is neither reserved nor holding a transfer
-   * - filled contexts
-     - ``CONTEXTS`` flops
-     - the context holds a transfer
    * - flow busy
      - 256 flops
      - the flow has a transfer in the slice
@@ -144,9 +141,10 @@ moment, so that appending never rewrites an older word:
   R as the flow's reserve. X is written with flow link R and joins the calendar.
   The flow becomes busy with reserve R.
 * A descriptor for a busy flow is written into the flow's reserve X and takes one
-  free context R as the new reserve. X is marked filled and waits.
-* When the final get of a transfer is picked, its flow link N is checked. If N
-  is filled, or a descriptor fills it in that cycle, N is activated: its word is
+  free context R as the new reserve. X is then filled and waits.
+* When the final get of a transfer is picked, its flow link N is checked. N is
+  filled exactly when it is no longer the flow's reserve. If N is filled, or a
+  descriptor fills it in that cycle, N is activated: its word is
   linked into the slot of the flow's new finish time at P6 in place of the
   finished transfer, in the same frame. Otherwise the flow becomes idle and both
   contexts are freed.
@@ -211,13 +209,13 @@ even cycles. Each pick passes through seven stages:
      - head h and count of slot s, forwarded from slot writes in flight; context read of h in macro h[9:8]; occupancy of s cleared when the count is 1 and no descriptor joins; a descriptor for an idle flow selected to join
    * - P2 context
      - even
-     - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link; filled bit of h's next context looked up for the join at P1 of the next pick
+     - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link; the reserve of the flow read, and h's next context taken as filled when it differs from it, for the activation at P3 and the join at P1 of the next pick
    * - P3 flow
      - odd
      - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
-     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 2^20
+     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 4096 r from the reach r left by the earlier gets, and the reach updated
    * - P5 slot
      - odd
      - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F' with the age cleared, raised to the lag limit behind V for a linked transfer, or to the start of slot V - 1 for a flow that goes idle; slot-head read of word t/2
@@ -278,7 +276,7 @@ the slot that an older pick came from, and that pick's F' can then lie behind V.
 At P5 such a transfer is linked into slot V. The link is bypassed into the
 search of the same cycle and V moves only after it, so no transfer is linked
 behind the search. For a linked transfer the flow write keeps F' while it lies at
-most 2 c w + 2^20 units behind V, two advances of the get and 256 slots, and
+most 2 c w + 4096 r units behind V, two advances of the get and the reach r, and
 writes that distance behind V otherwise. A flow below the limit that V passed
 thus keeps its lag, is linked into slot V at each pick and counts its next charge
 from its own F until it has caught up. This gives the water-filling shares of the
@@ -287,14 +285,23 @@ limit of one frame in three cannot hold V back, and the flows below the limit
 advance V at their own pace instead of running ahead of it and being parked at
 V + 255.
 
-The 256 slots cover the picks of other flows while the transfer is away. When
-the flow's transfer is the only one in the slots below a group of flows, the
-search passes to that group, and V moves by up to the group's own advance, at
-most 255 slots. With inverse weight 1 beside twenty flows at 8, V moves 8 slots
-past the transfer in flight, and a limit of two advances and one slot cut 3 of
-every 8 slots of its lag (1,200 gets of 6,000 frames against 1,714). A flow at
-the limit keeps the same lag, which bounds what it can take beyond its share to
-2 + 2^20/(c w) gets.
+The reach covers the picks of other flows while the transfer is away. When the
+flow's transfer is the only one in the slots below a group of flows, the search
+passes to that group, and V moves by up to the group's own advance. With inverse
+weight 1 beside twenty flows at 8, V moves 8 slots past the transfer in flight,
+and a limit of two advances and one slot cut 3 of every 8 slots of its lag. The
+reach is one 8-bit register (``reach`` in ``rps_pick_pipe``), written at P4 of
+each get with the get's advance in whole slots when that is not less, and
+lowered by one otherwise, so it stays at the largest advance among the flows
+being served and falls back within a few gets of its own when those flows stop.
+
+A flow at the limit of one frame in three falls further behind V at each pick,
+and a fixed allowance would let it gather all of it, to be spent at one frame in
+three after other flows join and its share drops below the limit. With the reach,
+the lag it carries is never more than two of its advances and the largest
+recent advance. Rate cases 20 to 22 hold it to the pair bound after such a join.
+The bound is not proven for every mix of weights, since the reach can come from
+a third flow whose advance is larger than either flow's of the pair.
 
 When the final get leaves the flow idle, the flow write keeps at most one slot
 and writes the start of slot V - 1 for a finish time further behind.
@@ -341,9 +348,11 @@ writes in that cycle. It also avoids the macro of the next context of a final
 get whose activation read was not made at P2, because the read at P4 would
 otherwise give way to the join and hold a pick start. This second rule applies
 only when the next context is filled, or a descriptor requests to fill it, since
-a flow without a waiting transfer needs no activation read. The filled bit is
-looked up at P2 from the context data and registered, because the lookup at P3
-comes too late for the join's choice of macro.
+a flow without a waiting transfer needs no activation read. The flow's reserve
+is read at P2, with the flow from the context data, and compared with the next
+context there. The result is registered, because a lookup at P3 comes too late
+for the join's choice of macro, and the activation at P3 uses the same register
+with the descriptor written in the cycle between.
 
 The slice starts a pick only while it holds a skid credit, so a pick in flight
 never stalls. The top returns one credit each time a get leaves the slice's skid

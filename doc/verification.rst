@@ -378,6 +378,10 @@ figure is the lowest of them.
      - Six flows each take 40 single-get 4 KB transfers, queued one of each flow in turn while the skid credit is withheld, so six gets wait and no pick starts. The credit is then returned, every pick ends a transfer and activates the flow's next one, and a batch of 100 descriptors for the same six flows is offered back to back. The figure is descriptors per 1,000 cycles from the first offer to the last take, and the case passes when the batch is taken within 110 cycles (at least 909).
    * - 16 to 19
      - One flow among many whose gets advance V by more than its own, all of 4 KB: inverse weight 1 beside twenty flows at 8 (shares 0.286 and 0.036), 1 beside fifteen at 8 (the first flow at the limit), 2 beside seventeen at 16 (0.32 and 0.04), and 1 beside forty at 16 (0.286 and 0.018). With a lag limit of two advances and one slot at P5 the first flow took 1,200, 1,500, 1,363 and 784 gets against 1,714, 2,000, 1,920 and 1,714.
+   * - 20
+     - Flows that start at different times, each kept with two transfers of 32 gets of 4 KB queued. One flow at inverse weight 1 and two at 3 start together, so all three are held to one frame in three, and five more at 3 start 3,000 cycles later. Gets are counted over 6,000 cycles from 600 cycles after the last start (shares 0.3 and 0.1). With a lag limit of two advances and 256 slots the first flow took 1,000 gets against 900.
+   * - 21, 22
+     - As cases 16 and 19, but the first flow starts alone and the others follow one every 27 cycles, counted over 12,000 cycles from 600 cycles after the last start. With a lag limit of two advances and 256 slots the first flow took 1,782 and 1,871 gets against 1,714.
 
 Cases 5 and 6 also print the rate over the whole backlog, which is not
 checked. In case 5 it runs from the first get after the credit is released to
@@ -400,7 +404,9 @@ window. The summary line gives each flow's gets, its expected gets and the
 largest excess over the bound among the pairs that contain it, which is
 negative while the bound holds. The gets of a flow below the limit are not
 checked against their expected value on their own, since the pair bound and
-the rate decide them.
+the rate decide them. Cases 20 to 22 check the same, in one loading order, and
+also give the widest pair and the fewest gets that any flow still held after
+one of its gets in the window.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -599,8 +605,8 @@ of the earliest occupied slot counted from V, its transfer is off the calendar
 for three frames (the 6-cycle repick), so the two picks that start meanwhile can
 take later slots, and V moves to the slot of each pick. A transfer whose finish
 time V has passed when it is linked again is linked into slot V, and its flow
-keeps up to two advances of its get and 256 slots of lag, or one slot when the
-get leaves it idle. Finish times follow the
+keeps up to two advances of its get and the reach of the gets before it, or one
+slot when the get leaves it idle. Finish times follow the
 specification, with serial comparison, parking at V + 255, placement picks and
 the two-crossing rule for idle flows. The expected share of each backlogged flow is found by water-filling:
 frames in proportion to 1/w, at most one in three for any flow, and the frames

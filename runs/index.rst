@@ -231,7 +231,7 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - :doc:`r22_layout`
    * - r23
      - both
-     - the RTL of the lag limit (44c78f6): the slice to sign-off (SIGNOFF PASS); the revision's slice passes 28 checks and fails the record (33,433 synthesized cells against r22's 34,310); the top through detailed routing, its ECO's first route attempt left 7 violations; the rest not yet run. A first start on 55f6875 was stopped at the slice's floorplan, whose die came to 16,460 um2
+     - the RTL of the lag limit (44c78f6): the slice to sign-off (SIGNOFF PASS); the revision's slice passes 28 checks and fails the record (33,433 synthesized cells against r22's 34,310); the top through detailed routing, its ECO's first route attempt left 7 violations; not continued, because its stage databases did not outlast the session and the RTL changed again (a20a3bb). A first start on 55f6875 was stopped at the slice's floorplan, whose die came to 16,460 um2
      - slice +10.8 (sign-off)
      - slice 0 (sign-off)
      - slice +10.0 (FF, sign-off)

@@ -371,3 +371,73 @@ RTL uses the first of these, which puts the slice at 52.43% of its core
 (``make slice-floorplan``). The outline then leaves 11 um2 of cell area below
 the floorplan check's 52.5%, and a later change can move the area by as much
 again.
+
+Reach of V
+----------
+
+With the limit of 2 c w + 2^20 units, a flow held at one frame in three kept
+256 slots of lag to spend once its share dropped below the limit. Flow A at
+inverse weight 1 beside B1 and B2 at 3 is held at one frame in three, and its
+finish time falls about two slots further behind V at every pick, up to the 256
+slots. When B3 to B7 join, every share is below the limit (A 0.3, each B 0.1),
+but A is served from slot V at one frame in three until that lag is spent,
+about 10,000 cycles. A flow below the limit needs only the lag that V makes
+while its transfer is away, which the picks of other flows move by about their
+own advance.
+
+The 256 slots are now the reach, an 8-bit register (``reach``) written at P4 of
+every get: the get's advance in whole slots when that is not less than the
+reach, and the reach less one otherwise. The limit of a get is 2 c w + 4096 r
+with the reach left by the gets before it, added at P4 into the 22-bit limit
+register. The reach stays at the largest advance among the flows being served,
+so a flow below the limit keeps the lag that their picks make, and a flow at the
+limit carries no more than two of its advances and that advance into the
+interval after a join. Every finish time is still written no earlier than 766
+slots behind V (2 x 255 + 255 slots at most).
+
+The change alone synthesized to 4,717.5 um2 of cells, 35.0 um2 more than the
+previous RTL's 4,682.5 um2, so the floorplan took the next core step and a die of
+16,460 um2, over the outline's limit. Four other forms of it (the adder on the
+upper bits only, the larger of the two terms instead of their sum, the last
+get's advance without the decay, and both) gave 4,694.9 to 4,753.1 um2. The
+area came from the filled-context bitmap instead: a flow's next context is
+filled exactly when it is no longer the flow's reserve, so P2 reads the reserve
+of the picked transfer's flow, compares it with the next context and registers
+the result (``p3_next_filled``, with a descriptor written in that cycle), and
+the 512 filled flops and their two 512-way lookups go. With both, the slice has
+4,644.3 um2 of cells (``make slice-floorplan``), 52.2% of the same core of 88.02
+um as before, and the outline leaves 49.5 um2 below the floorplan check's 52.5%.
+
+``make rate-check`` (commit a20a3bb; the rate lines are the same, case for
+case, with the bitmap and without it), gets of flow A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Water-filling share
+     - Limit of 256 slots (44c78f6)
+     - Reach (a20a3bb)
+   * - 20, inverse weight 1 beside two flows at 3, then five more
+     - 900 of 3,000 frames
+     - 1,000
+     - 900
+   * - 21, inverse weight 1 beside twenty flows at 8, started 27 cycles apart
+     - 1,714.3 of 6,000 frames
+     - 1,782
+     - 1,715
+   * - 22, inverse weight 1 beside forty flows at 16, started 27 cycles apart
+     - 1,714.3 of 6,000 frames
+     - 1,871
+     - 1,715
+
+With the reach the widest pair drew 20,480, 61,440 and 126,976 finish-time
+units apart in cases 20 to 22, against bounds of 57,344, 118,784 and 217,088
+(602,112, 446,464 and 1,019,904 on 44c78f6). Cases 1 to 4, 7, 8, 10 to
+14 and 16 to 19 pass as before, and cases 5, 6, 9 and 15 fail as before
+(435.5, 473.0, 195 cycles, and in case 9 the 64-byte flow took 1,001 and 1,005
+gets in its two loading orders against 1,714.3). The reference model follows
+the rule. Its self-test adds the limit's edge (7 slots of lag kept and 8 raised
+with a reach of 5), the reach over a sequence of gets, and the three cases, and
+fails 7 of its checks with the limit of 256 slots. The bench and the model
+were also run on the revision's sources.

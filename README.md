@@ -17,22 +17,17 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-The current RTL (commit 44c78f6) keeps a linked flow's lag up to two of its
-advances and 256 slots at P5, where the previous RTL kept two advances and one
-slot (`runs/rtl_changes.rst`, section Lag limit of linked flows). Its layout,
-r23 (`make signoff` on 44c78f6), has so far brought the slice to SIGNOFF PASS
-(setup +10.8 ps at SS, hold +10.0 ps at FF) and the top through detailed
-routing with no violation. The revision's slice passes 28 of sign-off's checks
-and fails its record, whose synthesized cell count (33,433) lies more than 2%
-from the figure recorded for r22 (34,310); the record is written again once
-every configuration has run. The top's ECO (its first route attempt left 7
-router violations, and a second was running), final stage and sign-off, and
-both sets of checks have not yet run to their end on it. The last complete
-layout, r22 (`runs/r22_layout.rst`), is of the previous RTL (commit 1523197):
+The current RTL (commit a20a3bb) limits the lag that a linked flow keeps at P5
+to two of its advances and the reach, the largest advance of the slice's recent
+gets, so that a flow held at one frame in three keeps no lag to spend once other
+flows join (`runs/rtl_changes.rst`, section Reach of V). Its layout, r24
+(`make signoff` on a20a3bb), is under way and has not yet reached sign-off at
+either level. The last complete layout, r22 (`runs/r22_layout.rst`), is of
+the RTL at commit 1523197, which lacks this change and the lag limit before it:
 both levels of both revisions pass `signoff run` there in all four
 configurations (SIGNOFF PASS for `rps_slice`, `rps_slice_flits`, `rps_top` and
 `rps_top_flits`). The layout figures below are r22's. Release 1.0 is not
-signed off, because the current RTL has no signed-off top yet, the project's
+signed off, because the current RTL has no signed-off layout yet, the project's
 own checks (`make checks`, `make checks-flits`) failed on three items in r22,
 and one defect is open:
 
@@ -45,18 +40,18 @@ and one defect is open:
   16 x 15 um in the north-west corner of the north arm (x 94 to 110 um,
   y 422 to 437 um), one of the check's 41 bins of 10.7 x 11.3 um, against
   channels of at most 12 um. It needs the top placed again.
-- Rates: `make rate-check` passes cases 1 to 4, 7, 8, 10 to 14 and 16 to 19
-  and fails cases 5, 6, 9 and 15 (below).
+- Rates: `make rate-check` on the current RTL passes cases 1 to 4, 7, 8,
+  10 to 14 and 16 to 22 and fails cases 5, 6, 9 and 15 (below).
 - D20 has no mend in `rtl/`. While every pick activates the next single-get
   transfer, a slice takes busy flows' descriptors at one per frame, not at
   the rate table's one per cycle (rate case 15: 100 descriptors in 195
-  cycles). Such a transfer uses all four context-macro accesses of a frame.
-  A probe that saves one, by keeping the calendar links of activated
-  transfers in a table, added 393 um2 of cell area, where the slice's outline
-  leaves 11 um2 at the required 52% starting utilization (4,682.5 um2 of
-  cells against 4,693.8 um2). A mend must take its area from the slice's
-  present logic or need less, and none has been found. Cases 5, 6 and 9 miss
-  for related reasons (D3, D13, D14).
+  cycles). Such a transfer uses all four context-macro accesses of a frame,
+  and one descriptor a cycle needs a fifth. A probe that saves one, by keeping
+  the calendar links of activated transfers in a table, added 393 um2 of cell
+  area, where the slice's outline leaves 49.5 um2 at the required 52% starting
+  utilization (4,644.3 um2 of cells against 4,693.8 um2). A mend must take its
+  area from the slice's present logic or need less, and none has been found.
+  Cases 5, 6 and 9 miss for related reasons (D3, D13, D14).
 
 Every open item stands in `signoff/pending` with its figure. Figures that rest
 on the macros' typical-only views are estimates, and so are power and IR drop.
@@ -67,7 +62,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +6.9 ps (SS), hold +28.9 ps (SS) and +3.6 ps (FF), shift passes; flat timing: setup +6.9 ps (SS), hold +17.0 ps (SS) and +3.6 ps (FF), shift passes; the flit revision the same in sign-off (setup +6.9 ps, hold +3.6 ps at FF) | r22, `make checks` |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r22 |
 | detailed route | no violation | slice 0 after five passes (8,388 s for global and detailed route), 0 in its ECO and in the revision's; top 0 after eight passes (9,584 s) and 0 in its ECO's second attempt; sign-off routing, drc and lvs pass in all four configurations | r22 |
-| slice starting utilization | 52% | 52.47%; flit revision 52.48% (`make checks-flits`); the current RTL 52.43% (4,682.5 um2 of cells) | r22; r23's floorplan |
+| slice starting utilization | 52% | 52.47%; flit revision 52.48% (`make checks-flits`); the current RTL 52.2% (4,644.3 um2 of cells) | r22; r24's floorplan |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r22 |
 | slice cells | about 22,000 (corrected in the design plan) | 33,804 synthesized (sign-off), 44,125 placed (final stage); flit revision 34,310 and 44,161 | r22 |
 | top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized, 49,330 placed (sign-off) | r22 |
@@ -78,7 +73,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | data slew | the cells' limit, 320 ps at SS | sign-off passes at both levels; flat timing finds 41 cell inputs behind the descriptor pins of slices 1 and 3 at up to 401.6 ps (open) | r22, `make checks` |
 | skew at port registers | within the port budgets | slice 31.3 ps, top 34.2 ps at SS (sign-off) | r22 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
-| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3, 4 beside eight and six at 13, 4, 8, 2, 16, 8, 2, 27 beside 2, 151, 120, 86, 120, and 8 beside six at 26 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60 with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000 with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets in its two loading orders against 1,714, because the port's queue never drains (D14, D20, open); on the current RTL also inverse weight 1 beside twenty and beside fifteen flows at 8, 2 beside seventeen at 16, and 1 beside forty at 16, with the expected shares | `make rate-check` in r22's `make checks`; at 44c78f6 |
+| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3, 4 beside eight and six at 13, 4, 8, 2, 16, 8, 2, 27 beside 2, 151, 120, 86, 120, and 8 beside six at 26 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60 with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000 with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets in its two loading orders against 1,714 (1,001 and 1,005 on the current RTL), because the port's queue never drains (D14, D20, open); on the current RTL also inverse weight 1 beside twenty and beside fifteen flows at 8, 2 beside seventeen at 16, and 1 beside forty at 16, and flows that start at different times (a flow held at one frame in three until five more join, 1 beside twenty at 8 and 1 beside forty at 16 started 27 cycles apart), with the expected shares and the pair bound | `make rate-check` in r22's `make checks`; at a20a3bb |
 | descriptors of busy flows, one slice | one per cycle | 1,000 per 1,000 cycles at `desc_ready` in `directed` with no activations; 512.8 (100 in 195 cycles) while every pick activates the next single-get transfer (D20, open) | bench `directed`; `make rate-check` case 15 |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
 | coverage | 90% of lines and branches | slice 99.29% of lines and 98.75% of branches; top 98.55% and 97.77% (sign-off) | r22 |
