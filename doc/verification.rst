@@ -68,7 +68,7 @@ Checks
    * - context
      - All gets of a transfer carry one context below ``CONTEXTS``, and no two transfers in progress in one slice share a context.
    * - context capacity
-     - A slice whose eight flows hold transfers, while gets for a peer without credit hold its skid buffer, holds ``CONTEXTS`` - 8 transfers. One of them is taken before the count starts, so the slice takes at least ``CONTEXTS`` - 9 more plus its queue of three and the port register (507 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 571. The four slices see the same sequence, so each must stop at the count of slice 0.
+     - A slice whose eight flows hold transfers, while gets for a peer without credit hold its skid buffer, holds ``CONTEXTS`` - 8 transfers. One of them is taken before the count starts, so the slice takes at least ``CONTEXTS`` - 9 more plus its queue of three and the port register (507 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 571. The four slices see the same sequence, so each must stop at the count of slice 0. Slice 3 must do so also after idle flows have joined in each of its upper groups of 32 contexts and their transfers have ended, so that a context left in use after such a join shows as a lower count.
    * - full slice
      - With one transfer on each of a slice's 256 local flows every context is in use (256 transfers and 256 reserves), so the slice takes all of them and stops with its queue and the port register full: at least 260 descriptors. The four slices are identical and see the same sequence, so each must stop at the count of slice 0. A second fill of the same shape after every transfer has ended must take exactly as many descriptors as the first, because the capacity depends only on ``CONTEXTS`` and the number of flows that hold transfers.
    * - open contexts
@@ -148,7 +148,7 @@ Runs
    * - ``directed``
      - Merge: three flows with 24-get transfers, three flows with chains of 12 short transfers that end inside one slot, and 32 new flows arriving at every offset of the pick pipeline, in two rounds with different arrival orders, plus zero-length descriptors. Lone: a lone transfer, a new transfer beside eight backlogged flows with ``get_ready`` low long enough to use up the skid credit, and a lone transfer beside four flows at inverse weight 40, which is held to the one-in-three limit. Idle: four flows idle while a flow at inverse weight 255 moves virtual time by 765 to 5,100 slots. Then the descriptor rates of slice 1 (idle flows, busy flows, length 0, and idle flows beside activations), printed as four figures. Last, in slice 3, sixteen chains of eight single-get transfers while 32 new flows join (chains beside new flows), and eight flows with transfers of 16 gets while 16 new flows arrive among two or three descriptors of those flows each (busy and new flows).
    * - ``credit``
-     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then 52 single gets, each on a new peer of balance 0 and a new flow of slice 3, meet a credit write of their peer at leads swept over 13 packet cycles (credit write at a debit). In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join). Last, the cache miss under hits: every line of bank 0's peer cache is filled by writes of peers 400 to 428, then four slices stream eight flows each to peers 0, 4, 8 and 12 of bank 0, so that the get port takes one get per cycle and every debit hits the cache. Seven rounds follow, each a 4 KB completion for a new uncached peer of bank 0 and a read of that peer's ``PEER_CREDIT`` 12 cycles later; rounds 4 to 6 each start with a single-byte completion of peer 0, which moves the write-back pointer against the slices' round robin. Then a get of slice 3 waits on peer 36 while three slices stream, and a completion for peer 36 must release it within 32 cycles. The step also runs alone with ``+test=cachemiss``.
+     - Debit only at a full balance (4,095 and 99 bytes are not enough), a head retried after a credit write, one slice held on a peer without credit while the other three and its own descriptors keep flowing, saturation, a credit write among 22 completions of one peer, and three credit writes while two slices stream one peer, each followed by a read of the balance. Then 52 single gets, each on a new peer of balance 0 and a new flow of slice 3, meet a credit write of their peer at leads swept over 13 packet cycles (credit write at a debit). In every slice local flows 157 and 221 then start transfers of 24 gets and local flow 189 a single-byte one, and once that has ended flows 157 and 221 each take a second transfer, which must follow the long one. In slice 0, with the skid credit used up so that no pick runs, local flows 32 to 255 take one transfer each, of one get on local flows 240 to 255 except 251 and of three gets elsewhere. Once the short transfers have ended, a get without credit stops the picks again and 25 new flows take the contexts that the short ones freed. Slice 0 then takes 320 transfers on eight flows for a peer without credit, four of a ninth flow and 16 more of the eight (open contexts). Then one short transfer on each of 64 flows per slice. After that each slice in turn starts a transfer of 128 gets on local flow 72, and a single-byte transfer on local flow 104 ends beside it, both on a peer with credit. The slice is then offered 571 descriptors on eight flows (local flows 52 and 72 among them) for a peer without credit, so that every context is in use while flow 72 still holds its long transfer, and the peer's credit is returned once the slice stops. While slice 0 drains, eight flows of slice 3 stream transfers of 64 gets, so that idle flows join in its upper context macro, and a single-get transfer of a new flow joins in each group of 32 upper contexts in turn while busy-flow descriptors of the eight fill the rest of the group. Slice 3's fill starts once all of these have ended. In slice 0, once the rest of the offer has been taken, local flow 8 starts a transfer of 96 gets beside the chains while their waiting transfers still fill the lower context macro. Last, eight flows of slice 3 with transfers of 64 gets pick in every frame while 256 single-byte transfers are queued behind them, and 24 more single-byte descriptors of those flows must be taken within 480 cycles (descriptor wait). Then eight flows of slice 2 with transfers of 64 gets pick in every frame while 247 single-byte transfers are queued behind them, which leaves one upper context free. A new flow takes it with a transfer of 32 gets, followed by a second descriptor of two gets (transfer and reserve), and 16 new flows with transfers of 16 gets then arrive while that transfer still holds the last upper context (held join). Last, the cache miss under hits: every line of bank 0's peer cache is filled by writes of peers 400 to 428, then four slices stream eight flows each to peers 0, 4, 8 and 12 of bank 0, so that the get port takes one get per cycle and every debit hits the cache. Seven rounds follow, each a 4 KB completion for a new uncached peer of bank 0 and a read of that peer's ``PEER_CREDIT`` 12 cycles later; rounds 4 to 6 each start with a single-byte completion of peer 0, which moves the write-back pointer against the slices' round robin. Then a get of slice 3 waits on peer 36 while three slices stream, and a completion for peer 36 must release it within 32 cycles. The step also runs alone with ``+test=cachemiss``.
    * - ``ahb``
      - Register map, weight write of 0 and of bits 31:8, ERROR for unmapped, read-only, bad-size and misaligned accesses with no side effect, bursts, an access behind another slave's wait states, an unselected transfer, ``DROPPED`` counts, the model's split cases, and weights written during their flows' traffic, followed by a share window at the new weights and a read-back of every weight.
    * - ``flows``

@@ -2578,10 +2578,59 @@ module rps_tb;
     drain(3000, "waiting transfers");
   endtask
 
+  // Idle flows join in every group of 32 contexts of the upper macro. Eight flows pick in
+  // every frame, so their link writes hold the lower macro and a join takes the lowest free
+  // upper context, which its single get carries. Busy-flow descriptors then fill the rest of
+  // that group, and the next join starts the group above. They are offered two cycles apart
+  // because back-to-back allocations take the highest free context every other time.
+  task automatic join_upper_groups(input int s, output int first);
+    int flows [8];
+    int joined;
+    int context_index;
+    int next_flow;
+    int group_count;
+    string contexts;
+
+    give_credit(934, 64'h3F_FFFF);
+    wait_completions(200, "group joins credit");
+    first = t_count;
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = flow_in(s, 40 + i);
+      void'(add_transfer(flows[i], 934, 64 * 4096));
+    end
+    wait_gets(1 << s, 16, 500, "group joins warm-up");
+    next_flow = 0;
+    group_count = 0;
+    contexts = "";
+    while (group_count < 8 && next_flow < 24) begin
+      joined = add_transfer(flow_in(s, 224 + next_flow), 934, 1);
+      next_flow++;
+      wait_done(joined, 300, "idle flow joining beside picks in every frame");
+      context_index = t_ctx[joined];
+      contexts = $sformatf("%s %0d", contexts, context_index);
+      if (context_index < CONTEXTS / 2) begin
+        continue;
+      end
+      group_count++;
+      if (context_index >= CONTEXTS - 32) begin
+        break;
+      end
+      for (int k = 0; k < 32 - context_index % 32; k++) begin
+        void'(add_transfer(flows[k % 8], 934, 1));
+        wait_cycles(2);
+      end
+      wait_taken(100, "descriptors filling an upper context group");
+      wait_cycles(8);
+    end
+    $display("note: slice %0d, idle flows joined in contexts%s", s, contexts);
+  endtask
+
   // flows that come and go, then every context of one slice at a time
   task automatic test_contexts();
     int fill_flows [CONTEXT_FILL_FLOWS];
     int taken_slice [4];
+    int joins_first;
+    int joins_last;
     int held;
     int first;
     int offered;
@@ -2615,6 +2664,19 @@ module rps_tb;
       end
       wait_taken(3000, "descriptors left from the slice before");
 
+      // While slice 0 drains, idle flows of slice 3 join in each of its upper context groups.
+      // The capacity depends only on CONTEXTS and the flows that hold transfers, so slice 3
+      // must still stop at the count of slice 0 once those transfers have ended.
+      if (s == 1) begin
+        join_upper_groups(3, joins_first);
+        joins_last = t_count;
+      end
+      if (s == 3) begin
+        for (int tid = joins_first; tid < joins_last; tid++) begin
+          wait_done(tid, 3000, "transfers beside the joins in every upper group");
+        end
+      end
+
       // Local flow 72 starts a long transfer on a peer with credit, and local flow 104
       // ends a single-byte one beside it. Flow 72 still holds its transfer when the fill
       // starts and must take the fill's transfers behind it, so the slice stops at the
@@ -2644,7 +2706,10 @@ module rps_tb;
       end
       $display("note: slice %0d with %0d flows took %0d descriptors with every context in use", s, CONTEXT_FILL_FLOWS, taken);
       taken_slice[s] = taken;
-      if (s > 0 && taken != taken_slice[0]) begin
+      if (s == 3 && taken < taken_slice[0]) begin
+        fail($sformatf("slice 3 with %0d flows took %0d descriptors and slice 0 took %0d, so %0d of its contexts stayed in use after the idle flows that joined in its upper groups had ended",
+                       CONTEXT_FILL_FLOWS, taken, taken_slice[0], taken_slice[0] - taken));
+      end else if (s > 0 && taken != taken_slice[0]) begin
         fail($sformatf("slice %0d with %0d flows took %0d descriptors and slice 0 took %0d", s, CONTEXT_FILL_FLOWS, taken, taken_slice[0]));
       end
       if (taken < expected) begin
