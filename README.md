@@ -62,7 +62,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +6.9 ps (SS), hold +28.9 ps (SS) and +3.6 ps (FF), shift passes; flat timing: setup +6.9 ps (SS), hold +17.0 ps (SS) and +3.6 ps (FF), shift passes; the flit revision the same in sign-off (setup +6.9 ps, hold +3.6 ps at FF) | r22, `make checks` |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r22 |
 | detailed route | no violation | slice 0 after five passes (8,388 s for global and detailed route), 0 in its ECO and in the revision's; top 0 after eight passes (9,584 s) and 0 in its ECO's second attempt; sign-off routing, drc and lvs pass in all four configurations | r22 |
-| slice starting utilization | 52% | 52.47%; flit revision 52.48% (`make checks-flits`); the current RTL 52.2% (4,644.3 um2 of cells) | r22; r24's floorplan |
+| slice starting utilization | 52% | 52.47%; flit revision 52.48% (`make checks-flits`); the current RTL 52.18% (4,644.3 um2 of cells) | r22; r24's floorplan, `make ci` |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r22 |
 | slice cells | about 22,000 (corrected in the design plan) | 33,804 synthesized (sign-off), 44,125 placed (final stage); flit revision 34,310 and 44,161 | r22 |
 | top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized, 49,330 placed (sign-off) | r22 |
