@@ -426,6 +426,8 @@ draw at each level.
 
    * - Mutant
      - Answer
+   * - slice #26 of the draw on a20a3bb, a term of the joining transfer's context decode stuck at 1
+     - Caught by ``credit`` (context capacity). A join into any context from 320 to 351 also marks context 325 taken, so that context of the upper macro is never used again. Slice 3's fill after idle flows joined in every upper group stopped at 509 descriptors against slice 0's 510.
    * - slice #26, release of context 304 lost
      - Caught by ``flows``. A later transfer is written into context 304 while it still holds one, and a get repeats bytes of an earlier transfer.
    * - slice #0 and #13, decode of the head context at context index bits
@@ -533,6 +535,17 @@ check names #94 as the enable of the wrapper of context macro 1 stuck at 1
 ahead of its ``test_mode`` gate, the change of the row for top #1. The twelve runs
 took 20.4 s together by their own wall-clock figures, and the mutant stage
 1,105 s.
+
+The RTL of the reach (a20a3bb) drops the filled-context bitmap, so both draws
+changed. In ``make ci`` on that commit the slice's mutant check caught 29 of 30
+(bar 26), with #26 left, and 19 of 20 in control logic, with #94 left. The top's
+caught 27 of 30, with #1, #7 and #18 left, and 20 of 20. Slice #26 is a term of
+the decode of the joining transfer's context stuck at 1, which leaks one upper
+context. After the context capacity check of ``credit`` was extended to slice 3
+after joins in every upper group, ``make ci`` on 1258641 gave 30 of 30 and 19 of
+20 at the slice (#26 in ``credit``, #94 left) and the same figures at the top. The
+mutant stages took 577 s at the slice and 869 s at the top, beside a layout on
+the same machine.
 
 Flit-rounding revision
 ~~~~~~~~~~~~~~~~~~~~~~
