@@ -1,8 +1,8 @@
 --- a/rtl/rps_pick_pipe.sv
 +++ b/rtl/rps_pick_pipe.sv
-@@ -462,7 +462,8 @@
-   assign activate3 = final3 && (p3_next_filled || fill_next3);
-   assign idle3 = final3 && !p3_next_filled && !fill_next3;
+@@ -466,7 +466,8 @@
+   assign activate3 = final3 && (next_filled3 || fill_next3);
+   assign idle3 = final3 && !next_filled3 && !fill_next3;
    assign length3 = p3_small ? p3_word.remaining[12:0] : 13'(MAX_GET_BYTES);
 -  assign charge3 = length3;
 +  // the charge rounds up to whole 64-byte flits, at most 64 of them for a 4 KB get

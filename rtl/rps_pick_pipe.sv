@@ -102,8 +102,9 @@ module rps_pick_pipe
   logic [9:0]  p3_successor;
   logic        p3_small;
   logic        p3_next_read;
-  logic        p3_next_waiting;
-  logic        p3_next_filled;
+  logic [9:0]  p3_reserve;
+  logic        p3_next_asked;
+  logic        p3_next_written;
   ctx_word_t   p3_word;
 
   logic        p4_valid;
@@ -181,10 +182,11 @@ module rps_pick_pipe
   logic        small2;
   logic [9:0]  successor2;
   logic        merge2;
-  logic        filled2;
 
   // P3 flow
   logic        p3_write;
+  logic        filled3;
+  logic        next_filled3;
   logic        next_waiting3;
   logic [11:0] slot_distance3;
   logic        use_finish3;
@@ -325,9 +327,11 @@ module rps_pick_pipe
 
   // A joining transfer avoids the macro that P6 writes in the next cycle, and the macro of
   // an activation read that P2 could not make when the next context is filled or a
-  // descriptor asks to fill it. The next context is looked up at P2 and registered,
-  // because a lookup at P3 comes too late for the join.
-  assign next_waiting3 = p3_next_waiting || (desc_write_request && desc_write_transfer == p3_word.flow_link);
+  // descriptor asks to fill it. A flow's next context holds a transfer exactly when it is
+  // no longer the flow's reserve, which P2 reads, so that only registers meet at P3.
+  assign filled3 = |(p3_word.flow_link ^ p3_reserve);
+  assign next_filled3 = filled3 || p3_next_written;
+  assign next_waiting3 = filled3 || p3_next_asked || (desc_write_request && desc_write_transfer == p3_word.flow_link);
 
   always_comb begin
     for (int m = 0; m < CTX_MACROS; m++) begin
@@ -381,9 +385,8 @@ module rps_pick_pipe
   assign merge2 = p6_link && (p2_real || p2_pseudo) && p6_slot == p2_slot;
   assign small2 = data2.remaining <= 32'(MAX_GET_BYTES);
 
-  // a flow's next context holds a transfer exactly when it is no longer the flow's reserve
+  // reserve of the picked transfer's flow, for the lookup of its next context at P3
   assign early_flow = data2.flow;
-  assign filled2 = data2.flow_link != early_reserve;
 
   rps_clock_gate u_p3_gate (
     .clk       (clk),
@@ -399,8 +402,9 @@ module rps_pick_pipe
     p3_count <= p2_count;
     p3_successor <= successor2;
     p3_small <= small2;
-    p3_next_waiting <= filled2 || (desc_write_request && desc_write_transfer == data2.flow_link);
-    p3_next_filled <= filled2 || (desc_write_grant && desc_write_transfer == data2.flow_link);
+    p3_reserve <= early_reserve;
+    p3_next_asked <= desc_write_request && desc_write_transfer == data2.flow_link;
+    p3_next_written <= desc_write_grant && desc_write_transfer == data2.flow_link;
   end
 
   // the context word waits here for P4. At the end of P3 a get advances it, or the next
@@ -459,8 +463,8 @@ module rps_pick_pipe
   // a descriptor that fills the next context in this cycle is activated like a waiting one,
   // but its word is read again at P4 because the read at P2 came before the write
   assign fill_next3 = desc_write_grant && desc_write_transfer == p3_word.flow_link;
-  assign activate3 = final3 && (p3_next_filled || fill_next3);
-  assign idle3 = final3 && !p3_next_filled && !fill_next3;
+  assign activate3 = final3 && (next_filled3 || fill_next3);
+  assign idle3 = final3 && !next_filled3 && !fill_next3;
   assign length3 = p3_small ? p3_word.remaining[12:0] : 13'(MAX_GET_BYTES);
   assign charge3 = length3;
   assign base3 = keep_lag3 ? flow_rdata.finish : {p3_lap, p3_slot, 12'd0};
@@ -890,7 +894,7 @@ module rps_pick_pipe
 
   // the next context's waiting state registered at P2 covers the lookup at P3
   next_waiting_known: assert property (@(posedge clk) disable iff (!rst_n)
-    !(p3_real && p3_small && p3_next_filled) || next_waiting3);
+    !(p3_real && p3_small && next_filled3) || next_waiting3);
 
   // V follows each pick, and no link lands behind the search that runs beside it
   pick_at_virtual_time: assert property (@(posedge clk) disable iff (!rst_n)
