@@ -234,7 +234,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D20
      - One slice, a peer without credit, six idle flows each given 40 single-get 4 KB transfers. Once the credit is written every pick ends a transfer and activates the flow's next one, and 100 descriptors for the same six flows take 195 cycles, against one per cycle in the rate table, while 98 gets leave. Each activated single-get transfer costs four context-macro accesses, the descriptor write and the activation read in the upper macro and the link write at P6 and the P1 read in the lower one, and the two single-port macros offer four accesses per frame.
      - medium
-     - Open. No change of priority helps, because every access cycle is used: a probe copy in which busy flows' descriptor writes take precedence over the activation read at P4 took the 100 descriptors in 171 cycles and lowered rate case 6 to 437.0. An access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2, and its starting utilization of 52% (held to 52.5% by the floorplan check) leave 49.5 um2 of cell area on the current RTL (4,644.3 um2 of cells against 4,693.8 um2), after the filled-context bitmap was dropped for the reserve compare at P2 to make room for the reach of D22. The mend has to fit there, with area taken from the slice's present logic or with a mechanism that needs less, and no such mend has been found. The five accesses that an activated single-get transfer and one descriptor need per frame (head read, activation read, link write and two descriptor writes) cannot be cut to four without the link of the activated word held outside the context macros, which have no write mask. A link kept in the spare 12 bits of the slot's entry in the slot-head register file serves only one relinked transfer per slot, and with equal weights the busy flows relink into the same slot. The slice's synthesized cell area also moves with the form of the RTL by tens of um2: three equivalent forms of the earlier lag limit at P5 gave 4,682.5, 4,759.6 and 4,780.5 um2, and five forms of the reach gave 4,694.9 to 4,753.1 um2 with the bitmap.
+     - Open. No change of priority helps, because every access cycle is used: a probe copy in which busy flows' descriptor writes take precedence over the activation read at P4 took the 100 descriptors in 171 cycles and lowered rate case 6 to 437.0. An access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2, and its starting utilization of 52% (held to 52.5% by the floorplan check) leave 36.0 um2 of cell area on the current RTL (4,657.8 um2 of cells against 4,693.8 um2), after the filled-context bitmap was dropped for the reserve compare at P2 to make room for the reach of D22. The mend has to fit there, with area taken from the slice's present logic or with a mechanism that needs less, and no such mend has been found. The five accesses that an activated single-get transfer and one descriptor need per frame (head read, activation read, link write and two descriptor writes) cannot be cut to four without the link of the activated word held outside the context macros, which have no write mask. A link kept in the spare 12 bits of the slot's entry in the slot-head register file serves only one relinked transfer per slot, and with equal weights the busy flows relink into the same slot. The slice's synthesized cell area also moves with the form of the RTL by tens of um2: three equivalent forms of the earlier lag limit at P5 gave 4,682.5, 4,759.6 and 4,780.5 um2, and five forms of the reach gave 4,694.9 to 4,753.1 um2 with the bitmap.
      - ``tb/rps_rate_tb.sv`` case 15, failing
    * - D21
      - The AHB-Lite slave's hold flop takes ``fab_rst_n`` as a synchronous reset, because only the pin is high at the first edge after the release, but the top's constraints gave the pin a maximum delay of one fabric period with no input delay and no hold check. A layout could meet them and still lose the first access after a fabric reset.
@@ -244,5 +244,5 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D22
      - One slice, 4 KB gets, flow A at inverse weight 1 and flows B1 and B2 at 3 start together, so each takes one frame in three, and B3 to B7 join 3,000 cycles later, which puts every share below the limit (0.3 and 0.1). From 3,600 cycles on A took 1,000 of 3,000 frames and each B 285 or 286, and the pair A, B1 drew 602,112 finish-time units apart against the pair bound of 57,344. A flow held at one frame in three falls further behind V at each pick, and the limit of 2 c w + 2^20 units at P5 let it keep 256 slots of that lag, which it then spent at one frame in three for about 10,000 cycles after the join. The same appears when the other flows are loaded one by one: 1 beside twenty at 8, started 27 cycles apart, gave A 1,782 gets of 6,000 frames against 1,714, and 1 beside forty at 16 gave 1,871.
      - high
-     - The 256 slots became the reach: an 8-bit register that takes the advance of each get in whole slots when that is not less and falls by one slot otherwise, so it stays at the largest advance among the flows being served. The limit at P5 is 2 c w + 4096 r with the reach left by the earlier gets. A flow below the limit keeps the lag that V makes while its transfer is away, and a flow at the limit no more than two advances and the reach. The area came from the filled-context bitmap, which repeats the reserve table: the next context of a pick is filled exactly when it differs from its flow's reserve, read at P2. The rate-check lines are the same with and without the bitmap, case for case. The pair bound after such a join is not proven for every mix of weights, since the reach can come from a third flow whose advance exceeds both of the pair's.
+     - The 256 slots became the reach: an 8-bit register that takes the advance of each get in whole slots when that is not less and falls by one slot otherwise, so it stays at the largest advance among the flows being served. The limit at P5 is 2 c w + 4096 r with the reach left by the earlier gets. A flow below the limit keeps the lag that V makes while its transfer is away, and a flow at the limit no more than two advances and the reach. The area came from the filled-context bitmap, which repeats the reserve table: the next context of a pick is filled exactly when it differs from its flow's reserve, read at P2 and compared at P3. The rate-check lines are the same with and without the bitmap, case for case. The pair bound after such a join is not proven for every mix of weights, since the reach can come from a third flow whose advance exceeds both of the pair's.
      - ``tb/rps_rate_tb.sv`` cases 20 to 22, which failed on the earlier RTL; the model's self-test

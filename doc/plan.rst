@@ -209,10 +209,10 @@ even cycles. Each pick passes through seven stages:
      - head h and count of slot s, forwarded from slot writes in flight; context read of h in macro h[9:8]; occupancy of s cleared when the count is 1 and no descriptor joins; a descriptor for an idle flow selected to join
    * - P2 context
      - even
-     - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link; the reserve of the flow read, and h's next context taken as filled when it differs from it, for the activation at P3 and the join at P1 of the next pick
+     - context data of h; flow read; the joining descriptor's context written, with the successor of h as its calendar link; the reserve of the flow read and registered, for the lookup of h's next context at P3
    * - P3 flow
      - odd
-     - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
+     - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled (it differs from the flow's reserve read at P2) or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
      - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 4096 r from the reach r left by the earlier gets, and the reach updated
@@ -349,10 +349,10 @@ get whose activation read was not made at P2, because the read at P4 would
 otherwise give way to the join and hold a pick start. This second rule applies
 only when the next context is filled, or a descriptor requests to fill it, since
 a flow without a waiting transfer needs no activation read. The flow's reserve
-is read at P2, with the flow from the context data, and compared with the next
-context there. The result is registered, because a lookup at P3 comes too late
-for the join's choice of macro, and the activation at P3 uses the same register
-with the descriptor written in the cycle between.
+is read at P2, with the flow from the context data, and registered. At P3 it is
+compared with the next context, and the join and the activation both take the
+result, with the descriptor asked for or written at P2. A compare at P2 would
+follow the macro's read data and the 256-way read in the same cycle.
 
 The slice starts a pick only while it holds a skid credit, so a pick in flight
 never stalls. The top returns one credit each time a get leaves the slice's skid

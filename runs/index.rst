@@ -239,3 +239,23 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after seven passes (8,537 s); top 0 after its detailed route
      - slice die 16,265 um2, 43,815 cells
      - :doc:`rtl_changes`
+   * - r24
+     - both
+     - the RTL of the reach (a20a3bb): the slice through detailed routing and its final stage, the top through detailed routing on the slice's provisional views; stopped in the slice's second ECO round, because the final stage read setup -26.5 ps at SS on the next-context lookup at P2, which the ECO's own timing read as met
+     - slice -26.5 (final stage, after the first ECO round); top -79.3 (global route, after repair)
+     - slice -52.9
+     - slice +9.5 (FF, final stage)
+     - 0 at both levels
+     - slice 0 after seven passes; top 0 after its detailed route
+     - slice die 16,265 um2, 45,146 cells (final stage)
+     - :doc:`rtl_changes`
+   * - r25
+     - both
+     - the RTL of 7a85688, the lookup compared at P3: under way (see README)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rtl_changes`

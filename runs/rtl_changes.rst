@@ -402,14 +402,27 @@ upper bits only, the larger of the two terms instead of their sum, the last
 get's advance without the decay, and both) gave 4,694.9 to 4,753.1 um2. The
 area came from the filled-context bitmap instead: a flow's next context is
 filled exactly when it is no longer the flow's reserve, so P2 reads the reserve
-of the picked transfer's flow, compares it with the next context and registers
-the result (``p3_next_filled``, with a descriptor written in that cycle), and
-the 512 filled flops and their two 512-way lookups go. With both, the slice has
-4,644.3 um2 of cells (``make slice-floorplan``), 52.2% of the same core of 88.02
-um as before, and the outline leaves 49.5 um2 below the floorplan check's 52.5%.
+of the picked transfer's flow, and the 512 filled flops and their two 512-way
+lookups go. With both, and the compare at P2, the slice had 4,644.3 um2 of cells
+(``make slice-floorplan``), 52.18% of the same core of 88.02 um as before.
 
-``make rate-check`` (commit a20a3bb; the rate lines are the same, case for
-case, with the bitmap and without it), gets of flow A:
+That form failed setup in layout. r24 (``make signoff`` on a20a3bb) routed the
+slice with no violation, but its final stage read -61.3 ps at SS after the first
+ECO round and -26.5 ps after the threshold swaps, on ``p3_next_waiting`` and
+``p3_next_filled`` only, the next endpoint lying at +5.4 ps. The path ran from
+the context macro's read data (605 ps) through the 256-way reserve read, the
+10-bit compare and the OR with the descriptor's match into the flop. The ECO's
+own timing read +5.2 ps on the same netlist, so further rounds would not have
+closed it, and the run was stopped in its second round. Commit 7a85688 registers
+the reserve at P2 and compares it at P3 (``p3_reserve``), where the join and the
+activation take the result beside the descriptor's match registered at P2. The
+function is the same, and the rate lines and both levels' benches are unchanged.
+Three forms of it gave 4,657.8 um2 (the compare as an OR of the XOR, used),
+4,666.1 and 4,679.6 um2 of cells, and a fourth 4,690.3 um2, which leaves the
+outline 36.0 um2 below the floorplan check's 52.5% with the form used.
+
+``make rate-check`` (commits a20a3bb and 7a85688; the rate lines are the same,
+case for case, with the bitmap and without it), gets of flow A:
 
 .. list-table::
    :header-rows: 1

@@ -17,12 +17,15 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-The current RTL (commit a20a3bb) limits the lag that a linked flow keeps at P5
+The current RTL (commit 7a85688) limits the lag that a linked flow keeps at P5
 to two of its advances and the reach, the largest advance of the slice's recent
 gets, so that a flow held at one frame in three keeps no lag to spend once other
-flows join (`runs/rtl_changes.rst`, section Reach of V). Its layout, r24
-(`make signoff` on a20a3bb), is under way and has not yet reached sign-off at
-either level. The last complete layout, r22 (`runs/r22_layout.rst`), is of
+flows join (`runs/rtl_changes.rst`, section Reach of V). Its layout, r25
+(`make signoff` on 7a85688), is under way and has not reached sign-off at
+either level. The layout of the first form of this change, r24 (a20a3bb), was
+stopped when the slice's final stage missed setup by 26.5 ps at SS on the
+next-context lookup, which 7a85688 moves to P3. The last complete layout, r22
+(`runs/r22_layout.rst`), is of
 the RTL at commit 1523197, which lacks this change and the lag limit before it:
 both levels of both revisions pass `signoff run` there in all four
 configurations (SIGNOFF PASS for `rps_slice`, `rps_slice_flits`, `rps_top` and
@@ -48,8 +51,8 @@ and one defect is open:
   cycles). Such a transfer uses all four context-macro accesses of a frame,
   and one descriptor a cycle needs a fifth. A probe that saves one, by keeping
   the calendar links of activated transfers in a table, added 393 um2 of cell
-  area, where the slice's outline leaves 49.5 um2 at the required 52% starting
-  utilization (4,644.3 um2 of cells against 4,693.8 um2). A mend must take its
+  area, where the slice's outline leaves 36.0 um2 at the required 52% starting
+  utilization (4,657.8 um2 of cells against 4,693.8 um2). A mend must take its
   area from the slice's present logic or need less, and none has been found.
   Cases 5, 6 and 9 miss for related reasons (D3, D13, D14).
 
@@ -62,7 +65,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +6.9 ps (SS), hold +28.9 ps (SS) and +3.6 ps (FF), shift passes; flat timing: setup +6.9 ps (SS), hold +17.0 ps (SS) and +3.6 ps (FF), shift passes; the flit revision the same in sign-off (setup +6.9 ps, hold +3.6 ps at FF) | r22, `make checks` |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r22 |
 | detailed route | no violation | slice 0 after five passes (8,388 s for global and detailed route), 0 in its ECO and in the revision's; top 0 after eight passes (9,584 s) and 0 in its ECO's second attempt; sign-off routing, drc and lvs pass in all four configurations | r22 |
-| slice starting utilization | 52% | 52.47%; flit revision 52.48% (`make checks-flits`); the current RTL 52.18% (4,644.3 um2 of cells) | r22; r24's floorplan, `make ci` |
+| slice starting utilization | 52% | 52.47%; flit revision 52.48% (`make checks-flits`); the current RTL 52.27% (4,657.8 um2 of cells) | r22; r25's floorplan |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r22 |
 | slice cells | about 22,000 (corrected in the design plan) | 33,804 synthesized (sign-off), 44,125 placed (final stage); flit revision 34,310 and 44,161 | r22 |
 | top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized, 49,330 placed (sign-off) | r22 |
