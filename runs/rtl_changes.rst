@@ -453,6 +453,6 @@ gets in its two loading orders against 1,714.3). The reference model follows
 the rule. Its self-test adds the limit's edge (7 slots of lag kept and 8 raised
 with a reach of 5), the reach over a sequence of gets, and the three cases, and
 fails 7 of its checks with the limit of 256 slots. On the revision's sources
-(the patches in ``eco/`` applied to a copy of ``rtl/``, ``tb/`` and ``model/``)
-the rate bench gives the same lines, case for case, and the model's self-test
+at a20a3bb (the patches in ``eco/`` applied to a copy of ``rtl/``, ``tb/`` and
+``model/``) the rate bench gives the same lines, case for case, and the model's self-test
 with ``--flits`` passes its 115 checks.
