@@ -545,7 +545,8 @@ context. After the context capacity check of ``credit`` was extended to slice 3
 after joins in every upper group, ``make ci`` on 1258641 gave 30 of 30 and 19 of
 20 at the slice (#26 in ``credit``, #94 left) and the same figures at the top. The
 mutant stages took 577 s at the slice and 869 s at the top, beside a layout on
-the same machine.
+the same machine. On 7a85688, which compares the next context with the reserve
+at P3, ``make ci`` gave the same counts with the same survivors at both levels.
 
 Flit-rounding revision
 ~~~~~~~~~~~~~~~~~~~~~~
