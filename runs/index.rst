@@ -251,11 +251,11 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - :doc:`rtl_changes`
    * - r25
      - both
-     - the RTL of 7a85688, the lookup compared at P3: under way (see README)
-     -
-     -
-     -
-     -
-     -
-     -
+     - the RTL of 7a85688, the lookup compared at P3: stopped with the session in detailed routing at both levels (slice 845 violations after three passes, top 14,136 after its first); the slice's global route left hold at -39.5 ps at SS on input paths from ``desc_data`` to ``spare_desc``, which the flow's repair could not meet within its margin
+     - slice +2.6, top -35.5 (global route, after repair)
+     - slice 0.0, top -401.4
+     - slice -39.5 (SS), -37.7 (FF); top +11.0 (FF)
+     - 0 at both levels
+     - not finished
+     - slice 4,657.8 um2 of cells (52.27%)
      - :doc:`rtl_changes`

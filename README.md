@@ -21,8 +21,8 @@ The current RTL (commit 7a85688) limits the lag that a linked flow keeps at P5
 to two of its advances and the reach, the largest advance of the slice's recent
 gets, so that a flow held at one frame in three keeps no lag to spend once other
 flows join (`runs/rtl_changes.rst`, section Reach of V). Its layout, r25
-(`make signoff` on 7a85688), is under way and has not reached sign-off at
-either level. The layout of the first form of this change, r24 (a20a3bb), was
+(`make signoff` on 7a85688), reached detailed routing at both levels and has
+not reached sign-off at either level (`runs/index.rst`). The layout of the first form of this change, r24 (a20a3bb), was
 stopped when the slice's final stage missed setup by 26.5 ps at SS on the
 next-context lookup, which 7a85688 moves to P3. The last complete layout, r22
 (`runs/r22_layout.rst`), is of
