@@ -68,7 +68,7 @@ Checks
    * - context
      - All gets of a transfer carry one context below ``CONTEXTS``, and no two transfers in progress in one slice share a context.
    * - context capacity
-     - A slice whose eight flows hold transfers, while gets for a peer without credit hold its skid buffer, holds ``CONTEXTS`` - 8 transfers. One of them is taken before the count starts, so the slice takes at least ``CONTEXTS`` - 9 more plus its queue of three and the port register (507 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 571. The four slices see the same sequence, so each must stop at the count of slice 0. Slice 3 must do so also after idle flows have joined in each of its upper groups of 32 contexts and their transfers have ended, so that a context left in use after such a join shows as a lower count.
+     - A slice whose eight flows hold transfers, while gets for a peer without credit hold its skid buffer, holds ``CONTEXTS`` - 8 transfers. One of them is taken before the count starts, so the slice takes at least ``CONTEXTS`` - 9 more plus its queue of three and the port register (507 descriptors) before ``desc_ready`` stays low for 64 cycles, and stops before 571. The four slices see the same sequence, so each must stop at the count of slice 0. Slice 3 must do so also after idle flows have joined in each of its upper groups of 32 contexts and their transfers have ended, so that a context left in use after such a join shows as a lower count. The comparison cannot see a context that every slice leaves in use alike during its own fill, which by an estimate from the run's trace holds for about 80 of the 512 single contexts (group 0, and parts of groups 8 and 15, where the fill's own flows take their reserves).
    * - full slice
      - With one transfer on each of a slice's 256 local flows every context is in use (256 transfers and 256 reserves), so the slice takes all of them and stops with its queue and the port register full: at least 260 descriptors. The four slices are identical and see the same sequence, so each must stop at the count of slice 0. A second fill of the same shape after every transfer has ended must take exactly as many descriptors as the first, because the capacity depends only on ``CONTEXTS`` and the number of flows that hold transfers.
    * - open contexts
