@@ -80,20 +80,29 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb flow/rps_slice/route.tcl flow/s
 
 # hold and setup repair on the routed database, with the extracted wires,
 # rerouting the nets that the repair changed. Where the router stops on pins
-# without an access point, the stage runs again from the routed database and
-# also clears the wires of those pins' nets, up to three times.
+# without an access point, or its scratch route ends with markers, the stage
+# runs again from the same database and also clears the wires of those pins'
+# nets, or of the markers' nets and the nets of the cells within 1 um of each
+# marker, up to three times; each failed attempt's log is kept as
+# logs/eco_attemptN.log.
 # The hold margin covers the slice's hold in flat timing, which read 4 to 6 ps
 # worse than the slice alone.
 SLICE_ECO_HOLD_MARGIN ?= $(or $(ECO_HOLD_MARGIN),10)
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl \
-		flow/eco_extract.tcl flow/eco_route.tcl flow/eco_def.py flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
-	rm -f $(SLICE_BUILD)/eco_noaccess.txt
-	export ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN); \
+# The scratch router may not move held metal, so a marker against it stays to
+# the last pass; the router stops after pass 16 and the next attempt routes
+# the marker's nets again.
+SLICE_ECO_END_ITER ?= $(or $(ECO_END_ITER),16)
+slice_eco = rm -f $(SLICE_BUILD)/eco_noaccess.txt $(SLICE_BUILD)/eco_conflicts.txt; \
+	export ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_END_ITER=$(SLICE_ECO_END_ITER); \
 	attempt=0; \
 	until $(call slice_stage,eco); do \
 		attempt=$$((attempt + 1)); \
-		[ -f $(SLICE_BUILD)/eco_noaccess.txt ] && [ $$attempt -le 3 ] || exit 1; \
+		cp $(SLICE_BUILD)/logs/eco.log $(SLICE_BUILD)/logs/eco_attempt$$attempt.log; \
+		{ [ -f $(SLICE_BUILD)/eco_noaccess.txt ] || [ -f $(SLICE_BUILD)/eco_conflicts.txt ]; } && [ $$attempt -le 3 ] || exit 1; \
 	done
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl \
+		flow/eco_extract.tcl flow/eco_route.tcl flow/eco_def.py flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
+	$(slice_eco)
 
 # While the final stage reads negative setup or hold at any corner, a further
 # ECO round starts from a copy of the last round's database, up to
@@ -111,8 +120,8 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb flow/rps_slice/final.tcl flow/v
 		cp $(SLICE_BUILD)/logs/final.log $(SLICE_BUILD)/logs/final_round$$round.log; \
 		round=$$((round + 1)); \
 		cp $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/eco_round.odb; \
-		export ECO_FROM=eco_round ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN); \
-		$(call slice_stage,eco); \
+		export ECO_FROM=eco_round; \
+		$(slice_eco); \
 		$(call slice_stage,final); \
 	done
 

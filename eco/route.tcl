@@ -29,30 +29,11 @@ puts "eco route: $touched nets with changed pins"
 if {$touched == 0} {
   error "eco route: the patch changed no net"
 }
-# The scratch router may not move held metal, so a short between a rerouted
-# net and a held one stays to its last pass (r22: one on M2 through all 64
-# passes). An earlier attempt lists both nets of each remaining marker, and
-# their wires are cleared here so that both are routed again.
+# nets of the markers that an earlier attempt's scratch route left, and of
+# the cells around them (eco_list_marker_nets)
 if {[file exists $build/eco_conflicts.txt]} {
-  set channel [open $build/eco_conflicts.txt]
-  set names [lsort -unique [split [string trim [read $channel]] \n]]
-  close $channel
-  set cleared 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco route: no net $name from $build/eco_conflicts.txt"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco route: wires of $cleared nets in markers of an earlier attempt cleared"
+  set cleared [eco_clear_listed_nets $block $build/eco_conflicts.txt]
+  puts "eco route: wires of $cleared nets in or beside markers of an earlier attempt cleared"
   incr touched $cleared
 }
 set summary [open $reports/eco_summary.rpt w]
@@ -76,39 +57,11 @@ foreach coordinate [list [$die xMin] [$die yMin] [$core xMin] [$die yMax] [$die 
   lappend keepout [expr {double($coordinate) / $dbu}]
 }
 if {[catch {eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout} violations]} {
-  # markers left in the scratch route: their nets go to the next attempt
+  # markers left in the scratch route: their nets and those of the cells
+  # within 1 um of them go to the next attempt
   if {[string match "eco route: * router violations *" $violations] && [file exists $reports/eco_drc.rpt]} {
-    set channel [open $reports/eco_drc.rpt]
-    set text [read $channel]
-    close $channel
-    set channel [open $build/eco_conflicts.txt a]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      puts $channel $name
-    }
-    # The router is deterministic, so an attempt that clears only the
-    # marker's nets can meet the same short again (r22: a short on M2 between
-    # a new net and a held one stayed after both were routed again). Each
-    # marker also sends the signal nets of the cells within 1 um of it.
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {$dbu * 1}]
-    set number {(-?[0-9.]+)}
-    foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-      set x1 [expr {round($x1 * $dbu) - $reach}]
-      set y1 [expr {round($y1 * $dbu) - $reach}]
-      set x2 [expr {round($x2 * $dbu) + $reach}]
-      set y2 [expr {round($y2 * $dbu) + $reach}]
-      foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            puts $channel [$net getName]
-          }
-        }
-      }
-    }
-    close $channel
+    set markers [eco_list_marker_nets $block $reports/eco_drc.rpt $build/eco_conflicts.txt 1]
+    puts "eco route: the nets in and beside $markers markers go to the next attempt ($build/eco_conflicts.txt)"
   }
   error $violations
 }

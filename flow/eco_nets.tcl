@@ -366,3 +366,106 @@ proc eco_route_changed {build reports end_iter lefs signal_layers clock_layers a
   }
   return $violations
 }
+
+# Clears the wires of the nets listed in a file of an earlier attempt, one
+# name a line, so that the router routes them again; returns how many wires
+# it cleared. A name that matches no net stops the stage.
+proc eco_clear_listed_nets {block path} {
+  set channel [open $path]
+  set names [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco route: no net $name from $path"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Appends to the file at path the nets of every marker in the scratch route's
+# report, and the signal nets of every cell within reach (um) of a marker's
+# box. The scratch router may not move held metal and is deterministic, so a
+# short between a rerouted net and a held one stays to its last pass, and can
+# stay again when only the marker's two nets are routed anew; the cells'
+# other nets give the next attempt room around it. The report holds three
+# lines a marker (violation type, srcs, bbox); a line out of that order, or
+# a report without a marker, stops the stage. Returns the number of markers.
+proc eco_list_marker_nets {block report path reach} {
+  set channel [open $report]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set number {(-?[0-9]+(?:\.[0-9]+)?)}
+  set box_line "^\\s+bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\) on Layer \\S+\\s*$"
+  set names {}
+  set boxes {}
+  set expect type
+  set count 0
+  foreach line $lines {
+    incr count
+    switch $expect {
+      type {
+        if {![regexp {^violation type: \S} $line]} {
+          error "eco route: $report:$count: expected 'violation type:', read '$line'"
+        }
+        set expect srcs
+      }
+      srcs {
+        if {![regexp {^\s+srcs:} $line]} {
+          error "eco route: $report:$count: expected 'srcs:', read '$line'"
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          lappend names $name
+        }
+        set expect bbox
+      }
+      bbox {
+        if {![regexp $box_line $line match x1 y1 x2 y2]} {
+          error "eco route: $report:$count: expected 'bbox = (x, y) - (x, y) on Layer L', read '$line'"
+        }
+        lappend boxes [list $x1 $y1 $x2 $y2]
+        set expect type
+      }
+    }
+  }
+  if {$expect ne "type"} {
+    error "eco route: $report ends inside a marker"
+  }
+  if {[llength $boxes] == 0} {
+    error "eco route: no marker in $report"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {round($x1 * $dbu) - $margin}]
+    set y1 [expr {round($y1 * $dbu) - $margin}]
+    set x2 [expr {round($x2 * $dbu) + $margin}]
+    set y2 [expr {round($y2 * $dbu) + $margin}]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] < $x1 || [$cell xMin] > $x2 || [$cell yMax] < $y1 || [$cell yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  set channel [open $path a]
+  foreach name [lsort -unique $names] {
+    puts $channel $name
+  }
+  close $channel
+  return [llength $boxes]
+}

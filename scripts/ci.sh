@@ -46,6 +46,7 @@ function_checks() {
 
 step lock signoff lock
 step model python3 model/rps_model.py --selftest
+step eco_markers tclsh scripts/eco_markers_test.tcl
 step reset_sim make reset-sim CHECKS_CPUS=12-14
 
 # the bench and the mutants run beside the flow

@@ -91,6 +91,13 @@ if {[file exists $build/eco_noaccess.txt]} {
   puts "eco: wires of $cleared nets on [llength $names] pins without access in an earlier attempt cleared"
   incr touched $cleared
 }
+# nets of the markers that an earlier attempt's scratch route left, and of
+# the cells around them (eco_list_marker_nets in flow/eco_nets.tcl)
+if {[file exists $build/eco_conflicts.txt]} {
+  set cleared [eco_clear_listed_nets $block $build/eco_conflicts.txt]
+  puts "eco: wires of $cleared nets in or beside markers of an earlier attempt cleared"
+  incr touched $cleared
+}
 # The margins between the die and the core on the west and north hold no pin,
 # so the slice's abstract, written from the clock-tree database for the top's
 # placement and routing, leaves them open and the top may route there. No
@@ -165,7 +172,15 @@ if {$reroute eq "changed"} {
   foreach macro $macro_masters {
     lappend lefs $platform/lef/$macro.lef
   }
-  set violations [eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout]
+  if {[catch {eco_route_changed $build $reports $end_iter $lefs M2-M6 M4-M6 {M2 0.5 M3 0.35 M4-M6 0.2} $keepout} violations]} {
+    # markers left in the scratch route: their nets and those of the cells
+    # within 1 um of them go to the next attempt
+    if {[string match "eco route: * router violations *" $violations] && [file exists $reports/eco_drc.rpt]} {
+      set markers [eco_list_marker_nets $block $reports/eco_drc.rpt $build/eco_conflicts.txt 1]
+      puts "eco: the nets in and beside $markers markers go to the next attempt ($build/eco_conflicts.txt)"
+    }
+    error $violations
+  }
 } else {
   set violations [eco_detailed_route $build $reports $end_iter]
 }

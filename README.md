@@ -100,7 +100,7 @@ project's sign-off.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: lock check, model self-test, four-state reset simulation, `signoff run --only lock,design,bench,mutants` on both levels, the slice through placement with its floorplan check and scan shift simulation, the top's synthesis with `make reset-pin`, and `signoff run --early` on both levels |
+| `make ci` | the test command: lock check, model self-test, the test of the ECO's marker procedures on a stand-in database (`scripts/eco_markers_test.tcl`), four-state reset simulation, `signoff run --only lock,design,bench,mutants` on both levels, the slice through placement with its floorplan check and scan shift simulation, the top's synthesis with `make reset-pin`, and `signoff run --early` on both levels |
 | `make slice-place` | the slice through synthesis, floorplan, power grid, scan and placement |
 | `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` | clock tree, global and detailed routing, setup and hold repair on the routed wires, then fillers, netlist, SPEF and GDS of the slice |
 | `make slice-abstract` | the slice's LEF abstract and one timing view per corner, from the final database |
@@ -126,7 +126,12 @@ checks that no held shape moved. In the slice it first clears the wires of
 nets that enter the margins west and north of the core, which hold no pin,
 and keeps every rerouted wire out of them, so that the final abstract equals
 the provisional one on which the top was routed. A rerouted pin without an access point
-(`DRT-1231`) stops the stage with the pins listed. At the top the router's
+(`DRT-1231`) stops the stage with the pins listed. The scratch router may not
+move held metal, so a marker against it stays to its last pass: the router
+stops after pass 16 (`SLICE_ECO_END_ITER`, `TOP_ECO_END_ITER`), and the stage
+runs again from the same database, up to three times, with the wires of the
+leftover markers' nets cleared as well; in the slice each marker also sends
+the signal nets of the cells within 1 um of it. At the top the router's
 checker then reads the spliced and held wiring together, and a short on a
 rerouted net sends both nets of the marker to the next attempt, as the
 scratch route's own leftover markers do. With `ECO_REROUTE=all` it
