@@ -217,25 +217,35 @@ images:
 # starts only once the slice's views stand, since its make would otherwise
 # build the slice's stages a second time beside the running ones.
 SIGNOFF_OUT ?= build/signoff
-signoff_run = taskset -c $(2) signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(1)
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+# Each part's verdict is written to $(SIGNOFF_OUT)/summary.txt, which the run
+# prints at its end; any FAIL there fails the target.
+SIGNOFF_SUMMARY = $(SIGNOFF_OUT)/summary.txt
+signoff_part = { $(2) && echo "PASS $(1)" >> $(SIGNOFF_SUMMARY) || { echo "FAIL $(1)" >> $(SIGNOFF_SUMMARY); false; }; }
+signoff_run = $(call signoff_part,signoff run $(1),taskset -c $(2) signoff run signoff/$(1).toml -j $(NUM_CORES) \
+	--out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS))
 .PHONY: signoff
 signoff:
-	$(MAKE) slice-early-views
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_part,slice provisional views,$(MAKE) slice-early-views)
 	status=0; \
-	$(MAKE) top-route & top=$$!; \
-	$(MAKE) slice-final slice-abstract || { wait $$top; exit 1; }; \
-	( $(MAKE) eco-tree eco-synth eco-patch eco-route eco-final; \
-	  result=0; \
+	$(call signoff_part,top to detailed route,$(MAKE) top-route) & top=$$!; \
+	$(call signoff_part,slice layout and views,$(MAKE) slice-final slice-abstract) || \
+		{ wait $$top; cat $(SIGNOFF_SUMMARY); exit 1; }; \
+	( result=0; \
+	  $(call signoff_part,slice flit revision,$(MAKE) eco-tree eco-synth eco-patch eco-route eco-final) || result=1; \
 	  $(call signoff_run,rps_slice,$(SLICE_CPUS)) || result=1; \
 	  $(call signoff_run,rps_slice_flits,$(SLICE_CPUS)) || result=1; \
 	  exit $$result ) & slice=$$!; \
 	wait $$top || status=1; \
-	$(MAKE) top-final top-views || status=1; \
+	$(call signoff_part,top layout and views,$(MAKE) top-final top-views) || status=1; \
 	wait $$slice || status=1; \
-	$(MAKE) top-flits || status=1; \
+	$(call signoff_part,top flit revision,$(MAKE) top-flits) || status=1; \
 	$(call signoff_run,rps_top,$(TOP_CPUS)) & base=$$!; \
 	$(call signoff_run,rps_top_flits,$(SLICE_CPUS)) & revision=$$!; \
 	wait $$base || status=1; wait $$revision || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-flits || status=1; \
+	$(call signoff_part,make checks,$(MAKE) checks) || status=1; \
+	$(call signoff_part,make checks-flits,$(MAKE) checks-flits) || status=1; \
+	echo "make signoff:"; cat $(SIGNOFF_SUMMARY); \
 	exit $$status

@@ -108,7 +108,7 @@ project's sign-off.
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-views` | the same stages for the top, and its views |
 | `make top-check` | the top floorplan check; `scripts/keepout_probe.tcl` writes a copy of a routed top with one wire across the keep-out, on which it must fail |
 | `make checks` | the project's own checks, each run even when another fails: scan shift through every chain, four-state reset simulation, the release timing of `fab_rst_n` (`make reset-pin`), flat timing across both levels (setup, hold and the slew at every cell pin, on one SPEF per corner joined across the slices' edges by `scripts/spef_stitch.py`), and the targets that `signoff` does not measure |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, then `signoff run` on the four configurations, `make checks` and `make checks-flits`; it fails when any of them fails; r14 ran the same steps one by one in about six hours on 15 cores |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, then `signoff run` on the four configurations, `make checks` and `make checks-flits`; it ends by printing each part's PASS or FAIL (`build/signoff/summary.txt`) and fails when any part fails; `SIGNOFF_ARGS=--record` makes the four sign-off runs write their figures to `runs/signoff.csv` |
 
 Each stage writes `build/<level>/<stage>.odb` and restarts from the stage whose
 inputs changed. `build/` is not committed. The slice runs on cores 7 to 13 and
