@@ -93,14 +93,20 @@ proc read_names {path} {
   return $names
 }
 
-# a short on M2 at (10.1, 20.1) um in the router's format: its two nets and
+# a short on M2 at (10.1, 20.1) um in the router's format (as in the slice's
+# ECO report): its two nets and
 # the signal nets of the cells within 1 um, the one under the box (inst_near,
 # not its VDD pin) and the one 0.7 um east of it; the cell 1.01 um east of the
 # box's edge stays out
-write_file $work/drc.rpt "violation type: Short\n\tsrcs: net:held_net net:new_net \n\tbbox = ( 10.1, 20.1 ) - ( 10.2, 20.12 ) on Layer M2\n"
+write_file $work/drc.rpt "violation type: Short\n\tsrcs: net:held_net net:new_net\n\tbbox = (10.1000, 20.1000) - (10.2000, 20.1200) on Layer M2\n"
 file delete $work/conflicts.txt
 expect "one marker counted" [eco_list_marker_nets block $work/drc.rpt $work/conflicts.txt 1] 1
 expect "marker's nets and the nets of the cells beside it" [read_names $work/conflicts.txt] {held_net n_beside n_near1 n_near2 new_net}
+# the same marker with spaces inside the brackets
+write_file $work/spaced.rpt "violation type: Short\n\tsrcs: net:held_net net:new_net \n\tbbox = ( 10.1, 20.1 ) - ( 10.2, 20.12 ) on Layer M2\n"
+file delete $work/conflicts.txt
+eco_list_marker_nets block $work/spaced.rpt $work/conflicts.txt 1
+expect "spaced box line read alike" [read_names $work/conflicts.txt] {held_net n_beside n_near1 n_near2 new_net}
 # with no reach only the cells that overlap the box count
 file delete $work/conflicts.txt
 eco_list_marker_nets block $work/drc.rpt $work/conflicts.txt 0
