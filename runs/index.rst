@@ -259,3 +259,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - not finished
      - slice 4,657.8 um2 of cells (52.27%)
      - :doc:`rtl_changes`
+   * - r26
+     - both
+     - the RTL of 7a85688 with the flow of c2bafbe: both levels of both revisions to sign-off (four SIGNOFF PASS); the slice's second ECO round met one short in its scratch route and routed clean in its second attempt; make checks and make checks-flits fail the flat slew, one plain-channel bin and, in make checks, rate cases 5, 6, 9 and 15
+     - slice +11.8, revision +11.0, top __TOPSETUP__ (sign-off)
+     - 0 at both levels (sign-off)
+     - slice +9.1, top __TOPHOLD__ (FF, sign-off)
+     - 0 at both levels
+     - slice 0 after seven passes (5,688 s); top 0 after seven passes (6,105 s); 0 in every ECO's last attempt
+     - slice die 16,265 um2, 44,660 cells; top __TOPCELLS__ cells
+     - :doc:`r26_layout`

@@ -12,18 +12,18 @@ rps_slice,bench_multi_transfer_gets_per_kcycle,500
 rps_slice,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice,bench_repick_cycles,6
 rps_slice,bench_slice_gets_per_kcycle,500
-rps_slice,cell_area_um2,6299.93
+rps_slice,cell_area_um2,6283.67
 rps_slice,core_area_um2,15495
 rps_slice,die_area_um2,16264.9
 rps_slice,excepted_endpoints,0
 rps_slice,exceptions,3
-rps_slice,hold_slack_ns,0.008899
+rps_slice,hold_slack_ns,0.009097
 rps_slice,period_ns,1.111
-rps_slice,power_mw,36.3913
-rps_slice,setup_slack_ns,0.008638
-rps_slice,synth_cells,33804
-rps_slice,timed_endpoints,24199
-rps_slice,wire_length_um,341839
+rps_slice,power_mw,35.9849
+rps_slice,setup_slack_ns,0.011816
+rps_slice,synth_cells,34647
+rps_slice,timed_endpoints,22227
+rps_slice,wire_length_um,359746
 rps_slice_flits,bench_bank_miss_gets_per_kcycle,500
 rps_slice_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_slice_flits,bench_busy_descriptors_per_kcycle,1000
@@ -37,18 +37,18 @@ rps_slice_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_slice_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_slice_flits,bench_repick_cycles,6
 rps_slice_flits,bench_slice_gets_per_kcycle,500
-rps_slice_flits,cell_area_um2,6303.42
+rps_slice_flits,cell_area_um2,6287.39
 rps_slice_flits,core_area_um2,15495
 rps_slice_flits,die_area_um2,16264.9
 rps_slice_flits,excepted_endpoints,0
 rps_slice_flits,exceptions,3
-rps_slice_flits,hold_slack_ns,0.00904
+rps_slice_flits,hold_slack_ns,0.008369
 rps_slice_flits,period_ns,1.111
-rps_slice_flits,power_mw,36.3752
-rps_slice_flits,setup_slack_ns,0.00882
-rps_slice_flits,synth_cells,34310
-rps_slice_flits,timed_endpoints,24175
-rps_slice_flits,wire_length_um,343176
+rps_slice_flits,power_mw,35.9694
+rps_slice_flits,setup_slack_ns,0.010954
+rps_slice_flits,synth_cells,34006
+rps_slice_flits,timed_endpoints,22205
+rps_slice_flits,wire_length_um,361405
 rps_top,bench_bank_miss_gets_per_kcycle,500
 rps_top,bench_bank_pair_gets_per_kcycle,1000
 rps_top,bench_busy_descriptors_per_kcycle,1000
@@ -62,19 +62,19 @@ rps_top,bench_multi_transfer_gets_per_kcycle,500
 rps_top,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top,bench_repick_cycles,6
 rps_top,bench_slice_gets_per_kcycle,500
-rps_top,cell_area_um2,7298.91
+rps_top,cell_area_um2,7292.06
 rps_top,core_area_um2,96986.6
 rps_top,die_area_um2,97129.4
 rps_top,excepted_endpoints,1256
 rps_top,exceptions,13
-rps_top,hold_slack_ns,0.003579
+rps_top,hold_slack_ns,0.010364
 rps_top,max_delays_ns,27.111
 rps_top,period_ns,1.111
-rps_top,power_mw,171
-rps_top,setup_slack_ns,0.006875
+rps_top,power_mw,169.414
+rps_top,setup_slack_ns,0.00547
 rps_top,synth_cells,33093
 rps_top,timed_endpoints,30100
-rps_top,wire_length_um,607066
+rps_top,wire_length_um,608163
 rps_top_flits,bench_bank_miss_gets_per_kcycle,500
 rps_top_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_top_flits,bench_busy_descriptors_per_kcycle,1000
@@ -88,16 +88,16 @@ rps_top_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_top_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top_flits,bench_repick_cycles,6
 rps_top_flits,bench_slice_gets_per_kcycle,500
-rps_top_flits,cell_area_um2,7298.91
+rps_top_flits,cell_area_um2,7292.06
 rps_top_flits,core_area_um2,96986.6
 rps_top_flits,die_area_um2,97129.4
 rps_top_flits,excepted_endpoints,1256
 rps_top_flits,exceptions,13
-rps_top_flits,hold_slack_ns,0.003579
+rps_top_flits,hold_slack_ns,0.010364
 rps_top_flits,max_delays_ns,27.111
 rps_top_flits,period_ns,1.111
-rps_top_flits,power_mw,170.942
-rps_top_flits,setup_slack_ns,0.006875
+rps_top_flits,power_mw,169.361
+rps_top_flits,setup_slack_ns,0.00547
 rps_top_flits,synth_cells,33093
 rps_top_flits,timed_endpoints,30100
-rps_top_flits,wire_length_um,607066
+rps_top_flits,wire_length_um,608163
