@@ -156,8 +156,7 @@ Project checks
 --------------
 
 ``make checks CHECKS_CPUS=14 CHECKS_THREADS=1`` and, for the revision,
-``make checks-flits CHECKS_CPUS=14 CHECKS_THREADS=1`` (the latter still
-running at the end of this record's session for its last items; see below):
+``make checks-flits CHECKS_CPUS=14 CHECKS_THREADS=1``:
 
 - passed: scan shift through all 24 chains (4 in the slice of 1,285 flops
   each, 20 at the top), four-state reset simulation on the RTL and on Yosys's
@@ -173,6 +172,8 @@ running at the end of this record's session for its last items; see below):
   fails; the north arm's bins, one of 41 empty at (94, 426) um; rate cases
   5, 6, 9 and 15 with the figures of ``signoff/pending``, the other 18 cases
   passing.
-- ``make checks-flits``: the scan shift and reset items pass, and flat timing
-  gives the same figures (setup +5.5 ps, hold +14.2 ps at SS; 54 pins over
-  the slew limit at SS, worst 379.8 ps).
+- ``make checks-flits``: the same items with the revised slice and the same
+  figures (setup +5.5 ps and hold +14.2 ps at SS; 54 pins over the slew limit
+  at SS, worst 379.8 ps), but for the starting utilization (52.29%, the patch
+  +3.3 um2) and the slice's SLVT count (375 of 44,698 cells); it fails on the
+  flat slew and the north arm's bin as ``make checks`` does.
