@@ -70,7 +70,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +5.5 ps (SS), hold +31.8 ps (SS) and +10.4 ps (FF), shift passes; flat timing: setup +5.5 ps (SS), hold +14.3 ps (SS) and +8.9 ps (FF); the flit revision the same | r26 |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r26 |
 | detailed route | no violation | slice 0 after seven passes (5,688 s for global and detailed route), 0 in its ECO rounds (the second in its second attempt) and in the revision's; top 0 after seven passes (6,105 s) and 0 in its ECO's third attempt; sign-off routing, drc and lvs pass in all four configurations | r26 |
-| slice starting utilization | 52% | 52.27% (4,657.8 um2 of cells) | r26, `make checks` |
+| slice starting utilization | 52% | 52.27% (4,657.8 um2 of cells); flit revision 52.29% (`make checks-flits`) | r26, `make checks` |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r26 |
 | slice cells | about 22,000 (corrected in the design plan) | 34,647 synthesized (sign-off), 44,660 placed (final stage); flit revision 34,006 and 44,698 | r26 |
 | top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized, 49,275 placed (sign-off) | r26 |
