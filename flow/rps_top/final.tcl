@@ -75,6 +75,45 @@ read_constraints
 set figures [slack_figures $corners]
 puts "extracted: $figures"
 write_reports final $corners
+
+# Slack at each corner, and the pins of the top's own cells and the ports
+# over the slew limit on the extracted wires, for the Makefile's decision on
+# a further ECO round. The slices' pins are left out: their views carry no
+# limit, and the slice's own sign-off judges its input buffers.
+proc final_slew_violators {report} {
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set violators {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> name slew]} {
+      error "final: unparsed line in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_property [get_cells -of_objects $pin] ref_name] eq "rps_slice"} {
+      continue
+    }
+    lappend violators [list $name $slew]
+  }
+  return $violators
+}
+report_check_types -max_slew -violators > $reports/final_slew.rpt
+set violators [final_slew_violators $reports/final_slew.rpt]
+set summary [open $reports/final_summary.rpt w]
+foreach corner $corners {
+  puts $summary [format "%-8s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+puts $summary "slew violators [llength $violators] at the top's own pins and ports over 320 ps"
+foreach violator [lsort -real -decreasing -index 1 $violators] {
+  puts $summary [format "  %-60s %7.1f ps" {*}$violator]
+}
+close $summary
 report_clock_latency -include_internal_latency > $reports/final_latency.rpt
 
 # static drop, an estimate at the bumps; the platform leaves M8 and M9 without

@@ -120,14 +120,13 @@ TOP_ECO_END_ITER ?= $(or $(ECO_END_ITER),16)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_LEF = $(TOP_SLICE_LEF)
 $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/rps_top.lef: private TOP_STAGE_VIEW_PREFIX = $(TOP_SLICE_VIEW_PREFIX)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
-		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
-		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
-	rm -f $@ $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt
-	@# the database's slice master comes from the provisional abstract
-	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(TOP_SLICE_LEF)
-	mkdir -p $(TOP_BUILD)/scripts/eco
-	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/
+# One ECO round: up to three further attempts from the round's starting
+# database (ECO_FROM, route unless set) when the router stops on pins without
+# an access point or ends with shorts against held wiring. Each attempt's log
+# is kept as logs/eco_N.log, and the last one as logs/eco.log.
+top_eco = rm -f $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/eco_conflicts.txt; \
+	mkdir -p $(TOP_BUILD)/scripts/eco; \
+	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/eco/; \
 	export ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_END_ITER=$(TOP_ECO_END_ITER); \
 	attempt=0; \
 	until /usr/bin/time -f "eco: %e s elapsed, %M KB peak" -o $(TOP_BUILD)/logs/eco.time \
@@ -140,9 +139,47 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/sle
 	tail -n 12 $(TOP_BUILD)/logs/eco.log; \
 	cat $(TOP_BUILD)/logs/eco.time
 
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
+		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
+		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
+	@# the database's slice master comes from the provisional abstract
+	$(TOP_ROOT)/scripts/same_abstract.sh $(TOP_EARLY_LEF) $(TOP_SLICE_LEF)
+	$(top_eco)
+
+# While the final stage reads negative setup or hold at a corner, or a pin of
+# the top's own cells over the slew limit on the extracted wires, a further
+# ECO round starts from a copy of the last round's database, up to
+# TOP_ECO_ROUNDS rounds in all. A round judges the nets that it changes on
+# placement estimates, which read up to 1.75 times under the routed slew on
+# r26's top (a hold cell driving 75 um read 259 ps estimated and 371 ps
+# routed); the next round's slew step reads those nets on their extracted
+# wires.
+TOP_ECO_ROUNDS ?= 3
+top_final = rm -f $(TOP_BUILD)/final.odb; \
+	mkdir -p $(TOP_BUILD)/scripts/final; \
+	cp -r $(TOP_ROOT)/flow/. $(TOP_BUILD)/scripts/final/; \
+	/usr/bin/time -f 'final: %e s elapsed, %M KB peak' -o $(TOP_BUILD)/logs/final.time \
+		$(TOP_OPENROAD) $(TOP_BUILD)/scripts/final/rps_top/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1 \
+		|| { tail -n 40 $(TOP_BUILD)/logs/final.log; rm -f $(TOP_BUILD)/final.odb; exit 1; }; \
+	tail -n 12 $(TOP_BUILD)/logs/final.log; \
+	cat $(TOP_BUILD)/logs/final.time
 # final.odb stands for the netlist, DEF and SPEF written beside it
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/vt_swap.tcl
-	$(call top_stage,final)
+	$(top_final); \
+	round=1; \
+	while awk '($$2 == "setup" && ($$4 < 0 || $$9 < 0)) || ($$1 == "slew" && $$3 > 0) { late = 1 } END { exit !late }' \
+			$(TOP_BUILD)/reports/final_summary.rpt; do \
+		[ $$round -lt $(TOP_ECO_ROUNDS) ] || { echo "final: timing or slew still fails after $$round ECO rounds"; rm -f $@; exit 1; }; \
+		cp $(TOP_BUILD)/logs/eco.log $(TOP_BUILD)/logs/eco_round$$round.log; \
+		cp $(TOP_BUILD)/logs/final.log $(TOP_BUILD)/logs/final_round$$round.log; \
+		cp $(TOP_BUILD)/reports/final_summary.rpt $(TOP_BUILD)/reports/final_summary_round$$round.rpt; \
+		round=$$((round + 1)); \
+		cp $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_round.odb; \
+		export ECO_FROM=eco_round; \
+		rm -f $@; \
+		$(top_eco); \
+		$(top_final); \
+	done
 
 # GDS: the DEF streamed by the flow's own merge script with a run-time layer
 # file, whose LEF paths count from the DEF's folder. The credit banks and the
