@@ -221,7 +221,7 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - :doc:`r21_layout`
    * - r22
      - both
-     - the RTL of D18, D19 and D21: both levels of both revisions to sign-off (four SIGNOFF PASS); make checks fails the flat slew, one plain-channel bin and rate cases 5, 6, 9 and 15
+     - the RTL of D18, D19 and D21: both levels of both revisions to sign-off: both slices SIGNOFF PASS, both tops SIGNOFF FAIL on the slew of three of the top's own pins at SS (up to 379.8 ps); make checks fails the flat slew, one plain-channel bin and rate cases 5, 6, 9 and 15
      - slice +8.6, revision +8.8, top +6.9 (sign-off)
      - 0 at both levels (sign-off)
      - slice +8.9, top +3.6 (FF, sign-off)
@@ -261,11 +261,11 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - :doc:`rtl_changes`
    * - r26
      - both
-     - the RTL of 7a85688 with the flow of c2bafbe: both levels of both revisions to sign-off (four SIGNOFF PASS); the slice's second ECO round met one short in its scratch route and routed clean in its second attempt; make checks and make checks-flits fail the flat slew, one plain-channel bin and, in make checks, rate cases 5, 6, 9 and 15
-     - slice +11.8, revision +11.0, top __TOPSETUP__ (sign-off)
+     - the RTL of 7a85688 with the flow of c2bafbe: both levels of both revisions to sign-off: both slices SIGNOFF PASS, both tops SIGNOFF FAIL on the slew of three of the top's own pins at SS (up to 379.8 ps); the slice's second ECO round met one short in its scratch route and routed clean in its second attempt; make checks and make checks-flits fail the flat slew, one plain-channel bin and, in make checks, rate cases 5, 6, 9 and 15
+     - slice +11.8, revision +11.0, top +5.5 (sign-off)
      - 0 at both levels (sign-off)
-     - slice +9.1, top __TOPHOLD__ (FF, sign-off)
+     - slice +9.1, top +10.4 (FF, sign-off)
      - 0 at both levels
      - slice 0 after seven passes (5,688 s); top 0 after seven passes (6,105 s); 0 in every ECO's last attempt
-     - slice die 16,265 um2, 44,660 cells; top __TOPCELLS__ cells
+     - slice die 16,265 um2, 44,660 cells; top 49,275 cells
      - :doc:`r26_layout`
