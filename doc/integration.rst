@@ -126,7 +126,7 @@ A 25 x 25 um area in the north arm of the spine is kept free for the die's
 process and voltage monitor, as the chip's sensor plan places it. Its lower-left
 corner lies 6 um east of the arm's west side and 4 um above the hub, which puts
 it at (100.21, 260.42) to (125.21, 285.42) um in the final
-top of run r22. The block has no cells and no routing
+top of run r27 (``make checks``). The block has no cells and no routing
 below M5 there, and its wires on M5 to M9 cross it. The abstract does not show
 the keep-out (see Left out of the views), so the chip opens the block's
 obstructions below M5 over this area to place the monitor.
@@ -158,11 +158,11 @@ pad, 4 um apart (``signoff/rps_top.toml``).
 
 The static drop limit of 3% per rail is shared as 0.8% inside the slice and
 2.2% at the top. The analysis takes 6 mW for each fakeram_256x128 and 2 mW for
-each smaller macro. In run r22 the top's sign-off read a
-drop of 1.27% on VDD and 1.39% on VSS. The block's power on the testbench's
-sustained workload at 900 MHz, as sign-off computes it, is 171.0 mW for the
+each smaller macro. In run r27 the top's sign-off read a
+drop of 1.26% on VDD and 1.38% on VSS. The block's power on the testbench's
+sustained workload at 900 MHz, as sign-off computes it, is 169.4 mW for the
 base and for the flit revision, each slice counted with its own run's power
-(r22). Both power figures and the drop are estimates, because the
+(r27). Both power figures and the drop are estimates, because the
 memories have typical views only.
 
 Clocks
@@ -199,7 +199,9 @@ The port budgets count from the mean clock arrival at the top's own registers,
 with the slices and memories left out. Sign-off holds the registers on port
 paths close to that mean (within 55.6 ps for ``pkt_clk``, 5% of its period). The
 insertion delay from each clock pin to that mean, in the final top of run
-r22 as flat timing (``make checks``) reads it at the slow and fast corners, is:
+r27 as the top's sign-off reads it (its clock arrival figures, with the
+slices as their views), is below; flat timing (``make checks``) of the same
+run reads the same at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -209,12 +211,12 @@ r22 as flat timing (``make checks``) reads it at the slow and fast corners, is:
      - typical
      - fast
    * - ``pkt_clk``
-     - 469.6 ps
-     - not measured
-     - 286.1 ps
+     - 490.3 ps
+     - 371.2 ps
+     - 303.7 ps
    * - ``fab_clk``
-     - 106.9 ps
-     - not measured
+     - 106.8 ps
+     - 78.3 ps
      - 61.8 ps
 
 The delays are the same in both revisions, since the top and the slice's clock

@@ -658,8 +658,8 @@ Repair on the routed top
 
 The top's ECO repairs slew, setup and hold on the extracted wires of the
 routed database and routes only the nets whose pins changed, in a scratch
-session that holds every other net as fixed metal. Two gaps stay after that
-route, and both are closed by later steps.
+session that holds every other net as fixed metal. Three gaps stay after that
+route, and each is closed by a later step.
 
 The scratch route does not see every short against held wiring. In r17 one
 short on V2, between a rerouted net and a held net under a cell that the ECO
@@ -680,6 +680,19 @@ those wires and gives each L cell on a path within 5 ps of failing setup its
 SL twin, where the hold slack at the cell's output is at least 20 ps. The kit's
 L and SL cells have the same layout apart from the threshold implants, so the
 routed wires stand and only the GDS changes.
+
+Slew on the changed nets is judged on placement estimates, in a session of
+their own, with a margin of 15%. On r26's top those estimates read up to 1.75
+times under the routed slew: a hold buffer (HB4xp67) driving 75 um read
+259 ps estimated and 371 ps routed, and three pins of the top's own cells
+reached sign-off over 320 ps at SS. The final stage therefore lists every pin
+of the top's own cells and every port over 320 ps on the extracted wires
+(``reports/final_summary.rpt``), and while it lists one, or reads negative
+slack, a further ECO round starts from a copy of the last round's database;
+its first slew step reads those nets on their routed wires. In r27 the second
+round took the three pins' nets and one more (5 buffers, 2 drivers resized),
+routed 75 nets clean in its second attempt, and its final stage listed no
+pin.
 
 RTL freeze
 ----------

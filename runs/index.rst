@@ -269,3 +269,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - slice 0 after seven passes (5,688 s); top 0 after seven passes (6,105 s); 0 in every ECO's last attempt
      - slice die 16,265 um2, 44,660 cells; top 49,275 cells
      - :doc:`r26_layout`
+   * - r27
+     - both
+     - r26's layout taken on with the flow of c3a27c0 in the same clone: the top's final stage read 3 of its own pins over 320 ps at SS, and a second top ECO round, from the first round's database, mended them on the extracted wires (4 nets, 5 buffers, 2 drivers resized; 75 nets routed with 0 violations in its second attempt); all four configurations SIGNOFF PASS; make checks and make checks-flits fail the flat slew (51 pins inside slices 1 and 3), one plain-channel bin and, in make checks, rate cases 5, 6, 9 and 15
+     - slice +11.8, revision +11.0, top +5.9 (sign-off)
+     - 0 at both levels (sign-off)
+     - slice +9.1, top +10.4 (FF, sign-off)
+     - 0 at both levels
+     - top's second ECO round 0 in its second attempt; every other stage as in r26
+     - slice die 16,265 um2, 44,660 cells; top 49,282 cells
+     - :doc:`r27_layout`

@@ -62,7 +62,7 @@ rps_top,bench_multi_transfer_gets_per_kcycle,500
 rps_top,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top,bench_repick_cycles,6
 rps_top,bench_slice_gets_per_kcycle,500
-rps_top,cell_area_um2,7292.06
+rps_top,cell_area_um2,7292.92
 rps_top,core_area_um2,96986.6
 rps_top,die_area_um2,97129.4
 rps_top,excepted_endpoints,1256
@@ -70,11 +70,11 @@ rps_top,exceptions,13
 rps_top,hold_slack_ns,0.010364
 rps_top,max_delays_ns,27.111
 rps_top,period_ns,1.111
-rps_top,power_mw,169.414
-rps_top,setup_slack_ns,0.00547
+rps_top,power_mw,169.412
+rps_top,setup_slack_ns,0.005891
 rps_top,synth_cells,33093
 rps_top,timed_endpoints,30100
-rps_top,wire_length_um,608163
+rps_top,wire_length_um,608215
 rps_top_flits,bench_bank_miss_gets_per_kcycle,500
 rps_top_flits,bench_bank_pair_gets_per_kcycle,1000
 rps_top_flits,bench_busy_descriptors_per_kcycle,1000
@@ -88,7 +88,7 @@ rps_top_flits,bench_multi_transfer_gets_per_kcycle,500
 rps_top_flits,bench_multi_transfer_split_gets_per_kcycle,500
 rps_top_flits,bench_repick_cycles,6
 rps_top_flits,bench_slice_gets_per_kcycle,500
-rps_top_flits,cell_area_um2,7292.06
+rps_top_flits,cell_area_um2,7292.92
 rps_top_flits,core_area_um2,96986.6
 rps_top_flits,die_area_um2,97129.4
 rps_top_flits,excepted_endpoints,1256
@@ -96,8 +96,8 @@ rps_top_flits,exceptions,13
 rps_top_flits,hold_slack_ns,0.010364
 rps_top_flits,max_delays_ns,27.111
 rps_top_flits,period_ns,1.111
-rps_top_flits,power_mw,169.361
-rps_top_flits,setup_slack_ns,0.00547
+rps_top_flits,power_mw,169.359
+rps_top_flits,setup_slack_ns,0.005891
 rps_top_flits,synth_cells,33093
 rps_top_flits,timed_endpoints,30100
-rps_top_flits,wire_length_um,608163
+rps_top_flits,wire_length_um,608215
