@@ -246,3 +246,13 @@ that the plan and the specification now carry, and the bench run that covers it
      - high
      - The 256 slots became the reach: an 8-bit register that takes the advance of each get in whole slots when that is not less and falls by one slot otherwise, so it stays at the largest advance among the flows being served. The limit at P5 is 2 c w + 4096 r with the reach left by the earlier gets. A flow below the limit keeps the lag that V makes while its transfer is away, and a flow at the limit no more than two advances and the reach. The area came from the filled-context bitmap, which repeats the reserve table: the next context of a pick is filled exactly when it differs from its flow's reserve, read at P2 and compared at P3. The rate-check lines are the same with and without the bitmap, case for case. The pair bound after such a join is not proven for every mix of weights, since the reach can come from a third flow whose advance exceeds both of the pair's.
      - ``tb/rps_rate_tb.sv`` cases 20 to 22, which failed on the earlier RTL; the model's self-test
+   * - D23
+     - One slice, four flows at inverse weights 240, 242, 240 and 223, each kept with 12 single-get transfers of 1 byte. The flow at 223 took 1,116 gets of 4,000 frames and the others 982, 956 and 946, so the pair of 223 and 240 drew 21,828 finish-time units apart against the bound of 9,581. Every get advances its flow by less than a slot, so a reach counted from the gets' own advances in whole slots stayed 0 and the lag limit at P5 was two advances (480 units), while V moves a slot (4,096 units) at a time. A flow whose transfer was away when V moved was raised to 480 units behind slot V and lost the rest of its lag.
+     - high
+     - The reach is taken from the moves of V (D24): each pick measures the slots that V moved while its transfer was away, and a flow keeps the lag of the step of V that passed it while V stands.
+     - ``tb/rps_rate_tb.sv`` case 23, which failed on the earlier RTL; the model's self-test
+   * - D24
+     - One slice, 4 KB gets, flow A at inverse weight 1, B1 and B2 at 4 and W at 255 start together, so A takes one frame in three, and B3 to B20 at 4 join 3,000 cycles later, which puts every share below the limit. Over 3,000 cycles from 104 cycles after the join A took 266 gets against 250, and A and B1 drew 94,208 units apart against the pair bound of 69,632. W's gets set the reach to 255 slots and W is picked about once in 200 frames, so the reach stayed near 255 and A, held at the limit, kept a lag of some 255 slots to spend after the join. With flows at 8 in place of those at 4, A took 275 against 250.
+     - high
+     - The allowance of a linked transfer at P5 is the larger of the slots that V moved since its pick and the reach. The reach is set at P5 of each pick to the pick's own move when that is more than the reach less the move, and otherwise falls by the move, so it follows the moves of V and not the advance of a flow that is seldom picked. It costs one 8-bit register of the pick's slot at P5.
+     - ``tb/rps_rate_tb.sv`` case 24, which failed on the earlier RTL; the model's self-test

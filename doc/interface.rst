@@ -194,11 +194,12 @@ transfer then waits in the slot of the new F(f). V moves to the slot of each pic
 as the pick starts, so it can pass the new F(f) while the transfer is away from
 the calendar. When V has passed it by the time the transfer is linked again, the
 transfer waits in slot V, and F(f) keeps its value unless it lies more than
-2 c w(f) + 4096 r units behind V, in which case it is raised to that distance
-behind V. The reach r is the advance of the slice's recent gets in whole slots:
-each get sets it to its own c w / 4096, rounded down, when that is not less,
-and lowers it by one otherwise. The limit of a get counts the reach left by the
-gets before it. A flow whose get leaves it
+2 c w(f) + 4096 a units behind V, in which case it is raised to that distance
+behind V. The allowance a is the larger of m, the number of slots that V moved
+from slot s while the transfer was away (counted modulo 256), and the slice's
+reach r. Each pick, as its transfer is linked again or its flow goes idle, sets
+r to m when m is more than r - m, and otherwise lowers r by m. The allowance of
+a pick counts the reach left by the picks before it. A flow whose get leaves it
 idle keeps at most one slot, and a finish time further behind is raised to the
 start of slot V - 1. A flow that V passed while its transfer was in flight
 therefore keeps its lag and is served from slot V until it has caught up. Every
@@ -239,9 +240,12 @@ counted at the get port (c * w summed over the gets taken) differ by at most
 that flow. The bound holds from the moment both flows are below the limit,
 including after a flow held at the limit drops below it because other flows
 joined. A flow below the limit needs the lag that V makes while its transfer is
-away, which the picks of other flows move by about their own advance, so the
-reach covers it. A flow held at the limit falls further behind V with each pick,
-and the limit leaves it no more lag than two of its advances and the reach.
+away, and it spends that lag over its next picks while V waits for it. The
+allowance gives it the move, and the reach keeps it while V stands, because the
+reach falls only as V moves on. A flow held at the limit falls further behind V
+with each pick, and the limit leaves it no more lag than two of its advances and
+the allowance, which follows the moves of V rather than the advance of a flow
+that is seldom picked.
 The order of gets within one slot is free.
 
 Slices schedule independently. The get port serves the slices round-robin among

@@ -215,10 +215,10 @@ even cycles. Each pick passes through seven stages:
      - inverse weight and finish time; unlink write of slot s (new head is the joining descriptor, else the successor of h); placement or get decided; base of the charge chosen; the get sent, or the credit returned for a placement pick; final get decided, with activation of a next transfer that is filled (it differs from the flow's reserve read at P2) or being filled; a fresh transfer in a higher macro, or an activation whose two contexts both lie in higher macros, given a context in the lowest macro
    * - P4 multiply
      - even
-     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the lag limit 2 c x w + 4096 r from the reach r left by the earlier gets, and the reach updated
+     - F' = B + c x w for a get, with B = T(s) when the flow's age is 2 or more, or when the transfer joined and has not been picked and F lies more than one slot behind T(s), else B = F; F' = F for a placement pick; the two advances 2 c x w of the lag limit
    * - P5 slot
      - odd
-     - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F' with the age cleared, raised to the lag limit behind V for a linked transfer, or to the start of slot V - 1 for a flow that goes idle; slot-head read of word t/2
+     - new slot t = F'[19:12], or V when F' lies behind V, parked at V + 255 if further; flow write of F' with the age cleared, raised to the lag limit 2 c x w + 4096 a behind V for a linked transfer, with the allowance a from the slots that V moved since P0 and the reach left by the earlier picks, or to the start of slot V - 1 for a flow that goes idle; the reach updated; slot-head read of word t/2
    * - P6 link
      - even
      - context write of the calendar context (h, the activated word in the lower of h and N or in the lowest macro, or the context a fresh transfer moves to) with the head of t as calendar link and the address and remaining bytes advanced; slot-head write of t; occupancy of t set; a finished transfer's context freed
@@ -276,8 +276,8 @@ the slot that an older pick came from, and that pick's F' can then lie behind V.
 At P5 such a transfer is linked into slot V. The link is bypassed into the
 search of the same cycle and V moves only after it, so no transfer is linked
 behind the search. For a linked transfer the flow write keeps F' while it lies at
-most 2 c w + 4096 r units behind V, two advances of the get and the reach r, and
-writes that distance behind V otherwise. A flow below the limit that V passed
+most 2 c w + 4096 a units behind V, two advances of the get and the allowance a,
+and writes that distance behind V otherwise. A flow below the limit that V passed
 thus keeps its lag, is linked into slot V at each pick and counts its next charge
 from its own F until it has caught up. This gives the water-filling shares of the
 interface specification for every get length and weight, because a flow at the
@@ -285,23 +285,34 @@ limit of one frame in three cannot hold V back, and the flows below the limit
 advance V at their own pace instead of running ahead of it and being parked at
 V + 255.
 
-The reach covers the picks of other flows while the transfer is away. When the
-flow's transfer is the only one in the slots below a group of flows, the search
-passes to that group, and V moves by up to the group's own advance. With inverse
-weight 1 beside twenty flows at 8, V moves 8 slots past the transfer in flight,
-and a limit of two advances and one slot cut 3 of every 8 slots of its lag. The
-reach is one 8-bit register (``reach`` in ``rps_pick_pipe``), written at P4 of
-each get with the get's advance in whole slots when that is not less, and
-lowered by one otherwise, so it stays at the largest advance among the flows
-being served and falls back within a few gets of its own when those flows stop.
+The allowance covers the picks of other flows while the transfer is away. It is
+the larger of the slots that V moved from the pick's slot to P5 (``moved5``,
+V[7:0] less the pick's slot, so a move of 256 slots or more reads short) and the
+reach. When the flow's transfer is the only one in the slots below a group of
+flows, the search passes to that group, and V moves by up to the group's own
+advance. With inverse weight 1 beside twenty flows at 8, V moves 8 slots past
+the transfer in flight, and the flow then needs several picks from slot V to
+spend that lag while V waits at the group's slot. The reach keeps the move for
+those picks. It is one 8-bit register (``reach`` in ``rps_pick_pipe``), written
+at P5 of every pick with the pick's own move m when m is more than the reach less
+m, and with the reach less m otherwise, so it stands while V stands and falls as
+V moves on. Where every get advances its flow by less than a slot, V moves one
+slot at a time, and the reach keeps that slot for the flows whose transfers were
+away at the step.
+
+P5 compares the lag beyond two advances with both terms of the allowance
+(``excess5`` against the move and against the reach), so that the larger need
+not be chosen ahead of the compare, and only the raised value subtracts the
+chosen allowance.
 
 A flow at the limit of one frame in three falls further behind V at each pick,
 and a fixed allowance would let it gather all of it, to be spent at one frame in
-three after other flows join and its share drops below the limit. With the reach,
-the lag it carries is never more than two of its advances and the largest
-recent advance. Rate cases 20 to 22 hold it to the pair bound after such a join.
-The bound is not proven for every mix of weights, since the reach can come from
-a third flow whose advance is larger than either flow's of the pair.
+three after other flows join and its share drops below the limit. With the
+allowance, the lag it carries is never more than two of its advances and the
+largest recent move of V. A flow that is seldom picked and advances far (inverse
+weight 255 beside flows at 4) does not widen it, because its gets do not move V
+by their advance. Rate cases 20 to 22 and 24 hold the flow to the pair bound after
+such a join. The bound is not proven for every mix of weights.
 
 When the final get leaves the flow idle, the flow write keeps at most one slot
 and writes the start of slot V - 1 for a finish time further behind.

@@ -382,6 +382,10 @@ figure is the lowest of them.
      - Flows that start at different times, each kept with two transfers of 32 gets of 4 KB queued. One flow at inverse weight 1 and two at 3 start together, so all three are held to one frame in three, and five more at 3 start 3,000 cycles later. Gets are counted over 6,000 cycles from 600 cycles after the last start (shares 0.3 and 0.1). With a lag limit of two advances and 256 slots the first flow took 1,000 gets against 900.
    * - 21, 22
      - As cases 16 and 19, but the first flow starts alone and the others follow one every 27 cycles, counted over 12,000 cycles from 600 cycles after the last start. With a lag limit of two advances and 256 slots the first flow took 1,782 and 1,871 gets against 1,714.
+   * - 23
+     - Four flows at inverse weights 240, 242, 240 and 223, each kept with 12 single-get transfers of 1 byte in the slice or queued, counted over 8,000 cycles in two loading orders. Every get advances its flow by less than a slot (shares 0.246, 0.244, 0.246 and 0.265). With the reach taken from the gets' own advances the flow at 223 took 1,117 and 1,133 gets against 1,058.
+   * - 24
+     - As case 20, with one flow at inverse weight 1, two at 4 and one at 255 started together, so that the first is held to one frame in three, and eighteen more at 4 started 3,000 cycles later. Gets are counted over 3,000 cycles from 104 cycles after the join (shares 0.167, 0.042 and 0.001). With the reach taken from the gets' own advances the first flow took 266 gets against 250 and the widest pair drew 94,208 units apart against 69,632.
 
 Cases 5 and 6 also print the rate over the whole backlog, which is not
 checked. In case 5 it runs from the first get after the credit is released to
@@ -404,7 +408,8 @@ window. The summary line gives each flow's gets, its expected gets and the
 largest excess over the bound among the pairs that contain it, which is
 negative while the bound holds. The gets of a flow below the limit are not
 checked against their expected value on their own, since the pair bound and
-the rate decide them. Cases 20 to 22 check the same, in one loading order, and
+the rate decide them. Case 23 runs the same way over 8,000 cycles. Cases 20 to
+22 and 24 check the same, in one loading order, and
 also give the widest pair and the fewest gets that any flow still held after
 one of its gets in the window.
 
@@ -619,7 +624,8 @@ of the earliest occupied slot counted from V, its transfer is off the calendar
 for three frames (the 6-cycle repick), so the two picks that start meanwhile can
 take later slots, and V moves to the slot of each pick. A transfer whose finish
 time V has passed when it is linked again is linked into slot V, and its flow
-keeps up to two advances of its get and the reach of the gets before it, or one
+keeps up to two advances of its get and the allowance of the pick (the larger
+of the slots that V moved while the transfer was away and the reach), or one
 slot when the get leaves it idle. Finish times follow the
 specification, with serial comparison, parking at V + 255, placement picks and
 the two-crossing rule for idle flows. The expected share of each backlogged flow is found by water-filling:

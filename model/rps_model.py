@@ -35,8 +35,9 @@ LAG_SLOTS = 1
 LAG_ADVANCES = 2
 
 # V can move by about the advance of the flows picked while a transfer is away, so a
-# linked flow also keeps the reach: the largest advance of the recent gets in whole slots,
-# lowered by one slot at each get that advances less
+# linked flow also keeps the larger of the slots that V moved meanwhile and the reach. Each
+# pick sets the reach to the slots that V moved while its transfer was away when that is
+# more than the reach less those slots.
 
 OKAY = 0
 ERROR = 1
@@ -163,9 +164,9 @@ class Slice:
     pick pipeline, so the picks that start meanwhile may take later slots, and V
     follows them. A returning transfer whose finish time V has passed is linked
     into slot V. A flow that stays backlogged keeps up to LAG_ADVANCES of its
-    last get's advance and the reach of the gets before it, and a flow that goes
-    idle keeps LAG_SLOTS slots. A finish time further behind is raised to that
-    limit.
+    last get's advance and the larger of the slots that V moved while its
+    transfer was away and the reach, and a flow that goes idle keeps LAG_SLOTS
+    slots. A finish time further behind is raised to that limit.
     """
 
     def __init__(self, index):
@@ -258,16 +259,18 @@ class Slice:
         """Flow write and link of the picks that reach P5, against V as it stands then."""
         keep = []
         for entry in self.in_flight:
-            ready, local, order, finish, linked, advance, reach = entry
+            ready, local, order, finish, linked, advance, slot = entry
             if ready > self.frame:
                 keep.append(entry)
                 continue
+            moved = (self.vslot() - slot) % SLOTS
             if linked:
-                limit = LAG_ADVANCES * advance + reach * SLOT_UNITS
+                limit = LAG_ADVANCES * advance + max(moved, self.reach) * SLOT_UNITS
                 if (self.vtime - finish) & TIME_MASK in range(limit + 1, HALF_RANGE):
                     finish = (self.vtime - limit) & TIME_MASK
             elif slot_distance(finish, self.vtime) < -LAG_SLOTS:
                 finish = (self.vtime - LAG_SLOTS * SLOT_UNITS) & TIME_MASK
+            self.reach = max(moved, self.reach - moved, 0)
 
             # a flow that went idle and was picked again since has written a newer finish time
             if self.latest[local] == order:
@@ -300,7 +303,7 @@ class Slice:
         transfer.joined = False
         if not self.lagging(local) and serial_ahead(finish, base_time + SLOT_UNITS - 1):
             self.placements += 1
-            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0, self.reach))
+            self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0, slot))
             return "placement"
         charge = min(transfer.remaining, MAX_GET)
         advance = charge * self.weight[local]
@@ -323,9 +326,7 @@ class Slice:
                 self.free_contexts.append(self.reserve[local])
                 self.reserve[local] = None
         self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, bool(self.transfers[local]), advance,
-                               self.reach))
-        reach = advance // SLOT_UNITS
-        self.reach = reach if reach >= self.reach else self.reach - 1
+                               slot))
         self.gets.append(get)
         return get
 
@@ -799,30 +800,74 @@ def selftest(wrong):
     check.equal("V at the slot of each pick", trace, [(0, 0), (2, 0), (1, 0), (0, 1), (2, 8), (1, 8), (0, 8)])
     check.equal("lagging flow counts from its own finish time", s.finish[0], 3 * SLOT_UNITS)
 
-    # a linked flow keeps two advances and the reach of the earlier gets, and a finish time
-    # further behind is raised to that distance behind V
-    for lag_slots, kept in [(7, True), (8, False)]:
-        s = Slice(0)
-        s.vtime = 600 * SLOT_UNITS
-        s.transfers[0].append(Transfer(None, 0, 0, 2 * MAX_GET, 0, 0))
-        finish = (600 - lag_slots) * SLOT_UNITS
-        s.in_flight.append((0, 0, 0, finish, True, MAX_GET, 5))
-        s.land()
-        expected = finish if kept else (600 - 7) * SLOT_UNITS
-        check.equal(f"linked flow {lag_slots} slots behind V", (s.finish[0], list(s.calendar[600 % SLOTS])), (expected, [0]))
+    # a linked flow keeps two advances and the larger of the slots that V moved while its
+    # transfer was away and the reach, and a finish time further behind is raised to that
+    # distance behind V
+    for moved, reach in [(5, 0), (0, 5), (5, 3), (2, 5)]:
+        for lag_slots, kept in [(7, True), (8, False)]:
+            s = Slice(0)
+            s.vtime = 600 * SLOT_UNITS
+            s.reach = reach
+            s.transfers[0].append(Transfer(None, 0, 0, 2 * MAX_GET, 0, 0))
+            finish = (600 - lag_slots) * SLOT_UNITS
+            s.in_flight.append((0, 0, 0, finish, True, MAX_GET, (600 - moved) % SLOTS))
+            s.land()
+            expected = finish if kept else (600 - 7) * SLOT_UNITS
+            check.equal(f"linked flow {lag_slots} slots behind V, V moved {moved}, reach {reach}",
+                        (s.finish[0], list(s.calendar[600 % SLOTS])), (expected, [0]))
 
-    # the reach takes a get's advance in whole slots and falls by one slot at each smaller one
+    # each pick sets the reach to the slots that V moved while its transfer was away when
+    # that is more than the reach less those slots
     s = Slice(0)
-    s.weight[1] = 8
-    s.weight[2] = 2
-    s.descriptor(1, 1 << 32, MAX_GET, 1)
-    s.descriptor(2, 2 << 32, MAX_GET * 8, 2)
+    s.vtime = 300 * SLOT_UNITS
     reaches = []
-    while s.busy():
+    for moved in [6, 0, 0, 2, 3, 1, 0, 4, 9]:
+        s.in_flight.append((0, 1, 0, s.vtime, False, MAX_GET, (300 - moved) % SLOTS))
+        s.land()
+        reaches.append(s.reach)
+    check.equal("reach after each pick", reaches, [6, 6, 6, 4, 3, 2, 2, 4, 9])
+
+    # single-get transfers of 1 byte at inverse weights near 240: every get advances its flow
+    # by less than a slot while V moves a slot at a time, and the flow whose transfer is away
+    # when V moves keeps that lag, so the pairs stay within the bound over 4,000 frames
+    weights = [240, 242, 240, 223]
+    s = Slice(0)
+    for local, weight in enumerate(weights):
+        s.weight[local] = weight
+        for _ in range(12):
+            s.descriptor(local, local << 32, 1, local)
+    served = [0] * len(weights)
+    service = [0] * len(weights)
+    spread = {}
+    for frame in range(300 + 4000):
         result = s.step()
-        if isinstance(result, Get):
-            reaches.append((result.local, s.reach))
-    check.equal("reach of the gets", reaches, [(2, 2), (1, 8), (2, 7), (2, 6), (2, 5), (2, 4), (2, 3), (2, 2), (2, 2)])
+        if not isinstance(result, Get):
+            continue
+        s.descriptor(result.local, result.local << 32, 1, result.local)
+        if frame < 300:
+            continue
+        served[result.local] += 1
+        service[result.local] += weights[result.local]
+        for a in range(len(weights)):
+            for b in range(a + 1, len(weights)):
+                low, high = spread.get((a, b), (0, 0))
+                difference = service[a] - service[b]
+                spread[a, b] = (min(low, difference), max(high, difference))
+    excess = max(high - low - (2 * SLOT_UNITS + (LAG_ADVANCES + 1) * (weights[a] + weights[b]))
+                 for (a, b), (low, high) in spread.items())
+    check.true("1-byte gets at inverse weights 240, 242, 240, 223: within the bound", excess <= 0,
+               f"{served}, {excess}")
+
+    # a flow at the limit beside flows at 4 and one at 255 keeps the lag of V's moves, not of
+    # the far flow's advance, and takes its share once eighteen more flows at 4 join
+    weights = [1, 4, 4, 255] + [4] * 18
+    starts = [0] * 4 + [1500] * 18
+    served, excess = run_join_case(weights, starts, 1552, 1500)
+    shares, _ = frame_shares(weights)
+    check.true("1 beside flows of 4 and one of 255, eighteen joining: water-filling shares",
+               all(abs(served[i] - share * 1500) <= CAPPED_SLACK for i, share in enumerate(shares) if share > 0.01),
+               str(served))
+    check.true("1 beside flows of 4 and one of 255, eighteen joining: within tolerance", excess <= 0, f"{excess}")
 
     # a flow below the limit keeps its lag: inverse weight 1 beside seven flows of 3 takes 0.3 of
     # the frames, and beside five flows of 3 it is held to one frame in three

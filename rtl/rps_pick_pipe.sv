@@ -137,7 +137,8 @@ module rps_pick_pipe
   logic [9:0]  p5_next;
   logic [7:0]  p5_flow;
   logic [23:0] p5_finish;
-  logic [21:0] p5_lag_limit;
+  logic [21:0] p5_advances;
+  logic [7:0]  p5_slot;
   logic [7:0]  reach;
   logic [7:0]  p5_weight;
 
@@ -217,7 +218,11 @@ module rps_pick_pipe
   logic        behind5;
   logic [11:0] distance5;
   logic        far5;
+  logic [7:0]  moved5;
+  logic [7:0]  reach_left5;
+  logic [7:0]  allowance5;
   logic [23:0] lag5;
+  logic [23:0] excess5;
   logic        lag_over5;
   logic [7:0]  target_slot5;
   logic [23:0] finish5;
@@ -574,7 +579,6 @@ module rps_pick_pipe
   // halves, so that only the addition is left for this cycle.
   assign finish4 = p4_base + 24'({17{p4_get}} & p4_product_low) + 24'({21{p4_get}} & {p4_product_high, 4'd0});
 
-  // a linked flow may lag V by two of these advances and the reach
   assign advance4 = 21'({17{p4_get}} & p4_product_low) + 21'({21{p4_get}} & {p4_product_high, 4'd0});
 
   assign load4 = p4_link && (!p4_activate || p4_next_in_word || p4_next_read);
@@ -614,18 +618,9 @@ module rps_pick_pipe
     p5_next <= p4_next;
     p5_flow <= p4_flow;
     p5_finish <= finish4;
-    p5_lag_limit <= {advance4, 1'b0} + {reach, 12'd0};
+    p5_advances <= {advance4, 1'b0};
+    p5_slot <= p4_slot;
     p5_weight <= p4_weight;
-  end
-
-  // reach of V, the largest advance of the recent gets in slots, one slot less at each
-  // get that advances less
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reach <= '0;
-    end else if (p4_valid && p4_get) begin
-      reach <= advance4[19:12] >= reach ? advance4[19:12] : reach - 8'd1;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -646,21 +641,42 @@ module rps_pick_pipe
 
   // P5 flow write-back and new slot, parked at V + 255 when further. V may have passed
   // the pick's own slot, so a finish time behind V is linked into slot V. A linked flow
-  // keeps a lag of up to two of its advances and the reach, because the picks of other
-  // flows move V by about their own advance while its transfer is away. A flow held at
-  // one frame in three thus keeps no more lag than that to spend once it drops below the
-  // limit. A flow that goes idle keeps at most one slot, raised to the start of slot V - 1.
+  // keeps a lag of up to two of its advances and the allowance, the larger of the slots
+  // that V moved while its transfer was away and the reach. A flow held at one frame in
+  // three thus keeps no more lag than that to spend once it drops below the limit. A
+  // flow that goes idle keeps at most one slot, raised to the start of slot V - 1.
   assign distance5 = p5_finish[23:12] - virtual_time;
   assign behind5 = distance5 > 12'd2047;
   assign far5 = behind5 && distance5 != 12'hFFF;
+  assign moved5 = virtual_time[7:0] - p5_slot;
+  assign allowance5 = moved5 > reach ? moved5 : reach;
   assign lag5 = {virtual_time, 12'd0} - p5_finish;
-  assign lag_over5 = behind5 && lag5 > 24'(p5_lag_limit);
+
+  // the lag beyond the two advances is compared with both terms of the allowance, so
+  // that the larger need not be chosen ahead of the compare
+  assign excess5 = lag5 - 24'(p5_advances);
+  assign lag_over5 = behind5 && !excess5[23] && excess5 > {4'd0, moved5, 12'd0} && excess5 > {4'd0, reach, 12'd0};
 
   always_comb begin
     if (p5_link) begin
-      finish5 = lag_over5 ? {virtual_time, 12'd0} - 24'(p5_lag_limit) : p5_finish;
+      finish5 = lag_over5 ? {virtual_time - 12'(allowance5), 12'd0} - 24'(p5_advances) : p5_finish;
     end else begin
       finish5 = far5 ? {virtual_time - 12'd1, 12'd0} : p5_finish;
+    end
+  end
+
+  // Reach of V, the lag that the recent moves of V leave to the flows whose transfers were
+  // away. Each pick sets it to the slots that V moved while its own transfer was away when
+  // that is more than the reach less those slots. It thus stays up while V waits at a slot
+  // that the moved flows still have to catch up to, and falls as V moves on. A move of 256
+  // slots or more in one absence reads short, which only narrows the allowance.
+  assign reach_left5 = reach > moved5 ? reach - moved5 : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach <= '0;
+    end else if (p5_valid) begin
+      reach <= moved5 > reach_left5 ? moved5 : reach_left5;
     end
   end
 

@@ -19,9 +19,9 @@ run_limit=${RATE_RUN_SECONDS:-120}
 # busy flows' descriptors at one per cycle
 declare -A expected=([1]=500 [2]=500 [3]=500 [4]=500 [5]=500 [6]=500 [7]=500 [8]=500 [9]=500
   [10]=500 [11]=500 [12]=500 [13]=500 [14]=500 [15]=1000 [16]=500 [17]=500 [18]=500 [19]=500
-  [20]=500 [21]=500 [22]=500)
+  [20]=500 [21]=500 [22]=500 [23]=500 [24]=500)
 declare -A unit=([15]=descriptors)
-cases=(1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22)
+cases=(1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24)
 
 # case 15 times a batch of 100 descriptors, which may take 110 cycles
 declare -A lowest=([15]=909.0)

@@ -35,7 +35,7 @@ module rps_rate_tb;
   localparam int INTAKE_BATCH = 100;
   localparam int INTAKE_LIMIT = 110;
   localparam int INTAKE_WAIT = 1000;
-  localparam int CASES = 22;
+  localparam int CASES = 24;
 
   logic clk = 1'b0;
   always #0.5555 clk = ~clk;
@@ -599,7 +599,8 @@ module rps_rate_tb;
   // so the first flow of the lists is loaded first in one run and last in the
   // other.
   task automatic shares(input int number, input string name, input int count,
-                        input int weight_list [SHARE_FLOWS], input int byte_list [SHARE_FLOWS]);
+                        input int weight_list [SHARE_FLOWS], input int byte_list [SHARE_FLOWS],
+                        input int depth = CHAIN_LENGTH, input int window = SHARE_WINDOW_CYCLES);
     int     weights [SHARE_FLOWS];
     int     bytes [SHARE_FLOWS];
     real    cost [SHARE_FLOWS];
@@ -639,16 +640,22 @@ module rps_rate_tb;
           post(f, 4096, 2 * f + 1);
         end
       end
-      for (int k = 0; k < CHAIN_LENGTH; k++) begin
+      for (int k = 0; k < depth; k++) begin
         for (int f = 0; f < count; f++) if (bytes[f] < GET_BYTES) post_bytes(f, bytes[f], k);
       end
       while (taken < posted) @(posedge clk);
-      for (int f = 0; f < count; f++) if (bytes[f] < GET_BYTES) chain_bytes[f] = bytes[f];
+      for (int f = 0; f < count; f++) begin
+        if (bytes[f] < GET_BYTES) begin
+          chain_depth[f] = depth;
+          chain_bytes[f] = bytes[f];
+        end
+      end
       repeat (SHARE_WARMUP_CYCLES) @(posedge clk);
-      measure(SHARE_WINDOW_CYCLES);
+      measure(window);
       chain_bytes = '{default: 0};
+      chain_depth = '{default: CHAIN_LENGTH};
 
-      rate = per_kcycle(window_gets, SHARE_WINDOW_CYCLES);
+      rate = per_kcycle(window_gets, window);
       if (rate < lowest_rate) lowest_rate = rate;
       if (!rate_ok(rate) || bad_gets != 0 || errors != 0) pass = 1'b0;
       if (turn == 0) figures = {figures, "; loaded first: "};
@@ -660,7 +667,7 @@ module rps_rate_tb;
       cost = '{default: 1.0};
       for (int f = 0; f < count; f++) cost[f] = real'(bytes[f]) * weights[f];
       water_fill(count, cost, share, limited);
-      frames = real'(SHARE_WINDOW_CYCLES) / FRAME_CYCLES;
+      frames = real'(window) / FRAME_CYCLES;
       for (int f = 0; f < count; f++) begin
         expected = share[f] * frames;
         figures = {figures, $sformatf(", flow %0d w%0d %0d B %0d (%0.1f", f, weights[f], bytes[f], window_flow[f], expected)};
@@ -696,7 +703,7 @@ module rps_rate_tb;
     verdict(number, name, pass,
             {$sformatf("lowest %0.1f gets per 1,000 cycles, limit %0.0f to %0.0f, %0d cycles after %0d; ",
                        lowest_rate, RATE_GOAL * (1.0 - RATE_MARGIN), RATE_GOAL * (1.0 + RATE_MARGIN),
-                       SHARE_WINDOW_CYCLES, SHARE_WARMUP_CYCLES),
+                       window, SHARE_WARMUP_CYCLES),
              "by flow its gets (water-filling share, largest excess over the pair bound in finish-time units); ",
              $sformatf("the first flow of the list loaded first, then last%s", figures)});
   endtask
@@ -706,7 +713,8 @@ module rps_rate_tb;
   // must fall back to their share within the pair bound
   task automatic staggered_shares(input int number, input string name, input int count,
                                   input int weight_list [SHARE_FLOWS], input int first_flows,
-                                  input int join_cycle, input int join_interval, input int window);
+                                  input int join_cycle, input int join_interval, input int window,
+                                  input int delay = SHARE_WARMUP_CYCLES);
     int     weights [SHARE_FLOWS];
     int     start [SHARE_FLOWS];
     real    cost [SHARE_FLOWS];
@@ -748,7 +756,7 @@ module rps_rate_tb;
       chain_depth[f] = 2;
       chain_bytes[f] = TOPUP_GETS * GET_BYTES;
     end
-    while (cycle < origin + start[count - 1] + SHARE_WARMUP_CYCLES - 4) @(posedge clk);
+    while (cycle < origin + start[count - 1] + delay - 4) @(posedge clk);
     least_held = '{default: 1 << 30};
     opened = cycle + 4 - origin;
     measure(window);
@@ -923,6 +931,13 @@ module rps_rate_tb;
                      SHARE_WINDOW_CYCLES);
     staggered_shares(22, "inverse weight 1 beside forty flows at 16, started one by one", 41, '{0: 1, default: 16}, 1, 27, 27,
                      SHARE_WINDOW_CYCLES);
+    shares(23, "four flows of 1-byte single-get transfers at inverse weights near 240", 4,
+           '{0: 240, 1: 242, 2: 240, 3: 223, default: 0}, '{default: 1}, 12, 8000);
+
+    // the window opens 104 cycles after the join, since the pair bound holds as
+    // soon as the flow at the limit drops below it
+    staggered_shares(24, "a flow at the limit beside flows at 4 and one at 255, until eighteen more join", 22,
+                     '{0: 1, 3: 255, default: 4}, 4, 3000, 0, 3000, 104);
 
     if (failures != 0) begin
       $display("RATE BENCH FAIL: %0d of %0d cases failed", failures, CASES);
