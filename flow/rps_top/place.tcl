@@ -126,6 +126,101 @@ foreach box $blockages {
   odb::dbBlockage_create $block {*}$box
 }
 
+# Bins of the spine in which global placement left no cell each take the
+# nearest cell of the spine, because the fences fill at their lowest load and
+# a corner away from every pin can stay empty: r26 left one bin of the north
+# arm so. The bins are those of the plain-channel target, at most 12 um on a
+# side, and a bin more than half under a macro's halo or the keep-out is left.
+set slice_west [expr { min([lindex $boxes 0 0], [lindex $boxes 2 0]) }]
+set slice_east [expr { max([lindex $boxes 1 2], [lindex $boxes 3 2]) }]
+set slice_south [expr { min([lindex $boxes 2 1], [lindex $boxes 3 1]) }]
+set slice_north [expr { max([lindex $boxes 0 3], [lindex $boxes 1 3]) }]
+set occupied {}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    lappend occupied [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    lassign [box_um $inst] x1 y1 x2 y2
+    lappend occupied [list [expr { $x1 - 2 }] [expr { $y1 - 2 }] [expr { $x2 + 2 }] [expr { $y2 + 2 }]]
+  }
+}
+set movable {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [[$inst getMaster] getType] == "CORE" && ![string match TAPCELL* $name] && ![$inst isFixed] } {
+    lassign [box_um $inst] x1 y1 x2 y2
+    lappend movable [list $inst [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]]
+  }
+}
+set moved {}
+set spine [list [list $slice_west $hub_south $slice_east $hub_north] \
+  [list $arm_west $hub_north $arm_east $slice_north] [list $arm_west $slice_south $arm_east $hub_south]]
+
+# A moved cell stays where it went, and a bin that a move emptied is filled
+# in the next pass.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set filled 0
+  foreach box $spine {
+    lassign $box x1 y1 x2 y2
+    set columns [expr { int(ceil(($x2 - $x1) / 12.0)) }]
+    set rows [expr { int(ceil(($y2 - $y1) / 12.0)) }]
+    set width [expr { ($x2 - $x1) / $columns }]
+    set height [expr { ($y2 - $y1) / $rows }]
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set bx1 [expr { $x1 + $column * $width }]
+        set by1 [expr { $y1 + $row * $height }]
+        set bx2 [expr { $bx1 + $width }]
+        set by2 [expr { $by1 + $height }]
+        set covered 0
+        foreach area $occupied {
+          lassign $area ax1 ay1 ax2 ay2
+          set covered [expr { $covered + max(0, min($bx2, $ax2) - max($bx1, $ax1)) * max(0, min($by2, $ay2) - max($by1, $ay1)) }]
+        }
+        if { $covered > 0.5 * $width * $height } {
+          continue
+        }
+        set bx [expr { ($bx1 + $bx2) / 2 }]
+        set by [expr { ($by1 + $by2) / 2 }]
+        set nearest -1
+        set distance 1e9
+        set index 0
+        foreach entry $movable {
+          lassign $entry inst cx cy
+          if { $cx >= $bx1 && $cx < $bx2 && $cy >= $by1 && $cy < $by2 } {
+            set nearest -1
+            break
+          }
+          set d [expr { hypot($cx - $bx, $cy - $by) }]
+          if { $d < $distance && ![dict exists $moved [$inst getName]] } {
+            set distance $d
+            set nearest $index
+          }
+          incr index
+        }
+        if { $nearest >= 0 } {
+          set inst [lindex $movable $nearest 0]
+          set master [$inst getMaster]
+          $inst setLocation [expr { [ord::microns_to_dbu $bx] - [$master getWidth] / 2 }] \
+            [expr { [ord::microns_to_dbu $by] - [$master getHeight] / 2 }]
+          lset movable $nearest [list $inst $bx $by]
+          dict set moved [$inst getName] 1
+          puts [format "empty bin at (%.1f, %.1f) um takes %s from %.1f um away" $bx1 $by1 [$inst getName] $distance]
+          incr filled
+        }
+      }
+    }
+  }
+  if { $filled == 0 } {
+    break
+  }
+}
+puts "spine bins filled after global placement: [dict size $moved]"
+
 # The fences hold the units during global placement only. Repair buffers and
 # the clock tree join no group, so legalizing with the fences in place would
 # push them out of the units they serve.
