@@ -10,7 +10,7 @@
  # lag behind virtual time that a flow keeps: one slot when it goes idle, and two gets'
  # advance more while it stays backlogged
  LAG_SLOTS = 1
-@@ -65,6 +68,10 @@
+@@ -66,6 +69,10 @@
      return gets
  
  
@@ -21,7 +21,7 @@
  def slot_distance(a, b):
      """signed distance in slots from the slot of b to the slot of a, over the 12-bit lap and slot"""
      distance = ((a >> 12) - (b >> 12)) & 0xFFF
-@@ -77,13 +84,25 @@
+@@ -78,13 +85,25 @@
      return 0 < distance < HALF_RANGE
  
  
@@ -51,8 +51,8 @@
      limit = 1 / REPICK_FRAMES
      shares = [0.0] * len(weights)
      capped = [False] * len(weights)
-@@ -168,8 +187,9 @@
-     limit.
+@@ -169,8 +188,9 @@
+     slots. A finish time further behind is raised to that limit.
      """
  
 -    def __init__(self, index):
@@ -62,9 +62,9 @@
          self.reset()
  
      def reset(self):
-@@ -302,7 +322,8 @@
+@@ -305,7 +325,8 @@
              self.placements += 1
-             self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0, self.reach))
+             self.in_flight.append((self.frame + REPICK_FRAMES, local, self.picks, finish, True, 0, slot))
              return "placement"
 -        charge = min(transfer.remaining, MAX_GET)
 +        size = min(transfer.remaining, MAX_GET)
@@ -72,7 +72,7 @@
          advance = charge * self.weight[local]
          # a joined transfer's first charge counts from F while F lags the pick's slot by no
          # more than LAG_SLOTS, and every later charge of a backlogged flow counts from F
-@@ -311,11 +332,11 @@
+@@ -314,11 +335,11 @@
          finish = (finish + advance) & TIME_MASK
          self.finish[local] = finish
          self.age[local] = 0
@@ -88,7 +88,7 @@
          if last:
              self.transfers[local].popleft()
              self.free_contexts.append(transfer.context)
-@@ -358,8 +379,8 @@
+@@ -359,8 +380,8 @@
  class Top:
      """Ports and registers of rps_top at transaction level."""
  
@@ -99,7 +99,7 @@
          self.credit = Credit()
          self.packet_ready = True
          self.next_tid = 0
-@@ -445,18 +466,29 @@
+@@ -446,18 +467,29 @@
  
  # scenarios shared by the self-test and the case generator
  
@@ -136,7 +136,7 @@
      served = [0] * len(weights)
      service = [0] * len(weights)
      excess = float("-inf")
-@@ -473,8 +505,11 @@
+@@ -474,8 +506,11 @@
          if first_frame is None:
              first_frame = result.frame
          last_frame = result.frame
@@ -149,7 +149,7 @@
          for a, weight_a in enumerate(weights):
              for b, weight_b in enumerate(weights):
                  if capped[a] or capped[b]:
-@@ -592,6 +627,40 @@
+@@ -593,6 +628,40 @@
      return gap, far_gets, last - first + 1, far_picks
  
  
@@ -190,7 +190,7 @@
  def run_rate_case(flows, transfers, lengths, first, last):
      """Gets per 1,000 cycles of one busy slice between two of its gets, at one frame per two cycles."""
      s = Slice(0)
-@@ -606,6 +675,27 @@
+@@ -607,6 +676,27 @@
      return (last - first) * 500 // (frames[last] - frames[first])
  
  
@@ -218,7 +218,7 @@
  # self-test
  
  class Check:
-@@ -889,6 +979,31 @@
+@@ -934,6 +1024,31 @@
      gets = [sum(1 for g in top.port if g.slice == i) - start[i] for i in range(4)]
      check.equal("two slices of weights 1, 2, 4, 8: gets per slice in 1,000 frames", gets, [1000, 0, 1000, 0])
  
@@ -250,7 +250,7 @@
      print(f"{check.count} checks, {check.failures} failed")
      return check.failures == 0
  
-@@ -902,8 +1017,49 @@
+@@ -947,8 +1062,49 @@
              handle.write(f"{word:0{digits}x}\n")
  
  
@@ -301,7 +301,7 @@
  
      # hash table: {slice, local flow} for every flow
      write_hex(os.path.join(directory, "hash.hex"), [(slice_of(f) << 8) | local_flow(f) for f in range(1024)], 12)
-@@ -931,42 +1087,6 @@
+@@ -976,42 +1132,6 @@
          words.append((len(gets) << 96) | (gets[-1][1] << 64) | gets[-1][0])
      write_hex(os.path.join(directory, "split.hex"), words, 128)
  
@@ -344,7 +344,7 @@
  
      # idle case: heavy weight, gets per idle burst, then arrivals as heavy gets and expected waits
      arrivals = [4, 9, 13, 21]
-@@ -1039,6 +1159,7 @@
+@@ -1084,6 +1204,7 @@
      parser.add_argument("--selftest", action="store_true")
      parser.add_argument("--wrong", action="store_true", help="falsify one self-test expectation")
      parser.add_argument("--generate", action="store_true")
@@ -352,7 +352,7 @@
      parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
      args = parser.parse_args()
      if args.selftest:
-@@ -1047,7 +1168,7 @@
+@@ -1092,7 +1213,7 @@
              return 1
          print("MODEL SELFTEST PASS")
      if args.generate:
