@@ -456,3 +456,57 @@ fails 7 of its checks with the limit of 256 slots. On the revision's sources
 at a20a3bb (the patches in ``eco/`` applied to a copy of ``rtl/``, ``tb/`` and
 ``model/``) the rate bench gives the same lines, case for case, and the model's self-test
 with ``--flits`` passes its 115 checks.
+
+Allowance from the moves of V
+-----------------------------
+
+The reach of the section above followed the advance of each get, which failed
+in two ways (design review D23 and D24). Where every get advances its flow by
+less than a slot, as with 1-byte gets at inverse weights near 240, the reach
+stayed 0 and the limit was two advances (480 units), while V moves a slot
+(4,096 units) at a time, so a flow whose transfer was away when V moved lost
+that lag at its link. Beside a flow at inverse weight 255 that is picked once
+in some 200 frames, the reach stayed near 255 slots, and a flow held at one
+frame in three kept that much lag to spend once more flows joined.
+
+Commit b826c28 measures the move itself. Each pick carries its slot to P5
+(``p5_slot``), where ``moved5`` is V[7:0] less that slot. A linked transfer
+keeps a lag of two advances and the allowance, the larger of ``moved5`` and the
+reach, and the reach is set at P5 of every pick to ``moved5`` when that is more
+than the reach less ``moved5``, and falls by ``moved5`` otherwise. P5 compares the
+lag beyond the two advances with each term on its own, so only the raised value
+needs the larger one. The 22-bit limit register becomes the register of the two
+advances, and the reach's update moves from P4 to P5. Every finish time is still
+written no earlier than 766 slots behind V.
+
+``make rate-check`` at b826c28, against 1e8bc94 (the bench of b826c28 on the
+earlier RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Water-filling share
+     - Reach from the gets' advances
+     - Allowance from the moves of V
+   * - 23, four flows of 1-byte gets at 240, 242, 240, 223, flow at 223 (two orders)
+     - 1,058.3 of 4,000 frames
+     - 1,117 and 1,133, up to 17,415 units over the pair bound
+     - 1,056 and 1,054, every pair within the bound
+   * - 24, inverse weight 1 beside flows at 4 and one at 255, eighteen more at 4 joining
+     - 249.8 of 1,500 frames
+     - 266, widest pair 94,208 units apart against 69,632
+     - 250, widest pair 28,672 units apart
+
+Cases 1 to 8 and 10 to 22 print the same lines as on the earlier RTL. Case 9
+moved by a few gets (the 64-byte flow took 1,005 and 988 against 1,001 and
+1,005) and fails as before, and cases 5, 6 and 15 fail as before. The
+reference model follows the rule, and its self-test adds the allowance's edge
+for four pairs of move and reach, the reach over a sequence of moves, and both
+cases, which fail on the earlier rule (3 of 101 checks). The generated case
+files are the same. The patched model of the revision passes its self-test
+with ``--flits`` (124 checks).
+
+The slice placed at b826c28 by ``make ci-place`` (local CI, six threads)
+counted 4,661.1 um2 of cells, 52.29% of the core, against 4,657.8 um2 on
+7a85688, and its setup repair at placement ended at +3.0 ps.

@@ -42,7 +42,7 @@ open:
   holds no cell, against channels of at most 12 um (r26, r27). It needs the top
   placed again.
 - Rates: `make rate-check` on the current RTL passes cases 1 to 4, 7, 8,
-  10 to 14 and 16 to 22 and fails cases 5, 6, 9 and 15 (below).
+  10 to 14 and 16 to 24 and fails cases 5, 6, 9 and 15 (below).
 - D20 has no mend in `rtl/`. While every pick activates the next single-get
   transfer, a slice takes busy flows' descriptors at one per frame, not at
   the rate table's one per cycle (rate case 15: 100 descriptors in 195
@@ -76,7 +76,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | data slew | the cells' limit, 320 ps at SS | sign-off passes in all four configurations; flat timing finds 51 cell inputs behind the descriptor pins of slices 1 and 3 over the limit, up to 376.3 ps (open) | r27, `make checks` |
 | skew at port registers | within the port budgets | slice 20.6 ps, top 36.1 ps at SS (sign-off) | r27 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
-| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3, 4 beside eight and six at 13, 4, 8, 2, 16, 8, 2, 27 beside 2, 151, 120, 86, 120, and 8 beside six at 26 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60 with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000 with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets in its two loading orders against 1,714 (1,001 and 1,005 on the current RTL), because the port's queue never drains (D14, D20, open); on the current RTL also inverse weight 1 beside twenty and beside fifteen flows at 8, 2 beside seventeen at 16, and 1 beside forty at 16, and flows that start at different times (a flow held at one frame in three until five more join, 1 beside twenty at 8 and 1 beside forty at 16 started 27 cycles apart), with the expected shares and the pair bound | `make rate-check` in r22's `make checks`; at a20a3bb |
+| one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3, 4 beside eight and six at 13, 4, 8, 2, 16, 8, 2, 27 beside 2, 151, 120, 86, 120, and 8 beside six at 26 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60 with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000 with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets in its two loading orders against 1,714, because the port's queue never drains (D14, D20, open); also inverse weight 1 beside twenty and beside fifteen flows at 8, 2 beside seventeen at 16, and 1 beside forty at 16, flows that start at different times (a flow held at one frame in three until five more join, 1 beside twenty at 8 and 1 beside forty at 16 started 27 cycles apart, and 1 beside two flows at 4 and one at 255 until eighteen more at 4 join), and four flows of 1-byte single-get transfers at inverse weights 240, 242, 240 and 223, with the expected shares and the pair bound | `make rate-check` at b826c28 |
 | descriptors of busy flows, one slice | one per cycle | 1,000 per 1,000 cycles at `desc_ready` in `directed` with no activations; 512.8 (100 in 195 cycles) while every pick activates the next single-get transfer (D20, open) | bench `directed`; `make rate-check` case 15 |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
 | coverage | 90% of lines and branches | slice 99.30% of lines and 98.79% of branches; top 98.55% and 97.79% (sign-off) | r27 |
