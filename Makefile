@@ -100,7 +100,7 @@ slice_eco = rm -f $(SLICE_BUILD)/eco_noaccess.txt $(SLICE_BUILD)/eco_conflicts.t
 		cp $(SLICE_BUILD)/logs/eco.log $(SLICE_BUILD)/logs/eco_attempt$$attempt.log; \
 		{ [ -f $(SLICE_BUILD)/eco_noaccess.txt ] || [ -f $(SLICE_BUILD)/eco_conflicts.txt ]; } && [ $$attempt -le 3 ] || exit 1; \
 	done
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl \
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb flow/rps_slice/eco.tcl flow/eco_nets.tcl flow/eco_slew.tcl \
 		flow/eco_extract.tcl flow/eco_route.tcl flow/eco_def.py flow/sdc/rps_slice.sdc $(SLICE_SETUP) $(SLICE_CORNERS)
 	$(slice_eco)
 

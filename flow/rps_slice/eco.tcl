@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. eco_nets.tcl]
+source [file join [file dirname [info script]] .. eco_slew.tcl]
 
 # ECO_FROM names the routed database that the round starts from: route, or a
 # copy of an earlier round's eco.odb for a further round
@@ -46,6 +47,13 @@ report_stage eco_before_repair
 set before [eco_net_pins $block]
 set masters [eco_masters $block]
 global_route -start_incremental
+# Slew and capacitance on the extracted wires first, with the top's step: the
+# route stage repairs them on estimates, and in r28 a weak gate's routed wire
+# left two loads at 377 ps and its own output at 28.7 fF at SS, which the
+# final stage and sign-off read and no repair below looks at.
+if {[repair_slew_on_wires 320.0 8.0 40.0 120.0 BUFx4f_ASAP7_75t_L targets * {} {-max_slew -max_capacitance}] > 0} {
+  error "eco: a net over the slew or capacitance limit has no cell driver"
+}
 # Setup is repaired by sizing and threshold swaps alone: a buffer that the
 # repair adds has no global route yet, and the resizer stops on it (RSZ-0074).
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose

@@ -139,7 +139,7 @@ top_eco = rm -f $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_noaccess.txt $(TOP_BUILD)/
 	tail -n 12 $(TOP_BUILD)/logs/eco.log; \
 	cat $(TOP_BUILD)/logs/eco.time
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl \
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slew_probe.tcl $(TOP_ROOT)/flow/eco_nets.tcl $(TOP_ROOT)/flow/eco_slew.tcl \
 		$(TOP_ROOT)/flow/eco_extract.tcl $(TOP_ROOT)/flow/eco_route.tcl $(TOP_ROOT)/flow/eco_def.py \
 		$(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)
 	@# the database's slice master comes from the provisional abstract
