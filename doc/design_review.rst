@@ -234,7 +234,7 @@ that the plan and the specification now carry, and the bench run that covers it
    * - D20
      - One slice, a peer without credit, six idle flows each given 40 single-get 4 KB transfers. Once the credit is written every pick ends a transfer and activates the flow's next one, and 100 descriptors for the same six flows take 195 cycles, against one per cycle in the rate table, while 98 gets leave. Each activated single-get transfer costs four context-macro accesses, the descriptor write and the activation read in the upper macro and the link write at P6 and the P1 read in the lower one, and the two single-port macros offer four accesses per frame.
      - medium
-     - Open. No change of priority helps, because every access cycle is used: a probe copy in which busy flows' descriptor writes take precedence over the activation read at P4 took the 100 descriptors in 171 cycles and lowered rate case 6 to 437.0. An access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2, and its starting utilization of 52% (held to 52.5% by the floorplan check) leave 36.0 um2 of cell area on the current RTL (4,657.8 um2 of cells against 4,693.8 um2), after the filled-context bitmap was dropped for the reserve compare at P2 to make room for the reach of D22. The mend has to fit there, with area taken from the slice's present logic or with a mechanism that needs less, and no such mend has been found. The five accesses that an activated single-get transfer and one descriptor need per frame (head read, activation read, link write and two descriptor writes) cannot be cut to four without the link of the activated word held outside the context macros, which have no write mask. A link kept in the spare 12 bits of the slot's entry in the slot-head register file serves only one relinked transfer per slot, and with equal weights the busy flows relink into the same slot. The slice's synthesized cell area also moves with the form of the RTL by tens of um2: three equivalent forms of the earlier lag limit at P5 gave 4,682.5, 4,759.6 and 4,780.5 um2, and five forms of the reach gave 4,694.9 to 4,753.1 um2 with the bitmap.
+     - Open. No change of priority helps, because every access cycle is used: a probe copy in which busy flows' descriptor writes take precedence over the activation read at P4 took the 100 descriptors in 171 cycles and lowered rate case 6 to 437.0. An access per transfer must be saved, which needs the calendar links of some contexts outside the context words. A probe copy kept the links of activated transfers in a 16-entry table and activated them in place, wrote a descriptor that met a P1 read one cycle later, and alternated the reserves of busy single-get flows between the macros. It took the 100 descriptors in 105 cycles with 6 flows and 109 with 16, but 174 with 20 flows and 192 with 24 or more, and rate cases 5 and 6 gave 500.0 (D3, D13). ``workload`` then read 998 gets per 1,000 cycles against 1,000, from one frame without a skid credit that was not traced. The probe added 2,187 cells and 393 um2 of cell area (8.4%), and an 8-entry table about 250 um2, which took 138 to 145 cycles with 12 flows. The slice's outline, a die of at most 16,300 um2, and its starting utilization of 52% (held to 52.5% by the floorplan check) leave 32.8 um2 of cell area on the current RTL (4,661.1 um2 of cells at b826c28 against 4,693.9 um2; 36.0 um2 on 7a85688), after the filled-context bitmap was dropped for the reserve compare at P2 to make room for the reach of D22. The mend has to fit there, with area taken from the slice's present logic or with a mechanism that needs less, and no such mend has been found. The five accesses that an activated single-get transfer and one descriptor need per frame (head read, activation read, link write and two descriptor writes) cannot be cut to four without the link of the activated word held outside the context macros, which have no write mask. A link kept in the spare 12 bits of the slot's entry in the slot-head register file serves only one relinked transfer per slot, and with equal weights the busy flows relink into the same slot. The slice's synthesized cell area also moves with the form of the RTL by tens of um2: three equivalent forms of the earlier lag limit at P5 gave 4,682.5, 4,759.6 and 4,780.5 um2, and five forms of the reach gave 4,694.9 to 4,753.1 um2 with the bitmap.
      - ``tb/rps_rate_tb.sv`` case 15, failing
    * - D21
      - The AHB-Lite slave's hold flop takes ``fab_rst_n`` as a synchronous reset, because only the pin is high at the first edge after the release, but the top's constraints gave the pin a maximum delay of one fabric period with no input delay and no hold check. A layout could meet them and still lose the first access after a fabric reset.

@@ -279,3 +279,13 @@ otherwise. Figures from the macros' typical-only views are estimates.
      - top's second ECO round 0 in its second attempt; every other stage as in r26
      - slice die 16,265 um2, 44,660 cells; top 49,282 cells
      - :doc:`r27_layout`
+   * - r28
+     - both
+     - the RTL of b826c28 with the flow of 56aa75b, from a clean clone: both levels of both revisions to sign-off; both slices SIGNOFF FAIL on electrical (8 pins up to 377.0 ps, 3 outputs up to 28.3 fF at SS), both tops SIGNOFF FAIL on clocks (one register clock pin 120.4 ps at TT) and levels; the top's bin fill at placement filled the north arm's empty bin
+     - slice +9.2, revision +9.8, top +5.4 (sign-off)
+     - 0 at both levels (sign-off)
+     - slice +7.3, top +8.7 (FF, sign-off)
+     - 0 at both levels
+     - slice 0 after seven passes (5,504 s); top 0 after seven passes (5,639 s); 0 in every ECO's last attempt
+     - slice die 16,265 um2, 44,748 cells; top 33,093 cells synthesized
+     - :doc:`r28_layout`

@@ -17,30 +17,41 @@ spine, the credit banks in the hub and the sensor keep-out in the north arm
 
 ## Status
 
-The current RTL (commit 7a85688) limits the lag that a linked flow keeps at P5
-to two of its advances and the reach, the largest advance of the slice's recent
-gets, so that a flow held at one frame in three keeps no lag to spend once other
-flows join (`runs/rtl_changes.rst`, section Reach of V). Its layout was made
-from a clean clone by `make signoff` in r26 (`runs/r26_layout.rst`, flow of
-cb65f95) and taken on in r27 (`runs/r27_layout.rst`), where `make signoff` in
-the same clone with the flow of c3a27c0 ran the top's second ECO round, its
-final stage and every later step. All four configurations pass sign-off in
-r27: SIGNOFF PASS for `rps_slice`, `rps_slice_flits`, `rps_top` and
-`rps_top_flits`. The layout figures below are r26's for the slice's stages
-and r27's for the top and for sign-off. Release 1.0 is not signed off,
-because the project's checks still fail on these items, and one defect is
-open:
+The current RTL (commit b826c28) limits the lag that a linked flow keeps at P5
+to two of its advances and the allowance, the larger of the slots that V moved
+while the flow's transfer was away and the reach, which follows the recent
+moves of V (`runs/rtl_changes.rst`, section Allowance from the moves of V).
+Its layout, r28, was made from a clean clone by
+`make signoff SIGNOFF_ARGS=--record` with the flow of 56aa75b
+(`runs/r28_layout.rst`). Every stage of both levels and both revisions
+finished, and no configuration passes sign-off:
 
-- Flat timing, data slew at SS (`make checks`, `make checks-flits`): 51 cell
-  inputs behind the descriptor pins of slices 1 and 3 (48 hold buffers and 3
-  input buffers on `desc_data`), up to 376.3 ps, are over the kit's 320 ps
-  (r27). Neither level's sign-off judges them, because the slice's views
-  give their pins no limit. Flat setup (+5.9 ps at SS), hold (+8.9 ps at FF)
-  and slew at FF pass.
-- Plain channels: in the top's placement one of the check's 41 bins of
-  10.7 x 11.3 um in the north arm, at (94, 426) um in its north-west corner,
-  holds no cell, against channels of at most 12 um (r26, r27). It needs the top
-  placed again.
+- `rps_slice` and `rps_slice_flits`: SIGNOFF FAIL on `electrical`, 8 pins
+  over the 320 ps slew limit at SS (up to 377.0 ps) and 3 outputs over
+  23.04 fF (up to 28.3 fF), on two nets of the descriptor join logic. The
+  slice's ECO now repairs slew and capacitance on the extracted wires with
+  the top's slew step (`flow/eco_slew.tcl`), which r28 did not have.
+- `rps_top` and `rps_top_flits`: SIGNOFF FAIL on `clocks`, one skid read
+  pointer whose clock pin the clock tree stage left on a fourth-level tree
+  net (120.4 ps at TT against 60 ps), and on `levels`, because the slice
+  fails. Setup (+5.4 ps at SS), hold (+8.7 ps at FF) and data slew pass.
+
+The last layout that passed sign-off at every level is r27, of the RTL of
+7a85688 (`runs/r27_layout.rst`, flow of c3a27c0). The integration notes
+still give r27's figures. The layout figures below are
+r28's. Release 1.0 is not signed off, because of the misses above, the
+project's checks below, and one open defect:
+
+- Flat timing, data slew (`make checks`, r28): 80 cell pins over the kit's
+  320 ps at SS, up to 464.6 ps, and 5 at FF, up to 388.0 ps. 32 of them are
+  the slice's own electrical misses above, 8 in each slice, and 48 are the
+  inputs of 44 hold buffers and 4 input buffers behind the descriptor pins
+  of slices 1 and 3 (all 5 at FF in slice 3). Those pins are driven by the top, whose
+  timing of r27's final top already read up to 375.8 ps at the pins
+  themselves: the slice's views give their pins no limit, the top's repair
+  does not apply the design's limit to them, and its ECO holds those nets
+  out. Flat setup (+5.4 ps at SS) and hold (+7.1 ps at SS, +4.0 ps at FF)
+  pass.
 - Rates: `make rate-check` on the current RTL passes cases 1 to 4, 7, 8,
   10 to 14 and 16 to 24 and fails cases 5, 6, 9 and 15 (below).
 - D20 has no mend in `rtl/`. While every pick activates the next single-get
@@ -49,8 +60,8 @@ open:
   cycles). Such a transfer uses all four context-macro accesses of a frame,
   and one descriptor a cycle needs a fifth. A probe that saves one, by keeping
   the calendar links of activated transfers in a table, added 393 um2 of cell
-  area, where the slice's outline leaves 36.0 um2 at the required 52% starting
-  utilization (4,657.8 um2 of cells against 4,693.8 um2). A mend must take its
+  area, where the slice's outline leaves 32.8 um2 at the required 52% starting
+  utilization (4,661.1 um2 of cells at b826c28 against 4,693.9 um2). A mend must take its
   area from the slice's present logic or need less, and none has been found.
   Cases 5, 6 and 9 miss for related reasons (D3, D13, D14).
 
@@ -61,31 +72,31 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| packet clock, slice | 1.111 ns, setup and hold met at every corner | sign-off: setup +11.8 ps (SS), hold +9.1 ps (FF); flit revision +11.0 ps and +8.4 ps | r27 |
-| packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +5.9 ps (SS), hold +31.8 ps (SS) and +10.4 ps (FF), shift passes; flat timing: setup +5.9 ps (SS), hold +14.4 ps (SS) and +8.9 ps (FF); the flit revision the same | r27 |
-| global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r26 |
-| detailed route | no violation | slice 0 after seven passes (5,688 s for global and detailed route), 0 in its ECO rounds (the second in its second attempt) and in the revision's; top 0 after seven passes (6,105 s, r26), 0 in its first ECO round's third attempt (r26) and in its second round's second attempt (r27); sign-off routing, drc and lvs pass in all four configurations (r27) | r26, r27 |
-| slice starting utilization | 52% | 52.27% (4,657.8 um2 of cells); flit revision 52.29% (`make checks-flits`) | r27, `make checks` |
-| slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r26 |
-| slice cells | about 22,000 (corrected in the design plan) | 34,647 synthesized (sign-off), 44,660 placed (final stage); flit revision 34,006 and 44,698 | r26 |
-| top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized, 49,282 placed (sign-off) | r27 |
-| top outline | 2:1 upright, edge margins at most 12 um | 220.37 x 440.75 um, widest margin 4.03 um | r27, `make checks` |
-| top's plain channels | at most 12 um wide | hub and south arm hold a cell in every bin; one bin of the north arm, at (94, 426) um, holds none (open) | r27, `make checks` |
-| SLVT share | at most 28% | slice 0.8% (375 of 44,660 cells), top 0.6% (315 of 49,282) | r27, `make checks` |
-| clock slew at registers, typical | at most 60 ps | slice 33.9 ps, top 48.9 ps (sign-off) | r27 |
-| data slew | the cells' limit, 320 ps at SS | sign-off passes in all four configurations; flat timing finds 51 cell inputs behind the descriptor pins of slices 1 and 3 over the limit, up to 376.3 ps (open) | r27, `make checks` |
-| skew at port registers | within the port budgets | slice 20.6 ps, top 36.1 ps at SS (sign-off) | r27 |
+| packet clock, slice | 1.111 ns, setup and hold met at every corner | sign-off: setup +9.2 ps (SS), hold +7.3 ps (FF); flit revision +9.8 ps and +6.9 ps | r28 |
+| packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +5.4 ps (SS), hold +23.8 ps (SS) and +8.7 ps (FF), shift passes; flat timing: setup +5.4 ps (SS), hold +7.1 ps (SS) and +4.0 ps (FF); the flit revision the same | r28 |
+| global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r28 |
+| detailed route | no violation | slice 0 after seven passes (5,504 s for global and detailed route), 0 in its ECO and in the revision's; top 0 after seven passes (5,639 s), 0 in its ECO's second attempt; sign-off routing, drc and lvs pass in all four configurations | r28 |
+| slice starting utilization | 52% | 52.29% (4,661.1 um2 of cells) | r28, `make checks` |
+| slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r28 |
+| slice cells | about 22,000 (corrected in the design plan) | 34,938 synthesized (sign-off), 44,748 placed (final stage); flit revision 34,344 and 44,788 | r28 |
+| top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized (sign-off), 49,312 placed (`make checks`) | r28 |
+| top outline | 2:1 upright, edge margins at most 12 um | 220.37 x 440.75 um, widest margin 4.03 um | r28, `make checks` |
+| top's plain channels | at most 12 um wide | the hub, the north arm and the south arm hold a cell in every bin (110, 41 and 48 bins) | r28, `make checks` |
+| SLVT share | at most 28% | slice 1.2% (515 of 44,748 cells), top 0.9% (433 of 49,312) | r28, `make checks` |
+| clock slew at registers, typical | at most 60 ps | slice 39.9 ps; top 120.4 ps on one skid read pointer left on a fourth-level tree net (open), every other of its 7,034 pins within the limit (sign-off) | r28 |
+| data slew | the cells' limit, 320 ps at SS | sign-off: the slices fail on 8 pins up to 377.0 ps and 3 outputs up to 28.3 fF (open), the tops pass (worst 299.8 ps); flat timing finds 80 cell pins over the limit at SS, up to 464.6 ps, and 5 at FF (open) | r28, `make checks` |
+| skew at port registers | within the port budgets | slice 11.3 ps, top 50.7 ps at SS (sign-off) | r28 |
 | get port, two slices busy | 1,000 gets per 1,000 cycles | 1,000 | bench `workload` |
 | one slice busy, four or more backlogged flows | 500 gets per 1,000 cycles, with the water-filling shares of the interface specification | 500.0 with the expected shares for equal weights, inverse weights 1, 2, 4, 8 and 1, 1, 16, 16 (6,000 cycles after 4,000), single-get transfers joining beside long ones, and inverse weight 1 beside seven and five flows at 3, 4 beside eight and six at 13, 4, 8, 2, 16, 8, 2, 27 beside 2, 151, 120, 86, 120, and 8 beside six at 26 (12,000 cycles after 600, in two loading orders); 435.5 over 760 cycles after 60 with 16 flows of 30 single-get transfers queued one of each flow in turn while no pick runs (D3, open); 473.0 over 2,000 cycles after 1,000 with six chains of 24 single-get transfers topped up at the tail of the port's queue and a new flow's single-get transfer queued every 16 cycles, the lowest of six runs (D13, open); a chain of 64-byte gets beside five of 128-byte gets, all at inverse weight 1, takes 1,005 and 988 gets in its two loading orders against 1,714, because the port's queue never drains (D14, D20, open); also inverse weight 1 beside twenty and beside fifteen flows at 8, 2 beside seventeen at 16, and 1 beside forty at 16, flows that start at different times (a flow held at one frame in three until five more join, 1 beside twenty at 8 and 1 beside forty at 16 started 27 cycles apart, and 1 beside two flows at 4 and one at 255 until eighteen more at 4 join), and four flows of 1-byte single-get transfers at inverse weights 240, 242, 240 and 223, with the expected shares and the pair bound | `make rate-check` at b826c28 |
 | descriptors of busy flows, one slice | one per cycle | 1,000 per 1,000 cycles at `desc_ready` in `directed` with no activations; 512.8 (100 in 195 cycles) while every pick activates the next single-get transfer (D20, open) | bench `directed`; `make rate-check` case 15 |
 | repick interval | at most 9 cycles | 6 cycles | bench `workload` |
-| coverage | 90% of lines and branches | slice 99.30% of lines and 98.79% of branches; top 98.55% and 97.79% (sign-off) | r27 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (survivor 94, argued equivalent); top 27 and 20 (survivors 1, 7 and 18, argued) | r27 |
-| gate-level bench | every run from random starts | slice 24 of 24, top 24 of 24 (sign-off) | r27 |
-| scan shift through every chain | 4 chains per slice, 20 at the top | slice: 4 chains, 5,140 flops; top: all 20 chains pass on the final netlists of both levels | r27, `make checks` |
-| four-state reset simulation | no control output unknown after reset | passes on the current RTL (Icarus, and on Yosys's elaboration) | r27, `make checks` |
-| static IR drop | 0.8% slice, 2.2% top | slice 0.56% (3.9 mV), top 1.38% (9.6 mV), the larger of VDD and VSS; estimates | r27 |
-| flit revision | an ECO of at most 300 cells added or moved, none farther than 15 um | 38 added, 0 moved, 0 removed (`eco/check_patch.tcl`, r26); the revised slice and the revised top pass sign-off | r26, r27 |
+| coverage | 90% of lines and branches | slice 99.30% of lines and 98.82% of branches; top 98.56% and 97.82% (sign-off) | r28 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | slice 30 and 19 (survivor 94, argued equivalent); top 27 and 20 (survivors 1, 7 and 18, argued) | r28 |
+| gate-level bench | every run from random starts | slice 24 of 24, top 24 of 24 (sign-off) | r28 |
+| scan shift through every chain | 4 chains per slice, 20 at the top | slice: 4 chains, 5,148 flops; top: all 20 chains pass on the final netlists of both levels | r28, `make checks` |
+| four-state reset simulation | no control output unknown after reset | passes on the current RTL (Icarus, and on Yosys's elaboration) | r28, `make checks` |
+| static IR drop | 0.8% slice, 2.2% top | slice 0.56% (3.9 mV), top 1.38% (9.65 mV), the larger of VDD and VSS; estimates | r28 |
+| flit revision | an ECO of at most 300 cells added or moved, none farther than 15 um | 40 added, 0 moved, 0 removed (`eco/check_patch.tcl`); the revised slice and the revised top fail sign-off as the base ones do | r28 |
 
 The top's sign-off reads the slice through its timing views, which carry one
 delay per arc; flat timing (`make checks`) reads both netlists and their
