@@ -127,7 +127,9 @@ the top on cores 0 to 6, seven threads each (`SLICE_CPUS`, `NUM_CORES`,
 `TOP_CPUS`, `TOP_CORES`), since the routers repeat exactly only at a fixed
 thread count. Detailed routing runs to the router's own end (no violation
 left, or its 64th pass); `ROUTE_END_ITER` stops it earlier. The ECO stage
-repairs setup by sizing and hold with buffers, with a hold margin of 10 ps
+first mends slew (and, in the slice, capacitance) on the extracted wires
+with stronger small drivers and buffers towards far loads
+(`flow/eco_slew.tcl`), then repairs setup by sizing and hold with buffers, with a hold margin of 10 ps
 (`ECO_HOLD_MARGIN` in the slice): the slice keeps it between its own
 registers and macros and repairs paths from and to its ports to 0 ps, the top
 keeps it everywhere (`flow/rps_top/eco.tcl`). While the slice's final stage reads negative setup or hold at any corner, a further ECO round starts from a copy of the last round's database, up to three rounds in all (`SLICE_ECO_ROUNDS`); at the top a further round also starts while a pin of the top's own cells or a port is over 320 ps on the extracted wires (`reports/final_summary.rpt`, `TOP_ECO_ROUNDS`), since a round judges the nets that it changes on placement estimates, and that round's first slew step reads them on their routed wires. The ECO then routes only the nets whose pins
