@@ -166,3 +166,17 @@ with the slice's slow view, the slew at those slice pins was already up to
 320`` on every input pin of a copy of that view, the same timing finds 88
 slice pins over the limit, up to 455.3 ps on ``cfg_wdata``. A library
 ``default_max_transition`` in the view is not applied to the pins.
+
+Slew step in the slice's ECO, after r28
+---------------------------------------
+
+Commit 70d67e0 runs the top's slew step (``flow/eco_slew.tcl``) first in the
+slice's ECO, with capacitance violators read as well. It was run on a scratch
+copy of r28's routed slice database with two threads. The step found the 6
+nets of the violators and put 8 buffers on them, and the first attempt's
+scratch route of 135 nets left one marker. The second attempt, with the nets
+in and beside that marker cleared, routed 193 nets with 0 violations. The
+final stage then read setup +9.4 ps at SS and hold +7.1 ps at FF, 44,756
+cells, and its electrical report lists no pin over the slew or capacitance
+limit. That database was not taken to sign-off, and r28's layout was not
+made again with the step.

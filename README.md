@@ -30,7 +30,10 @@ finished, and no configuration passes sign-off:
   over the 320 ps slew limit at SS (up to 377.0 ps) and 3 outputs over
   23.04 fF (up to 28.3 fF), on two nets of the descriptor join logic. The
   slice's ECO now repairs slew and capacitance on the extracted wires with
-  the top's slew step (`flow/eco_slew.tcl`), which r28 did not have.
+  the top's slew step (`flow/eco_slew.tcl`), which r28 did not have. Run on
+  a copy of r28's routed slice, it put 8 buffers on 6 nets, and the final
+  stage then read no pin over either limit, setup +9.4 ps at SS and hold
+  +7.1 ps at FF. That slice was not signed off.
 - `rps_top` and `rps_top_flits`: SIGNOFF FAIL on `clocks`, one skid read
   pointer whose clock pin the clock tree stage left on a fourth-level tree
   net (120.4 ps at TT against 60 ps), and on `levels`, because the slice
