@@ -180,3 +180,8 @@ final stage then read setup +9.4 ps at SS and hold +7.1 ps at FF, 44,756
 cells, and its electrical report lists no pin over the slew or capacitance
 limit. That database was not taken to sign-off, and r28's layout was not
 made again with the step.
+
+``make checks-flits`` then gave the same: scan and reset pass, flat timing
+fails on the same 80 pins at SS and 5 at FF (setup +5.4 ps at SS, hold +7.0 ps
+at SS and +4.2 ps at FF), and the targets pass, with a starting utilization
+of 52.31% that counts the patch's 3.3 um2.

@@ -45,7 +45,7 @@ still give r27's figures. The layout figures below are
 r28's. Release 1.0 is not signed off, because of the misses above, the
 project's checks below, and one open defect:
 
-- Flat timing, data slew (`make checks`, r28): 80 cell pins over the kit's
+- Flat timing, data slew (`make checks` and `make checks-flits`, r28): 80 cell pins over the kit's
   320 ps at SS, up to 464.6 ps, and 5 at FF, up to 388.0 ps. 32 of them are
   the slice's own electrical misses above, 8 in each slice, and 48 are the
   inputs of 44 hold buffers and 4 input buffers behind the descriptor pins
@@ -79,7 +79,7 @@ on the macros' typical-only views are estimates, and so are power and IR drop.
 | packet clock, top | 1.111 ns, setup and hold met at every corner | sign-off with the slice as its views: setup +5.4 ps (SS), hold +23.8 ps (SS) and +8.7 ps (FF), shift passes; flat timing: setup +5.4 ps (SS), hold +7.1 ps (SS) and +4.0 ps (FF); the flit revision the same | r28 |
 | global route | zero overflow, every macro pin reached | overflow 0 at both levels, 795 of 795 macro pins reached in the slice | r28 |
 | detailed route | no violation | slice 0 after seven passes (5,504 s for global and detailed route), 0 in its ECO and in the revision's; top 0 after seven passes (5,639 s), 0 in its ECO's second attempt; sign-off routing, drc and lvs pass in all four configurations | r28 |
-| slice starting utilization | 52% | 52.29% (4,661.1 um2 of cells) | r28, `make checks` |
+| slice starting utilization | 52% | 52.29% (4,661.1 um2 of cells); flit revision 52.31% (`make checks-flits`) | r28, `make checks` |
 | slice outline | 2:1 upright, die at most 16,300 um2 | die 90.18 x 180.36 um (16,265 um2) | r28 |
 | slice cells | about 22,000 (corrected in the design plan) | 34,938 synthesized (sign-off), 44,748 placed (final stage); flit revision 34,344 and 44,788 | r28 |
 | top's own cells | about 14,000 (corrected in the design plan) | 33,093 synthesized (sign-off), 49,312 placed (`make checks`) | r28 |
